@@ -1,0 +1,560 @@
+.. ===========================================================================
+.. specification.rst    Edinal-SRS block specification
+.. ===========================================================================
+
+===========================
+Edinal-SRS Specification
+===========================
+
+1. Design
+=========
+
+Edinal-SRS compresses and tracks the uplink SRS channel of one 100 MHz,
+32-port carrier. For each of 64 users it turns the delay-domain channel
+estimate into a list of at most eight taps shared by all 32 ports, tracks that
+list from one sounding occasion to the next, and rebuilds the channel per
+subband for the precoder search. The block is built in ASAP7 for a 1.0 GHz
+core clock, with about 122,000 placed cells and 17 SRAM macros.
+
+The block has three levels. Their names are used unchanged in the RTL,
+constraints, sign-off configurations and documents.
+
+The levels are listed in the following table.
+
+=============  ======================  ==============  ======================
+Level          Instances               Planned cells   Macros
+=============  ======================  ==============  ======================
+edinal_srs     top                     12,000 own      none
+srs_slice      u_slice0 to u_slice3    23,000 each     4 x fakeram_256x64
+srs_tracker    u_tracker               18,000          1 x fakeram7_64x256
+=============  ======================  ==============  ======================
+
+Slice k serves ports 8k to 8k+7. The sizes below are fixed in the package
+``srs_pkg``.
+
+The main sizes are given in the following table.
+
+====================  =======  ==========================================
+Name                  Value    Meaning
+====================  =======  ==========================================
+NUM_USERS             64       users, 6-bit index
+NUM_BINS              128      delay bins in a window, 7-bit index
+NUM_TAPS              8        entries of a list and taps of a user
+NUM_SLICES            4        slices
+SLICE_PORTS           8        antenna ports per slice
+NUM_MACS              4        complex multiply-accumulates per slice
+PERIOD                16       cycles per subband, 64 / NUM_MACS
+PP_W                  19       partial power bits
+BP_W                  21       bin power and tap power bits
+ACC_W                 22       accumulator bits, signed
+TW_W                  10       twiddle bits, signed
+OUT_W                 12       output sample bits, signed
+====================  =======  ==========================================
+
+NUM_MACS is 4 in this revision. The gain-bank schedule for 3 to 6 is worked
+out in the reference model (section 5.4), and the RTL accepts only 4.
+
+2. Function
+===========
+
+2.1 Bin stream ingest
+---------------------
+
+Four AXI4-Stream inputs (s_bin0 to s_bin3) each carry one delay bin for
+the 8 ports of one slice per beat. Port p of a beat is at
+``tdata[16p+15:16p]``, with I in the low byte and Q in the high byte, both
+signed. ``tuser[5:0]`` is the user and ``tuser[7:6]`` a window number that
+the source increments from one window to the next. A window is the 128 bins
+of one user in bin order, with tlast on bin 127.
+
+The streams move in lockstep. In the RUN state all four tready outputs are
+high, and a bin is taken when all four streams transfer a beat at the same
+edge with equal tuser and tlast. A cycle in which no stream is valid is a
+bubble and changes nothing. The beats taken at one edge are checked in the
+next cycle, and the window is in error when any of the following holds:
+
+- some but not all streams transferred a beat (E1);
+- tuser differs between the streams (E2);
+- tlast differs between the streams (E3);
+- tlast falls on a bin other than 127, or bin 127 has no tlast (E4);
+- tuser differs from that of bin 0 of the same window (E5).
+
+An errored window is discarded. STATUS.BIN_ERR is set and ERROR_COUNT is
+incremented. Every stream then drains: it keeps tready high and discards
+beats until it has transferred a beat with tlast at or after the edge of the
+errored beats, and then holds tready low (HOLD). When all four streams are in
+HOLD and all four present a valid beat, their window numbers are compared. If
+they are equal, all four tready outputs rise together and RUN resumes with
+bin 0. Otherwise each stream whose window number is behind the latest drains
+one more window and returns to HOLD. The latest is the largest of the four
+2-bit numbers, where 0 counts as 4 when 3 is also present. The window number
+lets ingest recover when a missing beat or tlast leaves the streams one or
+more windows apart, which tuser alone cannot show.
+
+After reset, ingest is in RUN and the next beat taken is bin 0. A window that
+was in progress at the source then ends in error and is recovered as above.
+
+Only a complete window (128 bins, no error) starts a merge and flips the
+candidate parity. Bins of an errored window are written to the candidate set
+of the current parity, which the next window overwrites.
+
+2.2 Strongest-bin list
+----------------------
+
+Each slice computes the partial power of a bin over its 8 ports, the sum of
+I squared plus Q squared (19 bits). The tracker adds the four partial powers
+into the bin power (21 bits), and a bin qualifies when its power is strictly
+greater than NOISE_FLOOR.
+
+The tracker keeps the eight strongest qualifying bins of the window in a list
+sorted by power, strongest in entry 0. Each entry holds a valid bit, the bin
+index (the tap delay) and the power. Bin 0 of a window starts from an empty
+list. A qualifying bin is inserted at the first entry whose power it strictly
+exceeds, or at the first invalid entry, and the entries from there on move
+down by one, the last one falling out. A bin equal in power to an entry is
+placed after it. A bin weaker than or equal to a full list is dropped.
+
+For every bin the tracker sends each slice one decision: insert or not, and
+the entry. Each slice keeps a matching list of candidate gains (its 8 port
+samples of each listed bin) and applies the same insertion and shift, so
+entry c of the slice's candidate list always holds the samples of entry c of
+the tracker's list.
+
+Candidate lists are double-buffered by parity. Window n+1 writes one set
+while the merge of window n reads the other.
+
+2.3 Round trip
+--------------
+
+A bin taken at edge t is written into the candidate registers of every
+slice at edge t+11. The round trip of 11 edges is fixed, and any later
+restructuring keeps it. The registers on the way are given in the following
+table.
+
+======  ===========  ======================================================
+Edge    Level        Register
+======  ===========  ======================================================
+t       slice, top   port registers (bin samples; tvalid, tuser, tlast)
+t+1     slice, top   I and Q squares; window checks
+t+2     slice, top   partial power; bin tag
+t+3     slice, top   partial power and bin tag output registers
+t+4     tracker      partial power and bin tag input registers
+t+5     tracker      bin power and noise-floor flag
+t+6     tracker      list update and decision (single-cycle loop)
+t+7     tracker      decision output registers, one set per slice
+t+8     slice        decision input register
+t+9     slice        entry enables, decoded and replicated
+t+10    slice        entry enables, second fan-out stage
+t+11    slice        candidate registers written
+======  ===========  ======================================================
+
+The list update at t+6 is the only loop. The two crossings (t+3 to t+4 and
+t+7 to t+8) are flop to flop with only the top's wires and buffers between
+them. The bin samples wait in an 11-stage delay line in the slice.
+
+2.4 Merge
+---------
+
+When bin 127 of a complete window is taken at edge t_last, the tracker
+copies the final list into a merge register at edge t_last+6, so that the
+next window can start its list at once. The merge then runs in period M, the
+first period (section 2.6) whose start T_M is at or after t_last+16. It reads
+the user's tracked list from the list SRAM and matches the window's
+candidates to the tracked taps by delay. The tracked list of a user whose
+user-valid bit is clear counts as eight invalid taps.
+
+Each tracked tap is 32 bits: valid (bit 31), age (bits 30:28), delay (bits
+27:21) and power (bits 20:0). Tap i of a user lies in bits 32i+31 to 32i of
+the user's 256-bit word.
+
+The merge computes the new list in three steps.
+
+1. A valid tracked tap whose delay equals that of a valid candidate is
+   matched. Its power and gains are smoothed, and its age is cleared.
+   Smoothing of a value x towards x_new is
+   x + ((x_new - x + r) >> SMOOTH), with an arithmetic shift and
+   r = 2^(SMOOTH-1) for SMOOTH from 1 to 3, or r = 0 for SMOOTH = 0.
+2. A valid tracked tap without a match ages by one. When its new age
+   exceeds MAX_AGE the tap is cleared, and otherwise it is kept with the new
+   age.
+3. The unmatched valid candidates, strongest first, take the slots that are
+   now invalid, in increasing slot order. A loaded tap gets the candidate's
+   delay and power and age 0. Candidates left over are dropped.
+
+The tracker sends one operation per tap slot to all slices, as shown in the
+following table. A slot that ends invalid is cleared, so that a slice never
+holds stale gains in a free slot.
+
+====  ========  ==========================================================
+Code  Name      Slice action on the slot's two gain words
+====  ========  ==========================================================
+0     KEEP      none
+1     SMOOTH    each I and Q smoothed towards candidate c
+2     LOAD      written with candidate c
+3     CLEAR     written with zero
+====  ========  ==========================================================
+
+The merge writes the new list word and sets the user's valid bit. When
+TRK_CTRL.MERGE_EN is 0, a complete window flips the candidate parity but
+starts no merge.
+
+2.5 Reconstruction
+------------------
+
+A query on s_qry names a user, a first subband s0, a count n from 1 to 128
+and a stride d. It asks for subbands (s0 + k d) mod 128 for k from 0 to n-1,
+in that order. A tap at delay g contributes its gain times
+exp(-j 2 pi s g / 128) to subband s.
+
+The twiddle of index m = (s g) mod 128 is (WC[m], -WS[m]), where
+WC[m] = floor(511 cos(2 pi m / 128) + 0.5) and
+WS[m] = floor(511 sin(2 pi m / 128) + 0.5), 10-bit signed. The values for m
+from 0 to 32 form a quarter-wave table, and the other quadrants follow by
+symmetry. An invalid tap has twiddle zero, and its gains are forced to zero
+before the multiply.
+
+The quarter-wave table WC[0] to WC[32] is given in the following table.
+
+=======  ==========================================
+m        WC[m]
+=======  ==========================================
+0-7      511 510 509 505 501 496 489 481
+8-15     472 462 451 438 425 410 395 379
+16-23    361 343 324 304 284 263 241 218
+24-31    196 172 148 124 100 75 50 25
+32       0
+=======  ==========================================
+
+With q = m / 32 and r = m mod 32, cos is WC[r], -WC[32-r], -WC[r] and
+WC[32-r] for q from 0 to 3, and sin is WC[32-r], WC[r], -WC[32-r] and
+-WC[r].
+
+For each port the slice accumulates, over the eight taps,
+re += gI twr - gQ twi and im += gI twi + gQ twr, in 22-bit signed
+arithmetic without rounding.
+
+2.6 Periods and the gain banks
+------------------------------
+
+Every level keeps a free-running 4-bit phase counter that is cleared by
+reset, so the phase is 0 in the first cycle after reset at every level. A
+period is the 16 cycles from phase 0 to phase 15. Every subband is built in
+one period, and every merge is aligned to one.
+
+A slice stores its gains in four banks (fakeram_256x64). Word w of a user's
+16 words holds ports 4h to 4h+3 of tap i = w / 2, with h = w mod 2, as four
+16-bit gains (I in the low byte). It lies in bank w mod 4 at address
+4 x user + i / 2. Port 4h+j sits in bits 16j+15 to 16j.
+
+The schedule in a period is given in the following table, where T is the
+first cycle of the period and w runs from 0 to 15.
+
+====================  ===================================================
+Cycle                 Gain-bank access
+====================  ===================================================
+T + w                 reconstruction reads word w (bank w mod 4)
+T_M + w + 1           merge reads word w, for SMOOTH only
+T_M + w + 7           merge writes word w, for SMOOTH, LOAD and CLEAR
+====================  ===================================================
+
+In any cycle the three accesses fall in three different banks, so a merge
+never stalls reconstruction. The tracker reads the tracked list of the next
+period's user in the cycle with phase 10, and writes a merged list in the
+cycle T_M + 8. When a merge and a reconstruction of the same user meet, the
+subband of period M therefore sees the old state and every later subband the
+new one, both for the list and for the gains.
+
+A merge uses candidates in cycles T_M + 1 to T_M + 22, which lie between
+t_last + 12 and t_last + 70. Window n+2 writes the same parity again from
+t_last + 139 at the earliest, so every read of the merge comes after the
+last write of its own window and before the next write of the set.
+
+2.7 Gather, normalization and output
+------------------------------------
+
+The top gathers the four slices' results of a period and normalizes the
+32-port vector to 12-bit I and Q with one shared exponent. The exponent e is
+the smallest value from 0 to 10 for which every I and Q value v satisfies
+-2048 <= floor(v / 2^e) <= 2047. Each output is floor(v / 2^e).
+
+The vector leaves on m_chn as four 192-bit beats, beat k holding slice k.
+Port p of the beat is at ``tdata[24p+23:24p]``, with I in the low 12 bits
+and Q in the high 12 bits. ``tuser[3:0]`` is e, ``tuser[9:4]`` the user and
+``tuser[16:10]`` the subband. tlast is high on the last beat of a query.
+
+The top starts a subband only when its output buffer (eight beats) has room
+reserved for the whole vector. Once started, a subband runs to its end, so
+an output stall delays whole subbands and never splits one. Ingest and
+merges carry on at full rate during a stall.
+
+A query for a user without a tracked list gives vectors of zeros with
+exponent 0.
+
+3. Interfaces between levels
+============================
+
+All signals between levels are registered at both ends. A value driven from
+an output register in cycle c is captured by the receiving input register at
+the end of cycle c.
+
+3.1 Slice to tracker and back
+-----------------------------
+
+The slice-to-tracker and tracker-to-slice signals are listed in the
+following table.
+
+================================  ===  ====  ================================
+Signal (slice pin name)           Dir  Bits  Timing
+================================  ===  ====  ================================
+pp_out                            out  19    partial power of the bin of edge
+                                             t, in cycle t+3
+dec_insert                        in   1     decision for the bin of edge t,
+                                             in cycle t+7
+dec_slot                          in   3     entry of the insertion
+dec_parity                        in   1     candidate set to write
+mg_valid                          in   1     high in the cycle before T_M
+mg_user                           in   6     user of the merge
+mg_parity                         in   1     candidate set to read
+mg_smooth                         in   2     SMOOTH for this merge
+mg_op                             in   16    2 bits per slot, slot 0 lowest
+mg_cand                           in   24    3 bits per slot
+tw_valid                          in   8     tap valid, one bit per tap
+tw_re, tw_im                      in   80    10 bits per tap, tap 0 lowest
+================================  ===  ====  ================================
+
+The tracker drives the twiddles of period J from its output registers in
+all 16 cycles of period J. mg_* data are held from mg_valid until the next
+merge. The tracker has one output set of dec_* per slice
+(dec0_* to dec3_*), and the tracker's input pins are pp_in0 to pp_in3.
+
+3.2 Top to partitions
+---------------------
+
+The signals from the top are listed in the following table.
+
+================  ===========  ====  ========================================
+Signal            To           Bits  Timing
+================  ===========  ====  ========================================
+bin_tdata         slice k      128   s_binK_tdata, straight from the port
+bin_tvalid        slice k      1     s_binK_tvalid, straight from the port
+tag_valid         tracker      1     bin of edge t taken, in cycle t+3
+tag_first         tracker      1     bin 0 of a window
+tag_last          tracker      1     bin 127 of a complete window
+tag_index         tracker      7     bin index
+tag_user          tracker      6     user
+sb_valid          slice,       1     subband command for period J, held
+                  tracker            from the cycle with phase 8 of period
+                                     J-1 to phase 7 of period J
+sb_user           slice,       6     user of the subband
+                  tracker
+sb_index          tracker      7     subband
+rb_valid          tracker      1     register request, one cycle
+rb_write          tracker      1     write
+rb_addr           tracker      6     word offset from 0x100
+rb_wdata          tracker      32    write data
+rst_in            partitions   1     synchronous reset, active high
+scan_en           partitions   1     scan shift enable
+================  ===========  ====  ========================================
+
+The tracker answers a register request that was on its pins in cycle c with
+rb_rvalid high and rb_rdata in cycle c+2.
+
+3.3 Slice to top
+----------------
+
+A slice presents the result of period J from its output register in cycle
+T+20. The signals are listed in the following table.
+
+================  ====  =================================================
+Signal            Bits  Meaning
+================  ====  =================================================
+res_valid         1     high in cycle T+20 of a period that had sb_valid
+res_data          352   port p I at 44p+21:44p, Q at 44p+43:44p+22
+res_mag           21    OR over the 16 values v of (v < 0 ? ~v : v)
+================  ====  =================================================
+
+res_data and res_mag hold until the next res_valid.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+==========  ========  =================================================
+Clock       Period    Source
+==========  ========  =================================================
+clk         1.0 ns    core clock, pin clk at the middle of the south edge
+axil_clk    2.0 ns    divided outside the block from the same source,
+                      rising on every other rising edge of clk
+==========  ========  =================================================
+
+The two clocks are synchronous, so every path between them is timed at
+1 ns, with no exception. In the shift mode both clocks run at 100 MHz.
+
+4.2 Resets
+----------
+
+Each domain has its own active-low reset pin, rst_n for clk and axil_rst_n
+for axil_clk. Both assertion and release pass a two-flop synchronizer, so a
+port output changes only from clocked registers. The clock must run during
+reset.
+
+Counting from the first edge that samples the pin low (edge 1), the
+synchronizer output falls after edge 2, the port gates close at edge 3, and
+the registered fan-out resets the logic of every level at edge 5 (one stage
+in the top, then the partition's input register and one stage inside it).
+Every level leaves reset on the same edge, and the port gates open one edge
+after it. A transfer that completes before the gates close is taken, and is
+then lost to the reset.
+
+Each domain sees the other's reset as a registered level. The AXI4-Lite
+slave completes every access that it has accepted. While the clk domain is
+in reset, it answers an outstanding access with SLVERR (read data 0, no
+effect) and holds AWREADY, WREADY and ARREADY low.
+
+The minimum reset lengths are given in the following table. They cover the
+synchronizer, the fan-out and the handshake between the domains.
+
+=============  ========================  ==================================
+Pin            Minimum low time          Reason
+=============  ========================  ==================================
+rst_n          8 clk cycles              2 synchronizer stages, 3 fan-out
+                                         stages and 2 stages of the level
+                                         seen by axil_clk, rounded up
+axil_rst_n     4 axil_clk cycles         2 synchronizer stages and the
+                                         level seen by clk
+=============  ========================  ==================================
+
+4.3 Modes
+---------
+
+The modes are func and shift. In shift both clocks run at 100 MHz, scan_en
+is high, and every integrated clock gate is held open by its test enable.
+Scan ports are declared in the RTL at every level, with outputs tied low
+until the chains are stitched. A partition has two chains (scan_in[1:0],
+scan_out[1:0]). The top has twelve: chains 0 to 7 are the slices' (2k and
+2k+1 for slice k), 8 and 9 the tracker's, 10 the top's clk registers and
+11 its axil_clk registers. A chain never ends on a synchronizer's first
+stage.
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+The 17 macros are listed in the following table. Each is instantiated
+behind a wrapper, and the project supplies its own behavioral model of each.
+
+===============  =====  ==========================  =========================
+Macro            Count  Contents                    Organization
+===============  =====  ==========================  =========================
+fakeram_256x64   16     tap gains, 64 users x 8     4 banks of 256 words per
+                        taps x 8 ports x 16 bits    slice
+fakeram7_64x256  1      tracked lists               one word per user
+===============  =====  ==========================  =========================
+
+A read returns the word at the edge after the access. A write cycle returns
+the old word. The design reads rd_out only in the cycle after a read.
+
+Their Liberty views are typical only, so timing through them carries the
+10% derate, and figures that rest on them are estimates.
+
+5.2 User-valid register
+-----------------------
+
+The tracker keeps a 64-bit user-valid register, cleared by reset and by
+TRK_CTRL.CLEAR, so that no SRAM word is used before it is written.
+
+5.3 Gain-bank load
+------------------
+
+Reconstruction uses one bank per cycle. A merge reads at most 16 words and
+writes 16 words per slice in 23 cycles.
+
+5.4 NUM_MACS from 3 to 6
+------------------------
+
+A slice with NUM_MACS multiply-accumulates reads ceil(NUM_MACS / 4) banks
+per cycle and needs ceil(64 / NUM_MACS) cycles per subband: 22, 16, 13 and
+11 for 3, 4, 5 and 6. The reference model checks this schedule for every
+value. Values other than 4 need another period length and merge schedule
+and are not built in this revision.
+
+6. Registers
+============
+
+The AXI4-Lite slave (32-bit data, 12-bit address) is in the top on axil_clk.
+Accesses pass to the clk domain by a toggle handshake. Registers at 0x100
+and above are held in the tracker and reached over the register bus. The
+register map is given in doc/interface.rst.
+
+7. Floorplan
+============
+
+The outline is a rectangle about twice as tall as wide. From south to north
+it holds u_slice0, u_slice1, a middle row, u_slice2 and u_slice3. The middle
+row holds u_tracker on the west and the top's own logic on the east. Slices
+2 and 3 are placed R0 and slices 0 and 1 MX, so that the same edge of each
+slice faces the middle row. Bin pins are on the west edge of each slice and
+all other pins on the edge that faces the middle row. Inside a slice, ingest
+and candidates sit west, the four SRAMs in the middle with pins facing the
+logic, and the multiply-accumulates east near the gather.
+
+Every bus between levels runs north and south. Channels between partitions
+are at most 12 um wide and hold the top's buffers, and a strip of about
+5 um inside each die edge holds the port buffers. Partitions route signals
+on M1 to M6, with pins on M4 on the west and east edges and on M5 on the
+north and south edges. The top routes to M7, and M8 and M9 carry power.
+Partition utilization is 52%, as standard-cell area over the core less
+macros.
+
+8. Clock tree
+=============
+
+Insertion delay is at most 590 ps to every sink, with one arrival window at
+SS 100 ps wide that holds every sink (partition registers, SRAM clock pins
+and the top's registers). It is split as at most 300 ps from the port to a
+partition's clock pin and at most 250 ps inside a partition, with 40 ps in
+reserve. Each partition keeps its arrivals within 40 ps, and registers on
+port paths stay within 30 ps of their mean. SRAM clock pins join the
+register tree.
+
+9. Timing and power budgets
+===========================
+
+Setup and hold are met at SS, 0.63 V, 100 C, and hold also at FF, with 5%
+OCV and uncertainty of 30 ps setup and 10 ps hold. The port budgets are
+given in the following table.
+
+==========  ============  =============  =========
+Interface   Input delay   Output delay   Clock
+==========  ============  =============  =========
+s_bin*      400 ps        400 ps         clk
+s_qry_*     450 ps        450 ps         clk
+m_chn_*     500 ps        500 ps         clk
+s_axil_*    900 ps        900 ps         axil_clk
+==========  ============  =============  =========
+
+A partition output may use 200 ps from its clock (output delay 800 ps) and a
+partition input 300 ps before setup (input delay 700 ps). The top's route
+gets 350 ps, and 150 ps remain for uncertainty, skew between partitions and
+OCV.
+
+The list-update path keeps at least 200 ps of setup slack at SS after
+routing, for the displacement margin planned as a later change.
+
+Static IR drop is within 3% per rail, shared as 1.0% inside a partition and
+2.0% in the top grid, with 1.2 mW for each fakeram_256x64 and 2.0 mW for the
+fakeram7_64x256. SLVT cells are at most 32% of the cells of each level.
+
+10. Throughput
+==============
+
+Ingest takes one bin per cycle. With back-to-back queries and output tready
+high, one 32-port vector leaves every 16 cycles, also while merges run. The
+sustained workload run of the testbench prints ``FIGURE bin_cycles`` and
+``FIGURE subband_cycles``, whose goals are 1.0 and 16.0.
