@@ -59,15 +59,15 @@ scan_out               out  12               chain outputs, low until stitched
 
 The query word is given in the following table.
 
-========  =====  ==============================================
-Bits      Name   Meaning
-========  =====  ==============================================
-5:0       USER   user
-12:6      FIRST  first subband
-19:13     COUNT  number of subbands minus one
-26:20     STRIDE subband step, modulo 128
-31:27            reserved, ignored
-========  =====  ==============================================
+========  ======  ==============================================
+Bits      Name    Meaning
+========  ======  ==============================================
+5:0       USER    user
+12:6      FIRST   first subband
+19:13     COUNT   number of subbands minus one
+26:20     STRIDE  subband step, modulo 128
+31:27             reserved, ignored
+========  ======  ==============================================
 
 The top holds up to four queries. s_qry_tready is low while its queue is
 full.
@@ -82,25 +82,221 @@ that arrives in the same cycle as a read is served first.
 
 The register map is given in the following table.
 
-=======  ============  ====  ========  ==========================================
-Offset   Name          Type  Reset     Fields
-=======  ============  ====  ========  ==========================================
-0x000    ID            RO    0x53525301 block identifier and revision
-0x004    CONFIG        RO    0x00000404 [3:0] NUM_MACS, [7:4] slices,
-                                       [15:8] queue depth minus 4 (0)
-0x008    STATUS        W1C   0         [0] BIN_ERR, set by a window in error
-0x00C    WINDOW_COUNT  RO    0         [15:0] complete windows taken, wraps
-0x010    ERROR_COUNT   RO    0         [15:0] windows in error, wraps
-0x100    NOISE_FLOOR   RW    0         [20:0] bins above this value qualify
-0x104    SMOOTH        RW    1         [1:0] smoothing shift
-0x108    MAX_AGE       RW    3         [2:0] age at which a tap is kept last
-0x10C    TRK_CTRL      RW    0x1       [0] MERGE_EN; [1] CLEAR, write 1 to
-                                       clear every user-valid bit, reads 0;
-                                       [5:4] reserved for the displacement
-                                       margin, read 0
-0x110    USER_VALID0   RO    0         user-valid bits of users 0 to 31
-0x114    USER_VALID1   RO    0         user-valid bits of users 32 to 63
-=======  ============  ====  ========  ==========================================
+=======  ============  ====  ==========  ==========================================
+Offset   Name          Type  Reset       Fields
+=======  ============  ====  ==========  ==========================================
+0x000    ID            RO    0x53525301  block identifier and revision
+0x004    CONFIG        RO    0x00000044  [3:0] NUM_MACS, [7:4] slices
+0x008    STATUS        W1C   0           [0] BIN_ERR, set by a window in error
+0x00C    WINDOW_COUNT  RO    0           [15:0] complete windows taken, wraps
+0x010    ERROR_COUNT   RO    0           [15:0] windows in error, wraps
+0x100    NOISE_FLOOR   RW    0           [20:0] bins above this value qualify
+0x104    SMOOTH        RW    1           [1:0] smoothing shift
+0x108    MAX_AGE       RW    3           [2:0] age at which a tap is kept last
+0x10C    TRK_CTRL      RW    0x1         [0] MERGE_EN, [1] CLEAR (write 1 to
+                                         clear every user-valid bit, reads 0),
+                                         [5:4] reserved for the displacement
+                                         margin (read 0)
+0x110    USER_VALID0   RO    0           user-valid bits of users 0 to 31
+0x114    USER_VALID1   RO    0           user-valid bits of users 32 to 63
+=======  ============  ====  ==========  ==========================================
 
 Writes to read-only registers are ignored. Register fields are read back
 with the unused bits as 0.
+
+3. Outcomes where requests meet
+===============================
+
+Where two requests or events meet, the outcome is fixed as stated below, or
+the order is stated to be free. When the order is free, either outcome can
+occur and a testbench must accept both.
+
+3.1 Merge and query of one user
+-------------------------------
+
+A merge of user u runs in period M (the specification, section 2.6). The
+state that a subband of user u is built from is given in the following
+table.
+
+==============================  ==========================================
+Subband built in                List and gains used
+==============================  ==========================================
+a period before M               old state
+period M                        old state
+a period after M                new state
+==============================  ==========================================
+
+A user without a tracked list before its first merge gives zeros with
+exponent 0 in period M. A subband of another user is not affected by the
+merge. The period in which a given subband of a query is built depends on
+the query queue and on output stalls, and is not otherwise defined.
+
+3.2 Register accesses around a reset
+------------------------------------
+
+A transfer that completes before the port gates of its domain close is
+taken, and is then lost to the reset (the specification, section 4.2).
+While the clk domain is in reset, register accesses end as given in the
+following table.
+
+==============================  ==========================================
+Access                          Outcome
+==============================  ==========================================
+accepted, not yet answered      answered with SLVERR and read data 0, with
+                                no effect
+not yet accepted                held off, because AWREADY, WREADY and
+                                ARREADY are low
+==============================  ==========================================
+
+The cycle in which an answer appears is not defined.
+
+3.3 Bin-stream errors
+---------------------
+
+The error classes E1 to E5 and the recovery are defined in the
+specification, section 2.1. The outcomes are given in the following table.
+
+==============================  ==========================================
+Event                           Outcome
+==============================  ==========================================
+complete window                 WINDOW_COUNT is incremented and the
+                                candidate parity flips. A merge starts
+                                when TRK_CTRL.MERGE_EN is 1.
+E1 to E5 in a window            The window is discarded. STATUS.BIN_ERR is
+                                set and ERROR_COUNT is incremented once.
+                                No merge starts and the parity does not
+                                flip.
+bins of an errored window       They are written to the candidate set of
+                                the current parity, which the next window
+                                overwrites. A merge of the previous window
+                                reads the other set and is not affected.
+drain                           Each stream keeps tready high and discards
+                                beats until it has transferred a beat with
+                                tlast at or after the edge of the errored
+                                beats. It then holds tready low (HOLD).
+HOLD, window numbers equal      When all four streams present a valid
+                                beat, all four tready outputs rise in the
+                                same cycle and RUN resumes with bin 0.
+HOLD, window numbers differ     When all four streams present a valid
+                                beat, each stream behind the latest window
+                                number drains one more window and returns
+                                to HOLD.
+no stream valid (bubble)        no change
+reset                           Ingest starts in RUN and the next beat
+                                taken is bin 0. A window in progress at
+                                the source ends in error.
+==============================  ==========================================
+
+The latest window number is the largest of the four, where 0 counts as 4
+when 3 is also present.
+
+3.4 Query for a user without a tracked list
+-------------------------------------------
+
+A user has no tracked list while its user-valid bit is clear. A query for
+such a user gives the outcomes in the following table.
+
+==============================  ==========================================
+Case                            Outcome
+==============================  ==========================================
+no merge since reset            vectors of zeros with exponent 0
+cleared by TRK_CTRL.CLEAR       vectors of zeros with exponent 0
+TRK_CTRL.MERGE_EN at 0          A complete window writes no list, so the
+                                user stays without one.
+==============================  ==========================================
+
+Each subband still leaves as four beats, with the user and subband in
+tuser and tlast on the last beat of the query.
+
+3.5 Back-to-back windows
+------------------------
+
+Window n+1 can start in the cycle after bin 127 of window n is taken at
+edge t_last. The outcomes are given in the following table.
+
+==========================  ==============================================
+From edge                   Outcome
+==========================  ==============================================
+t_last                      Window n is complete, and window n+1 writes
+                            the other candidate set.
+t_last + 1                  Bin 0 of window n+1 can be taken. Its list
+                            starts empty in the tracker and in every slice.
+t_last + 6                  The final list of window n is held in the
+                            merge register.
+t_last + 17 to t_last + 53  The merge of window n reads the candidates of
+                            window n (the specification, section 2.6).
+t_last + 139                Window n+2 writes the set of window n again,
+                            at the earliest, after every read of the merge.
+==========================  ==============================================
+
+3.6 Register writes while a window or merge runs
+------------------------------------------------
+
+A write of NOISE_FLOOR, SMOOTH or MAX_AGE takes effect for the first bin or
+merge that samples the register after the write reaches the tracker. When
+the write and the sample fall in the same cycle, the order is free and
+either value can be used. The sampling points are given in the following
+table.
+
+=============  ===========================  ==============================
+Register       Sampled                      Effect of a write
+=============  ===========================  ==============================
+NOISE_FLOOR    by each bin, at the compare  The bins of one window can be
+               of its power                 compared with both values.
+SMOOTH         by each merge                from the next merge
+MAX_AGE        by each merge                from the next merge
+=============  ===========================  ==============================
+
+3.7 TRK_CTRL.CLEAR during a merge
+---------------------------------
+
+A write of 1 to TRK_CTRL.CLEAR clears every user-valid bit. The outcomes
+are given in the following table.
+
+==============================  ==========================================
+Case                            Outcome
+==============================  ==========================================
+no merge runs                   Every user is left without a tracked list.
+merge of user u runs            Every other user is left without a list.
+                                User u can end valid, because its merge
+                                sets the bit again when it writes the
+                                list. The order is free.
+==============================  ==========================================
+
+When the merge of user u writes after the clear, its list can rest on the
+tracked list read before the clear. Gains in the banks are not cleared, and
+they are not used while the user-valid bit is clear.
+
+3.8 Output stall
+----------------
+
+An output stall is a cycle in which m_chn_tvalid is high and m_chn_tready
+is low. The outcomes are given in the following table.
+
+==============================  ==========================================
+Event                           Outcome
+==============================  ==========================================
+beat on m_chn                   held until it is taken, and never lost
+start of a subband              only with room for its four beats reserved
+                                in the eight-beat output buffer
+subband already started         runs to its end
+bin ingest and merges           carry on at full rate
+queries                         Up to four wait in the queue, and
+                                s_qry_tready is low while it is full.
+==============================  ==========================================
+
+A stall therefore delays whole subbands. A delayed subband is built from
+the state that section 3.1 gives for the period in which it is built.
+
+3.9 Read and write in the same cycle
+------------------------------------
+
+The slave handles one access at a time. The outcome of a read and a write
+that arrive together is given in the following table.
+
+==============================  ==========================================
+Case                            Outcome
+==============================  ==========================================
+AR valid with AW and W          The write is served first, and the read
+                                returns the value after the write.
+==============================  ==========================================

@@ -264,8 +264,9 @@ cycle T_M + 8. When a merge and a reconstruction of the same user meet, the
 subband of period M therefore sees the old state and every later subband the
 new one, both for the list and for the gains.
 
-A merge uses candidates in cycles T_M + 1 to T_M + 22, which lie between
-t_last + 12 and t_last + 70. Window n+2 writes the same parity again from
+A merge uses candidates in cycles T_M + 1 to T_M + 22. Since T_M lies
+between t_last + 16 and t_last + 31, these cycles lie between t_last + 17
+and t_last + 53. Window n+2 writes the same parity again from
 t_last + 139 at the earliest, so every read of the merge comes after the
 last write of its own window and before the next write of the set.
 

@@ -1,0 +1,176 @@
+.. ===========================================================================
+.. design_review.rst    Edinal-SRS plan review findings and fixes
+.. ===========================================================================
+
+==========================
+Edinal-SRS Design Review
+==========================
+
+1. Review
+=========
+
+The plan for Edinal-SRS was reviewed against its requirements before design
+work began. Each reading was made independently and worked concrete cases
+through the plan, such as a bin stream that misses one beat, a reset during
+a register access, or a merge and a query of one user. Nothing was simulated
+or built for the review. The first review gave findings DR-1 to DR-12, and a
+second review of the plan gave SR-1 to SR-3.
+
+The severity grades are defined in the following table.
+
+========  ================================================================
+Grade     Meaning
+========  ================================================================
+high      The plan could not meet a requirement in normal operation, or a
+          planned change could not be made.
+medium    A requirement fails in a corner case, or a budget can be
+          exceeded.
+low       A result is biased, or a margin is too small for the flow.
+========  ================================================================
+
+2. Findings
+===========
+
+Each fix is stated as it now stands in the specification, whose sections
+the Fix column cites. Bench runs are named by their plusarg. The findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 33 22
+
+   * - ID
+     - Failing case
+     - Grade
+     - Fix
+     - Covered by
+   * - DR-1
+     - One 64-bit gain read per cycle starves more than four
+       multiply-accumulates per slice. With three, a subband takes 22
+       cycles and misses the 16-cycle goal.
+     - high
+     - Word h of tap i lies in bank (2i + h) mod 4, so the two words of a
+       tap are in different banks. A slice reads ceil(NUM_MACS / 4) banks
+       per cycle and leaves the others to merges. The goal holds for 4 to
+       6, and this revision builds 4 (sections 2.6 and 5.4).
+     - ``workload`` (FIGURE subband_cycles), reference model tests of the
+       bank schedule for 3 to 6
+   * - DR-2
+     - One beat missed on one stream leaves the four streams a bin apart
+       for good. A short window rewrites the candidate set that a merge is
+       reading.
+     - high
+     - Each stream has its own tready. Error classes E1 to E5 are checked,
+       every stream drains through its own tlast, and the four restart
+       together. Only a complete window starts a merge or flips the
+       candidate parity (section 2.1).
+     - ``errors``
+   * - DR-3
+     - A register access that meets a reset of the clk domain alone is
+       never answered. AXI4-Lite has no time-out, and the host waits
+       indefinitely.
+     - high
+     - The slave completes every access that it has accepted. While the
+       clk domain is in reset it answers with SLVERR and read data 0, and
+       its ready outputs are low (section 4.2).
+     - reset runs
+   * - DR-4
+     - The displacement margin, planned as a later change, puts a shift
+       select, a carry-save stage, a compare level and an enable gate into
+       the list-update loop. They add 170 to 200 ps against 60 ps of slack
+       kept.
+     - high
+     - The list-update path keeps at least 200 ps of setup slack at SS
+       after routing (section 9).
+     - tracker run records, which report the slack of the loop
+   * - DR-5
+     - Skew budgeted on mean arrivals can exceed 100 ps. Slice sinks at
+       500 to 550 ps and tracker sinks at 440 to 490 ps span 110 ps.
+     - medium
+     - One arrival window of 100 ps, ending at 590 ps, holds every sink.
+       Each partition keeps its arrivals within 40 ps, and registers on
+       port paths stay within 30 ps of their mean (section 8).
+     - insertion and skew script
+   * - DR-6
+     - The ports go on handshaking after a reset pin falls. On release a
+       ready output rises before the register behind it has left reset.
+     - medium
+     - Port outputs are gated during reset. The reset fan-out has the
+       same depth at every level, and the gates open one edge after every
+       level leaves reset (section 4.2).
+     - reset runs
+   * - DR-7
+     - The next window overwrites the list that the merge of the previous
+       window needs.
+     - medium
+     - The final list is copied into a merge register at the last list
+       update of the window (section 2.4).
+     - ``back_to_back``
+   * - DR-8
+     - An interlock between a merge and a query of the same user stalls
+       reconstruction for the whole merge.
+     - medium
+     - The merge runs in the banks that reconstruction leaves free and is
+       aligned to a period. Its write-back trails the reads, and the
+       subband of the merge period sees the old state and every later
+       subband the new one (section 2.6).
+     - ``same_user``, ``workload``
+   * - DR-9
+     - The 128-cycle bound of the merge was counted from the merge start.
+       A merge that waits 20 cycles and then reads for 128 cycles picks up
+       candidates of window n+2.
+     - medium
+     - Every merge read falls within 128 cycles after the last candidate
+       write of its window. In this design the reads lie between
+       t_last + 17 and t_last + 53 (section 2.6).
+     - assertion in the slice RTL, ``back_to_back``
+   * - DR-10
+     - Smoothing by truncation has a dead zone and a bias. With SMOOTH = 3
+       a tracked value of 20 never moves towards a new value of 27.
+     - low
+     - 2^(SMOOTH-1) is added before the shift, and SMOOTH runs from 0 to 3
+       (section 2.4).
+     - ``smooth``, reference model tests
+   * - DR-11
+     - The budget of a path between partitions left nothing for
+       uncertainty and skew.
+     - low
+     - The 1 ns is shared as 200 ps for the partition output, 350 ps for
+       the top's route, 300 ps for the partition input and 150 ps in
+       reserve (section 9).
+     - flat timing script
+   * - DR-12
+     - An outline of 160 x 340 um leaves rows of 56.4 um for the
+       partitions, at 57% utilization.
+     - low
+     - The outline is about 160 x 360 um and is set from the first
+       synthesis. The shape and the 52% utilization are given in
+       section 7.
+     - floorplan check on the trial netlist
+   * - SR-1
+     - A stream mismatch is found after streams 1 to 3 have moved into
+       window n+1, or a tlast is missing. After draining, the streams stay
+       one window apart for good.
+     - high
+     - tuser carries a 2-bit window number. In HOLD the streams compare
+       window numbers, and those behind drain one more window
+       (section 2.1).
+     - ``errors``, reference model tests
+   * - SR-2
+     - An asynchronous reset gate changes valid and ready inside the setup
+       window of the running neighbours. Neither timing nor zero-delay
+       simulation shows it.
+     - medium
+     - Assertion passes the two-flop synchronizer too. The port gates
+       close at the third edge, from registers, and the logic is reset two
+       edges later. The minimum reset lengths count these cycles
+       (section 4.2).
+     - reset runs, and timing of the gated outputs as ordinary port paths
+   * - SR-3
+     - An output stall in mid-subband holds a same-user merge beyond its
+       128-cycle bound, or overflows the gather.
+     - high
+     - The top starts a subband only with room for its whole vector
+       reserved in the output buffer. A started subband runs to its end,
+       and ingest and merges carry on (section 2.7).
+     - ``stall``
