@@ -170,10 +170,11 @@ bins of an errored window       They are written to the candidate set of
                                 the current parity, which the next window
                                 overwrites. A merge of the previous window
                                 reads the other set and is not affected.
-drain                           Each stream keeps tready high and discards
-                                beats until it has transferred a beat with
-                                tlast at or after the edge of the errored
-                                beats. It then holds tready low (HOLD).
+drain                           A stream whose errored beat had tlast
+                                holds tready low at once (HOLD). Every
+                                other stream keeps tready high, discards
+                                beats through its next tlast, and then
+                                holds.
 HOLD, window numbers equal      When all four streams present a valid
                                 beat, all four tready outputs rise in the
                                 same cycle and RUN resumes with bin 0.

@@ -70,26 +70,31 @@ of one user in bin order, with tlast on bin 127.
 The streams move in lockstep. In the RUN state all four tready outputs are
 high, and a bin is taken when all four streams transfer a beat at the same
 edge with equal tuser and tlast. A cycle in which no stream is valid is a
-bubble and changes nothing. The beats taken at one edge are checked in the
-next cycle, and the window is in error when any of the following holds:
+bubble and changes nothing. The beats on the four ports are checked in the
+cycle before the edge that takes them, so that the tready registers react at
+that edge. The window is in error when any of the following holds:
 
-- some but not all streams transferred a beat (E1);
+- some but not all streams transfer a beat (E1);
 - tuser differs between the streams (E2);
 - tlast differs between the streams (E3);
 - tlast falls on a bin other than 127, or bin 127 has no tlast (E4);
 - tuser differs from that of bin 0 of the same window (E5).
 
 An errored window is discarded. STATUS.BIN_ERR is set and ERROR_COUNT is
-incremented. Every stream then drains: it keeps tready high and discards
-beats until it has transferred a beat with tlast at or after the edge of the
-errored beats, and then holds tready low (HOLD). When all four streams are in
-HOLD and all four present a valid beat, their window numbers are compared. If
-they are equal, all four tready outputs rise together and RUN resumes with
-bin 0. Otherwise each stream whose window number is behind the latest drains
-one more window and returns to HOLD. The latest is the largest of the four
-2-bit numbers, where 0 counts as 4 when 3 is also present. The window number
-lets ingest recover when a missing beat or tlast leaves the streams one or
-more windows apart, which tuser alone cannot show.
+incremented once for the window. From the edge that takes the errored beats,
+every stream drains. A stream whose beat at that edge had tlast holds tready
+low from then on (HOLD). Every other stream keeps tready high, discards its
+beats up to and including the next one with tlast, and then holds. No beat
+that follows a stream's tlast is taken before the restart.
+
+When all four streams are in HOLD and all four present a valid beat, their
+window numbers are compared. If they are equal, all four tready outputs rise
+together and RUN resumes with bin 0. Otherwise each stream whose window
+number is behind the latest drains one more window and returns to HOLD. The
+latest is the largest of the four 2-bit numbers, where 0 counts as 4 when 3
+is also present. The window number lets ingest recover when a missing beat
+or tlast leaves the streams one or more windows apart, which tuser alone
+cannot show.
 
 After reset, ingest is in RUN and the next beat taken is bin 0. A window that
 was in progress at the source then ends in error and is recovered as above.
@@ -134,8 +139,8 @@ table.
 ======  ===========  ======================================================
 Edge    Level        Register
 ======  ===========  ======================================================
-t       slice, top   port registers (bin samples; tvalid, tuser, tlast)
-t+1     slice, top   I and Q squares; window checks
+t       slice, top   port registers (bin samples; window check result)
+t+1     slice, top   I and Q squares; bin tag
 t+2     slice, top   partial power; bin tag
 t+3     slice, top   partial power and bin tag output registers
 t+4     tracker      partial power and bin tag input registers
