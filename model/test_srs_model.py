@@ -1,0 +1,837 @@
+# =============================================================================
+# test_srs_model.py    checks of the Edinal-SRS reference model
+# =============================================================================
+
+import math
+import random
+
+import pytest
+
+import gen_case
+import srs_model as sm
+
+# =============================================================================
+# Helpers
+# =============================================================================
+
+
+def ports_with_power(power):
+    """Sum of squares over the 32 ports, greedy from the largest square."""
+    values = []
+    while power:
+        root = min(math.isqrt(power), 127)
+        values.append(root)
+        power -= root * root
+    assert len(values) <= 2 * sm.NUM_PORTS
+    values += [0] * (2 * sm.NUM_PORTS - len(values))
+    return [(values[2 * p], values[2 * p + 1]) for p in range(sm.NUM_PORTS)]
+
+
+def window_with_powers(powers):
+    powers = list(powers) + [0] * (sm.NUM_BINS - len(powers))
+    return [ports_with_power(p) for p in powers]
+
+
+def listed(candidates):
+    return [(e.delay, e.power) for e in candidates.entries if e.valid]
+
+
+def window_beats(user, number, samples=None, seed=0):
+    rng = random.Random(seed)
+    if samples is None:
+        samples = [[(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(sm.NUM_PORTS)]
+                   for _ in range(sm.NUM_BINS)]
+    tuser = number << 6 | user
+    return [[sm.Beat(sm.pack_ports(ports[8 * k:8 * k + 8]), tuser, b == sm.NUM_BINS - 1)
+             for b, ports in enumerate(samples)] for k in range(sm.NUM_SLICES)]
+
+
+def join(*parts):
+    return [sum((list(part[k]) for part in parts), []) for k in range(sm.NUM_SLICES)]
+
+
+# =============================================================================
+# Strongest-bin list
+# =============================================================================
+
+
+def slot_ties_before(entries, power):
+    for c, entry in enumerate(entries):
+        if not entry.valid or power >= entry.power:
+            return c
+    return None
+
+
+def slot_never_displace(entries, power):
+    return next((c for c, e in enumerate(entries) if not e.valid), None)
+
+
+def check_list_ties(slot_rule):
+    result = sm.strongest_bins(window_with_powers([50, 80, 80, 20, 80]), 0, slot_rule)
+    assert listed(result) == [(1, 80), (2, 80), (4, 80), (0, 50), (3, 20)]
+    assert result.decisions[:5] == [(True, 0), (True, 0), (True, 1), (True, 3), (True, 2)]
+    assert result.decisions[5:] == [(False, 0)] * (sm.NUM_BINS - 5)
+
+
+def check_noise_floor(list_fn):
+    result = list_fn(window_with_powers([100, 101, 99, 0, 5000]), 100)
+    assert listed(result) == [(4, 5000), (1, 101)]
+
+
+def check_list_overflow(slot_rule):
+    rng    = random.Random(3)
+    powers = [1000 * (n + 1) for n in range(12)]
+    rng.shuffle(powers)
+    bins   = rng.sample(range(sm.NUM_BINS), 12)
+    window = [0] * sm.NUM_BINS
+    for b, p in zip(bins, powers):
+        window[b] = p
+    samples  = window_with_powers(window)
+    result   = sm.strongest_bins(samples, 0, slot_rule)
+    expected = sorted(((b, p) for b, p in zip(bins, powers)), key=lambda x: -x[1])[:8]
+    assert listed(result) == expected
+    for entry, gains in zip(result.entries, result.gains):
+        assert gains == samples[entry.delay]
+
+
+def test_list_insertion_and_ties():
+    check_list_ties(sm.insert_slot)
+    with pytest.raises(AssertionError):
+        check_list_ties(slot_ties_before)
+
+
+def test_noise_floor():
+    check_noise_floor(sm.strongest_bins)
+    with pytest.raises(AssertionError):
+        check_noise_floor(lambda samples, floor: sm.strongest_bins(samples, floor - 1))
+
+
+def test_list_fills_and_overflows():
+    check_list_overflow(sm.insert_slot)
+    with pytest.raises(AssertionError):
+        check_list_overflow(slot_never_displace)
+
+
+def test_power_widths():
+    full   = [[(-128, -128)] * sm.NUM_PORTS] * sm.NUM_BINS
+    result = sm.strongest_bins(full, 0)
+    assert max(max(parts) for parts in result.partial_powers) == 262144 < 1 << sm.PP_W
+    assert max(result.powers) == 1048576 < 1 << sm.BP_W
+    assert listed(result) == [(b, 1048576) for b in range(8)]
+
+
+# =============================================================================
+# Merge
+# =============================================================================
+
+Tap   = sm.Tap
+Entry = sm.Entry
+
+MERGE_CASES = [
+    # match, age, clear at MAX_AGE, allocate strongest first, drop the rest
+    (
+        [Tap(True, 2, 10, 1000), Tap(True, 3, 20, 500), Tap(), Tap(True, 0, 30, 300),
+         Tap(True, 1, 40, 900), Tap(), Tap(), Tap()],
+        [Entry(True, 50, 2000), Entry(True, 10, 1500), Entry(True, 60, 800),
+         Entry(True, 40, 700), Entry(True, 70, 600), Entry(True, 80, 400),
+         Entry(True, 90, 300), Entry(True, 95, 200)],
+        1, 3,
+        [Tap(True, 0, 10, 1250), Tap(True, 0, 50, 2000), Tap(True, 0, 60, 800),
+         Tap(True, 1, 30, 300), Tap(True, 0, 40, 800), Tap(True, 0, 70, 600),
+         Tap(True, 0, 80, 400), Tap(True, 0, 90, 300)],
+        [sm.OP_SMOOTH, sm.OP_LOAD, sm.OP_LOAD, sm.OP_KEEP,
+         sm.OP_SMOOTH, sm.OP_LOAD, sm.OP_LOAD, sm.OP_LOAD],
+        [1, 0, 2, 0, 3, 4, 5, 6],
+    ),
+    # empty tracked list, two candidates, free slots cleared
+    (
+        [Tap()] * 8,
+        [Entry(True, 7, 300), Entry(True, 9, 200)] + [Entry()] * 6,
+        2, 3,
+        [Tap(True, 0, 7, 300), Tap(True, 0, 9, 200)] + [Tap()] * 6,
+        [sm.OP_LOAD, sm.OP_LOAD] + [sm.OP_CLEAR] * 6,
+        [0, 1, 0, 0, 0, 0, 0, 0],
+    ),
+    # MAX_AGE 7 clears at age 8 without wrapping, MAX_AGE 0 keeps nothing unmatched
+    (
+        [Tap(True, 7, 5, 100), Tap(True, 6, 6, 100)] + [Tap()] * 6,
+        [Entry()] * 8,
+        0, 7,
+        [Tap(), Tap(True, 7, 6, 100)] + [Tap()] * 6,
+        [sm.OP_CLEAR, sm.OP_KEEP] + [sm.OP_CLEAR] * 6,
+        [0] * 8,
+    ),
+    (
+        [Tap(True, 0, 5, 100), Tap(True, 0, 6, 100)] + [Tap()] * 6,
+        [Entry(True, 6, 164)] + [Entry()] * 7,
+        3, 0,
+        [Tap(), Tap(True, 0, 6, 108)] + [Tap()] * 6,
+        [sm.OP_CLEAR, sm.OP_SMOOTH] + [sm.OP_CLEAR] * 6,
+        [0] * 8,
+    ),
+]
+
+
+def merge_age_inclusive(tracked, entries, shift, max_age):
+    return sm.merge_taps(tracked, entries, shift, max_age - 1 if max_age else 0)
+
+
+def merge_age_wraps(tracked, entries, shift, max_age):
+    wrapped = [Tap(t.valid, t.age if t.age < 7 else -1, t.delay, t.power) for t in tracked]
+    return sm.merge_taps(wrapped, entries, shift, max_age)
+
+
+def merge_only_free_before(tracked, entries, shift, max_age):
+    taps, ops, cand = sm.merge_taps(tracked, entries, shift, max_age)
+    for i, (old, op) in enumerate(zip(tracked, ops)):
+        if op == sm.OP_LOAD and old.valid:
+            taps[i], ops[i], cand[i] = Tap(), sm.OP_CLEAR, 0
+    return taps, ops, cand
+
+
+def merge_weakest_first(tracked, entries, shift, max_age):
+    valid = [c for c in range(8) if entries[c].valid]
+    order = valid[::-1] + [c for c in range(8) if not entries[c].valid]
+    taps, ops, cand = sm.merge_taps(tracked, [entries[c] for c in order], shift, max_age)
+    return taps, ops, [order[c] for c in cand]
+
+
+def check_merge(merge_fn):
+    for tracked, entries, shift, max_age, taps, ops, cand in MERGE_CASES:
+        result = merge_fn(tracked, entries, shift, max_age)
+        assert result == (taps, ops, cand), result
+
+
+@pytest.mark.parametrize("mutant", [None, merge_age_inclusive, merge_age_wraps,
+                                    merge_only_free_before, merge_weakest_first])
+def test_merge_match_age_clear_allocate(mutant):
+    if mutant is None:
+        check_merge(sm.merge_taps)
+    else:
+        with pytest.raises(AssertionError):
+            check_merge(mutant)
+
+
+def test_merge_codes():
+    result = sm.MergeResult(0, [], [], [1, 2, 3, 0, 0, 0, 0, 3], [7, 6, 0, 0, 0, 0, 0, 5], None)
+    assert result.mg_op == 0xC039
+    assert result.mg_cand == 5 << 21 | 6 << 3 | 7
+    assert sm.Tap.from_word(Tap(True, 5, 99, 123456).word()) == Tap(True, 5, 99, 123456)
+    assert Tap(True, 5, 99, 123456).word() == 1 << 31 | 5 << 28 | 99 << 21 | 123456
+
+
+def test_merge_gains_follow_ops():
+    model   = sm.SrsModel()
+    first   = window_with_powers([0, 400, 0, 900])
+    second  = window_with_powers([0, 0, 0, 100, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 225])
+    model.feed(window_beats(9, 0, first))
+    assert model.tracked(9)[:3] == [Tap(True, 0, 3, 900), Tap(True, 0, 1, 400), Tap()]
+    assert model.gains[9][0] == first[3] and model.gains[9][2] == [(0, 0)] * 32
+
+    merges, _ = model.feed(window_beats(9, 1, second))
+    assert merges[0].ops == [sm.OP_SMOOTH, sm.OP_KEEP, sm.OP_LOAD] + [sm.OP_CLEAR] * 5
+    expected = [(sm.smooth(a, c, 1), sm.smooth(b, d, 1))
+                for (a, b), (c, d) in zip(first[3], second[3])]
+    assert model.gains[9][0] == expected
+    assert model.gains[9][1] == first[1]
+    assert model.gains[9][2] == second[19]
+    assert model.tracked(9)[:3] == [Tap(True, 0, 3, 500), Tap(True, 1, 1, 400),
+                                    Tap(True, 0, 19, 225)]
+
+    # bank word layout of slice 1, tap 2, ports 12 to 15
+    assert model.gain_word(1, 9, 5) == sm.pack_ports(second[19][12:16])
+    assert sm.word_location(9, 5) == (1, 37)
+
+
+def test_merge_enable_and_user_clear():
+    model = sm.SrsModel()
+    model.write_register(sm.REG_TRK_CTRL, 0)
+    merges, _ = model.feed(window_beats(4, 0))
+    assert merges == [None] and not model.user_valid[4]
+    assert model.read_register(sm.REG_WINDOW_COUNT) == 1
+
+    model.write_register(sm.REG_TRK_CTRL, 1)
+    model.feed(window_beats(4, 1))
+    assert model.read_register(sm.REG_USER_VALID0) == 1 << 4
+    assert model.vector(4, 3) != (0, [(0, 0)] * 32)
+
+    model.write_register(sm.REG_TRK_CTRL, 3)
+    assert model.read_register(sm.REG_TRK_CTRL) == 1
+    assert model.read_register(sm.REG_USER_VALID0) == 0
+    assert model.vector(4, 3) == (0, [(0, 0)] * 32)
+    merges, _ = model.feed(window_beats(4, 2, window_with_powers([0, 50])))
+    assert merges[0].ops == [sm.OP_LOAD] + [sm.OP_CLEAR] * 7
+
+
+def test_registers():
+    model = sm.SrsModel()
+    assert [model.read_register(a) for a in (0x000, 0x004, 0x100, 0x104, 0x108, 0x10C)] == \
+        [0x53525301, 0x404, 0, 1, 3, 1]
+    model.write_register(sm.REG_NOISE_FLOOR, 0xFFFFFFFF)
+    model.write_register(sm.REG_SMOOTH + 2, 0xFF)
+    model.write_register(sm.REG_MAX_AGE, 0xFF)
+    model.write_register(sm.REG_ID, 0)
+    assert model.read_register(sm.REG_NOISE_FLOOR) == 0x1FFFFF
+    assert model.read_register(sm.REG_SMOOTH) == 3
+    assert model.read_register(sm.REG_MAX_AGE) == 7
+    assert model.read_register(sm.REG_ID) == sm.ID_VALUE
+    assert model.read_register(0x200) == 0
+
+
+# =============================================================================
+# Smoothing
+# =============================================================================
+
+
+def smooth_truncating(value, target, shift):
+    return value + ((target - value) >> shift)
+
+
+def check_smoothing(smooth_fn):
+    assert smooth_fn(0, 3, 1) == 2 and smooth_fn(0, -3, 1) == -1 and smooth_fn(5, -9, 0) == -9
+    for shift in range(1, 4):
+        for start, target in ((0, 100), (0, -100), (127, -50), (-128, 127), (0, 1000000)):
+            value = start
+            for _ in range(200):
+                value = smooth_fn(value, target, shift)
+            assert abs(value - target) <= 1 << (shift - 1), (shift, start, target, value)
+
+
+def test_smoothing_rounding():
+    check_smoothing(sm.smooth)
+    with pytest.raises(AssertionError):
+        check_smoothing(smooth_truncating)
+
+
+def test_smoothing_stays_in_range():
+    for shift in range(4):
+        for x in range(-128, 128):
+            for t in range(-128, 128):
+                assert min(x, t) <= sm.smooth(x, t, shift) <= max(x, t)
+
+
+# =============================================================================
+# Twiddles and reconstruction
+# =============================================================================
+
+
+def twiddle_formula(m):
+    angle = 2 * math.pi * m / 128
+    return math.floor(511 * math.cos(angle) + 0.5), -math.floor(511 * math.sin(angle) + 0.5)
+
+
+def twiddle_bad_quadrant(m):
+    twr, twi = sm.twiddle(m)
+    return (twr, -twi) if m // 32 == 1 else (twr, twi)
+
+
+def check_twiddles(twiddle_fn):
+    assert list(sm.QUARTER_WAVE) == [twiddle_formula(m)[0] for m in range(33)]
+    for m in range(128):
+        twr, twi = twiddle_fn(m)
+        assert (twr, twi) == twiddle_formula(m), m
+        assert -512 <= twr < 512 and -512 <= twi < 512
+
+
+def test_twiddle_table():
+    check_twiddles(sm.twiddle)
+    with pytest.raises(AssertionError):
+        check_twiddles(twiddle_bad_quadrant)
+
+
+def reconstruct_conjugate(taps, gains, subband):
+    return sm.reconstruct(taps, gains, -subband)
+
+
+def reconstruct_sum_index(taps, gains, subband):
+    return sm.reconstruct([Tap(t.valid, t.age, (t.delay + subband) % 128, t.power) if t.valid else t
+                           for t in taps], gains, 1)
+
+
+def check_one_tap(reconstruct_fn):
+    rng   = random.Random(5)
+    gains = [[(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(32)]
+             for _ in range(8)]
+    stale = [Tap(False, 0, 17, 0)] * 7
+
+    for subband in range(128):
+        values = reconstruct_fn([Tap(True, 0, 0, 1)] + stale, gains, subband)
+        assert values == [(511 * i, 511 * q) for i, q in gains[0]]
+
+    for delay, subband in ((3, 1), (5, 77), (127, 127), (64, 3)):
+        twr, twi = twiddle_formula(subband * delay % 128)
+        values   = reconstruct_fn([Tap(True, 0, delay, 1)] + stale, gains, subband)
+        assert values == [(i * twr - q * twi, i * twi + q * twr) for i, q in gains[0]]
+
+
+@pytest.mark.parametrize("mutant", [None, reconstruct_conjugate, reconstruct_sum_index])
+def test_reconstruction_one_tap(mutant):
+    if mutant is None:
+        check_one_tap(sm.reconstruct)
+    else:
+        with pytest.raises(AssertionError):
+            check_one_tap(mutant)
+
+
+def test_reconstruction_worst_case_fits():
+    taps   = [Tap(True, 0, 1, 1)] * 8
+    gains  = [[(-128, -128)] * 32] * 8
+    values = sm.reconstruct(taps, gains, 16)
+    assert values[0] == (-8 * 2 * 128 * 361, 0)
+    assert sm.normalize(values)[0] == 9
+
+
+# =============================================================================
+# Normalization
+# =============================================================================
+
+NORMALIZE_CASES = [
+    ([2047, 0],                 0, [2047, 0]),
+    ([-2048, 5],                0, [-2048, 5]),
+    ([2048, 1],                 1, [1024, 0]),
+    ([-2049, -1],               1, [-1025, -1]),
+    ([0, 0],                    0, [0, 0]),
+    ([(1 << 21) - 1, -3],      10, [2047, -1]),
+    ([-(1 << 21), 3],          10, [-2048, 0]),
+    ([4095, -4096],             1, [2047, -2048]),
+]
+
+
+def normalize_toward_zero(pairs):
+    e, _ = sm.normalize(pairs)
+    return e, [(int(i / 2 ** e), int(q / 2 ** e)) for i, q in pairs]
+
+
+def normalize_by_abs(pairs):
+    flat = [abs(v) for pair in pairs for v in pair]
+    e    = next(e for e in range(11) if all(v >> e <= 2047 for v in flat))
+    return e, [(i >> e, q >> e) for i, q in pairs]
+
+
+def check_normalize(normalize_fn):
+    for values, e, outputs in NORMALIZE_CASES:
+        pairs = [tuple(values)] + [(0, 0)] * 31
+        assert normalize_fn(pairs) == (e, [tuple(outputs)] + [(0, 0)] * 31), values
+        mag = sm.magnitude(values)
+        assert e == max(0, mag.bit_length() - 11)
+
+
+@pytest.mark.parametrize("mutant", [None, normalize_toward_zero, normalize_by_abs])
+def test_normalization_edges(mutant):
+    if mutant is None:
+        check_normalize(sm.normalize)
+    else:
+        with pytest.raises(AssertionError):
+            check_normalize(mutant)
+
+
+# =============================================================================
+# Queries and output beats
+# =============================================================================
+
+
+def check_query(decode):
+    query = decode(sm.Query(7, 120, 5, 3).word(reserved=31))
+    assert (query.user, query.first, query.count, query.stride) == (7, 120, 5, 3)
+    assert query.subbands() == [120, 123, 126, 1, 4]
+    assert decode(0x07F << 13).count == 128
+    assert decode(0x7F << 20 | 2 << 6 | 2 << 13).subbands() == [2, 1, 0]
+
+
+def test_query_word():
+    check_query(sm.Query.decode)
+    with pytest.raises(AssertionError):
+        check_query(lambda word: sm.Query(word & 0x3F, word >> 6 & 0x7F, word >> 13 & 0x7F,
+                                          word >> 20 & 0x7F))
+
+
+def check_beats(beats_fn):
+    samples = [(p, -p - 1) for p in range(32)]
+    beats   = beats_fn(13, 100, 6, samples, True)
+    assert [b.tlast for b in beats] == [False, False, False, True]
+    assert all(b.tuser == 6 | 13 << 4 | 100 << 10 for b in beats)
+    assert beats[2].tdata >> (24 * 3) & 0xFFFFFF == (0xFFF - 19) << 12 | 19
+    assert beats[3].line() == f"{1 << 209 | beats[3].tuser << 192 | beats[3].tdata:053x}"
+    assert len(beats[0].line()) == 53
+
+
+def test_output_beats():
+    check_beats(sm.vector_beats)
+    with pytest.raises(AssertionError):
+        check_beats(lambda u, s, e, samples, last:
+                    sm.vector_beats(u, s, e, [(q, i) for i, q in samples], last))
+
+
+def test_query_of_unseen_user():
+    model = sm.SrsModel()
+    beats = model.query(sm.Query(33, 126, 3, 2).word())
+    assert len(beats) == 12 and all(b.tdata == 0 for b in beats)
+    assert [b.tuser >> 10 for b in beats[::4]] == [126, 0, 2]
+    assert all(b.tuser & 0xF == 0 and b.tuser >> 4 & 0x3F == 33 for b in beats)
+
+
+# =============================================================================
+# Ingest
+# =============================================================================
+
+
+class IngestNoWrap(sm.Ingest):
+    @staticmethod
+    def rank(number, numbers):
+        return number
+
+
+class IngestNoE5(sm.Ingest):
+    def _classes(self, entries):
+        return tuple(c for c in super()._classes(entries) if c != "E5")
+
+
+class IngestResumeAtOnce(sm.Ingest):
+    @staticmethod
+    def rank(number, numbers):
+        return 0
+
+
+class IngestTakesOneMore(sm.Ingest):
+    """tready of a stream with an errored tlast falls one edge late."""
+
+    def _take(self, entries):
+        errors = len(self.errors)
+        super()._take(entries)
+        if len(self.errors) > errors:
+            for state, queue in zip(self.states, self.queues):
+                if state == sm.HOLD and queue:
+                    queue.popleft()
+
+
+class IngestDrainsAll(sm.Ingest):
+    """Every stream drains through its next tlast, also after an errored tlast."""
+
+    def _take(self, entries):
+        super()._take(entries)
+        self.states = [sm.DRAIN if s == sm.HOLD else s for s in self.states]
+
+
+class IngestCountsRealign(sm.Ingest):
+    """A window drained while realigning counts as an error."""
+
+    def _realign(self, behind):
+        super()._realign(behind)
+        self.errors.append(sm.BinError(("E3",), 0, 0))
+
+
+def windows_of(users_numbers, seed=1):
+    return [window_beats(u, n, seed=seed + k) for k, (u, n) in enumerate(users_numbers)]
+
+
+def edit(window, stream, index, **changes):
+    beat = window[stream][index]
+    window[stream][index] = sm.Beat(changes.get("tdata", beat.tdata),
+                                    changes.get("tuser", beat.tuser),
+                                    changes.get("tlast", beat.tlast))
+
+
+def ingest_scenarios():
+    scenarios = {}
+
+    # clean windows with idle cycles between and inside
+    w = windows_of([(1, 0), (2, 1)])
+    for stream in w[1]:
+        stream.insert(40, None)
+    scenarios["clean"] = (join(w[0], [[None] * 3] * 4, w[1]), [1, 2], [])
+
+    # E1: one stream idle while the others move
+    w = windows_of([(1, 0), (2, 1)])
+    w[0][2].insert(30, None)
+    scenarios["E1"] = (join(*w), [2], [("E1",)])
+
+    # E2: tuser differs on one stream
+    w = windows_of([(1, 0), (2, 1)])
+    edit(w[0], 3, 5, tuser=1 << 6 | 1)
+    scenarios["E2"] = (join(*w), [2], [("E2", "E5")])
+
+    # E3 and E4: one stream has tlast early
+    w = windows_of([(1, 0), (2, 1)])
+    edit(w[0], 1, 50, tlast=True)
+    scenarios["E3"] = (join(*w), [2], [("E3", "E4")])
+
+    # E4: all streams end early, then bin 127 without tlast
+    w = windows_of([(1, 0), (2, 1), (3, 2)])
+    for k in range(4):
+        w[0][k] = w[0][k][:100]
+        edit(w[0], k, 99, tlast=True)
+        w[1][k] += w[1][k][:2]
+        edit(w[1], k, 127, tlast=False)
+        edit(w[1], k, 129, tlast=True)
+    scenarios["E4"] = (join(*w), [3], [("E4",), ("E4",)])
+
+    # E5: tuser changes on all streams mid-window
+    w = windows_of([(1, 0), (2, 1)])
+    for k in range(4):
+        edit(w[0], k, 64, tuser=9)
+    scenarios["E5"] = (join(*w), [2], [("E5",)])
+
+    # lost tlast: stream 2 runs a window ahead, the others drain one more
+    w = windows_of([(1, 0), (2, 1), (3, 2), (4, 3)])
+    edit(w[0], 2, 127, tlast=False)
+    scenarios["lost tlast"] = (join(*w), [3, 4], [("E3", "E4")])
+
+    # lost tlast across the wrap of the window number
+    w = windows_of([(1, 2), (2, 3), (3, 0), (4, 1)])
+    edit(w[0], 2, 127, tlast=False)
+    scenarios["lost tlast wrap"] = (join(*w), [3, 4], [("E3", "E4")])
+
+    # lost beat: the streams stay on the same window number
+    w = windows_of([(1, 0), (2, 1)])
+    del w[0][1][60]
+    scenarios["lost beat"] = (join(*w), [2], [("E3", "E4")])
+
+    # start in the middle of a window, as after reset
+    w = windows_of([(1, 0), (2, 1)])
+    scenarios["mid-window"] = (join([s[40:] for s in w[0]], w[1]), [2], [("E4",)])
+
+    return scenarios
+
+
+def check_ingest(ingest_cls):
+    for name, (streams, users, classes) in ingest_scenarios().items():
+        ingest = ingest_cls()
+        windows, errors = ingest.feed(streams)
+        assert [w.user for w in windows] == users, name
+        assert [e.classes for e in errors] == classes, name
+        assert ingest.mode == sm.RUN, name
+
+
+INGEST_MUTANTS = [IngestNoWrap, IngestNoE5, IngestResumeAtOnce, IngestTakesOneMore,
+                  IngestDrainsAll]
+
+
+@pytest.mark.parametrize("mutant", [None] + INGEST_MUTANTS)
+def test_ingest_errors_and_recovery(mutant):
+    if mutant is None:
+        check_ingest(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check_ingest(mutant)
+
+
+def rebuilt(window):
+    return [[sm.pack_ports(ports[8 * k:8 * k + 8]) for ports in window.samples] for k in range(4)]
+
+
+def check_window_content(ingest_cls):
+    # clean window
+    streams = window_beats(12, 2, seed=8)
+    windows, _ = ingest_cls().feed(streams)
+    assert rebuilt(windows[0]) == [[beat.tdata for beat in stream] for stream in streams]
+    assert (windows[0].user, windows[0].number) == (12, 2)
+
+    # after a restart, bin 0 is the beats presented in HOLD
+    streams, _, _ = ingest_scenarios()["lost beat"]
+    windows, _ = ingest_cls().feed(streams)
+    expected = windows_of([(1, 0), (2, 1)])[1]
+    assert len(windows) == 1
+    assert rebuilt(windows[0]) == [[beat.tdata for beat in stream] for stream in expected]
+
+
+@pytest.mark.parametrize("mutant", [None, IngestTakesOneMore])
+def test_ingest_window_content(mutant):
+    if mutant is None:
+        check_window_content(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check_window_content(mutant)
+
+
+def check_hold_after_tlast(ingest_cls):
+    # stream 1 ends early at bin 50; all streams offer bin 51 next
+    w = windows_of([(1, 0), (2, 1)])
+    edit(w[0], 1, 50, tlast=True)
+    ingest = ingest_cls()
+    _, errors = ingest.feed([stream[:52] for stream in w[0]])
+    assert [e.classes for e in errors] == [("E3", "E4")]
+    assert [(e.bin, e.tuser) for e in errors] == [(50, 1)]
+    assert ingest.tready == [True, False, True, True]
+    assert list(ingest.queues[1]) == [w[0][1][51]]
+    assert not any(ingest.queues[k] for k in (0, 2, 3))
+
+    # streams 0, 2 and 3 drain through bin 127, stream 1 presents bin 51
+    ingest.feed([stream[52:] for stream in w[0]])
+    assert ingest.tready == [False] * 4
+    assert list(ingest.queues[1])[:1] == [w[0][1][51]]
+
+    # window numbers 0 and 1: stream 1 drains one more window, then all restart
+    windows, errors = ingest.feed(w[1])
+    assert [x.user for x in windows] == [2] and errors == []
+    assert ingest.realigns == [(1,)]
+    assert ingest.tready == [True] * 4
+
+
+@pytest.mark.parametrize("mutant", [None, IngestTakesOneMore, IngestDrainsAll])
+def test_ingest_hold_after_tlast(mutant):
+    if mutant is None:
+        check_hold_after_tlast(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check_hold_after_tlast(mutant)
+
+
+def check_counters(ingest_cls):
+    model = sm.SrsModel()
+    model.ingest = ingest_cls()
+    streams, _, _ = ingest_scenarios()["lost tlast"]
+    model.feed(streams)
+    assert model.ingest.realigns == [(0, 1, 3)]
+    assert model.read_register(sm.REG_STATUS) == 1
+    assert model.read_register(sm.REG_ERROR_COUNT) == 1
+    assert model.read_register(sm.REG_WINDOW_COUNT) == 2
+    model.write_register(sm.REG_STATUS, 0)
+    assert model.read_register(sm.REG_STATUS) == 1
+    model.write_register(sm.REG_STATUS, 1)
+    assert model.read_register(sm.REG_STATUS) == 0
+
+    # two errored windows count twice
+    streams, _, _ = ingest_scenarios()["E4"]
+    model.feed(streams)
+    assert model.read_register(sm.REG_ERROR_COUNT) == 3
+    assert model.read_register(sm.REG_WINDOW_COUNT) == 3
+
+
+@pytest.mark.parametrize("mutant", [None, IngestCountsRealign])
+def test_ingest_counters_and_status(mutant):
+    if mutant is None:
+        check_counters(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check_counters(mutant)
+
+
+def check_holds_across_calls(ingest_cls):
+    w = windows_of([(1, 0), (2, 1)])
+    edit(w[0], 0, 20, tlast=True)
+    ingest = ingest_cls()
+    ingest.feed(join(w[0]))
+    assert ingest.mode == sm.DRAIN
+    assert ingest.tready == [False] * 4
+    assert list(ingest.queues[0])[:1] == [w[0][0][21]]
+    windows, _ = ingest.feed(join(w[1]))
+    assert [x.user for x in windows] == [2]
+
+
+@pytest.mark.parametrize("mutant", [None, IngestTakesOneMore])
+def test_ingest_holds_across_calls(mutant):
+    if mutant is None:
+        check_holds_across_calls(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check_holds_across_calls(mutant)
+
+
+# =============================================================================
+# Gain-bank schedule
+# =============================================================================
+
+
+def schedule_all_at_once(num_macs):
+    cycles = sm.gain_schedule(num_macs)
+    reads  = [r for c in cycles for r in c.reads]
+    for c in cycles:
+        c.reads = []
+    cycles[0].reads = reads
+    return cycles
+
+
+def schedule_one_bank(num_macs):
+    cycles = sm.gain_schedule(num_macs)
+    reads  = [r for c in cycles for r in c.reads]
+    for n, c in enumerate(cycles):
+        c.reads = reads[n:n + 1]
+    return cycles
+
+
+def schedule_gain_twice(num_macs):
+    cycles = sm.gain_schedule(num_macs)
+    cycles[-1].gains = cycles[-1].gains[:-1] + cycles[0].gains[:1]
+    return cycles
+
+
+def schedule_late_read(num_macs):
+    cycles = sm.gain_schedule(num_macs)
+    cycles[1].reads, cycles[2].reads = cycles[2].reads, cycles[1].reads
+    return cycles
+
+
+@pytest.mark.parametrize("num_macs, cycles", [(3, 22), (4, 16), (5, 13), (6, 11)])
+def test_gain_schedule(num_macs, cycles):
+    schedule = sm.gain_schedule(num_macs, user=37)
+    assert len(schedule) == cycles
+    sm.check_gain_schedule(schedule, num_macs, user=37)
+    with pytest.raises(AssertionError):
+        sm.check_gain_schedule(sm.gain_schedule(num_macs, user=36), num_macs, user=37)
+
+
+@pytest.mark.parametrize("mutant", [schedule_all_at_once, schedule_gain_twice, schedule_late_read])
+@pytest.mark.parametrize("num_macs", [3, 4, 5, 6])
+def test_gain_schedule_rejects(mutant, num_macs):
+    with pytest.raises(AssertionError):
+        sm.check_gain_schedule(mutant(num_macs), num_macs)
+
+
+@pytest.mark.parametrize("num_macs", [5, 6])
+def test_gain_schedule_needs_two_banks(num_macs):
+    with pytest.raises(AssertionError):
+        sm.check_gain_schedule(schedule_one_bank(num_macs), num_macs)
+
+
+def test_merge_schedule_every_alignment():
+    for t_last in range(1000, 1000 + 2 * sm.PERIOD):
+        sm.check_merge_schedule(t_last)
+
+
+@pytest.mark.parametrize("start", [lambda t: t + 16, lambda t: t + 17,
+                                   lambda t: math.ceil(t / 16) * 16])
+def test_merge_schedule_rejects(start):
+    with pytest.raises(AssertionError):
+        for t_last in range(1000, 1000 + 2 * sm.PERIOD):
+            sm.check_merge_schedule(t_last, start)
+
+
+# =============================================================================
+# Replay case
+# =============================================================================
+
+
+def check_case_files(case, directory):
+    for name in ("bins", "qry", "out"):
+        lines = (directory / f"model_case_{name}.hex").read_text().splitlines()
+        assert lines == case[name], name
+
+
+def test_case_files_are_current():
+    case = gen_case.build_case()
+    check_case_files(case, gen_case.CASE_DIR)
+    line = case["out"][100]
+    case["out"][100] = line[:-1] + ("1" if line[-1] == "0" else "0")
+    with pytest.raises(AssertionError):
+        check_case_files(case, gen_case.CASE_DIR)
+
+
+def test_case_content():
+    case  = gen_case.build_case()
+    lines = case["bins"]
+    assert 6 * 128 <= len(lines) <= 10 * 128 and len(lines) % 128 == 0
+    assert all(len(line) == 136 and int(line, 16) >> 521 == 0 for line in lines)
+    assert all(len(line) == 8 for line in case["qry"])
+    assert all(len(line) == 53 and int(line, 16) >> 210 == 0 for line in case["out"])
+
+    users = [int(line, 16) >> 512 & 0x3F for line in lines[::128]]
+    assert len(set(users)) >= 4 and max(users.count(u) for u in users) >= 3
+    assert gen_case.case_events(case["merges"]) >= gen_case.REQUIRED_EVENTS
+    with pytest.raises(AssertionError):
+        assert gen_case.case_events(case["merges"][:2]) >= gen_case.REQUIRED_EVENTS
+
+    queries = [sm.Query.decode(int(word, 16)) for word in case["qry"]]
+    assert any(q.stride > 1 and q.first + (q.count - 1) * q.stride >= 128 for q in queries)
+    assert any(not case["model"].user_valid[q.user] for q in queries)
+    assert sum(q.count for q in queries) * 4 == len(case["out"])
+    assert sum(int(line, 16) >> 209 for line in case["out"]) == len(queries)
