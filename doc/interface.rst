@@ -148,7 +148,30 @@ not yet accepted                held off, because AWREADY, WREADY and
                                 ARREADY are low
 ==============================  ==========================================
 
-The cycle in which an answer appears is not defined.
+The slave accepts a write when AWVALID and WVALID are both high while it
+is idle, raising AWREADY and WREADY together for one cycle, and accepts a
+read only when no write is waiting. An access to a register of the top is
+answered three axil_clk cycles after it is accepted, and an access to a
+tracker register four cycles after it.
+
+The rules at each reset are given in the following table. Edge 1 is the
+first edge of the domain's own clock that samples its reset pin low.
+
+==============================  ==========================================
+Event                           Outcome
+==============================  ==========================================
+clk domain gate closes          An outstanding access is answered at the
+                                next axil_clk edge with SLVERR and read
+                                data 0. An access that took effect in the
+                                cycle before is undone by the reset.
+axil_clk domain gate closes     No new access starts in the clk domain.
+                                An access already started there takes
+                                effect, and its response is dropped.
+both gates open again           The request and acknowledge toggles are
+                                equal, so no access is replayed. The
+                                first access is accepted in the first
+                                cycle in which both gates are open.
+==============================  ==========================================
 
 3.3 Bin-stream errors
 ---------------------
@@ -279,7 +302,7 @@ Event                           Outcome
 ==============================  ==========================================
 beat on m_chn                   held until it is taken, and never lost
 start of a subband              only with room for its four beats reserved
-                                in the eight-beat output buffer
+                                in the twelve-beat output buffer
 subband already started         runs to its end
 bin ingest and merges           carry on at full rate
 queries                         Up to four wait in the queue, and

@@ -288,8 +288,11 @@ Port p of the beat is at ``tdata[24p+23:24p]``, with I in the low 12 bits
 and Q in the high 12 bits. ``tuser[3:0]`` is e, ``tuser[9:4]`` the user and
 ``tuser[16:10]`` the subband. tlast is high on the last beat of a query.
 
-The top starts a subband only when its output buffer (eight beats) has room
-reserved for the whole vector. Once started, a subband runs to its end, so
+The top starts a subband only when its output buffer has room reserved for
+the whole vector. A reservation is made in the cycle with phase 7 before the
+period and released as the beats leave, about 37 cycles later, so three
+subbands hold reservations at once with back-to-back queries and the buffer
+has twelve beats. Once started, a subband runs to its end, so
 an output stall delays whole subbands and never splits one. Ingest and
 merges carry on at full rate during a stall.
 
