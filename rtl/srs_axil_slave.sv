@@ -74,7 +74,7 @@ module srs_axil_slave (
   assign idle         = !write_ready && !read_ready && !busy && !bvalid_q && !rvalid_q;
   assign write_accept = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
   assign read_accept  = s_axil_arvalid && s_axil_arready;
-  assign answer       = busy && (!core_open_seen || (ack_seen == req_toggle));
+  assign answer       = busy && (!core_open || (ack_seen == req_toggle));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -150,10 +150,12 @@ module srs_axil_slave (
   assign s_axil_bresp = {slave_error, 1'b0};
   assign s_axil_rresp = {slave_error, 1'b0};
 
+  // The core gate is read without the extra register here, so that an
+  // answer given after the gate has closed is always SLVERR.
   always_ff @(posedge clk) begin
     if (answer) begin
-      slave_error  <= !core_open_seen;
-      s_axil_rdata <= core_open_seen ? ack_rdata : '0;
+      slave_error  <= !core_open;
+      s_axil_rdata <= core_open ? ack_rdata : '0;
     end
   end
 

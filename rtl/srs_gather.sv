@@ -149,7 +149,7 @@ module srs_gather
   // Assertions
   // --------------------------------------------------------------------------
   results_on_time: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     result_valid == {NUM_SLICES{start}}
   );
 

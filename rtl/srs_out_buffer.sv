@@ -137,17 +137,17 @@ module srs_out_buffer
   // Assertions
   // --------------------------------------------------------------------------
   reserve_with_room: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     reserve |-> room
   );
 
   push_never_overflows: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     push |-> ((count != COUNT_W'(ENTRIES)) || pop)
   );
 
   held_within_reserved: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     (CREDIT_W'(count) + CREDIT_W'(out_valid)) <= (CREDIT_W'(BEATS) - free)
   );
 

@@ -160,12 +160,12 @@ module srs_reg_bank
   // Assertions
   // --------------------------------------------------------------------------
   tracker_answers_in_two: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     $past(rb_valid, 2) |-> rb_rvalid
   );
 
   tracker_answers_once: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     rb_rvalid |-> tracker_busy
   );
 

@@ -1,0 +1,52 @@
+# ============================================================================
+# srs_slice.shift.sdc    antenna slice constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name clk -period 10000 [get_ports clk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan enable is held high, so the flip-flops shift their chains.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late  -cell_delay -net_delay 1.05
+
+# The gain banks have a typical view only, so they carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+# Timing views are written with TIMING_VIEWS set, because a driver on the
+# clock port would add its delay to every arc of the view.
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+set_load 5.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Partition budget on clk
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+set_input_delay  {*}$outside -max 700 $inputs
+set_input_delay  {*}$outside -min 0   $inputs
+set_output_delay {*}$outside -max 800 $outputs
+set_output_delay {*}$outside -min 0   $outputs
