@@ -50,3 +50,13 @@ set_input_delay  {*}$outside -max 700 $inputs
 set_input_delay  {*}$outside -min 0   $inputs
 set_output_delay {*}$outside -max 800 $outputs
 set_output_delay {*}$outside -min 0   $outputs
+
+# ----------------------------------------------------------------------------
+# List update
+# ----------------------------------------------------------------------------
+# The single-cycle list update keeps 200 ps of setup slack for the
+# displacement margin planned as a later change, so its paths are held to
+# 800 ps instead of the period.
+set list_state [get_cells {u_list.list_* u_list.bin_power* u_list.bin_qualifies*}]
+set list_next  [get_cells {u_list.list_* u_list.dec_*}]
+set_max_delay 800 -from $list_state -to $list_next

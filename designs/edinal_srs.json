@@ -66,9 +66,11 @@
     "plusargs": [
       "+test=workload",
       "+test=errors",
+      "+test=errors +seed=2",
       "+test=reset",
       "+test=same_user",
       "+test=back_to_back",
+      "+test=back_to_back +seed=2",
       "+test=smooth",
       "+test=stall",
       "+test=regs",
