@@ -1,0 +1,52 @@
+# ============================================================================
+# config.mk    edinal_srs floorplan and placement settings
+# ============================================================================
+
+export PROJECT_DIR            ?= $(realpath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS           ?= $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME             = edinal_srs
+export DESIGN_NICKNAME         = edinal_srs
+export PLATFORM                = asap7
+export CORNER                  = WC
+export ASAP7_USE_VT            = RVT LVT SLVT
+
+export SDC_FILE               ?= $(PROJECT_DIR)/constraints/edinal_srs.func.sdc
+
+# Partitions as hard macros, from their placed views at the slow corner
+export ADDITIONAL_LEFS         = $(PROJECT_DIR)/build/srs_slice/views/srs_slice.lef \
+                                 $(PROJECT_DIR)/build/srs_tracker/views/srs_tracker.lef
+export ADDITIONAL_LIBS         = $(PROJECT_DIR)/build/srs_slice/views/srs_slice_slow.lib \
+                                 $(PROJECT_DIR)/build/srs_tracker/views/srs_tracker_slow.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline follows from the partitions' sizes.
+export TOP_STRIP               = 5
+export TOP_CHANNEL             = 10
+export CORE_MARGIN             = 1.08
+
+export PRE_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/size_top.tcl
+export FOOTPRINT_TCL           = $(FLOW_SCRIPTS)/pins_top.tcl
+export POST_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL     = $(FLOW_SCRIPTS)/macros_top.tcl
+export MACRO_PLACE_HALO        = 1 1
+export MACRO_ROWS_HALO_X       = 1
+export MACRO_ROWS_HALO_Y       = 1
+
+export PDN_TCL                 = $(FLOW_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL            = $(FLOW_SCRIPTS)/write_floorplan_def.tcl
+export PRE_FINAL_REPORT_TCL    = $(FLOW_SCRIPTS)/top_layer_rc.tcl
+
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export PLACE_DENSITY_LB_ADDON  = 0.15
+export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl

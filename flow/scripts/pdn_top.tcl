@@ -1,0 +1,81 @@
+# ============================================================================
+# pdn_top.tcl    top grid, M8/M9 mesh down to the partitions' M6
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Mesh and the top's own cells
+# ----------------------------------------------------------------------------
+# M5 and M6 stop at the partitions, whose abstracts block M1 to M6; they
+# carry the channels, the strips and the middle row's east part. M7 stays
+# free for the buses that cross the slices.
+#
+# M8 straps are 0.48 um wide and sit in the gaps between M6 pairs: from
+# 0.5 um up, M8 needs 0.5 um or more of spacing to the M8 pads of the
+# M6-to-M9 stacks, and a wider strap cost up to a third of the stacks.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 0.48  -spacing 2.22  -pitch 5.4  -offset 1.92
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Stacks from M6 to M9 pass M7 and M8
+# V6 arrays need a cut pitch of 0.078 um and V8 arrays 0.114 um to keep
+# the deck's spacing; the larger one serves the whole stack.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# Their supply pins are M6 straps, reached from M9 by the same stacks. Each
+# partition gets M8 pairs of its own in the gaps between its M6 pairs, which
+# follow its orientation.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] } {
+    continue
+  }
+
+  set rails {}
+  foreach pin {VDD VSS} {
+    foreach mpin [[$master findMTerm $pin] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [[$box getTechLayer] getName] eq "M6" } {
+          lappend rails [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+        }
+      }
+    }
+  }
+  set rails [lsort -real $rails]
+  set height [expr { [$master getHeight] / double($dbu) }]
+  if { [$inst getOrient] eq "MX" } {
+    set rails [lsort -real [lmap rail $rails { expr { $height - $rail } }]]
+  }
+
+  # A pair of 0.48 um straps 2.22 um apart, centred in each gap
+  set pitch [expr { [lindex $rails 2] - [lindex $rails 0] }]
+  set gap   [expr { ([lindex $rails 1] + [lindex $rails 2]) / 2 }]
+  set name  [$inst getName]
+  define_pdn_grid -name $name -voltage_domains CORE -macro -instances [list "^${name}$"] \
+    -halo {0 0 0 0}
+  add_pdn_stripe -grid $name -layer M8 -width 0.48 -spacing 2.22 -pitch $pitch \
+    -offset [expr { $gap - 1.59 }]
+  add_pdn_connect -grid $name -layers {M6 M9} -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch {0.114 0.114}
+}

@@ -1,0 +1,8 @@
+# ============================================================================
+# top_layer_rc.tcl    resistance of the top's M8 and M9 straps
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of a grid that reaches them; these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
