@@ -21,7 +21,9 @@ flow_views   = build/$(1)/views
 # ----------------------------------------------------------------------------
 # The stock flow on one level
 # ----------------------------------------------------------------------------
-flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Its steps run one after the other (-j1), also under make -j, which would
+# start a stage before the one it reads from.
+flow_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(call flow_layout,$(1)) \
@@ -62,20 +64,24 @@ $(eval $(call flow_place_rule,edinal_srs,\
 # Partition views
 # ----------------------------------------------------------------------------
 # One corner a session, so that each view keeps its own clock-to-output.
+# The platform names its corners WC, TC and BC.
+FLOW_VIEW_CORNERS := slow:WC typical:TC fast:BC
+
+flow_view_files = $(call flow_views,$(1))/$(1).lef \
+  $(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_views,$(1))/$(1)_$(firstword $(subst :, ,$(corner))).lib)
+
 define flow_views_rule
-$(call flow_views,$(1))/$(1).lef $(call flow_views,$(1))/$(1)_slow.lib \
-    $(call flow_views,$(1))/$(1)_fast.lib &: build/$(1)/layout/3_place.def \
-    flow/scripts/write_views.tcl
+$(call flow_view_files,$(1)) &: build/$(1)/layout/3_place.def flow/scripts/write_views.tcl
 	mkdir -p $(call flow_views,$(1))
+	$(foreach corner,$(FLOW_VIEW_CORNERS),
 	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views_slow CORNER=WC VIEW_CORNER=slow \
-	  VIEW_DIR=$(CURDIR)/$(call flow_views,$(1))
-	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views_fast CORNER=BC VIEW_CORNER=fast \
-	  VIEW_DIR=$(CURDIR)/$(call flow_views,$(1))
+	  RUN_LOG_NAME_STEM=views_$(firstword $(subst :, ,$(corner))) \
+	  CORNER=$(lastword $(subst :, ,$(corner))) \
+	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) \
+	  VIEW_DIR=$(CURDIR)/$(call flow_views,$(1)))
 
 .PHONY: views-$(1)
-views-$(1): $(call flow_views,$(1))/$(1).lef
+views-$(1): $(call flow_view_files,$(1))
 endef
 
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views_rule,$(level))))

@@ -13,7 +13,9 @@ from pathlib import Path
 # Plan per level
 # ----------------------------------------------------------------------------
 # Pin rules: (name prefixes, edge, layer). The first rule that matches a
-# pin applies. Parts: prefix groups that follow each other along an edge.
+# pin applies. Parts: prefix groups that follow each other along an edge,
+# west to east on a south or north edge, south to north on a west or east
+# edge.
 PLAN = {
     "srs_slice": {
         "kind": "partition",
@@ -37,11 +39,11 @@ PLAN = {
         "memories": 1,
         "memory_place": "west",
         "pins": [
-            (("pp_in0", "pp_in1", "dec0_", "dec1_", "mg_"), "S", "M5"),
-            (("pp_in2", "pp_in3", "dec2_", "dec3_", "tw_"), "N", "M5"),
+            (("pp_in0", "pp_in1", "dec0_", "dec1_"), "S", "M5"),
+            (("pp_in2", "pp_in3", "dec2_", "dec3_"), "N", "M5"),
             (("",), "E", "M4"),
         ],
-        "parts": None,
+        "parts": ("E", [("mg_",), ("tag_", "sb_", "rb_"), ("tw_",)]),
         "scan_chains": 2,
     },
     "edinal_srs": {
@@ -59,10 +61,12 @@ PLAN = {
     },
 }
 
-MAX_CHANNEL_UM  = 12.0
-STRIP_RANGE_UM  = (4.0, 6.5)
-MIN_PIN_ROOM_UM = 10.0
-LAYER_ORDER     = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+MAX_CHANNEL_UM    = 12.0
+STRIP_RANGE_UM    = (4.0, 6.5)
+MIN_PIN_ROOM_UM   = 10.0
+TOP_ASPECT_RANGE  = (1.6, 2.4)
+LOGIC_UTIL_RANGE  = (45.0, 65.0)
+LAYER_ORDER       = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # Side of a pin edge after an orientation, for pins drawn on side W, E, S, N
 TURN = {
@@ -145,6 +149,7 @@ class Layout:
     pins: dict = field(default_factory=dict)
     special_layers: set = field(default_factory=set)
     nets: dict = field(default_factory=dict)
+    regions: dict = field(default_factory=dict)
 
 
 def statements(text, section):
@@ -169,6 +174,11 @@ def read_def(path):
     layout.rows = [(int(x) / scale, int(y) / scale, (int(x) + int(count) * int(step)) / scale)
                    for x, y, count, step in
                    re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+
+    for statement in statements(text, "REGIONS"):
+        name = statement.split()[1]
+        corners = [int(value) / scale for value in re.findall(r"-?\d+", statement.split(None, 2)[2])]
+        layout.regions[name] = [tuple(corners[index:index + 4]) for index in range(0, len(corners) - 3, 4)]
 
     for statement in statements(text, "COMPONENTS"):
         words = statement.split()
@@ -334,14 +344,16 @@ def check_pins(layout, plan, report):
 
     if plan["parts"]:
         edge, groups = plan["parts"]
+        axis = "x" if edge in ("S", "N") else "y"
         spans = []
         for prefixes in groups:
-            xs = [pin["x"] for name, pin in layout.pins.items()
-                  if pin["x"] is not None and any(name.startswith(prefix) for prefix in prefixes)]
-            spans.append((min(xs), max(xs)) if xs else None)
+            places = [pin[axis] for name, pin in layout.pins.items()
+                      if pin[axis] is not None and any(name.startswith(prefix) for prefix in prefixes)]
+            spans.append((min(places), max(places)) if places else None)
         ordered = all(a is not None and b is not None and a[1] < b[0]
                       for a, b in zip(spans, spans[1:]))
-        report.check(ordered, "pins", f"edge {edge} parts west to east: "
+        direction = "west to east" if axis == "x" else "south to north"
+        report.check(ordered, "pins", f"edge {edge} parts {direction}: "
                      + ", ".join("/".join(group) for group in groups))
 
 
@@ -383,6 +395,11 @@ def check_top(layout, masters, report):
                  + f" um, at most {MAX_CHANNEL_UM:.0f}")
 
     die = layout.die
+    aspect = (die[3] - die[1]) / (die[2] - die[0])
+    report.check(TOP_ASPECT_RANGE[0] <= aspect <= TOP_ASPECT_RANGE[1], "outline",
+                 f"{die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, {aspect:.2f} times as tall as wide, "
+                 f"plan {TOP_ASPECT_RANGE[0]:.1f} to {TOP_ASPECT_RANGE[1]:.1f}")
+
     strips = {"W": min(box[0] for box in boxes.values()) - die[0],
               "E": die[2] - max(boxes[name][2] for name in slices),
               "S": rows[0][1] - die[1], "N": die[3] - rows[-1][3]}
@@ -412,6 +429,43 @@ def check_top(layout, masters, report):
                     and not box[1] <= pin["y"] <= box[3]:
                 astray.append(pin_name)
     report.check(not astray, "pins", f"{len(astray)} bin stream pins beside another slice")
+
+    check_logic(layout, masters, tracker, report)
+
+
+def check_logic(layout, masters, tracker, report):
+    # Top logic in the middle row east of the tracker: the fence if the
+    # layout has one, else the whole row east of the tracker
+    die = layout.die
+    if layout.regions:
+        name, region = next(iter(layout.regions.items()))
+        box = region[0]
+        where = f"fence {name}"
+    else:
+        box = (tracker[2], tracker[1], die[2], tracker[3])
+        where = "middle row east of the tracker"
+    report.check(box[0] >= tracker[2] and box[1] >= tracker[1] - 0.01 and box[3] <= tracker[3] + 0.01,
+                 "logic", f"{where} at {box[0]:.1f} {box[1]:.1f} {box[2]:.1f} {box[3]:.1f} um, "
+                 "in the middle row east of the tracker")
+
+    # Buffers, inverters and taps may stand outside: port buffers in the
+    # strips, repeaters in the channels
+    outside = []
+    area = 0.0
+    for name, component in layout.components.items():
+        master = masters[component[0]]
+        if master.kind.startswith("BLOCK") or component[1] is None:
+            continue
+        inside = box[0] - 0.001 <= component[1] < box[2] and box[1] - 0.001 <= component[2] < box[3]
+        if inside:
+            area += master.width * master.height
+        elif master.kind == "CORE" and not master.name.startswith(("BUF", "INV")):
+            outside.append(name)
+    report.check(not outside, "logic", f"{len(outside)} logic cells outside it"
+                 + (f", such as {outside[0]}" if outside else ""))
+    utilization = 100.0 * area / ((box[2] - box[0]) * (box[3] - box[1]))
+    report.check(LOGIC_UTIL_RANGE[0] <= utilization <= LOGIC_UTIL_RANGE[1], "logic",
+                 f"{utilization:.1f}% of it used, plan {LOGIC_UTIL_RANGE[0]:.0f} to {LOGIC_UTIL_RANGE[1]:.0f}%")
 
 
 def check_scan(layout, plan, report):

@@ -12,6 +12,7 @@ export CORNER                  = WC
 export ASAP7_USE_VT            = RVT LVT SLVT
 
 export SDC_FILE               ?= $(PROJECT_DIR)/constraints/edinal_srs.func.sdc
+export PROJECT_SDC           := $(SDC_FILE)
 
 # Partitions as hard macros, from their placed views at the slow corner
 export ADDITIONAL_LEFS         = $(PROJECT_DIR)/build/srs_slice/views/srs_slice.lef \
@@ -22,9 +23,12 @@ export ADDITIONAL_LIBS         = $(PROJECT_DIR)/build/srs_slice/views/srs_slice_
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline follows from the partitions' sizes.
+# The outline follows from the partitions' sizes. A fence holds the top's
+# own cells east of the tracker; the lane between them takes the repeaters
+# of the tracker's broadcasts, which leave on its east edge.
 export TOP_STRIP               = 5
 export TOP_CHANNEL             = 10
+export TOP_LANE                = 5
 export CORE_MARGIN             = 1.08
 
 export PRE_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/size_top.tcl
@@ -32,6 +36,7 @@ export FOOTPRINT_TCL           = $(FLOW_SCRIPTS)/pins_top.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 export MACRO_PLACEMENT_TCL     = $(FLOW_SCRIPTS)/macros_top.tcl
+export POST_MACRO_PLACE_TCL    = $(FLOW_SCRIPTS)/top_fence.tcl
 export MACRO_PLACE_HALO        = 1 1
 export MACRO_ROWS_HALO_X       = 1
 export MACRO_ROWS_HALO_Y       = 1

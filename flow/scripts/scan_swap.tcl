@@ -53,3 +53,7 @@ foreach inst [$block getInsts] {
 }
 
 utl::report "Scan flops swapped in: $swapped, of which $inverted with an inverter"
+
+# The swapped flops are new instances, and exceptions that named the old ones
+# were dropped with them, so the constraints are read again.
+read_sdc $::env(PROJECT_SDC)

@@ -37,13 +37,28 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set margin     $::env(CORE_MARGIN)
-set core_width [expr { floor(($::env(PARTITION_WIDTH) - 2 * $margin) / $site_width) * $site_width }]
 set core_need  [expr { $cell_area * 100.0 / $::env(PARTITION_UTILIZATION) + $macro_area }]
-set core_height [expr { ceil($core_need / $core_width / $row_height) * $row_height }]
 
-# At least the tallest macro with its halo above and below
-set macro_span  [expr { $macro_height + 2 * $::env(MACRO_ROWS_HALO_Y) }]
-set core_height [expr { max($core_height, ceil($macro_span / $row_height) * $row_height) }]
+# A partition gets either its width, from the top's outline, or its height,
+# from the top's middle row; the other side follows from the area.
+if { [info exists ::env(PARTITION_HEIGHT)] } {
+  set core_height [expr { floor(($::env(PARTITION_HEIGHT) - 2 * $margin) / $row_height) * $row_height }]
+  set core_width  [expr { ceil($core_need / $core_height / $site_width) * $site_width }]
+} else {
+  set core_width  [expr { floor(($::env(PARTITION_WIDTH) - 2 * $margin) / $site_width) * $site_width }]
+  set core_height [expr { ceil($core_need / $core_width / $row_height) * $row_height }]
+}
+
+# At least the tallest macro with its halo above and below; a given height
+# that is too short is an error, since the top's middle row rests on it
+set macro_span [expr { ceil(($macro_height + 2 * $::env(MACRO_ROWS_HALO_Y)) / $row_height) * $row_height }]
+if { $core_height < $macro_span } {
+  if { [info exists ::env(PARTITION_HEIGHT)] } {
+    utl::error FLW 901 [format "Partition core %.2f um high, under the macro span of %.2f um" \
+                          $core_height $macro_span]
+  }
+  set core_height $macro_span
+}
 
 # Die with the core centred
 set die_width  [expr { $core_width + 2 * $margin }]

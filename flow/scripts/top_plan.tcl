@@ -4,9 +4,9 @@
 
 # Returns die, core and the lower-left corner of each partition in um, from
 # south to north: slice 0, slice 1, the middle row (tracker west, top logic
-# east), slice 2 and slice 3. A strip of TOP_STRIP um inside the die edge
-# holds the port buffers, and channels of TOP_CHANNEL um hold the top's
-# buffers between the rows.
+# east), slice 2 and slice 3, and the box of the top's own logic. A strip of
+# TOP_STRIP um inside the die edge holds the port buffers, and channels of
+# TOP_CHANNEL um hold the top's buffers between the rows.
 proc top_plan { } {
   set db     [ord::get_db]
   set dbu    [[$db getTech] getDbUnitsPerMicron]
@@ -18,6 +18,7 @@ proc top_plan { } {
   set tracker [$db findMaster srs_tracker]
   set slice_width    [expr { [$slice getWidth] / double($dbu) }]
   set slice_height   [expr { [$slice getHeight] / double($dbu) }]
+  set tracker_width  [expr { [$tracker getWidth] / double($dbu) }]
   set tracker_height [expr { [$tracker getHeight] / double($dbu) }]
 
   # Core in whole sites and rows
@@ -43,6 +44,12 @@ proc top_plan { } {
   set y2 [expr { $ym + $tracker_height + $gap }]
   set y3 [expr { $y2 + $slice_height + $gap }]
 
+  # Top logic east of the tracker, beyond a lane of TOP_LANE um for the
+  # repeaters of the buses that cross the middle row
+  set logic_x0 [expr { ceil(($strip + $tracker_width + $::env(TOP_LANE)) / $site_width) \
+                         * $site_width }]
+  set logic_x1 [expr { floor(($die_width - $strip) / $site_width) * $site_width }]
+
   return [dict create \
     die            [list 0 0 $die_width $die_height] \
     core           [list $margin $margin [expr { $margin + $core_width }] \
@@ -53,5 +60,6 @@ proc top_plan { } {
     slices         [list [list $strip $y0 MX] [list $strip $y1 MX] \
                          [list $strip $y2 R0] [list $strip $y3 R0]] \
     tracker        [list $strip $ym R0] \
-    middle         [list $ym [expr { $ym + $tracker_height }]]]
+    middle         [list $ym [expr { $ym + $tracker_height }]] \
+    logic          [list $logic_x0 $ym $logic_x1 [expr { $ym + $tracker_height }]]]
 }

@@ -12,6 +12,7 @@ export CORNER                  = WC
 export ASAP7_USE_VT            = RVT LVT SLVT
 
 export SDC_FILE               ?= $(PROJECT_DIR)/constraints/srs_slice.func.sdc
+export PROJECT_SDC           := $(SDC_FILE)
 export ADDITIONAL_LEFS         = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
@@ -19,7 +20,7 @@ export ADDITIONAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 # Floorplan
 # ----------------------------------------------------------------------------
 # The die spans the top's width; its height follows from the cell area.
-export PARTITION_WIDTH         = 160
+export PARTITION_WIDTH         = 180
 export PARTITION_UTILIZATION   = 52
 export CORE_MARGIN             = 1.08
 

@@ -12,15 +12,18 @@ export CORNER                  = WC
 export ASAP7_USE_VT            = RVT LVT SLVT
 
 export SDC_FILE               ?= $(PROJECT_DIR)/constraints/srs_tracker.func.sdc
+export PROJECT_SDC           := $(SDC_FILE)
 export ADDITIONAL_LEFS         = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The tracker takes the west part of the middle row; its height follows
-# from the cell area.
-export PARTITION_WIDTH         = 90
+# The tracker takes the west part of the middle row, whose height is set
+# here; its width follows from the cell area. At 59 um the top's own logic
+# (about 2,900 um2 once placed) fills its fence east of the tracker to
+# about 58%.
+export PARTITION_HEIGHT        = 59
 export PARTITION_UTILIZATION   = 52
 export CORE_MARGIN             = 1.08
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# 3_place.def    top with a wide channel and a turned slice
+# 3_place.def    top with a wide channel, a turned slice, a stray flop
 # ============================================================================
 
 VERSION 5.8 ;
@@ -10,13 +10,14 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 170000 370000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 3108 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 368650 N DO 3108 BY 1 STEP 54 0 ;
-COMPONENTS 6 ;
+COMPONENTS 7 ;
     - u_slice0 srs_slice + FIXED ( 5040 5040 ) FS ;
     - u_slice1 srs_slice + FIXED ( 5040 76560 ) N ;
     - u_tracker srs_tracker + FIXED ( 5040 158120 ) N ;
     - u_slice2 srs_slice + FIXED ( 5040 221310 ) N ;
     - u_slice3 srs_slice + FIXED ( 5040 292870 ) N ;
     - port_buffer BUFx2_ASAP7_75t_R + PLACED ( 2000 100000 ) N ;
+    - stray_flop SDFHx1_ASAP7_75t_R + PLACED ( 60000 70000 ) N ;
 END COMPONENTS
 PINS 3 ;
     - s_bin0_tdata[0] + NET s_bin0_tdata[0] + DIRECTION INPUT + USE SIGNAL
