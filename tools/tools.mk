@@ -33,8 +33,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
-# The top times the partitions by their slow views once these exist.
-build/edinal_srs/synth/edinal_srs.v: $(wildcard $(PARTITIONS:%=build/%/views/%_slow.lib))
+# The top times the partitions by their slow views, so they come first.
+build/edinal_srs/synth/edinal_srs.v: $(foreach part,$(PARTITIONS),build/$(part)/views/$(part)_slow.lib)
 
 # ----------------------------------------------------------------------------
 # Equivalence of a partition's synthesized netlist with its RTL
