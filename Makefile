@@ -24,3 +24,138 @@ $(LEVELS:%=check-%): check-%:
 # The placed database is judged once it exists, the netlist before that.
 $(LEVELS:%=early-%): early-%: synth-%
 	signoff run signoff/$*.toml --early $(firstword $(wildcard build/$*/layout/3_place.def) build/$*/synth/$*.v)
+
+# ----------------------------------------------------------------------------
+# Placed design check
+# ----------------------------------------------------------------------------
+# The slice's placed DEF is read with its constraints in each mode; the bad
+# cases damage a copy of it, and each must fail with its own fault class.
+PLACED_LEVEL   := srs_slice
+PLACED_DEF     := build/$(PLACED_LEVEL)/layout/3_place.def
+PLACED_MODES   := func shift
+PLACED_WORK    := build/check_placed
+PLACED_THREADS := 1
+PLACED_KIT     := $(FLOW_HOME)/platforms/asap7
+PLACED_VTS     := R L SL
+PLACED_LEFS    := $(PLACED_KIT)/lef/asap7_tech_1x_201209.lef \
+                  $(PLACED_VTS:%=$(PLACED_KIT)/lef/asap7sc7p5t_28_%_1x_220121a.lef) \
+                  $(PLACED_KIT)/lef/fakeram_256x64.lef
+PLACED_LIBS    := $(foreach vt,$(PLACED_VTS),\
+                    $(wildcard $(PLACED_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
+                  $(PLACED_KIT)/lib/NLDM/fakeram_256x64.lib
+PLACED_CASES   := $(notdir $(wildcard tests/cases/placed_bad_*))
+
+placed_check = PLACED_DEF=$(1) PLACED_SDC=$(2) PLACED_LEFS="$(PLACED_LEFS)" \
+  PLACED_LIBS="$(PLACED_LIBS)" openroad -exit -no_init -threads $(PLACED_THREADS) \
+  scripts/check_placed.tcl
+
+.PHONY: check-placed check-placed-selftest $(PLACED_MODES:%=placed-mode-%) \
+  $(PLACED_CASES:%=placed-case-%)
+
+help::
+	@echo "check-placed              placed slice: constraints, macros, supplies"
+	@echo "check-placed-selftest     each placed_bad case fails with its fault"
+
+check-placed: $(PLACED_MODES:%=placed-mode-%)
+
+$(PLACED_MODES:%=placed-mode-%): placed-mode-%:
+	@test -f $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }
+	@mkdir -p $(PLACED_WORK)
+	@$(call placed_check,$(PLACED_DEF),constraints/$(PLACED_LEVEL).$*.sdc) \
+	  > $(PLACED_WORK)/$(PLACED_LEVEL).$*.log 2>&1; \
+	  status=$$?; grep '^FAULT\|^check_placed' $(PLACED_WORK)/$(PLACED_LEVEL).$*.log; \
+	  exit $$status
+
+# The fault class is the word after placed_bad_ in the case's name.
+check-placed-selftest: $(PLACED_CASES:%=placed-case-%)
+
+$(PLACED_CASES:%=placed-case-%): placed-case-%:
+	@test -f $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }
+	@work=$(PLACED_WORK)/$*; case=tests/cases/$*; \
+	  class=$$(echo $* | sed 's/^placed_bad_//; s/_.*//'); \
+	  sdc=constraints/$(PLACED_LEVEL).func.sdc; \
+	  rm -rf $$work; mkdir -p $$work; \
+	  if test -f $$case/def.sed; then sed -f $$case/def.sed $(PLACED_DEF); \
+	    else cat $(PLACED_DEF); fi > $$work/3_place.def; \
+	  if test -f $$case/sdc.sed; then sed -f $$case/sdc.sed $$sdc; \
+	    else cat $$sdc; fi > $$work/func.sdc; \
+	  if cmp -s $$work/3_place.def $(PLACED_DEF) && cmp -s $$work/func.sdc $$sdc; then \
+	    echo "$*: the damage did not apply"; exit 1; \
+	  fi; \
+	  if $(call placed_check,$$work/3_place.def,$$work/func.sdc) > $$work/check.log 2>&1; then \
+	    echo "$*: passed, but it holds faults"; exit 1; \
+	  fi; \
+	  grep -m 1 "^FAULT $$class:" $$work/check.log || { \
+	    echo "$*: failed without a $$class fault"; tail -5 $$work/check.log; exit 1; }; \
+	  echo "$*: failed, as it should"
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Steps run in order and stop at the first failure; each prints its time.
+CI_OUT       := build/ci
+CI_CORES     := 8
+CI_JOBS      := 8
+CI_FUNCTION  := lock,design,bench,mutants
+CI_STEPS     := ci-model ci-function ci-place ci-check-placed ci-eqcheck \
+                ci-early ci-floorplan
+
+# signoff exits 0 on PARTIAL and OPEN as well, so the last line decides;
+# with --only or --early the best verdict is PARTIAL.
+ci_signoff = mkdir -p $(CI_OUT)/signoff; \
+  out=$(CI_OUT)/signoff/$(1).$(2); \
+  signoff run signoff/$(1).toml -j $(CI_CORES) --out $$out $(3) > $$out.log 2>&1; \
+  status=$$?; cat $$out.log; \
+  verdict=$$(awk 'NF { line = $$0 } END { print line }' $$out.log); \
+  case "$$verdict" in \
+    "SIGNOFF PARTIAL "*) test $$status -eq 0 ;; \
+    *) echo "$(1): $(2) run ended without a passing verdict"; exit 1 ;; \
+  esac
+
+.PHONY: ci $(CI_STEPS) $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-early-%)
+
+help::
+	@echo "ci                        every check that runs at each landing"
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	  echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done
+
+ci-model:
+	python3 -m pytest -q model/
+
+# Function of every level: sources, bench runs and mutants
+ci-function: $(PARTITIONS:%=ci-function-%) ci-function-edinal_srs
+
+$(LEVELS:%=ci-function-%): ci-function-%:
+	@$(call ci_signoff,$*,function,--only $(CI_FUNCTION))
+
+# The slice through placement, from the netlist of this run
+ci-place:
+	$(MAKE) --no-print-directory synth-srs_slice
+	$(MAKE) --no-print-directory -o build/srs_slice/synth/srs_slice.v place-srs_slice
+
+ci-check-placed:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) check-placed check-placed-selftest
+
+ci-eqcheck:
+	$(MAKE) --no-print-directory eqcheck-srs_slice
+
+# Early checks on the placed DEF where this run places, else on the netlist.
+# The partitions' views come first, so that the top's synthesis and its
+# early run time the paths into and out of the partitions.
+ci-early:
+	$(MAKE) --no-print-directory synth-srs_tracker
+	$(MAKE) --no-print-directory -o build/srs_slice/synth/srs_slice.v \
+	  -o build/srs_tracker/synth/srs_tracker.v views-srs_slice views-srs_tracker
+	$(MAKE) --no-print-directory synth-edinal_srs
+	$(MAKE) --no-print-directory $(PARTITIONS:%=ci-early-%) ci-early-edinal_srs
+
+$(LEVELS:%=ci-early-%): ci-early-%:
+	@$(call ci_signoff,$*,early,--early $(firstword $(wildcard build/$*/layout/3_place.def) build/$*/synth/$*.v))
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
