@@ -10,11 +10,11 @@ EQCHECK_WALL_S ?= 3600
 RTL_FILES      := $(wildcard rtl/*.sv)
 PARTITIONS     := srs_slice srs_tracker
 
-.PHONY: synth $(LEVELS:%=synth-%) $(PARTITIONS:%=eqcheck-%)
+.PHONY: synth $(LEVELS:%=synth-%) $(PARTITIONS:%=equiv-%)
 
 help::
 	@echo "synth, synth-LEVEL        synthesized netlist in build/LEVEL/synth"
-	@echo "eqcheck-PARTITION         synthesized netlist against the RTL"
+	@echo "equiv-PARTITION           synthesized netlist against the RTL"
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -42,7 +42,7 @@ build/edinal_srs/synth/edinal_srs.v: $(foreach part,$(PARTITIONS),build/$(part)/
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs copied one folder below.
 define eqcheck_level
-eqcheck-$(1): build/$(1)/synth/$(1).v
+equiv-$(1): build/$(1)/synth/$(1).v
 	rm -rf build/$(1)/eqcheck
 	mkdir -p build/$(1)/eqcheck/inputs
 	cp build/$(1)/synth/$(1).v build/$(1)/eqcheck/inputs/netlist.v

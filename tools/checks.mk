@@ -1,0 +1,269 @@
+# ============================================================================
+# checks.mk    project checks beyond sign-off, and their bad cases
+# ============================================================================
+
+CHECK_WORK      := build/work_checks
+CHECK_THREADS   ?= 2
+CHECK_KIT       := $(FLOW_HOME)/platforms/asap7
+CHECK_PARTS     := u_slice0 u_slice1 u_slice2 u_slice3 u_tracker
+
+# Tools
+CHECK_STA       ?= sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_OPENROAD  ?= openroad -no_init -threads 1 -exit
+CHECK_SIMULATOR ?= poppy sim --threads $(CHECK_THREADS)
+CHECK_GATE_SIM  ?= -nospecify
+CHECK_SEED      ?= 1
+
+# ----------------------------------------------------------------------------
+# Layout results
+# ----------------------------------------------------------------------------
+# CHECK_STAGE names the flow's result: 6_final once routed, 3_place before.
+# Each level's netlist is written from its DEF; CHECK_NETLIST_<level>
+# takes another netlist.
+CHECK_STAGE     ?= 6_final
+CHECK_LEVELS    := srs_slice srs_tracker edinal_srs
+CHECK_LEFS      := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(CHECK_KIT)/lef/fakeram_256x64.lef $(CHECK_KIT)/lef/fakeram7_64x256.lef \
+                   build/srs_slice/views/srs_slice.lef build/srs_tracker/views/srs_tracker.lef
+
+check_netlist = $(or $(CHECK_NETLIST_$(1)),$(CHECK_WORK)/$(CHECK_STAGE)/$(1).v)
+CHECK_NETLISTS   = $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
+
+# The layout flow owns build/LEVEL/layout and has rules that rebuild it,
+# so its DEF is no prerequisite here: the netlist is written anew each run.
+.PHONY: check-always
+$(CHECK_WORK)/$(CHECK_STAGE)/%.v: check-always
+	@mkdir -p $(@D)
+	@test -f build/$*/layout/$(CHECK_STAGE).def || { echo "build/$*/layout/$(CHECK_STAGE).def is missing"; exit 1; }
+	@NETLIST_DEF=build/$*/layout/$(CHECK_STAGE).def NETLIST_LEFS="$(CHECK_LEFS)" NETLIST_OUT=$@ \
+	  $(CHECK_OPENROAD) scripts/def_netlist.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+
+# Parasitics of the routed levels; before routing, none and ideal clocks
+ifeq ($(CHECK_STAGE),6_final)
+CHECK_SPEFS     ?= top=build/edinal_srs/layout/6_final.spef \
+                   $(foreach part,$(CHECK_PARTS),$(part)=build/$(if $(filter u_slice%,$(part)),srs_slice,srs_tracker)/layout/6_final.spef)
+CHECK_CLOCKS    ?= propagated
+else
+CHECK_SPEFS     ?= none
+CHECK_CLOCKS    ?= ideal
+endif
+
+# Liberty: every threshold voltage of the kit, and the memories' typical views
+CHECK_CELL_LIBS  = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,R L SL,\
+                     $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2[0-9][0-9]1[0-9][0-9]*)))
+CHECK_MEMORY_LIBS := $(CHECK_KIT)/lib/NLDM/fakeram_256x64.lib $(CHECK_KIT)/lib/NLDM/fakeram7_64x256.lib
+CHECK_SLOW_LIBS  = $(call CHECK_CELL_LIBS,SS) $(CHECK_MEMORY_LIBS)
+CHECK_FAST_LIBS  = $(call CHECK_CELL_LIBS,FF) $(CHECK_MEMORY_LIBS)
+
+# Limits, in ps and percent (the Edinal-SRS Specification, sections 8 and 9)
+CHECK_LIST_MARGIN := 200
+CHECK_INSERTION   := 590
+CHECK_WINDOW      := 100
+CHECK_LEVEL_SKEW  := 40
+CHECK_PORT_SKEW   := 30
+CHECK_SLVT_LIMIT  := 32
+CHECK_SKIP_PORTS  := clk axil_clk rst_n axil_rst_n scan_en
+
+# One flat session: $(1) script, $(2) mode, $(3) netlists, $(4) top,
+# $(5) constraints, $(6) partition instances, $(7) parasitics, $(8) clocks
+check_flat = FLAT_NETLISTS="$(strip $(3))" FLAT_TOP=$(strip $(4)) FLAT_MODE=$(2) \
+  FLAT_SDC=$(strip $(5)) FLAT_SLOW_LIBS="$(CHECK_SLOW_LIBS)" FLAT_FAST_LIBS="$(CHECK_FAST_LIBS)" \
+  FLAT_SPEFS="$(strip $(7))" FLAT_CLOCKS=$(strip $(8)) FLAT_LEVELS="$(strip $(6))" \
+  FLAT_LIST_FROM='$(FLAT_LIST_FROM)' FLAT_LIST_MARGIN=$(CHECK_LIST_MARGIN) \
+  CLOCK_INSERTION=$(CHECK_INSERTION) CLOCK_WINDOW=$(CHECK_WINDOW) \
+  CLOCK_LEVEL=$(CHECK_LEVEL_SKEW) CLOCK_PORTS=$(CHECK_PORT_SKEW) \
+  CLOCK_SKIP_PORTS="$(CLOCK_SKIP)" \
+  $(CHECK_STA) $(1)
+
+# Summary lines of a flat log, and its status
+check_summary = status=$$?; grep -h '^SLACK\|^CROSSING\|^LIST\|^CLOCK\|^LEVEL\|^PORTS\|^VIOLATION\|^flat_timing\|^clock_tree_check' $(1); \
+  test $$status -eq 0
+
+.PHONY: check-flat-timing check-clock-tree check-slvt check-reset-x check-scan \
+  selftest-checks flat-timing-func flat-timing-shift check-netlists
+
+help::
+	@echo "check-flat-timing         flat timing of all levels, DR-4 and DR-11"
+	@echo "check-clock-tree          insertion and skew of every clock sink"
+	@echo "check-slvt                SLVT share of each level and the block"
+	@echo "check-reset-x             control outputs defined after reset"
+	@echo "check-scan                scan chains traced and shifted"
+	@echo "selftest-checks           each check fails on its bad case"
+	@echo "  CHECK_STAGE=3_place     judge the placed layouts"
+
+check-netlists: $(CHECK_NETLISTS)
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock tree
+# ----------------------------------------------------------------------------
+FLAT_LIST_FROM := u_tracker/u_list.list_*
+CLOCK_SKIP     := $(CHECK_SKIP_PORTS)
+
+check-flat-timing: flat-timing-func flat-timing-shift
+
+flat-timing-func flat-timing-shift: flat-timing-%: $(CHECK_NETLISTS)
+	@mkdir -p $(CHECK_WORK)
+	@$(call check_flat,scripts/flat_timing.tcl,$*,\
+	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.$*.sdc,$(CHECK_PARTS),\
+	  $(CHECK_SPEFS),$(CHECK_CLOCKS)) > $(CHECK_WORK)/flat_timing.$*.log 2>&1; \
+	  $(call check_summary,$(CHECK_WORK)/flat_timing.$*.log)
+
+check-clock-tree: $(CHECK_NETLISTS)
+	@mkdir -p $(CHECK_WORK)
+	@$(call check_flat,scripts/clock_tree_check.tcl,func,\
+	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.func.sdc,$(CHECK_PARTS),\
+	  $(CHECK_SPEFS),propagated) > $(CHECK_WORK)/clock_tree.log 2>&1; \
+	  $(call check_summary,$(CHECK_WORK)/clock_tree.log)
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+check-slvt: $(CHECK_NETLISTS)
+	python3 scripts/slvt_share.py --top edinal_srs --limit $(CHECK_SLVT_LIMIT) $(CHECK_NETLISTS)
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+# The kit models its RVT cells only. The LVT and SLVT names are given to
+# run-time copies outside the repository.
+CHECK_MODELS    ?= /tmp/edinal_srs_checks/models
+CHECK_KIT_MODELS := $(wildcard $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+$(CHECK_MODELS)/models.f: $(CHECK_KIT_MODELS)
+	@mkdir -p $(@D)
+	@for model in $^; do \
+	  name=$$(basename $$model); \
+	  cp $$model $(@D)/$$name; \
+	  for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$$(echo $$name | sed "s/_RVT_/_$${vt}VT_/"); \
+	  done; \
+	done
+	@ls $(@D)/asap7sc7p5t_*.v > $@
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+# The RTL with the memory models, and the synthesized netlists of all levels
+CHECK_RTL_FILES  := $(filter-out tb/%,$(shell cat tb/files.f))
+CHECK_SYNTH      := build/srs_slice/synth/srs_slice.v build/srs_tracker/synth/srs_tracker.v \
+                    build/edinal_srs/synth/edinal_srs.v
+RESET_BENCH      := tests/checks/reset_x_tb.sv
+
+.PHONY: reset-x-rtl reset-x-netlist
+check-reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	@mkdir -p $(CHECK_WORK)/reset
+	@$(CHECK_SIMULATOR) $(CHECK_RTL_FILES) $(RESET_BENCH) --top tb --seed $(CHECK_SEED) \
+	  > $(CHECK_WORK)/reset/rtl.log 2>&1; status=$$?; \
+	  grep -h '^FAULT\|^reset_x\|ERROR' $(CHECK_WORK)/reset/rtl.log | head -8; test $$status -eq 0
+
+reset-x-netlist: $(CHECK_MODELS)/models.f
+	@mkdir -p $(CHECK_WORK)/reset
+	@for netlist in $(CHECK_SYNTH); do \
+	  test -f $$netlist || { echo "$$netlist is missing"; exit 1; }; done
+	@$(CHECK_SIMULATOR) -f $(CHECK_MODELS)/models.f sim/fakeram_256x64.sv sim/fakeram7_64x256.sv \
+	  $(CHECK_SYNTH) $(RESET_BENCH) --top tb --seed $(CHECK_SEED) $(CHECK_GATE_SIM) \
+	  > $(CHECK_WORK)/reset/netlist.log 2>&1; status=$$?; \
+	  grep -h '^FAULT\|^reset_x\|ERROR' $(CHECK_WORK)/reset/netlist.log | head -8; test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# Each level's chains are traced in its netlist (the top's through the
+# partitions'), held against the flow's chain file and shifted in the
+# simulator with the kit's models.
+scan_netlists_edinal_srs = $(CHECK_NETLISTS)
+scan_netlists_srs_slice   = $(call check_netlist,srs_slice)
+scan_netlists_srs_tracker = $(call check_netlist,srs_tracker)
+scan_clocks_edinal_srs    = clk axil_clk
+scan_clocks_srs_slice     = clk
+scan_clocks_srs_tracker   = clk
+
+# $(1) top, $(2) netlists, $(3) chain file or empty, $(4) clocks, $(5) work
+scan_run = mkdir -p $(5); \
+  python3 scripts/scan_shift.py --top $(1) $(if $(3),--chains $(3)) --clocks $(4) \
+    --bench $(5)/$(1)_scan_tb.sv $(2) > $(5)/$(1).trace.log 2>&1; status=$$?; \
+  cat $(5)/$(1).trace.log; test $$status -eq 0 || exit $$status; \
+  $(CHECK_SIMULATOR) -f $(CHECK_MODELS)/models.f $(CHECK_MEMORY_MODELS) $(2) $(5)/$(1)_scan_tb.sv \
+    --top tb --seed $(CHECK_SEED) $(CHECK_GATE_SIM) > $(5)/$(1).shift.log 2>&1; status=$$?; \
+  grep -h '^FAULT\|^scan_shift\|ERROR' $(5)/$(1).shift.log | head -8; test $$status -eq 0
+
+CHECK_MEMORY_MODELS := sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
+
+.PHONY: $(CHECK_LEVELS:%=scan-%)
+check-scan: $(CHECK_LEVELS:%=scan-%)
+
+$(CHECK_LEVELS:%=scan-%): scan-%: $(CHECK_MODELS)/models.f
+	@$(MAKE) --no-print-directory $(scan_netlists_$*)
+	@test -f build/$*/layout/scan_chains.txt || { echo "build/$*/layout/scan_chains.txt is missing"; exit 2; }
+	@$(call scan_run,$*,$(scan_netlists_$*),build/$*/layout/scan_chains.txt,$(scan_clocks_$*),$(CHECK_WORK)/scan)
+
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+# Each must fail with its own fault; a run that cannot be made does not
+# count. The small flat design misses its period and clocks one partition
+# late, and is mostly SLVT. The scan case passes whole and fails broken.
+SELF_WORK  := $(CHECK_WORK)/selftest
+SELF_FLAT  := tests/checks/flat_small
+SELF_CASES := self-flat-timing self-clock-tree self-slvt self-reset-x self-scan-whole \
+              self-scan-broken self-scan-shift
+
+.PHONY: $(SELF_CASES)
+selftest-checks: $(SELF_CASES)
+
+# $(1) case, $(2) command, $(3) fault the log must show
+self_expect_fail = mkdir -p $(SELF_WORK); \
+  $(2) > $(SELF_WORK)/$(1).log 2>&1; status=$$?; \
+  if test $$status -eq 0; then echo "$(1): passed, but it holds faults"; exit 1; fi; \
+  if test $$status -ne 1; then echo "$(1): could not run (status $$status)"; tail -5 $(SELF_WORK)/$(1).log; exit 1; fi; \
+  grep -m 1 -e '$(3)' $(SELF_WORK)/$(1).log || { echo "$(1): failed without '$(3)'"; exit 1; }; \
+  echo "$(1): failed, as it should"
+
+self-flat-timing:
+	@$(call self_expect_fail,$@,$(call check_flat,scripts/flat_timing.tcl,func,\
+	  $(SELF_FLAT)/flat_part.v $(SELF_FLAT)/flat_small.v,flat_small,$(SELF_FLAT)/flat_small.sdc,\
+	  u_a u_b,none,propagated),^VIOLATION func slow setup crossing)
+
+self-clock-tree:
+	@$(call self_expect_fail,$@,$(call check_flat,scripts/clock_tree_check.tcl,func,\
+	  $(SELF_FLAT)/flat_part.v $(SELF_FLAT)/flat_small.v,flat_small,$(SELF_FLAT)/flat_small.sdc,\
+	  u_a u_b,none,propagated),^VIOLATION clk slow window)
+
+self-flat-timing self-clock-tree: FLAT_LIST_FROM := u_b/list_*
+self-flat-timing self-clock-tree: CLOCK_SKIP := clk
+
+self-slvt:
+	@$(call self_expect_fail,$@,python3 scripts/slvt_share.py --top flat_small \
+	  --limit $(CHECK_SLVT_LIMIT) $(SELF_FLAT)/flat_part.v $(SELF_FLAT)/flat_small.v,^VIOLATION block)
+
+# The RTL with one register that reset leaves alone behind m_chn_tvalid
+self-reset-x:
+	@rm -rf $(SELF_WORK)/reset_rtl; mkdir -p $(SELF_WORK)/reset_rtl
+	@cp $(filter rtl/%,$(CHECK_RTL_FILES)) $(SELF_WORK)/reset_rtl/
+	@sed -f tests/checks/reset_x_bad.sed rtl/srs_out_buffer.sv > $(SELF_WORK)/reset_rtl/srs_out_buffer.sv
+	@! cmp -s rtl/srs_out_buffer.sv $(SELF_WORK)/reset_rtl/srs_out_buffer.sv || \
+	  { echo "$@: the damage did not apply"; exit 1; }
+	@$(call self_expect_fail,$@,$(CHECK_SIMULATOR) \
+	  $(patsubst rtl/%,$(SELF_WORK)/reset_rtl/%,$(CHECK_RTL_FILES)) $(RESET_BENCH) \
+	  --top tb --seed $(CHECK_SEED),tvalid x)
+
+# The hand-stitched level passes whole; broken, both the trace and the
+# shift of the whole level's bench fail.
+self-scan-whole: $(CHECK_MODELS)/models.f
+	@$(call scan_run,scan_small,tests/checks/scan_small.v,tests/checks/scan_small_chains.txt,clk,$(SELF_WORK)/scan)
+
+self-scan-broken:
+	@mkdir -p $(SELF_WORK)/scan
+	@sed -f tests/checks/scan_broken.sed tests/checks/scan_small.v > $(SELF_WORK)/scan/scan_broken.v
+	@! cmp -s tests/checks/scan_small.v $(SELF_WORK)/scan/scan_broken.v || \
+	  { echo "$@: the damage did not apply"; exit 1; }
+	@$(call self_expect_fail,$@,python3 scripts/scan_shift.py --top scan_small \
+	  $(SELF_WORK)/scan/scan_broken.v,^VIOLATION scan_small chain 1)
+
+self-scan-shift: self-scan-whole self-scan-broken
+	@$(call self_expect_fail,$@,$(CHECK_SIMULATOR) -f $(CHECK_MODELS)/models.f \
+	  $(SELF_WORK)/scan/scan_broken.v $(SELF_WORK)/scan/scan_small_scan_tb.sv \
+	  --top tb --seed $(CHECK_SEED) $(CHECK_GATE_SIM),^FAULT chain 1)
