@@ -97,7 +97,7 @@ CI_OUT       := build/ci
 CI_CORES     := 8
 CI_JOBS      := 8
 CI_FUNCTION  := lock,design,bench,mutants
-CI_STEPS     := ci-model ci-function ci-place ci-check-placed ci-eqcheck \
+CI_STEPS     := ci-model ci-function ci-place ci-check-placed ci-equiv \
                 ci-early ci-floorplan
 
 # signoff exits 0 on PARTIAL and OPEN as well, so the last line decides;
@@ -141,8 +141,8 @@ ci-place:
 ci-check-placed:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) check-placed check-placed-selftest
 
-ci-eqcheck:
-	$(MAKE) --no-print-directory eqcheck-srs_slice
+ci-equiv:
+	$(MAKE) --no-print-directory equiv-srs_slice
 
 # Early checks on the placed DEF where this run places, else on the netlist.
 # The partitions' views come first, so that the top's synthesis and its
@@ -159,3 +159,11 @@ $(LEVELS:%=ci-early-%): ci-early-%:
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
+
+# ----------------------------------------------------------------------------
+# Checks beyond sign-off
+# ----------------------------------------------------------------------------
+-include tools/checks.mk
+
+.PHONY: checks
+checks: check-flat-timing check-clock-tree check-slvt check-reset-x check-scan

@@ -1,0 +1,172 @@
+# ============================================================================
+# clock_tree_check.tcl    clock insertion and skew over every sink
+# ============================================================================
+
+# The design is read by flat_design.tcl, which lists its settings; the
+# clocks are propagated here whatever FLAT_CLOCKS says. Limits in ps, from
+# the Edinal-SRS Specification, section 8:
+#   CLOCK_INSERTION  latest arrival at the slow corner
+#   CLOCK_WINDOW     spread of all sinks of a clock
+#   CLOCK_LEVEL      spread of a partition's sinks
+#   CLOCK_PORTS      offset of a port-path register from their mean
+#   CLOCK_SKIP_PORTS inputs that start no port path (clocks, resets, modes)
+# The late arrival of the rising edge counts for the insertion, and the
+# midpoint of early and late for the spreads. Exit status: 0 when every
+# limit is met, 1 on a violation, 2 when the run cannot be made.
+
+set check_name clock_tree_check
+set ::env(FLAT_CLOCKS) propagated
+source [file join [file dirname [info script]] flat_design.tcl]
+
+foreach name {CLOCK_INSERTION CLOCK_WINDOW CLOCK_LEVEL CLOCK_PORTS
+              CLOCK_SKIP_PORTS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+
+set violations 0
+
+proc violation {text} {
+  global violations
+  incr violations
+  puts "VIOLATION $text"
+}
+
+proc spread {values} {
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Early and late arrival of the clock's rising edge, in ps
+proc arrival {pin clock corner} {
+  sta::with_output_to_variable text \
+    [list report_arrival -scene $corner -digits 3 $pin]
+  set head "([get_name $clock] ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] \
+                    %f:%f early late] != 2} {
+    stop "no rising arrival of [get_name $clock] at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+# Owner of an instance: the partition copy it lies in, or top
+proc owner {name} {
+  foreach level $::levels {
+    if {[string match "$level/*" $name]} {
+      return $level
+    }
+  }
+  return top
+}
+
+# ----------------------------------------------------------------------------
+# Registers on port paths
+# ----------------------------------------------------------------------------
+# Ends of timed paths from the inputs and starts of paths to the outputs
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $::env(CLOCK_SKIP_PORTS)} {
+    lappend inputs $port
+  }
+}
+set port_cells {}
+foreach path [find_timing_paths -from $inputs -path_delay max \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+  set pin [$path pin]
+  if {![sta::Pin_is_top_level_port $pin]} {
+    dict set port_cells [get_full_name [$pin instance]] 1
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+                -group_path_count 1000000 -endpoint_path_count 100000 \
+                -unique_paths_to_endpoint] {
+  set start [[$path path] start_path]
+  if {$start eq "NULL"} {
+    continue
+  }
+  set pin [$start pin]
+  if {![sta::Pin_is_top_level_port $pin]} {
+    dict set port_cells [get_full_name [$pin instance]] 1
+  }
+}
+if {![dict size $port_cells]} {
+  stop "no register lies on a port path"
+}
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} {
+    continue
+  }
+  set name  [get_name $clock]
+  set sinks [all_registers -clock $clock -clock_pins]
+  if {![llength $sinks]} {
+    stop "$name reaches no register"
+  }
+
+  foreach corner $corners {
+    set late     {}
+    set middle   {}
+    set by_level [dict create]
+    set on_ports {}
+    foreach pin $sinks {
+      lassign [arrival $pin $clock $corner] early latest
+      set time [expr {($early + $latest) / 2.0}]
+      lappend late $latest
+      lappend middle $time
+      set cell [get_full_name [$pin instance]]
+      dict lappend by_level [owner $cell] $time
+      if {[dict exists $port_cells $cell]} {
+        lappend on_ports $time
+      }
+    }
+
+    # Insertion and window
+    set insertion [tcl::mathfunc::max {*}$late]
+    set window    [spread $middle]
+    puts [format "CLOCK %-8s %-4s %6d sinks  insertion %7.1f ps  earliest %7.1f ps  window %6.1f ps" \
+            $name $corner [llength $sinks] $insertion \
+            [tcl::mathfunc::min {*}$middle] $window]
+    if {$corner eq "slow" && $insertion > $::env(CLOCK_INSERTION)} {
+      violation "$name $corner insertion $insertion ps, over $::env(CLOCK_INSERTION) ps"
+    }
+    if {$window > $::env(CLOCK_WINDOW)} {
+      violation "$name $corner window [format %.1f $window] ps, over $::env(CLOCK_WINDOW) ps"
+    }
+
+    # Each partition copy
+    dict for {level times} $by_level {
+      set width [spread $times]
+      puts [format "LEVEL %-8s %-4s %-9s %6d sinks  %7.1f to %7.1f ps  spread %6.1f ps" \
+              $name $corner $level [llength $times] \
+              [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $width]
+      if {$level ne "top" && $width > $::env(CLOCK_LEVEL)} {
+        violation "$name $corner $level spread [format %.1f $width] ps, over $::env(CLOCK_LEVEL) ps"
+      }
+    }
+
+    # Registers on port paths, against their mean
+    if {[llength $on_ports]} {
+      set centre [mean $on_ports]
+      set offset 0.0
+      foreach time $on_ports {
+        set offset [expr {max($offset, abs($time - $centre))}]
+      }
+      puts [format "PORTS %-8s %-4s %6d registers  mean %7.1f ps  largest offset %6.1f ps" \
+              $name $corner [llength $on_ports] $centre $offset]
+      if {$offset > $::env(CLOCK_PORTS)} {
+        violation "$name $corner port register offset [format %.1f $offset] ps, over $::env(CLOCK_PORTS) ps"
+      }
+    }
+  }
+}
+
+puts "$check_name: $mode, $violations violations"
+exit [expr {$violations ? 1 : 0}]

@@ -1,0 +1,174 @@
+# ============================================================================
+# flat_timing.tcl    flat timing of the top with its partitions
+# ============================================================================
+
+# The design is read by flat_design.tcl, which lists its settings. Here,
+# in ps:
+#   FLAT_LIST_FROM    list-update registers
+#   FLAT_LIST_MARGIN  their least setup slack at the slow corner
+# Exit status: 0 when every slack is met, 1 on a violation, 2 when the run
+# cannot be made.
+
+set check_name flat_timing
+source [file join [file dirname [info script]] flat_design.tcl]
+
+foreach name {FLAT_LIST_FROM FLAT_LIST_MARGIN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+
+set violations 0
+
+proc violation {text} {
+  global violations
+  incr violations
+  puts "VIOLATION $text"
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+# Worst path from the starts to the ends; empty when none is timed.
+proc worst_path {corner side from to} {
+  set options [list -scenes $corner -path_delay $side -group_path_count 1 \
+                 -endpoint_path_count 1 -sort_by_slack]
+  if {$from ne ""} {
+    lappend options -from $from
+  }
+  if {$to ne ""} {
+    lappend options -to $to
+  }
+  set found [find_timing_paths {*}$options]
+  set worst ""
+  foreach path $found {
+    if {$worst eq "" || [$path slack] < [$worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+proc ps {time} {
+  format %.1f [expr {[sta::time_sta_ui $time]}]
+}
+
+proc path_ends {path} {
+  set start [get_full_name [[$path path] pin]]
+  set start_path [[$path path] start_path]
+  if {$start_path ne "NULL"} {
+    set start [get_full_name [$start_path pin]]
+  }
+  return "$start -> [get_full_name [$path pin]]"
+}
+
+# Setup and hold, worst and total negative, at each corner
+foreach corner $corners {
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set ends [find_timing_paths -scenes $corner -path_delay $side \
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path $ends {
+      set total [expr {$total + [$path slack]}]
+    }
+    set worst [worst_path $corner $side "" ""]
+    if {$worst eq ""} {
+      stop "$mode $corner $check: no path is timed"
+    }
+    puts [format "SLACK %-5s %-4s %-5s wns %8s ps  tns %10s ps  failing %d" \
+            $mode $corner $check [ps [$worst slack]] [ps $total] [llength $ends]]
+    if {[$worst slack] < 0} {
+      violation "$mode $corner $check [ps [$worst slack]] ps: [path_ends $worst]"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Crossings between levels
+# ----------------------------------------------------------------------------
+# Registers and memories of each level by instance path; ports on their own.
+set registers [all_registers -cells]
+foreach level [concat top $levels] {
+  set group($level) {}
+}
+foreach cell $registers {
+  set name  [get_full_name $cell]
+  set owner top
+  foreach level $levels {
+    if {[string match "$level/*" $name]} {
+      set owner $level
+    }
+  }
+  lappend group($owner) $cell
+}
+foreach level [concat top $levels] {
+  if {![llength $group($level)]} {
+    stop "$level has no registers"
+  }
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set group(inputs) {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend group(inputs) $port
+  }
+}
+set group(outputs) [all_outputs]
+
+set starts [concat inputs top $levels]
+set ends   [concat top $levels outputs]
+foreach corner $corners {
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    foreach from $starts {
+      foreach to $ends {
+        if {$from eq $to || ($from eq "inputs" && $to eq "outputs")} {
+          continue
+        }
+        set path [worst_path $corner $side $group($from) $group($to)]
+        if {$path eq ""} {
+          continue
+        }
+        puts [format "CROSSING %-5s %-4s %-5s %-9s -> %-9s %8s ps  %s" \
+                $mode $corner $check $from $to [ps [$path slack]] [path_ends $path]]
+        if {[$path slack] < 0} {
+          violation "$mode $corner $check crossing $from -> $to [ps [$path slack]] ps"
+        }
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# List-update loop
+# ----------------------------------------------------------------------------
+# The Edinal-SRS Specification, section 9: at least the margin of setup
+# slack at the slow corner, in the functional mode.
+set loop {}
+foreach cell [get_cells -quiet $::env(FLAT_LIST_FROM)] {
+  if {[lsearch -exact $registers $cell] >= 0} {
+    lappend loop $cell
+  }
+}
+if {![llength $loop]} {
+  stop "no register matches $::env(FLAT_LIST_FROM)"
+}
+set path [worst_path slow max $loop $loop]
+if {$path eq ""} {
+  stop "no timed path from $::env(FLAT_LIST_FROM) to itself"
+}
+set margin $::env(FLAT_LIST_MARGIN)
+puts [format "LIST %-5s slow setup %8s ps  margin %s ps  %d registers  %s" \
+        $mode [ps [$path slack]] $margin [llength $loop] [path_ends $path]]
+if {$mode eq "func" && [ps [$path slack]] < $margin} {
+  violation "$mode list update [ps [$path slack]] ps, under $margin ps"
+}
+
+puts "flat_timing: $mode, $violations violations"
+exit [expr {$violations ? 1 : 0}]
