@@ -153,8 +153,15 @@ module srs_axil_slave (
   // The core gate is read without the extra register here, so that an
   // answer given after the gate has closed is always SLVERR.
   always_ff @(posedge clk) begin
+    if (rst) begin
+      slave_error <= 1'b0;
+    end else if (answer) begin
+      slave_error <= !core_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (answer) begin
-      slave_error  <= !core_open;
       s_axil_rdata <= core_open ? ack_rdata : '0;
     end
   end

@@ -99,7 +99,16 @@ module srs_out_buffer
   // An empty buffer loads a stale head, which out_valid leaves unsent.
   always_ff @(posedge clk) begin
     if (load) begin
-      {m_tlast, m_tuser, m_tdata} <= head;
+      {m_tuser, m_tdata} <= head[BEAT_W-2:0];
+    end
+  end
+
+  // tlast is reset, so that no control output is unknown before the first beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_tlast <= 1'b0;
+    end else if (pop) begin
+      m_tlast <= head[BEAT_W-1];
     end
   end
 
