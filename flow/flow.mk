@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk    floorplan, placement, views and pictures per level
+# flow.mk    layout, views and pictures of every level
 # ============================================================================
 
 -include tools/pnr.mk
@@ -35,7 +35,15 @@ flow_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_CORES) \
   OPENROAD_EXE=$(OPENROAD_EXE)
 
-FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
+# Scripts of the later stages restart the flow from the clock tree only.
+FLOW_LATE_SCRIPTS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+                     flow/scripts/write_views.tcl
+FLOW_SCRIPTS      := $(filter-out $(FLOW_LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+
+# The top's own scripts leave the partitions as they are.
+FLOW_TOP_SCRIPTS  := $(wildcard flow/scripts/*_top.tcl flow/scripts/top_*.tcl)
+flow_scripts       = $(if $(filter edinal_srs,$(1)),$(FLOW_SCRIPTS),\
+                       $(filter-out $(FLOW_TOP_SCRIPTS),$(FLOW_SCRIPTS)))
 
 # ----------------------------------------------------------------------------
 # Floorplan and placement
@@ -44,7 +52,7 @@ FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
 # run without the stock dependency checks, which would start synthesis anew.
 define flow_place_rule
 build/$(1)/layout/3_place.def: $(call flow_netlist,$(1)) $(call flow_sdc,$(1)) \
-    flow/$(1)/config.mk $(FLOW_SCRIPTS) $(2)
+    flow/$(1)/config.mk $(call flow_scripts,$(1)) $(2)
 	rm -rf build/$(1)/layout
 	mkdir -p build/$(1)/layout
 	cp $(call flow_netlist,$(1)) build/$(1)/layout/1_2_yosys.v
@@ -61,22 +69,51 @@ $(eval $(call flow_place_rule,edinal_srs,\
   $(foreach level,$(FLOW_PARTITIONS),$(call flow_views,$(level))/$(level).lef)))
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+# Each stage starts from the database that the one before saved. The top
+# waits for the partitions' routed layouts, whose GDS it merges.
+define flow_route_rule
+build/$(1)/layout/4_cts.odb: build/$(1)/layout/3_place.def \
+    flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+	$(call flow_orfs,$(1)) do-cts
+
+build/$(1)/layout/5_route.odb: build/$(1)/layout/4_cts.odb
+	$(call flow_orfs,$(1)) do-route
+
+build/$(1)/layout/final.def build/$(1)/layout/final.gds &: build/$(1)/layout/5_route.odb $(2)
+	$(call flow_orfs,$(1)) do-finish do-gds
+	cp build/$(1)/layout/6_final.def build/$(1)/layout/final.def
+	cp build/$(1)/layout/6_final.gds build/$(1)/layout/final.gds
+	$(call flow_orfs,$(1)) elapsed > build/$(1)/layout/reports/elapsed.txt
+
+.PHONY: cts-$(1) route-$(1) final-$(1)
+cts-$(1): build/$(1)/layout/4_cts.odb
+route-$(1): build/$(1)/layout/5_route.odb
+final-$(1): build/$(1)/layout/final.def
+endef
+
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_route_rule,$(level),)))
+$(eval $(call flow_route_rule,edinal_srs,\
+  $(foreach level,$(FLOW_PARTITIONS),build/$(level)/layout/final.gds)))
+
+# ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# One corner a session, so that each view keeps its own clock-to-output.
-# The platform names its corners WC, TC and BC.
+# From the routed layout, one corner a session, so that each view keeps its
+# own clock-to-output. The platform names its corners WC, TC and BC.
 FLOW_VIEW_CORNERS := slow:WC typical:TC fast:BC
 
 flow_view_files = $(call flow_views,$(1))/$(1).lef \
   $(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_views,$(1))/$(1)_$(firstword $(subst :, ,$(corner))).lib)
 
 define flow_views_rule
-$(call flow_view_files,$(1)) &: build/$(1)/layout/3_place.def flow/scripts/write_views.tcl
+$(call flow_view_files,$(1)) &: build/$(1)/layout/final.def flow/scripts/write_views.tcl
 	mkdir -p $(call flow_views,$(1))
 	$(foreach corner,$(FLOW_VIEW_CORNERS),
 	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(firstword $(subst :, ,$(corner))) \
-	  CORNER=$(lastword $(subst :, ,$(corner))) \
+	  CORNERS= CORNER=$(lastword $(subst :, ,$(corner))) \
 	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) \
 	  VIEW_DIR=$(CURDIR)/$(call flow_views,$(1)))
 
@@ -89,24 +126,26 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views_rule,$(level))))
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-# The router's session draws no picture, so the viewer reads the placed DEF;
-# a level that is not placed yet is left out.
+# The router's session draws no picture, so the viewer reads the placed and
+# the final DEF; a stage not reached yet is left out.
 define flow_picture_rule
-.PHONY: picture-$(1)
-picture-$(1):
+.PHONY: picture-$(1)-$(2)
+picture-$(1)-$(2):
 	mkdir -p runs/images
 	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
-	  RUN_LOG_NAME_STEM=picture OPENROAD_EXE=$(FLOW_VIEWER) QT_QPA_PLATFORM=offscreen \
-	  PICTURE_DEF=$(CURDIR)/build/$(1)/layout/3_place.def \
-	  PICTURE_PNG=$(CURDIR)/runs/images/$(1)_place.png \
+	  RUN_LOG_NAME_STEM=picture_$(2) OPENROAD_EXE=$(FLOW_VIEWER) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(CURDIR)/build/$(1)/layout/$(3) \
+	  PICTURE_PNG=$(CURDIR)/runs/images/$(1)_$(2).png \
 	  PICTURE_SIZE=$(FLOW_PICTURE_PX) PICTURE_BYTES=$(FLOW_PICTURE_BYTES)
 endef
 
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture_rule,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture_rule,$(level),place,3_place.def)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture_rule,$(level),final,final.def)))
 
 .PHONY: pictures
 pictures: $(foreach level,$(FLOW_LEVELS),\
-  $(if $(wildcard build/$(level)/layout/3_place.def),picture-$(level)))
+  $(if $(wildcard build/$(level)/layout/3_place.def),picture-$(level)-place) \
+  $(if $(wildcard build/$(level)/layout/final.def),picture-$(level)-final))
 
 # ----------------------------------------------------------------------------
 # Floorplan check

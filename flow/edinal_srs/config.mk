@@ -1,5 +1,5 @@
 # ============================================================================
-# config.mk    edinal_srs floorplan and placement settings
+# config.mk    edinal_srs layout settings
 # ============================================================================
 
 export PROJECT_DIR            ?= $(realpath $(dir $(DESIGN_CONFIG))/../..)
@@ -14,17 +14,28 @@ export ASAP7_USE_VT            = RVT LVT SLVT
 export SDC_FILE               ?= $(PROJECT_DIR)/constraints/edinal_srs.func.sdc
 export PROJECT_SDC           := $(SDC_FILE)
 
-# Partitions as hard macros, from their placed views at the slow corner
+# Partitions as hard macros, from their views at the slow corner
 export ADDITIONAL_LEFS         = $(PROJECT_DIR)/build/srs_slice/views/srs_slice.lef \
                                  $(PROJECT_DIR)/build/srs_tracker/views/srs_tracker.lef
 export ADDITIONAL_LIBS         = $(PROJECT_DIR)/build/srs_slice/views/srs_slice_slow.lib \
                                  $(PROJECT_DIR)/build/srs_tracker/views/srs_tracker_slow.lib
 
+# Slow for setup and fast for hold, with each partition's view of the
+# same corner
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) \
+                                 $(PROJECT_DIR)/build/srs_slice/views/srs_slice_fast.lib \
+                                 $(PROJECT_DIR)/build/srs_tracker/views/srs_tracker_fast.lib
+export ADDITIONAL_GDS          = $(PROJECT_DIR)/build/srs_slice/layout/final.gds \
+                                 $(PROJECT_DIR)/build/srs_tracker/layout/final.gds
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 # The outline follows from the partitions' sizes. A fence holds the top's
-# own cells east of the tracker; the lane between them takes the repeaters
+# own cells east of the tracker, and one the bin ingest in the strip west of
+# it; the lane between tracker and top logic takes the repeaters
 # of the tracker's broadcasts, which leave on its east edge.
 export TOP_STRIP               = 5
 export TOP_CHANNEL             = 10
@@ -54,4 +65,25 @@ export MAX_ROUTING_LAYER       = M7
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export PLACE_DENSITY_LB_ADDON  = 0.15
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS             = clk:10 axil_clk:11
 export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the built tree, so timing is repaired once the
+# constraints are read again against it.
+export CTS_ARGS                = -max_skew 25
+export SKIP_CTS_REPAIR_TIMING  = 1
+export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_post.tcl
+export SETUP_SLACK_MARGIN      = 0
+export HOLD_SLACK_MARGIN       = 10
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export SKIP_REPORT_METRICS     = 1

@@ -6,7 +6,8 @@
 # south to north: slice 0, slice 1, the middle row (tracker west, top logic
 # east), slice 2 and slice 3, and the box of the top's own logic. A strip of
 # TOP_STRIP um inside the die edge holds the port buffers, and channels of
-# TOP_CHANNEL um hold the top's buffers between the rows.
+# TOP_CHANNEL um hold the top's buffers between the rows, and the bin
+# ingest sits in the strip beside the tracker.
 proc top_plan { } {
   set db     [ord::get_db]
   set dbu    [[$db getTech] getDbUnitsPerMicron]
@@ -50,6 +51,11 @@ proc top_plan { } {
                          * $site_width }]
   set logic_x1 [expr { floor(($die_width - $strip) / $site_width) * $site_width }]
 
+  # Ingest in the strip west of the tracker, beside the middle of the west
+  # edge, where the bin streams' control ports meet
+  set ingest_x0 [expr { $margin }]
+  set ingest_x1 [expr { floor(($strip - [lindex $::env(MACRO_PLACE_HALO) 0]) / $site_width) * $site_width }]
+
   return [dict create \
     die            [list 0 0 $die_width $die_height] \
     core           [list $margin $margin [expr { $margin + $core_width }] \
@@ -61,5 +67,6 @@ proc top_plan { } {
                          [list $strip $y2 R0] [list $strip $y3 R0]] \
     tracker        [list $strip $ym R0] \
     middle         [list $ym [expr { $ym + $tracker_height }]] \
-    logic          [list $logic_x0 $ym $logic_x1 [expr { $ym + $tracker_height }]]]
+    logic          [list $logic_x0 $ym $logic_x1 [expr { $ym + $tracker_height }]] \
+    ingest         [list $ingest_x0 $ym $ingest_x1 [expr { $ym + $tracker_height }]]]
 }

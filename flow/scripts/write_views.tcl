@@ -6,19 +6,20 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # Constraints without driving cells
 # A driving cell on the clock port enters every arc of the model, so the
-# view is timed from a copy of the placed SDC without them.
-set placed_sdc [open $::env(RESULTS_DIR)/3_place.sdc]
-set view_sdc   [open $::env(RESULTS_DIR)/3_place_views.sdc w]
-foreach line [split [read $placed_sdc] \n] {
+# view is timed from a copy of the final SDC without them.
+set final_sdc [open $::env(RESULTS_DIR)/6_final.sdc]
+set view_sdc  [open $::env(RESULTS_DIR)/6_final_views.sdc w]
+foreach line [split [read $final_sdc] \n] {
   if { ![string match "set_driving_cell *" $line] } {
     puts $view_sdc $line
   }
 }
-close $placed_sdc
+close $final_sdc
 close $view_sdc
 
-load_design 3_place.odb 3_place_views.sdc
-estimate_parasitics -placement
+load_design 6_final.odb 6_final_views.sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 # The top adds the source latency of its own tree.
 set_clock_latency -source 0 [all_clocks]

@@ -1,5 +1,5 @@
 # ============================================================================
-# config.mk    srs_slice floorplan and placement settings
+# config.mk    srs_slice layout settings
 # ============================================================================
 
 export PROJECT_DIR            ?= $(realpath $(dir $(DESIGN_CONFIG))/../..)
@@ -15,6 +15,11 @@ export SDC_FILE               ?= $(PROJECT_DIR)/constraints/srs_slice.func.sdc
 export PROJECT_SDC           := $(SDC_FILE)
 export ADDITIONAL_LEFS         = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Slow for setup and fast for hold
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -45,4 +50,25 @@ export MAX_ROUTING_LAYER       = M6
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export PLACE_DENSITY_LB_ADDON  = 0.15
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS             = clk:0,1
 export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the built tree, so timing is repaired once the
+# constraints are read again against it.
+export CTS_ARGS                = -max_skew 25
+export SKIP_CTS_REPAIR_TIMING  = 1
+export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_post.tcl
+export SETUP_SLACK_MARGIN      = 0
+export HOLD_SLACK_MARGIN       = 10
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export SKIP_REPORT_METRICS     = 1
