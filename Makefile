@@ -167,3 +167,30 @@ ci-floorplan:
 
 .PHONY: checks
 checks: check-flat-timing check-clock-tree check-slvt check-reset-x check-scan
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# Every level is rebuilt to GDS, the partitions first, since the top is
+# placed on their routed views and its levels check reads their runs.
+SIGNOFF_PARTITIONS := srs_slice srs_tracker
+
+.PHONY: signoff layouts $(LEVELS:%=signoff-%)
+
+help::
+	@echo "signoff                   every level to GDS, sign-off and own checks"
+
+layouts:
+	$(MAKE) --no-print-directory $(SIGNOFF_PARTITIONS:%=final-%) $(SIGNOFF_PARTITIONS:%=views-%)
+	$(MAKE) --no-print-directory final-edinal_srs
+
+$(LEVELS:%=signoff-%): signoff-%:
+	signoff run signoff/$*.toml
+
+signoff: layouts
+	status=0; \
+	for level in $(SIGNOFF_PARTITIONS) edinal_srs; do \
+	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status

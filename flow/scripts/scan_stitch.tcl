@@ -206,6 +206,12 @@ foreach entry $::env(SCAN_CHAINS) {
     set old [$out_port getNet]
     $out_port disconnect
     scan_prune $block $old
+
+    # A tie net that still feeds logic keeps the port's name, which a
+    # netlist written from the layout would join to the port again.
+    if { [$block findNet "scan_out\[$chain\]"] ne "NULL" } {
+      [$block findNet "scan_out\[$chain\]"] rename "scan_out_${chain}_tie"
+    }
     set net [scan_port_buffer $block $port_buffer scan_out_${chain}_buffer $out_port $net]
     $out_port connect $net
     utl::report "Scan chain $chain on $clock: [llength $order] flops"
