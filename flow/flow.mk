@@ -37,7 +37,8 @@ flow_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 
 # Scripts of the later stages restart the flow from the clock tree only.
 FLOW_LATE_SCRIPTS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
-                     flow/scripts/write_views.tcl
+                     flow/scripts/cts_top.tcl flow/scripts/write_views.tcl \
+                     flow/scripts/write_stage_def.tcl
 FLOW_SCRIPTS      := $(filter-out $(FLOW_LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 
 # The top's own scripts leave the partitions as they are.
@@ -71,15 +72,21 @@ $(eval $(call flow_place_rule,edinal_srs,\
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
-# Each stage starts from the database that the one before saved. The top
-# waits for the partitions' routed layouts, whose GDS it merges.
+# Each stage starts from the database that the one before saved, and leaves
+# a DEF of it. The top waits for the partitions' routed layouts, whose GDS it
+# merges, and balances its tree against theirs.
+flow_stage_def = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_stage_def.tcl \
+  RUN_LOG_NAME_STEM=def_$(2) STAGE_NAME=$(2)
+
 define flow_route_rule
 build/$(1)/layout/4_cts.odb: build/$(1)/layout/3_place.def \
-    flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+    flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl $(3)
 	$(call flow_orfs,$(1)) do-cts
+	$(call flow_stage_def,$(1),4_cts)
 
 build/$(1)/layout/5_route.odb: build/$(1)/layout/4_cts.odb
 	$(call flow_orfs,$(1)) do-route
+	$(call flow_stage_def,$(1),5_route)
 
 build/$(1)/layout/final.def build/$(1)/layout/final.gds &: build/$(1)/layout/5_route.odb $(2)
 	$(call flow_orfs,$(1)) do-finish do-gds
@@ -95,7 +102,8 @@ endef
 
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_route_rule,$(level),)))
 $(eval $(call flow_route_rule,edinal_srs,\
-  $(foreach level,$(FLOW_PARTITIONS),build/$(level)/layout/final.gds)))
+  $(foreach level,$(FLOW_PARTITIONS),build/$(level)/layout/final.gds),\
+  flow/scripts/cts_top.tcl))
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -134,13 +142,15 @@ picture-$(1)-$(2):
 	mkdir -p runs/images
 	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
 	  RUN_LOG_NAME_STEM=picture_$(2) OPENROAD_EXE=$(FLOW_VIEWER) QT_QPA_PLATFORM=offscreen \
-	  PICTURE_DEF=$(CURDIR)/build/$(1)/layout/$(3) \
+	  PICTURE_DEF=$(CURDIR)/build/$(1)/layout/$(3) PICTURE_LAYERS="$(4)" \
 	  PICTURE_PNG=$(CURDIR)/runs/images/$(1)_$(2).png \
 	  PICTURE_SIZE=$(FLOW_PICTURE_PX) PICTURE_BYTES=$(FLOW_PICTURE_BYTES)
 endef
 
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture_rule,$(level),place,3_place.def)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture_rule,$(level),final,final.def)))
+# The top's final picture shows M7, its own layer over the slices.
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture_rule,$(level),place,3_place.def,)))
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_picture_rule,$(level),final,final.def,)))
+$(eval $(call flow_picture_rule,edinal_srs,final,final.def,M7))
 
 .PHONY: pictures
 pictures: $(foreach level,$(FLOW_LEVELS),\

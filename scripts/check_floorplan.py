@@ -54,7 +54,8 @@ PLAN = {
             (("s_bin",), "W", "M4"),
             (("s_qry_", "m_chn_"), "E", "M4"),
             (("s_axil_",), "N", "M5"),
-            (("clk", "axil_clk", "rst_n", "axil_rst_n", "scan_"), "S", "M5"),
+            (("scan_in", "scan_out"), "W", "M4"),
+            (("clk", "axil_clk", "rst_n", "axil_rst_n", "scan_en"), "S", "M5"),
         ],
         "parts": None,
         "scan_chains": 12,
@@ -430,16 +431,37 @@ def check_top(layout, masters, report):
                 astray.append(pin_name)
     report.check(not astray, "pins", f"{len(astray)} bin stream pins beside another slice")
 
+    # Scan ports of chains 2k and 2k+1 beside slice k, in its channel toward
+    # the middle row; those of the tracker and the top beside the middle row
+    astray = []
+    for pin_name, pin in layout.pins.items():
+        match = re.match(r"scan_(?:in|out)\[(\d+)\]$", pin_name)
+        if not match or pin["y"] is None:
+            continue
+        chain = int(match.group(1))
+        if chain < 8:
+            box = boxes[slices[chain // 2]]
+            low, high = (box[1], box[3] + MAX_CHANNEL_UM) if chain < 4 else \
+                        (box[1] - MAX_CHANNEL_UM, box[3])
+        else:
+            low, high = tracker[1] - MAX_CHANNEL_UM, tracker[3] + MAX_CHANNEL_UM
+        if not low <= pin["y"] <= high:
+            astray.append(pin_name)
+    report.check(not astray, "pins", f"{len(astray)} scan pins away from their partition"
+                 + (f", such as {astray[0]}" if astray else ""))
+
     check_logic(layout, masters, tracker, report)
 
 
 def check_logic(layout, masters, tracker, report):
-    # Top logic in the middle row east of the tracker: the fence if the
-    # layout has one, else the whole row east of the tracker
+    # Top logic in the middle row east of the tracker: the fence there if the
+    # layout has fences, else the whole row east of the tracker. Cells of the
+    # other fences (the ingest beside the west edge) stand where planned.
     die = layout.die
     if layout.regions:
-        name, region = next(iter(layout.regions.items()))
-        box = region[0]
+        fences = [(name, region[0]) for name, region in layout.regions.items()]
+        east = [fence for fence in fences if fence[1][0] >= tracker[2] - 0.01]
+        name, box = (east or fences)[0]
         where = f"fence {name}"
     else:
         box = (tracker[2], tracker[1], die[2], tracker[3])
@@ -457,9 +479,11 @@ def check_logic(layout, masters, tracker, report):
         if master.kind.startswith("BLOCK") or component[1] is None:
             continue
         inside = box[0] - 0.001 <= component[1] < box[2] and box[1] - 0.001 <= component[2] < box[3]
+        fenced = any(other[0] - 0.001 <= component[1] < other[2] and other[1] - 0.001 <= component[2] < other[3]
+                     for region in layout.regions.values() for other in region)
         if inside:
             area += master.width * master.height
-        elif master.kind == "CORE" and not master.name.startswith(("BUF", "INV")):
+        elif not fenced and master.kind == "CORE" and not master.name.startswith(("BUF", "INV")):
             outside.append(name)
     report.check(not outside, "logic", f"{len(outside)} logic cells outside it"
                  + (f", such as {outside[0]}" if outside else ""))

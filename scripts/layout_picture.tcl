@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_picture.tcl    placed layout as a small PNG
+# layout_picture.tcl    placed or routed layout as a small PNG
 # ============================================================================
 
 read_lef $::env(TECH_LEF)
@@ -19,10 +19,12 @@ set die_height [expr { [$die dy] / double($dbu) }]
 set longer     [expr { max($die_width, $die_height) }]
 set row        [expr { [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu) }]
 
-# Cell outlines, macros and partitions; no layers, grid or names
+# Cell outlines, macros and partitions; no grid or names, and of the layers
+# only those that PICTURE_LAYERS names
+set shown [expr { [info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : {} }]
 set options {}
 foreach layer [[[ord::get_db] getTech] getLayers] {
-  if { [$layer getType] in {ROUTING CUT} } {
+  if { [$layer getType] in {ROUTING CUT} && [$layer getName] ni $shown } {
     lappend options -display_option [list "Layers/[$layer getName]" false]
   }
 }

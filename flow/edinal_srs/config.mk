@@ -36,9 +36,11 @@ export ADDITIONAL_GDS          = $(PROJECT_DIR)/build/srs_slice/layout/final.gds
 # The outline follows from the partitions' sizes. A fence holds the top's
 # own cells east of the tracker, and one the bin ingest in the strip west of
 # it; the lane between tracker and top logic takes the repeaters
-# of the tracker's broadcasts, which leave on its east edge.
+# of the tracker's broadcasts, which leave on its east edge. Channels of 40
+# rows keep every partition's edge clear of the top's M6 straps, 5.4 um
+# apart; at 44 rows the tracker's edge came 0.06 um from one.
 export TOP_STRIP               = 5
-export TOP_CHANNEL             = 10
+export TOP_CHANNEL             = 10.8
 export TOP_LANE                = 5
 export CORE_MARGIN             = 1.08
 
@@ -73,11 +75,14 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the built tree, so timing is repaired once the
-# constraints are read again against it.
-export CTS_ARGS                = -max_skew 25
+# constraints are read again against it. Left to weigh the data paths, the
+# tree builder clocked the ingest registers 75 ps ahead of the other top
+# registers; without, it balances them more closely, and cts_top.tcl then
+# brings the partitions' clock pins and the axil_clk tree in step.
+export CTS_ARGS                = -max_skew 25 -no_timing
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_pre.tcl
-export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_post.tcl
+export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_top.tcl
 export SETUP_SLACK_MARGIN      = 0
 export HOLD_SLACK_MARGIN       = 10
 

@@ -52,10 +52,32 @@ set centre [expr { $die_width / 2 }]
 set_io_pin_constraint -region top:$centre-[expr { $die_width - $strip }] -group -order \
   -pin_names [ports_by_prefix {s_axil_}]
 
-# Clocks and resets mid-south, scan beside them
+# Scan chains west
+# Chains 2k and 2k+1 pass through slice k, whose scan pins lie on its edge
+# toward the middle row, so their ports sit in the channel beside that edge.
+# The tracker's chains (8, 9) and the top's own (10, 11) sit beside the
+# middle row.
+set gap $::env(TOP_CHANNEL)
+foreach index {0 1 2 3} place [dict get $plan slices] {
+  lassign $place x y orientation
+  if { $orientation eq "MX" } {
+    set region left:[expr { $y + $height + 1 }]-[expr { $y + $height + $gap - 1 }]
+  } else {
+    set region left:[expr { $y - $gap + 1 }]-[expr { $y - 1 }]
+  }
+  set chains [list [expr { 2 * $index }] [expr { 2 * $index + 1 }]]
+  set_io_pin_constraint -region $region -group -order \
+    -pin_names [concat [lmap chain $chains { format "scan_in\[%d\]" $chain }] \
+                       [lmap chain $chains { format "scan_out\[%d\]" $chain }]]
+}
+set_io_pin_constraint -region left:[expr { $y0 + 1 }]-[expr { $y1 - 1 }] -group -order \
+  -pin_names [concat [lmap chain {8 9 10 11} { format "scan_in\[%d\]" $chain }] \
+                     [lmap chain {8 9 10 11} { format "scan_out\[%d\]" $chain }]]
+
+# Clocks and resets mid-south, scan enable beside them
 set_io_pin_constraint -region bottom:[expr { $centre - 5 }]-[expr { $centre + 5 }] \
   -group -order -pin_names [ports_by_prefix {clk axil_clk rst_n axil_rst_n}]
-set_io_pin_constraint -region bottom:$strip-[expr { $centre - 8 }] -group -order \
-  -pin_names [ports_by_prefix {scan_}]
+set_io_pin_constraint -region bottom:[expr { $centre - 15 }]-[expr { $centre - 6 }] \
+  -pin_names scan_en
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -74,8 +74,20 @@ while { $grown } {
   }
 }
 
+# The fences span the middle row as the tracker stands, on the placer's grid.
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "srs_tracker" } {
+    set row_y0 [expr { [[$inst getBBox] yMin] / double($dbu) }]
+    set row_y1 [expr { [[$inst getBBox] yMax] / double($dbu) }]
+  }
+}
+proc middle_row { box y0 y1 } {
+  lassign $box x0 - x1 -
+  return [list $x0 $y0 $x1 $y1]
+}
+
 # Ingest fence west of the tracker
-set box   [dict get $plan ingest]
+set box   [middle_row [dict get $plan ingest] $row_y0 $row_y1]
 set group [top_fence $block top_ingest $box]
 set area  0
 foreach inst [dict values $ingest] {
@@ -92,7 +104,7 @@ utl::report [format "Ingest fence %.1f %.1f %.1f %.1f um holds %d cells, %.1f um
 # It holds every other cell of the netlist. Port buffers and the repeaters
 # of buses between partitions join no group, so the fences keep them out, in
 # the strips and channels; repair buffers on the top's own nets join it.
-set box   [dict get $plan logic]
+set box   [middle_row [dict get $plan logic] $row_y0 $row_y1]
 set group [top_fence $block top_logic $box]
 set fenced 0
 foreach inst [$block getInsts] {

@@ -1,5 +1,6 @@
 # ============================================================================
-# 3_place.def    top with a wide channel, a turned slice, a stray flop
+# 3_place.def    top with a wide channel, a turned slice, a stray flop,
+#                scan ports astray
 # ============================================================================
 
 VERSION 5.8 ;
@@ -19,7 +20,7 @@ COMPONENTS 7 ;
     - port_buffer BUFx2_ASAP7_75t_R + PLACED ( 2000 100000 ) N ;
     - stray_flop SDFHx1_ASAP7_75t_R + PLACED ( 60000 70000 ) N ;
 END COMPONENTS
-PINS 3 ;
+PINS 5 ;
     - s_bin0_tdata[0] + NET s_bin0_tdata[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -28,6 +29,14 @@ PINS 3 ;
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
         + PLACED ( 42 180000 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 60000 42 ) N ;
+    - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 30000 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER M9 ( -800 0 ) ( 800 370000 )
