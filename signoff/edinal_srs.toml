@@ -80,12 +80,6 @@ from   = ["rst_n", "axil_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
 
-# The scan multiplexers sit between the reset pins and the synchronizers.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axil_rst_n"]
-modes  = ["shift"]
-reason = "in shift the chains pass through the synchronizer flip-flops, and the reset pins are held"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -105,3 +99,8 @@ names  = ["s_qry_tdata[27]", "s_qry_tdata[28]", "s_qry_tdata[29]", "s_qry_tdata[
           "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
           "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb"]
 reason = "the reserved query bits, the low address bits, the protection bits and the byte enables are ignored by definition"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so the low response bit is always 0"
