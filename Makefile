@@ -96,7 +96,7 @@ $(PLACED_CASES:%=placed-case-%): placed-case-%:
 CI_OUT       := build/ci
 CI_CORES     := 8
 CI_JOBS      := 8
-CI_FUNCTION  := lock,design,bench,mutants
+CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_STEPS     := ci-model ci-function ci-place ci-check-placed ci-equiv \
                 ci-early ci-floorplan
 
