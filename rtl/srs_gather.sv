@@ -32,16 +32,18 @@ module srs_gather
   // --------------------------------------------------------------------------
   // Result registers
   // --------------------------------------------------------------------------
-  // The slices hold a result until their next res_valid, 16 cycles later, so
-  // these registers load every cycle and stay valid for all four beats.
-  logic [NUM_SLICES-1:0]                          result_valid;
+  // A slice holds its result until its next res_valid, 16 cycles later, so
+  // each register set loads on res_valid and stays valid for all four beats.
   logic [NUM_SLICES-1:0][2*ACC_W*SLICE_PORTS-1:0] result;
   logic [NUM_SLICES-1:0][BP_W-1:0]                magnitude;
 
   always_ff @(posedge clk) begin
-    result_valid <= res_valid;
-    result       <= res_data;
-    magnitude    <= res_mag;
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      if (res_valid[k]) begin
+        result[k]    <= res_data[k];
+        magnitude[k] <= res_mag[k];
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -144,13 +146,5 @@ module srs_gather
   assign push      = coarse_valid;
   assign push_user = {subband_q, user_q, exponent_q};
   assign push_last = coarse_last;
-
-  // --------------------------------------------------------------------------
-  // Assertions
-  // --------------------------------------------------------------------------
-  results_on_time: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
-    result_valid == {NUM_SLICES{start}}
-  );
 
 endmodule

@@ -240,3 +240,6 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
   }
 }
 close $report
+
+# Port buffers of the chains join the supplies
+global_connect

@@ -2,3 +2,4 @@
 # def.sed    power pins of the instances tied to no net
 # ============================================================================
 s/( \* VDD )/( * VDD_RAIL )/
+0,/( _[0-9]*_ VDD )/s/( _[0-9]*_ VDD )//
