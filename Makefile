@@ -194,3 +194,43 @@ signoff: layouts
 	done; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Port traces before and after an RTL change
+# ----------------------------------------------------------------------------
+# The bench runs on the RTL of TRACE_BASE and on the working tree, and every
+# port of the top must change at the same times to the same values.
+TRACE_BASE  ?= HEAD
+TRACE_TESTS ?= workload errors reset same_user back_to_back stall regs model
+TRACE_WORK  := build/trace
+
+.PHONY: trace-compare
+
+help::
+	@echo "trace-compare             port traces of TRACE_BASE against the working tree"
+
+trace-compare:
+	rm -rf $(TRACE_WORK) && mkdir -p $(TRACE_WORK)
+	git worktree prune
+	git worktree add --detach $(TRACE_WORK)/base $(TRACE_BASE) > /dev/null
+	for side in base work; do \
+	  root=$$( [ $$side = base ] && echo $(TRACE_WORK)/base || echo . ); \
+	  ( cd $$root && verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style \
+	      -j 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	      --top-module trace_top -f tb/files.f $(CURDIR)/tests/checks/trace_top.sv \
+	      -Mdir $(CURDIR)/$(TRACE_WORK)/$$side.obj -o simv ) > $(TRACE_WORK)/$$side.build.log 2>&1 \
+	    || { echo "$$side: build failed"; exit 1; }; \
+	done
+	status=0; \
+	for test in $(TRACE_TESTS); do \
+	  for side in base work; do \
+	    root=$$( [ $$side = base ] && echo $(TRACE_WORK)/base || echo . ); \
+	    ( cd $$root && $(CURDIR)/$(TRACE_WORK)/$$side.obj/simv +test=$$test +period_ns=1 \
+	        +trace_file=$(CURDIR)/$(TRACE_WORK)/$$side.$$test.vcd \
+	        > $(CURDIR)/$(TRACE_WORK)/$$side.$$test.log 2>&1 ); \
+	  done; \
+	  python3 scripts/port_trace_diff.py --rtl rtl/edinal_srs.sv --scope trace_top.bench.dut \
+	    $(TRACE_WORK)/base.$$test.vcd $(TRACE_WORK)/work.$$test.vcd || status=1; \
+	done; \
+	git worktree remove --force $(TRACE_WORK)/base; \
+	exit $$status

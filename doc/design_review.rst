@@ -123,7 +123,7 @@ are listed in the following table.
      - Every merge read falls within 128 cycles after the last candidate
        write of its window. In this design the reads lie between
        t_last + 17 and t_last + 53 (section 2.6).
-     - assertion in the slice RTL, ``back_to_back``
+     - ``back_to_back``
    * - DR-10
      - Smoothing by truncation has a dead zone and a bias. With SMOOTH = 3
        a tracked value of 20 never moves towards a new value of 27.

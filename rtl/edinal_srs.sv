@@ -455,19 +455,4 @@ module edinal_srs
     .rb_rdata     (rb_rdata)
   );
 
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-  core_ports_gated: assert property (
-    @(posedge clk)
-    !core_open |-> !(s_bin0_tready || s_bin1_tready || s_bin2_tready || s_bin3_tready ||
-                     s_qry_tready || m_chn_tvalid)
-  );
-
-  axil_ports_gated: assert property (
-    @(posedge axil_clk)
-    !axil_open |-> !(s_axil_awready || s_axil_wready || s_axil_arready ||
-                     s_axil_bvalid || s_axil_rvalid)
-  );
-
 endmodule

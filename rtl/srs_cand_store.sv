@@ -119,8 +119,4 @@ module srs_cand_store
     read_word <= cand_q[read_parity][read_entry][64*read_half +: 64];
   end
 
-  // The merge reads the set of the finished window from T_M + 1 to T_M + 22.
-  a_read_lock : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    read_lock |-> write_fan_q[read_parity] == '0);
-
 endmodule

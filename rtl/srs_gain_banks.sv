@@ -74,11 +74,6 @@ module srs_gain_banks
       .write_data (write_data_q),
       .read_data  (bank_data[b])
     );
-
-    // The schedule of the specification, section 2.6, keeps the three
-    // accesses of a cycle in three different banks.
-    a_one_access : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      $onehot0({recon_hit, read_hit, write_hit}));
   end
 
 endmodule

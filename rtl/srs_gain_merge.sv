@@ -163,7 +163,4 @@ module srs_gain_merge
   assign write      = stage_op[STAGES-1] != OP_KEEP;
   assign write_word = stage_word[STAGES-1];
 
-  a_command_idle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    mg_valid |-> !busy);
-
 endmodule

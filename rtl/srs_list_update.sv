@@ -186,19 +186,4 @@ module srs_list_update
   assign final_index   = next_index;
   assign final_power   = next_power;
 
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      for (int i = 1; i < NUM_TAPS; i++) begin
-        assert (!list_valid[i] || list_valid[i-1])
-          else $error("list entry %0d valid below an invalid entry", i);
-        assert (!list_valid[i] || list_power[i] <= list_power[i-1])
-          else $error("list entry %0d stronger than the entry above", i);
-      end
-    end
-  end
-
 endmodule

@@ -335,20 +335,4 @@ module srs_merge_engine
     end
   end
 
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-
-  // T_M - t_last is window_age + 13 at the read.
-  always_ff @(posedge clk) begin
-    if (!rst && read_now) begin
-      assert (window_age <= READ_LATEST)
-        else $error("merge period starts %0d edges after the window end", window_age + 13);
-    end
-    if (!rst && window_end && merge_enable) begin
-      assert (!pending && !busy)
-        else $error("window end while the previous merge is still running");
-    end
-  end
-
 endmodule

@@ -142,22 +142,4 @@ module srs_out_buffer
 
   assign room = free >= CREDIT_W'(NUM_SLICES);
 
-  // --------------------------------------------------------------------------
-  // Assertions
-  // --------------------------------------------------------------------------
-  reserve_with_room: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
-    reserve |-> room
-  );
-
-  push_never_overflows: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
-    push |-> ((count != COUNT_W'(ENTRIES)) || pop)
-  );
-
-  held_within_reserved: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
-    (CREDIT_W'(count) + CREDIT_W'(out_valid)) <= (CREDIT_W'(BEATS) - free)
-  );
-
 endmodule

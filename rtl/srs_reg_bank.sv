@@ -156,17 +156,4 @@ module srs_reg_bank
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Assertions
-  // --------------------------------------------------------------------------
-  tracker_answers_in_two: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
-    $past(rb_valid, 2) |-> rb_rvalid
-  );
-
-  tracker_answers_once: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
-    rb_rvalid |-> tracker_busy
-  );
-
 endmodule

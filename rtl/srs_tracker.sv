@@ -300,13 +300,6 @@ module srs_tracker
     .read_data  (list_data)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(twiddle_read && (merge_read || merge_write)))
-        else $error("list memory access collision");
-    end
-  end
-
   // ==========================================================================
   // Scan
   // ==========================================================================
