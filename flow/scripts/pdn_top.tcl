@@ -38,9 +38,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Stacks from M6 to M9 pass M7 and M8
-# V6 arrays need a cut pitch of 0.078 um and V8 arrays 0.114 um to keep
-# the deck's spacing; the larger one serves the whole stack.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# Under a 1.6 um M9 strap the V6 cuts are 0.288 um bars, which pdngen sets
+# 0.034 um apart against the deck's 0.045; a pitch of 0.34 across them
+# leaves 0.052. Two columns keep the M7 pad 0.628 um wide, under the
+# 0.64 um that M7 allows across its direction.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -80,6 +82,6 @@ foreach inst [$block getInsts] {
     -halo {0 0 0 0}
   add_pdn_stripe -grid $name -layer M8 -width 0.48 -spacing 2.22 -pitch $pitch \
     -offset [expr { $gap - 1.59 }]
-  add_pdn_connect -grid $name -layers {M6 M9} -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid $name -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
   add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch {0.114 0.114}
 }
