@@ -98,7 +98,7 @@ CI_CORES     := 8
 CI_JOBS      := 8
 CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_STEPS     := ci-model ci-function ci-place ci-check-placed ci-equiv \
-                ci-early ci-floorplan
+                ci-early ci-floorplan ci-selftests
 
 # signoff exits 0 on PARTIAL and OPEN as well, so the last line decides;
 # with --only or --early the best verdict is PARTIAL.
@@ -160,6 +160,10 @@ $(LEVELS:%=ci-early-%): ci-early-%:
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
+# The project's own checks, each on its bad cases
+ci-selftests:
+	$(MAKE) --no-print-directory selftest-trace selftest-checks
+
 # ----------------------------------------------------------------------------
 # Checks beyond sign-off
 # ----------------------------------------------------------------------------
@@ -204,7 +208,7 @@ TRACE_BASE  ?= HEAD
 TRACE_TESTS ?= workload errors reset same_user back_to_back stall regs model
 TRACE_WORK  := build/trace
 
-.PHONY: trace-compare
+.PHONY: trace-compare selftest-trace
 
 help::
 	@echo "trace-compare             port traces of TRACE_BASE against the working tree"
@@ -234,3 +238,10 @@ trace-compare:
 	done; \
 	git worktree remove --force $(TRACE_WORK)/base; \
 	exit $$status
+
+# The bad case differs in one value of one port and must fail.
+selftest-trace:
+	@if python3 scripts/port_trace_diff.py --rtl tests/checks/trace_bad/small.sv --module small \
+	    --scope top.dut tests/checks/trace_bad/before.vcd tests/checks/trace_bad/after.vcd; then \
+	  echo "trace_bad: passed, but the traces differ"; exit 1; \
+	else echo "trace_bad: failed, as it should"; fi
