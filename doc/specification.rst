@@ -567,3 +567,11 @@ Ingest takes one bin per cycle. With back-to-back queries and output tready
 high, one 32-port vector leaves every 16 cycles, also while merges run. The
 sustained workload run of the testbench prints ``FIGURE bin_cycles`` and
 ``FIGURE subband_cycles``, whose goals are 1.0 and 16.0.
+
+11. Revision
+============
+
+The RTL of this revision is frozen at commit 661dddf. A later change to the
+RTL needs a reason from a sign-off report, a design review or a failing
+test, and keeps the port traces of the bench runs unchanged where the
+function does not change.

@@ -8,7 +8,9 @@ Run Table
 
 Each run that decided something has a record beside this table. Timing is
 at SS with 5% OCV and 30 ps of setup uncertainty. Area is the standard-cell
-area in um2 without macros or partitions. A dash means that the stage was not reached.
+area in um2 without macros or partitions. A dash means that the stage was not reached or the figure was not read.
+Hold is the worst of SS and FF; overflow is global-route overflow, and DRC
+the router's violations.
 
 The runs are listed in the following table.
 
@@ -25,4 +27,9 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 04   04-top-floorplan           srs_slice    place  +37.9     0         -      -         -    4,038
 04   04-top-floorplan           srs_tracker  place  +31.9     0         -      -         -    1,860
 04   04-top-floorplan           edinal_srs   place  -30.1     -203.7    -      -         -    3,637
+05   05-partition-signoff       srs_slice    route  +11.6     0         +8.7   0         0    4,182
+05   05-partition-signoff       srs_tracker  route  +12.9     0         +6.2   0         0    1,941
+06   06-top-route               edinal_srs   route  +61.0     0         +9.2   0         0    -
+07   07-slice-signoff           srs_slice    route  +13.3     0         +8.9   0         0    4,211
+07   07-slice-signoff           srs_tracker  route  +12.9     0         +6.2   0         0    1,941
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======

@@ -13,3 +13,18 @@ srs_slice,setup_slack_ns,0.01328
 srs_slice,synth_cells,22856
 srs_slice,timed_endpoints,24394
 srs_slice,wire_length_um,169670
+srs_tracker,bench_bin_cycles,1
+srs_tracker,bench_subband_cycles,16
+srs_tracker,cell_area_um2,1940.48
+srs_tracker,core_area_um2,4947.87
+srs_tracker,die_area_um2,5263.5
+srs_tracker,excepted_endpoints,354
+srs_tracker,exceptions,3
+srs_tracker,hold_slack_ns,0.006156
+srs_tracker,max_delays_ns,0.8
+srs_tracker,period_ns,1
+srs_tracker,power_mw,8.41541
+srs_tracker,setup_slack_ns,0.012873
+srs_tracker,synth_cells,11782
+srs_tracker,timed_endpoints,8878
+srs_tracker,wire_length_um,83453.6

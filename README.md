@@ -6,42 +6,47 @@ channel estimate of one 100 MHz, 32-port carrier into a list of at most
 eight taps shared by all ports, tracks that list between sounding
 occasions, and rebuilds the channel per subband for the precoder search.
 It is built in ASAP7 for a 1.0 GHz core clock as a top level with four
-antenna-slice partitions and one tracker partition, about 136,000 placed
+antenna-slice partitions and one tracker partition, about 156,000 placed
 cells and 17 SRAM macros.
 
-<img src="runs/images/edinal_srs_place.png" width="220" alt="Placed top level: four slices, the tracker and the top logic fence">
+<img src="runs/images/edinal_srs_final.png" width="220" alt="Routed top level: four slices, the tracker, the ingest and top-logic fences, M7 routes">
 
-The design is **not signed off**. Every level is placed at full size; clock
-trees, routing and the sign-off runs are still open (see Status).
+The design is **not signed off**. srs_slice gives SIGNOFF PASS; the
+tracker and the top are routed to GDS, and their open items stand in
+signoff/pending (see Status).
 
 ## Targets and results
 
-The figures come from commit 2c181c9 and the runs named in the last column
-(records in runs/). Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps of
-setup uncertainty.
+The figures come from commit 661dddf (RTL) and the layouts built from it,
+named by run in the last column (records in runs/). Timing is the sign-off
+command's, at SS, 0.63 V, 100 C (hold also at FF), with 5% OCV and 30 ps of
+setup uncertainty, on extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | placed WNS: slice +37.9 ps, tracker +31.9 ps, top -30.1 ps | 04 |
-| List-update slack (for the late change) | at least 200 ps | 318 ps after placement | 04 |
+| Core clock, setup | 1.0 GHz at SS | slice +13.3 ps, tracker +12.9 ps, top +61.0 ps | 07, 06 |
+| Hold at SS and FF | met | slice +8.9 ps, tracker +6.2 ps, top +9.2 ps | 07, 06 |
+| List-update slack | at least 200 ps | 318 ps after placement; the 800 ps bound holds in sign-off | 04, 07 |
 | Ingest rate | 1 bin per cycle | 1.000 cycles per bin | bench workload |
-| Subband rate | 16 cycles per 32-port vector | 16.000 cycles | bench workload |
-| Placed cells | about 122,000 | 135,948 without taps (117,582 synthesized) | 04, 01 |
-| Partition utilization | 52% | slice 54.8%, tracker 55.0% | 04 |
-| Channels between partitions | at most 12 um | 10 um | 04 |
-| SLVT share | at most 32% per level | 4.7%, 8.9%, 0.4% at synthesis | 01 |
-| Clock insertion, skew | at most 590 ps, within 100 ps | not built yet | |
-| Hold at SS and FF | met | not measured yet | |
-| Static IR drop | 3% per rail (1% partition, 2% top) | not measured yet | |
-| Port budgets | 400/450/500/900 ps | in the constraints, timed at placement | 04 |
+| Subband rate | 16 cycles per vector | 16.000 cycles | bench workload |
+| Placed cells | about 122,000 | 156,035 routed without taps and fill (117,582 synthesized) | 06, 01 |
+| Partition utilization | 52% | slice 54.8%, tracker 55.0% after placement | 04 |
+| Channels | at most 12 um | 10.8 um | 06 |
+| SLVT share | at most 32% per level | block 4.6% | 06 |
+| Clock insertion, skew | at most 590 ps, one 100 ps window | top registers at a mean of 435 ps, skew 47 ps; partitions 159 to 235 ps inside | 06 |
+| Static IR drop | 1% partition, 2% top | slice passes its 1%; top 0.60% VSS, 0.46% VDD | 07, 06 |
+| Port budgets | 400/450/500/900 ps | met in sign-off at the top | 06 |
+| DRC, LVS | no error beyond a stock block | slice and tracker pass; top DRC passes | 07, 06 |
 
 ## Status
 
-Closed: the specification, reference model, RTL of every level, the
-self-checking testbench (12 runs, line and branch coverage and mutants
-passing at the top), synthesis, floorplan and placement of every level.
-Open items stand in signoff/pending. The next work is scan stitching, the
-clock trees, routing and the first full sign-off run of each level.
+srs_slice passes every check of the sign-off command (SIGNOFF PASS, run
+07). The tracker passes every check but mutants (24 of 30, an open row in
+signoff/pending). The top is routed to GDS with timing, clocks, DRC, LVS
+and IR passing. The RTL is frozen at commit 661dddf; later RTL changes need
+a reason from a report, a review or a failing test. Open items stand in
+signoff/pending; the project's own checks are run by `make checks`, and
+what they do not yet judge is listed in runs/.
 
 ## Layout of the repository
 
@@ -71,6 +76,9 @@ runs. The test command, which CI runs, is:
 It runs the reference model's tests, the sign-off command's lock, design,
 bench and mutant checks of every level, the flow of srs_slice through
 placement with the placed-design checks, the equivalence check of its
-netlist, the sign-off command's early checks of every level, and the
-floorplan check. Only a `SIGNOFF PASS` of the sign-off command at every
+netlist, the sign-off command's early checks of every level, the floorplan
+check and the bad cases of the project's own checks. `make signoff`
+rebuilds every level to GDS and runs the sign-off command and the
+project's own checks, outside CI; `make trace-compare TRACE_BASE=REV`
+holds the port traces of an RTL change to those of REV. Only a `SIGNOFF PASS` of the sign-off command at every
 level, with the project's own checks passing, signs the design off.
