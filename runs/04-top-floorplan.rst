@@ -2,9 +2,9 @@
 .. 04-top-floorplan.rst    wider die and a fence for the top logic
 .. ===========================================================================
 
-============================================
+===========================================
 Run 04: Wider Die and a Fence for Top Logic
-============================================
+===========================================
 
 1. Change
 =========

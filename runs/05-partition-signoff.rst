@@ -2,9 +2,9 @@
 .. 05-partition-signoff.rst    first layout sign-off of both partitions
 .. ===========================================================================
 
-=============================================
+===============================================
 Run 05: First Layout Sign-off of the Partitions
-=============================================
+===============================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. 06-top-route.rst    the top routed to GDS
 .. ===========================================================================
 
-============================
+=========================
 Run 06: Top Routed to GDS
-============================
+=========================
 
 1. Failures on the way
 ======================

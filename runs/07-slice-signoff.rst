@@ -2,9 +2,9 @@
 .. 07-slice-signoff.rst    full sign-off of the slice
 .. ===========================================================================
 
-=============================
+==========================
 Run 07: Full Sign-off Runs
-=============================
+==========================
 
 1. Faults found on the way
 ==========================

@@ -2,9 +2,9 @@
 .. index.rst    table of the layout runs
 .. ===========================================================================
 
-==========
+=========
 Run Table
-==========
+=========
 
 Each run that decided something has a record beside this table. Timing is
 at SS with 5% OCV and 30 ps of setup uncertainty. Area is the standard-cell
