@@ -32,4 +32,5 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 06   06-top-route               edinal_srs   route  +61.0     0         +9.2   0         0    -
 07   07-slice-signoff           srs_slice    route  +13.3     0         +8.9   0         0    4,211
 07   07-slice-signoff           srs_tracker  route  +12.9     0         +6.2   0         0    1,941
+08   08-top-signoff             edinal_srs   route  +93.6     0         +5.3   0         0    4,357
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======

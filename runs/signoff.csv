@@ -1,4 +1,19 @@
 name,figure,value
+edinal_srs,bench_bin_cycles,1
+edinal_srs,bench_subband_cycles,16
+edinal_srs,cell_area_um2,4356.47
+edinal_srs,core_area_um2,65332.3
+edinal_srs,die_area_um2,66493.9
+edinal_srs,excepted_endpoints,8
+edinal_srs,exceptions,8
+edinal_srs,hold_slack_ns,0.005264
+edinal_srs,max_delays_ns,3
+edinal_srs,period_ns,1
+edinal_srs,power_mw,139.535
+edinal_srs,setup_slack_ns,0.093564
+edinal_srs,synth_cells,17465
+edinal_srs,timed_endpoints,22802
+edinal_srs,wire_length_um,321006
 srs_slice,bench_bin_cycles,1
 srs_slice,bench_subband_cycles,16
 srs_slice,cell_area_um2,4211.42

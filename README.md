@@ -24,8 +24,8 @@ setup uncertainty, on extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS | slice +13.3 ps, tracker +12.9 ps, top +61.0 ps | 07, 06 |
-| Hold at SS and FF | met | slice +8.9 ps, tracker +6.2 ps, top +9.2 ps | 07, 06 |
+| Core clock, setup | 1.0 GHz at SS | slice +13.3 ps, tracker +12.9 ps, top +93.6 ps | 07, 08 |
+| Hold at SS and FF | met | slice +8.9 ps, tracker +6.2 ps, top +5.3 ps | 07, 08 |
 | List-update slack | at least 200 ps | 318 ps after placement; the 800 ps bound holds in sign-off | 04, 07 |
 | Ingest rate | 1 bin per cycle | 1.000 cycles per bin | bench workload |
 | Subband rate | 16 cycles per vector | 16.000 cycles | bench workload |
@@ -33,17 +33,19 @@ setup uncertainty, on extracted parasitics.
 | Partition utilization | 52% | slice 54.8%, tracker 55.0% after placement | 04 |
 | Channels | at most 12 um | 10.8 um | 06 |
 | SLVT share | at most 32% per level | block 4.6% | 06 |
-| Clock insertion, skew | at most 590 ps, one 100 ps window | top registers at a mean of 435 ps, skew 47 ps; partitions 159 to 235 ps inside | 06 |
-| Static IR drop | 1% partition, 2% top | slice passes its 1%; top 0.60% VSS, 0.46% VDD | 07, 06 |
-| Port budgets | 400/450/500/900 ps | met in sign-off at the top | 06 |
-| DRC, LVS | no error beyond a stock block | slice and tracker pass; top DRC passes | 07, 06 |
+| Clock insertion, skew | at most 590 ps, one 100 ps window | top registers at a mean of 435 ps, skew 47 ps (run 06); port registers 62.6 ps from their mean at SS, over the 50 ps that sign-off allows (open) | 06, 08 |
+| Static IR drop | 1% partition, 2% top | slice and tracker pass their 1%; top 2.16% VDD, 2.52% VSS (open) | 07, 08 |
+| Port budgets | 400/450/500/900 ps | met in sign-off at the top | 08 |
+| DRC, LVS | no error beyond a stock block | pass at every level | 07, 08 |
+| Power | | 139.5 mW at the top with its partitions (workload, TT) | 08 |
 
 ## Status
 
 srs_slice passes every check of the sign-off command (SIGNOFF PASS, run
 07). The tracker passes every check but mutants (24 of 30, an open row in
-signoff/pending). The top is routed to GDS with timing, clocks, DRC, LVS
-and IR passing. The RTL is frozen at commit 661dddf; later RTL changes need
+signoff/pending). The top passes 26 checks and fails port skew at its
+ingest registers (62.6 ps against 50) and static IR drop (2.52% against
+2.0%), both listed in signoff/pending (run 08). The RTL is frozen at commit 661dddf; later RTL changes need
 a reason from a report, a review or a failing test. Open items stand in
 signoff/pending; the project's own checks are run by `make checks`, and
 what they do not yet judge is listed in runs/.
