@@ -32,7 +32,7 @@ setup uncertainty, on extracted parasitics.
 | Placed cells | about 122,000 | 156,035 routed without taps and fill (117,582 synthesized) | 06, 01 |
 | Partition utilization | 52% | slice 54.8%, tracker 55.0% after placement | 04 |
 | Channels | at most 12 um | 10.8 um | 06 |
-| SLVT share | at most 32% per level | block 4.6% | 06 |
+| SLVT share | at most 32% per level | block 4.2%, slice 4.6%, tracker 7.1% | 08 |
 | Clock insertion, skew | at most 590 ps, one 100 ps window | top registers at a mean of 435 ps, skew 47 ps (run 06); port registers 62.6 ps from their mean at SS, over the 50 ps that sign-off allows (open) | 06, 08 |
 | Static IR drop | 1% partition, 2% top | slice and tracker pass their 1%; top 2.16% VDD, 2.52% VSS (open) | 07, 08 |
 | Port budgets | 400/450/500/900 ps | met in sign-off at the top | 08 |
@@ -47,8 +47,12 @@ signoff/pending). The top passes 26 checks and fails port skew at its
 ingest registers (62.6 ps against 50) and static IR drop (2.52% against
 2.0%), both listed in signoff/pending (run 08). The RTL is frozen at commit 661dddf; later RTL changes need
 a reason from a report, a review or a failing test. Open items stand in
-signoff/pending; the project's own checks are run by `make checks`, and
-what they do not yet judge is listed in runs/.
+signoff/pending. Of the project's own checks, the SLVT share (4.2% of the
+block), the scan shift through all 12 chains and the four-state reset check
+pass; flat timing meets setup and the 200 ps of the list update (268.5 ps)
+but reads hold misses from clk to axil_clk that the sign-off command does
+not, and the clock-window script reads the top's registers about 190 ps
+earlier than the sign-off command; both stand in signoff/pending.
 
 ## Layout of the repository
 
