@@ -12,6 +12,8 @@ help::
 
 include tools/tools.mk
 -include flow/flow.mk
+-include tb/bench.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -37,7 +37,7 @@ flow_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 
 # Scripts of the later stages restart the flow from the clock tree only.
 FLOW_LATE_SCRIPTS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
-                     flow/scripts/cts_top.tcl flow/scripts/write_views.tcl \
+                     flow/scripts/cts_top.tcl flow/scripts/clock_trunk_top.tcl flow/scripts/write_views.tcl \
                      flow/scripts/write_stage_def.tcl
 FLOW_SCRIPTS      := $(filter-out $(FLOW_LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 
@@ -103,7 +103,7 @@ endef
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_route_rule,$(level),)))
 $(eval $(call flow_route_rule,edinal_srs,\
   $(foreach level,$(FLOW_PARTITIONS),build/$(level)/layout/final.gds),\
-  flow/scripts/cts_top.tcl))
+  flow/scripts/cts_top.tcl flow/scripts/clock_trunk_top.tcl))
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -130,6 +130,18 @@ views-$(1): $(call flow_view_files,$(1))
 endef
 
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views_rule,$(level))))
+
+# ----------------------------------------------------------------------------
+# Hold misses by class
+# ----------------------------------------------------------------------------
+# HOLD_STAGE names a saved stage; with HOLD_SLACK_MARGIN far below zero in
+# a scratch run, the misses are those that repair would meet.
+HOLD_STAGE ?= 5_1_grt
+
+.PHONY: $(FLOW_LEVELS:%=hold-classes-%)
+$(FLOW_LEVELS:%=hold-classes-%): hold-classes-%:
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl \
+	  RUN_LOG_NAME_STEM=hold_classes HOLD_STAGE=$(HOLD_STAGE) | grep '^HOLD'
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -170,15 +182,23 @@ check-floorplan:
 	@status=0; \
 	for level in $(FLOW_LEVELS); do \
 	  test -f build/$$level/layout/3_place.def || { echo "$$level: not placed"; continue; }; \
-	  python3 scripts/check_floorplan.py --config flow/$$level/config.mk \
-	    --def build/$$level/layout/3_place.def --lef $(FLOW_LEFS) || status=1; \
+	  for stage in 3_place final; do \
+	    test -f build/$$level/layout/$$stage.def || continue; \
+	    test $$stage = 3_place -o $$level != edinal_srs || continue; \
+	    python3 scripts/check_floorplan.py --config flow/$$level/config.mk \
+	      --def build/$$level/layout/$$stage.def --lef $(FLOW_LEFS) || status=1; \
+	  done; \
 	done; \
 	for case in tests/cases/floorplan_*; do \
-	  if python3 scripts/check_floorplan.py --config $$case/config.mk \
-	       --def $$case/3_place.def --lef $(FLOW_LEFS) $$(ls $$case/*.lef 2>/dev/null); then \
+	  python3 scripts/check_floorplan.py --config $$case/config.mk \
+	    --def $$(ls $$case/*.def) --lef $(FLOW_LEFS) $$(ls $$case/*.lef 2>/dev/null) \
+	    > build/floorplan_case.log; \
+	  if [ $$? -eq 0 ]; then \
 	    echo "$$case: passed, but it holds faults"; status=1; \
+	  elif [ -f $$case/expect ] && ! grep -q "FAIL  $$(cat $$case/expect):" build/floorplan_case.log; then \
+	    echo "$$case: failed, but not on $$(cat $$case/expect)"; status=1; \
 	  else \
-	    echo "$$case: failed, as it should"; \
+	    echo "$$case: failed, as it should"; grep "FAIL" build/floorplan_case.log | head -3; \
 	  fi; \
 	done; \
 	exit $$status

@@ -151,6 +151,7 @@ class Layout:
     special_layers: set = field(default_factory=set)
     nets: dict = field(default_factory=dict)
     regions: dict = field(default_factory=dict)
+    routed: bool = False
 
 
 def statements(text, section):
@@ -209,6 +210,7 @@ def read_def(path):
     for statement in statements(text, "NETS"):
         name = statement.split()[1]
         layout.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+        layout.routed = layout.routed or "+ ROUTED" in statement
     return layout
 
 
@@ -244,17 +246,22 @@ def check_utilization(layout, masters, settings, report, tolerance):
         master = masters[master_name]
         if master.kind.startswith("BLOCK"):
             macros += master.width * master.height
-        else:
+        elif master.kind not in ("CORE SPACER", "CORE WELLTAP"):
             cells += master.width * master.height
     utilization = 100.0 * cells / (core_area - macros)
-    target = settings.get("PARTITION_UTILIZATION")
+    stage = "routed" if layout.routed else "placed"
+    name = "PARTITION_UTILIZATION" if layout.routed else "PARTITION_PLACED_UTILIZATION"
+    target = settings.get(name)
     if target is None:
-        report.note("utilization", f"{utilization:.1f}% of the core less macros")
+        if "PARTITION_UTILIZATION" in settings:
+            report.check(False, "utilization", f"{name} is not set for a {stage} layout")
+        else:
+            report.note("utilization", f"{utilization:.1f}% of the core less macros")
         return
     target = float(target)
     report.check(abs(utilization - target) <= tolerance, "utilization",
-                 f"{utilization:.1f}% of the core less macros, plan {target:.0f}% "
-                 f"within {tolerance:.0f} points")
+                 f"{utilization:.1f}% of the core less macros, {stage} plan {target:.0f}% "
+                 f"within {tolerance:.0f} point{'s' if tolerance != 1 else ''}")
 
 
 def check_memories(layout, masters, plan, report):
@@ -580,7 +587,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--tolerance", type=float, default=6.0,
+    parser.add_argument("--tolerance", type=float, default=1.0,
                         help="utilization points allowed off the plan")
     args = parser.parse_args()
 

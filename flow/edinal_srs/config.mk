@@ -55,7 +55,9 @@ export MACRO_ROWS_HALO_X       = 1
 export MACRO_ROWS_HALO_Y       = 1
 
 export PDN_TCL                 = $(FLOW_SCRIPTS)/pdn_top.tcl
-export POST_PDN_TCL            = $(FLOW_SCRIPTS)/write_floorplan_def.tcl
+export POST_PDN_TCL            = $(FLOW_SCRIPTS)/supply_pins_top.tcl
+export SUPPLY_BUMP_PITCH       = 40
+export SUPPLY_BUMP_LENGTH      = 8
 export PRE_FINAL_REPORT_TCL    = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 
 export MIN_ROUTING_LAYER       = M2
@@ -81,7 +83,7 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl
 # brings the partitions' clock pins and the axil_clk tree in step.
 export CTS_ARGS                = -max_skew 25 -no_timing
 export SKIP_CTS_REPAIR_TIMING  = 1
-export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_pre.tcl
+export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/clock_trunk_top.tcl
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_top.tcl
 export SETUP_SLACK_MARGIN      = 0
 export HOLD_SLACK_MARGIN       = 10
@@ -89,6 +91,7 @@ export HOLD_SLACK_MARGIN       = 10
 # ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/global_route_top.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SKIP_REPORT_METRICS     = 1

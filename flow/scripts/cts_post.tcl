@@ -42,6 +42,7 @@ read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
 # Setup and hold at both corners
+source $::env(FLOW_SCRIPTS)/hold_missed_only.tcl
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -2,27 +2,24 @@
 # cts_top.tcl    partition clock pins in step with the top's registers
 # ============================================================================
 
-# Each partition clocks its registers through a tree of its own, whose
-# insertion its slow view gives (min_ and max_clock_tree_path). The tree
-# builder can leave a partition's registers well ahead of the top's own:
-# delay buffers in front of its clock pin then bring them to the median
-# arrival of the top's registers, and buffers at the root of axil_clk bring
-# that tree there too. Arrivals are the middle of early and late, rising
-# edge, slow corner, by placement estimates, which routing moves by some
-# 30 ps. A leaf group of the top's own registers, so moved, ended later than
-# its ports' hold allowed, so the top's tree stays as it was built. The
-# constraints and repair follow in cts_post.tcl.
+# Every branch of the trunk ends at one target arrival at the slow corner:
+# the latest branch's. A partition's registers are reached at its pin's
+# arrival plus the insertion that its slow view gives (min_ and
+# max_clock_tree_path); a register group of the top's at the median of its
+# registers. Delay buffers go in front of each earlier branch's buffer.
+# Arrivals are the middle of early and late, rising edge, by placement
+# estimates. The constraints and repair follow in cts_post.tcl.
 #
 # The flow sources this file inside a procedure, so what the procedures
 # share is global.
 set block         [ord::get_db_block]
 set dbu           [$block getDbUnitsPerMicron]
-set ::delay_cell  BUFx4_ASAP7_75t_R
-set ::tolerance   17.0
-set ::max_buffers 10
+set ::delay_cell  BUFx2_ASAP7_75t_R
+set ::tolerance   8.0
+set ::max_buffers 16
 
-proc clock_arrival { pin { clock clk } } {
-  sta::with_output_to_variable text [list report_arrival -scene slow -digits 2 $pin]
+proc clock_arrival { pin { clock clk } { scene slow } } {
+  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 2 $pin]
   if { ![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late] } {
     return ""
   }
@@ -61,27 +58,12 @@ proc view_insertion { lib_file slew } {
   return [expr { $total / 2.0 }]
 }
 
-# Median of the top's own registers
-set arrivals {}
-foreach inst [$block getInsts] {
-  if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
-    set arrival [clock_arrival [get_pins [$inst getName]/CLK]]
-    if { $arrival ne "" } {
-      lappend arrivals $arrival
-    }
-  }
-}
-set arrivals [lsort -real $arrivals]
-set ::target  [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
-utl::report [format "Top registers on clk: %d, median arrival %.1f ps, %.1f to %.1f" \
-               [llength $arrivals] $::target [lindex $arrivals 0] [lindex $arrivals end]]
-
-proc group_arrival { names { clock clk } } {
-  set total 0.0
-  foreach name $names {
-    set total [expr { $total + [clock_arrival [get_pins $name/CLK] $clock] }]
-  }
-  return [expr { $total / [llength $names] }]
+# ----------------------------------------------------------------------------
+# Branch arrivals
+# ----------------------------------------------------------------------------
+set ::views [dict create]
+foreach lib_file $::env(ADDITIONAL_LIBS) {
+  dict set ::views [file rootname [file tail $lib_file]] $lib_file
 }
 
 # Delay buffers in front of pins, beside a place, until the arrival that the
@@ -100,61 +82,95 @@ proc delay_pin { pins location name measure } {
   }
 }
 
-# Delay in front of each partition's clock pin
-# The buffers stand just outside the partition's edge, in the channel beside
-# the pin; the later legalization moves them to rows.
-set views [dict create]
-foreach lib_file $::env(ADDITIONAL_LIBS) {
-  dict set views [file rootname [file tail $lib_file]] $lib_file
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] } {
-    continue
-  }
-  set name     [$inst getName]
-  set pin      [get_pins $name/clk]
-  set insertion [view_insertion [dict get $views "[$master getName]_slow"] \
-                   [get_property $pin slew_max_rise]]
-
-  set box  [[$inst findITerm clk] getBBox]
-  set cell [$inst getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-  set sides [list [expr { $x - [$cell xMin] / double($dbu) }] {-2 0} \
-                  [expr { [$cell xMax] / double($dbu) - $x }] {2 0} \
-                  [expr { $y - [$cell yMin] / double($dbu) }] {0 -2} \
-                  [expr { [$cell yMax] / double($dbu) - $y }] {0 2}]
-  set nearest [lindex [lsort -real -stride 2 -index 0 $sides] 1]
-  set location [list [expr { $x + [lindex $nearest 0] }] [expr { $y + [lindex $nearest 1] }]]
-
-  lassign [delay_pin [list $pin] $location $name \
-             [list expr "\[clock_arrival [get_full_name $pin]\] + $insertion"]] arrival added
-  utl::report [format "%s: insertion %.1f ps, registers at %.1f ps, %d delay buffers" \
-                 $name $insertion $arrival $added]
+proc median { values } {
+  set values [lsort -real $values]
+  return [lindex $values [expr { [llength $values] / 2 }]]
 }
 
-# Delay at the root of the register slave's tree
-# axil_clk rises with every other edge of clk, and paths between the two are
-# timed. Its small tree ended some 200 ps ahead of clk's, and hold repair
-# then filled every crossing with buffers.
-set names {}
-foreach inst [$block getInsts] {
-  if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] &&
-       [clock_arrival [get_pins [$inst getName]/CLK] axil_clk] ne "" } {
-    lappend names [$inst getName]
+# Arrival at a branch's registers, at a corner
+proc branch_arrival { net clock scene } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks $iterm
+    }
+  }
+  set first [lindex $sinks 0]
+  if { [[[$first getInst] getMaster] isBlock] } {
+    return [partition_arrival [[$first getInst] getName] $scene]
+  }
+  set arrivals {}
+  foreach net [branch_leaf_nets $net] {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+        set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/CLK] $clock $scene]
+        if { $arrival ne "" } {
+          lappend arrivals $arrival
+        }
+      }
+    }
+  }
+  return [median $arrivals]
+}
+
+# Arrival at a partition's registers: its pin's and its view's insertion
+proc partition_arrival { name scene } {
+  set pin    [get_pins $name/clk]
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set lib    [string map [list _slow.lib _$scene.lib] [dict get $::views "[$master getName]_slow"]]
+  set slew   [get_property $pin slew_max_rise]
+  return [expr { [clock_arrival $pin clk $scene] + [view_insertion $lib $slew] }]
+}
+
+# Nets below a branch, the tree builder's buffers included
+proc branch_leaf_nets { net } {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [[$inst getMaster] getName] ne "" &&
+         [regexp {^BUF|^INV} [[$inst getMaster] getName]] } {
+      set output [$inst getFirstOutput]
+      if { [$output getNet] ne "NULL" } {
+        lappend nets {*}[branch_leaf_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Branches: the partitions' buffers, the top's groups and the slave's
+set branches {}
+foreach item $::clock_branches {
+  lassign $item name inst iterm
+  if { [regexp {^(clk_(u_|ingest|query|datapath|control)|axil_slave)} $name] } {
+    set clock [expr { [string match axil* $name] ? "axil_clk" : "clk" }]
+    lappend branches [list $name $inst $clock]
   }
 }
-set roots {}
-foreach iterm [[[$block findBTerm axil_clk] getNet] getITerms] {
-  if { [$iterm isInputSignal] } {
-    lappend roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    lassign [[$iterm getInst] getLocation] x y
-  }
+
+set arrivals [dict create]
+foreach item $branches {
+  lassign $item name inst clock
+  set net [[[ord::get_db_block] findInst $inst] getFirstOutput]
+  dict set arrivals $name [branch_arrival [$net getNet] $clock slow]
 }
-lassign [delay_pin $roots [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-           axil_clk [list group_arrival $names axil_clk]] arrival added
-utl::report [format "axil_clk: %d registers at %.1f ps, %d delay buffers" \
-               [llength $names] $arrival $added]
+set ::target [tcl::mathfunc::max {*}[dict values $arrivals]]
+utl::report [format "Clock target %.1f ps at the slow corner" $::target]
+
+# ----------------------------------------------------------------------------
+# Delay in front of the earlier branches
+# ----------------------------------------------------------------------------
+foreach item $branches {
+  lassign $item name inst clock
+  set odb_inst [$block findInst $inst]
+  set net      [[$odb_inst getFirstOutput] getNet]
+  set location [list [expr { [lindex [$odb_inst getLocation] 0] / double($dbu) }] \
+                     [expr { [lindex [$odb_inst getLocation] 1] / double($dbu) }]]
+  lassign [delay_pin [list [get_pins $inst/A]] $location ${name} \
+             [list branch_arrival $net $clock slow]] arrival added
+  set fast [branch_arrival $net $clock fast]
+  utl::report [format "%-14s slow %6.1f ps, fast %6.1f ps, %d delay buffers" \
+                 $name $arrival $fast $added]
+}
 
 source $::env(FLOW_SCRIPTS)/cts_post.tcl

@@ -25,7 +25,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 straps are 0.48 um wide and sit in the gaps between M6 pairs: from
 # 0.5 um up, M8 needs 0.5 um or more of spacing to the M8 pads of the
 # M6-to-M9 stacks, and a wider strap cost up to a third of the stacks.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
@@ -36,6 +36,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Stacks from M5 to M8 in the strips and channels
+# The west strip holds the ingest fence, and the M9 pattern leaves it only a
+# channel repair's sliver of VDD: 2.2% of drop there. Each M5 strap now
+# meets every M8 pair, which reaches the nearest M9 strap.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
 
 # Stacks from M6 to M9 pass M7 and M8
 # Under a 1.6 um M9 strap the V6 cuts are 0.288 um bars, which pdngen sets

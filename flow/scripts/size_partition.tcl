@@ -37,7 +37,10 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set margin     $::env(CORE_MARGIN)
-set core_need  [expr { $cell_area * 100.0 / $::env(PARTITION_UTILIZATION) + $macro_area }]
+# Utilization is planned on the routed layout, whose cells outgrow the
+# scan netlist by PARTITION_GROWTH (tree, repair and hold buffers).
+set core_need  [expr { $cell_area * $::env(PARTITION_GROWTH) * 100.0 / $::env(PARTITION_UTILIZATION) \
+                       + $macro_area }]
 
 # A partition gets either its width, from the top's outline, or its height,
 # from the top's middle row; the other side follows from the area.

@@ -29,7 +29,11 @@ export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # (about 2,900 um2 once placed) fills its fence east of the tracker to
 # about 58%.
 export PARTITION_HEIGHT        = 59
+# Cells grew 10.1% from the scan netlist (1,763 um2) to routing (1,941 um2)
+# in run 07; about 4 of those points come after placement.
 export PARTITION_UTILIZATION   = 52
+export PARTITION_GROWTH        = 1.10
+export PARTITION_PLACED_UTILIZATION = 50
 export CORE_MARGIN             = 1.08
 
 export PRE_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/size_partition.tcl

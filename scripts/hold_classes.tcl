@@ -1,0 +1,61 @@
+# ============================================================================
+# hold_classes.tcl    hold misses and hold buffers by path class
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(HOLD_STAGE).odb $::env(HOLD_STAGE).sdc
+if { [string match 5_* $::env(HOLD_STAGE)] } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+proc pin_class { pin } {
+  if { [get_property $pin is_port] } {
+    return port
+  }
+  set master [get_property [get_property $pin instance] ref_name]
+  if { [string match srs_* $master] } {
+    return partition
+  }
+  return top
+}
+
+# Ends under the flow's hold margin, one path each
+set margin [expr { $::env(HOLD_SLACK_MARGIN) * 1e-12 }]
+foreach scene { slow fast } {
+  set classes [dict create]
+  foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set key [format "%s to %s, %s to %s" [pin_class [$path startpoint]] [pin_class [$path pin]] \
+               [get_name [$path startpoint_clock]] [get_name [$path endpoint_clock]]]
+    dict lappend classes $key [expr { [$path slack] * 1e12 }]
+  }
+  dict for { key slacks } $classes {
+    puts [format "HOLD %-5s %-42s ends %5d  worst %7.1f ps" $scene $key [llength $slacks] \
+            [tcl::mathfunc::min {*}$slacks]]
+  }
+}
+
+# Hold buffers by the pin that each chain ends on
+set block [ord::get_db_block]
+set sinks [dict create]
+set count 0
+foreach inst [$block getInsts] {
+  if { ![string match hold* [$inst getName]] } {
+    continue
+  }
+  incr count
+  set net [[$inst getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if { [$iterm isInputSignal] && ![string match hold* [$load getName]] } {
+      regsub {[.\[].*} [$load getName] {} group
+      dict incr sinks "$group/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts "HOLD buffers $count"
+dict for { key value } $sinks {
+  puts [format "HOLD chain ends at %-28s %5d" $key $value]
+}
