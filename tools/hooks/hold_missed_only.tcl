@@ -2,9 +2,10 @@
 # hold_missed_only.tcl    hold repair pads only ends that miss
 # ============================================================================
 
-# Left to itself, hold repair keeps slack in hand at ends that already meet
-# the margin: at the top it added about 1,300 buffers after the last miss
-# was mended. The flow's repair helper is wrapped once per session.
+# laypnr's repair_timing keeps slack in hand at ends that already meet the
+# hold margin unless -hold_missed_only is given: at the top it added about
+# 1,300 buffers after the last miss was mended. The flow's repair helper
+# is wrapped once per session.
 if { [info procs ::flow_repair_timing_helper] eq "" } {
   rename ::repair_timing_helper ::flow_repair_timing_helper
   proc ::repair_timing_helper { args } {
