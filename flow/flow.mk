@@ -33,6 +33,7 @@ flow_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(call flow_layout,$(1))/objects \
   SDC_FILE=$(abspath $(call flow_sdc,$(1))) \
   NUM_CORES=$(FLOW_CORES) \
+  CTS_ARGS="$(CTS_ARGS_$(1))" \
   OPENROAD_EXE=$(OPENROAD_EXE)
 
 # Scripts of the later stages restart the flow from the clock tree only.
@@ -129,7 +130,31 @@ $(call flow_view_files,$(1)) &: build/$(1)/layout/final.def flow/scripts/write_v
 views-$(1): $(call flow_view_files,$(1))
 endef
 
-$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views_rule,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views_rule,$(level))))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each level's GDS, abstract, timing views, parasitics and netlist, and its
+# constraints by mode, in build/handoff/LEVEL.
+FLOW_HANDOFF := build/handoff
+
+define flow_handoff_rule
+.PHONY: handoff-$(1)
+handoff-$(1): $(call flow_view_files,$(1))
+	rm -rf $(FLOW_HANDOFF)/$(1)
+	mkdir -p $(FLOW_HANDOFF)/$(1)
+	cp build/$(1)/layout/final.gds $(FLOW_HANDOFF)/$(1)/$(1).gds
+	cp $(call flow_views,$(1))/$(1).lef $(call flow_views,$(1))/$(1).v \
+	  $(call flow_views,$(1))/$(1)_*.lib $(call flow_views,$(1))/$(1)_*.spef $(FLOW_HANDOFF)/$(1)/
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(FLOW_HANDOFF)/$(1)/
+	cd $(FLOW_HANDOFF)/$(1) && sha256sum * > SHA256SUMS
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_handoff_rule,$(level))))
+
+.PHONY: handoff
+handoff: $(FLOW_LEVELS:%=handoff-%)
 
 # ----------------------------------------------------------------------------
 # Hold misses by class
@@ -142,6 +167,15 @@ HOLD_STAGE ?= 5_1_grt
 $(FLOW_LEVELS:%=hold-classes-%): hold-classes-%:
 	$(call flow_orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl \
 	  RUN_LOG_NAME_STEM=hold_classes HOLD_STAGE=$(HOLD_STAGE) | grep '^HOLD'
+
+# ----------------------------------------------------------------------------
+# List update slack of the tracker
+# ----------------------------------------------------------------------------
+.PHONY: list-slack
+list-slack:
+	$(call flow_orfs,srs_tracker) run RUN_SCRIPT=$(CURDIR)/scripts/list_slack.tcl \
+	  RUN_LOG_NAME_STEM=list_slack LIST_STAGE=5_1_grt LIST_FROM='u_list.list_*/CLK' \
+	  LIST_RESERVE=200 | grep '^LIST'
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -76,22 +76,23 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Port budgets count from the built tree, so timing is repaired once the
-# constraints are read again against it. Left to weigh the data paths, the
-# tree builder clocked the ingest registers 75 ps ahead of the other top
-# registers; without, it balances them more closely, and cts_top.tcl then
-# brings the partitions' clock pins and the axil_clk tree in step.
-export CTS_ARGS                = -max_skew 25 -no_timing
+# The trunk, the launch buffers and the branches to the partitions are
+# placed by clock_trunk_top.tcl; the tree builder makes only the leaf
+# trees of the register groups, and cts_top.tcl brings every branch to one
+# arrival. Port budgets count from the built tree, so timing is repaired
+# once the constraints are read again against it. The tree builder's own
+# options are set in tools/pnr.mk.
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/clock_trunk_top.tcl
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_top.tcl
 export SETUP_SLACK_MARGIN      = 0
 export HOLD_SLACK_MARGIN       = 10
+export REPAIR_HOOK             = $(PROJECT_DIR)/tools/hooks/hold_missed_only.tcl
 
 # ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/global_route_top.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(REPAIR_HOOK)
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SKIP_REPORT_METRICS     = 1

@@ -42,7 +42,9 @@ read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
 # Setup and hold at both corners
-source $::env(FLOW_SCRIPTS)/hold_missed_only.tcl
+if { [info exists ::env(REPAIR_HOOK)] } {
+  source $::env(REPAIR_HOOK)
+}
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 # ============================================================================
-# write_views.tcl    partition abstract and timing view, one corner
+# write_views.tcl    abstract, timing view and parasitics, one corner
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -27,6 +27,11 @@ set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$::env(VIEW_CORNER) \
   $::env(VIEW_DIR)/${name}_$::env(VIEW_CORNER).lib
 
+# The kit has one set of extraction rules, so the corners' parasitics
+# agree; each is written in the session of its own corner.
+write_spef $::env(VIEW_DIR)/${name}_$::env(VIEW_CORNER).spef
+
 if { $::env(VIEW_CORNER) eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/${name}.lef
+  write_verilog $::env(VIEW_DIR)/${name}.v
 }

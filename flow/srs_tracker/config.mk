@@ -65,8 +65,8 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the built tree, so timing is repaired once the
-# constraints are read again against it.
-export CTS_ARGS                = -max_skew 25
+# constraints are read again against it. The tree builder's own options
+# are set in tools/pnr.mk.
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_post.tcl
