@@ -164,7 +164,7 @@ ci-floorplan:
 
 # The project's own checks, each on its bad cases
 ci-selftests:
-	$(MAKE) --no-print-directory selftest-trace selftest-checks
+	$(MAKE) --no-print-directory selftest-trace selftest-checks selftest-assertions
 
 # ----------------------------------------------------------------------------
 # Checks beyond sign-off
@@ -207,7 +207,7 @@ signoff: layouts
 # The bench runs on the RTL of TRACE_BASE and on the working tree, and every
 # port of the top must change at the same times to the same values.
 TRACE_BASE  ?= HEAD
-TRACE_TESTS ?= workload errors reset same_user back_to_back stall regs model
+TRACE_TESTS ?= workload errors reset same_user back_to_back stall regs model merge_period
 TRACE_WORK  := build/trace
 
 .PHONY: trace-compare selftest-trace

@@ -1,0 +1,114 @@
+# ============================================================================
+# bench.mk    bench runs in the simulator and the assertion self-test
+# ============================================================================
+
+-include tools/bench.mk
+
+TB_WORK    := build/verif/bench
+TB_FILES   := $(shell cat tb/files.f)
+TB_RTL     := $(filter rtl/%,$(TB_FILES))
+TB_RUNS    := test=workload test=errors test=errors,seed=2 test=reset test=same_user \
+              test=back_to_back test=back_to_back,seed=2 test=smooth test=stall test=regs \
+              test=model test=empty_user test=merge_period
+TB_SEEDS   := 1 2 3
+
+# A partition's netlist stands in for its RTL, which is left out by module.
+TB_NETLIST_srs_tracker := build/srs_tracker/synth/srs_tracker.v
+TB_NETLIST_srs_slice   := build/srs_slice/synth/srs_slice.v
+TB_NETLIST_edinal_srs  := build/edinal_srs/synth/edinal_srs.v
+TB_LEVELS  := srs_tracker srs_slice edinal_srs
+
+.PHONY: bench bench-netlist $(TB_LEVELS:%=bench-netlist-%) selftest-assertions bench-simulator
+
+help::
+	@echo "bench                     every bench run in the simulator, with the port assertions"
+	@echo "bench-netlist             the bench on each level's netlist from random starts"
+	@echo "selftest-assertions       each port assertion fires on its broken RTL"
+
+bench-simulator:
+	@test -n "$(BENCH_SIMULATOR)" -a -n "$(BENCH_ERRORS)" || { echo "no simulator: tools/bench.mk is missing"; exit 1; }
+
+# $(1) run name, $(2) log
+# A run passes with BENCH PASS on its last line and no failure or error.
+tb_judge = last=$$(tail -n 1 $(2)); \
+  if test $$status -ne 0 || test "$$last" != "BENCH PASS" || grep -q 'BENCH FAIL\|$(BENCH_ERRORS)' $(2); then \
+    echo "$(1): FAIL (status $$status)"; grep -m 5 'BENCH FAIL\|$(BENCH_ERRORS)' $(2); fails=$$((fails + 1)); \
+  else echo "$(1): pass"; fi
+
+# A run named test=errors,seed=2 takes +test=errors +seed=2.
+tb_args = $$(echo $(1) | sed 's/^/+/; s/,/ +/g') +period_ns=1
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+bench: bench-simulator
+	@rm -rf $(TB_WORK)/rtl; mkdir -p $(TB_WORK)/rtl
+	@fails=0; for run in $(TB_RUNS); do \
+	  log=$(TB_WORK)/rtl/$$run.log; \
+	  $(BENCH_SIMULATOR) $(TB_FILES) --top edinal_srs_tb $(call tb_args,$$run) > $$log 2>&1; status=$$?; \
+	  $(call tb_judge,$$run,$$log); \
+	done; test $$fails -eq 0
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+# Each seed starts the cells' flip-flops anew, so the assertions must wait
+# for the first reset and stay silent after it.
+bench-netlist: $(TB_LEVELS:%=bench-netlist-%)
+
+# The cell models come from tools/checks.mk, which is read after this file.
+$(TB_LEVELS:%=bench-netlist-%): bench-netlist-%: bench-simulator
+	@test -n "$(CHECK_MODELS)" || { echo "no cell models: tools/checks.mk is missing"; exit 1; }
+	@$(MAKE) --no-print-directory -s $(CHECK_MODELS)/models.f
+	@test -f $(TB_NETLIST_$*) || { echo "$(TB_NETLIST_$*) is missing"; exit 1; }
+	@rm -rf $(TB_WORK)/$*; mkdir -p $(TB_WORK)/$*
+	@fails=0; for seed in $(TB_SEEDS); do for run in $(TB_RUNS); do \
+	  log=$(TB_WORK)/$*/$$run.start=$$seed.log; \
+	  $(BENCH_SIMULATOR) -f $(CHECK_MODELS)/models.f $(filter-out rtl/$*.sv,$(TB_FILES)) $(TB_NETLIST_$*) \
+	    --top edinal_srs_tb $(BENCH_GATE_SIM) $(call BENCH_START,$$seed) $(call tb_args,$$run) > $$log 2>&1; status=$$?; \
+	  $(call tb_judge,$$run start $$seed,$$log); \
+	done; done; test $$fails -eq 0
+
+# ----------------------------------------------------------------------------
+# Assertion self-test
+# ----------------------------------------------------------------------------
+# Each case damages one RTL file with tests/checks/assert_NAME.sed and runs
+# one bench test, which must fail on the assertion NAME.
+TB_ASSERT_WORK  := $(TB_WORK)/selftest
+TB_ASSERT_CASES := top_core_gated:srs_ingest:reset \
+                   top_axil_gated:srs_axil_slave:reset \
+                   top_buffer_bound:srs_out_buffer:stall \
+                   tracker_decision_of_bin:srs_list_update:empty_user \
+                   tracker_list_packed:srs_list_update:empty_user \
+                   tracker_list_sorted:srs_list_update:empty_user \
+                   tracker_merge_period:srs_merge_engine:merge_period \
+                   tracker_merge_overlap:srs_ingest:empty_user \
+                   tracker_answer_timing:srs_tracker_regs:regs \
+                   list_ram_phase:srs_merge_engine:same_user \
+                   slice_read_lock:srs_merge_engine:back_to_back \
+                   slice_merge_phase:srs_merge_engine:same_user \
+                   slice_merge_spacing:srs_merge_engine:same_user \
+                   slice_command_held:srs_query:workload
+TB_ASSERT_NAMES := $(foreach case,$(TB_ASSERT_CASES),$(word 1,$(subst :, ,$(case))))
+
+.PHONY: $(TB_ASSERT_NAMES:%=assert-case-%)
+
+selftest-assertions: $(TB_ASSERT_NAMES:%=assert-case-%)
+	@for name in $(TB_ASSERT_NAMES); do \
+	  test -f tests/checks/assert_$$name.sed || { echo "assert_$$name.sed is missing"; exit 1; }; \
+	done
+	@cases=$$(ls tests/checks/assert_*.sed | wc -l); test $$cases -eq $(words $(TB_ASSERT_NAMES)) || \
+	  { echo "$$cases damage scripts for $(words $(TB_ASSERT_NAMES)) cases"; exit 1; }
+
+$(TB_ASSERT_NAMES:%=assert-case-%): assert-case-%: bench-simulator
+	@case=$(filter $*:%,$(TB_ASSERT_CASES)); file=$$(echo $$case | cut -d: -f2); test=$$(echo $$case | cut -d: -f3); \
+	  work=$(TB_ASSERT_WORK)/$*; rm -rf $$work; mkdir -p $$work/rtl; \
+	  cp $(TB_RTL) $$work/rtl/; \
+	  sed -f tests/checks/assert_$*.sed rtl/$$file.sv > $$work/rtl/$$file.sv; \
+	  if cmp -s rtl/$$file.sv $$work/rtl/$$file.sv; then echo "$*: the damage did not apply"; exit 1; fi; \
+	  $(BENCH_SIMULATOR) $(patsubst rtl/%,$$work/rtl/%,$(TB_FILES)) --top edinal_srs_tb \
+	    +test=$$test +period_ns=1 > $$work/run.log 2>&1; \
+	  if ! grep -q '^note cycle 0: test' $$work/run.log; then echo "$*: the bench did not run"; tail -5 $$work/run.log; exit 1; fi; \
+	  if ! grep -m 1 '$(call BENCH_FIRED,$*)' $$work/run.log; then \
+	    echo "$*: no failure of the assertion on its broken RTL"; grep -m 3 '$(BENCH_ERRORS)\|BENCH' $$work/run.log; exit 1; fi; \
+	  echo "$*: fired, as it should"
