@@ -95,8 +95,12 @@ Offset   Name          Type  Reset       Fields
 0x108    MAX_AGE       RW    3           [2:0] age at which a tap is kept last
 0x10C    TRK_CTRL      RW    0x1         [0] MERGE_EN, [1] CLEAR (write 1 to
                                          clear every user-valid bit, reads 0),
-                                         [5:4] reserved for the displacement
-                                         margin (read 0)
+                                         [5:4] MARGIN in revision B (reset 0),
+                                         the displacement margin of 0, 1/8,
+                                         1/4 or 1/2 of the last entry's power
+                                         for codes 0 to 3 (the specification,
+                                         section 12), and reserved in the base
+                                         revision (writes ignored, reads 0)
 0x110    USER_VALID0   RO    0           user-valid bits of users 0 to 31
 0x114    USER_VALID1   RO    0           user-valid bits of users 32 to 63
 =======  ============  ====  ==========  ==========================================

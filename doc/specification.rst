@@ -244,7 +244,8 @@ arithmetic without rounding.
 Every level keeps a free-running 4-bit phase counter that is cleared by
 reset, so the phase is 0 in the first cycle after reset at every level. A
 period is the 16 cycles from phase 0 to phase 15. Every subband is built in
-one period, and every merge is aligned to one.
+one period, and every merge is aligned to one. Seen from the ports, phase 0 falls in the cycle before
+the first cycle in which the port gates are open.
 
 A slice stores its gains in four banks (fakeram_256x64). Word w of a user's
 16 words holds ports 4h to 4h+3 of tap i = w / 2, with h = w mod 2, as four
@@ -295,6 +296,10 @@ subbands hold reservations at once with back-to-back queries and the buffer
 has twelve beats. Once started, a subband runs to its end, so
 an output stall delays whole subbands and never splits one. Ingest and
 merges carry on at full rate during a stall.
+
+With m_chn_tready high and the output buffer empty, the four beats of the
+subband built in the period that starts in cycle T leave on m_chn in cycles
+T + 25 to T + 28, five cycles after the slices present its result.
 
 A query for a user without a tracked list gives vectors of zeros with
 exponent 0.
@@ -532,6 +537,16 @@ reserve. Each partition keeps its arrivals within 40 ps, and registers on
 port paths stay within 30 ps of their mean. SRAM clock pins join the
 register tree.
 
+The top's tree is placed as a structure. A trunk runs on M7 from the clock
+pin in the middle of the south edge to a branch point in the lane between
+the tracker and the top's logic. There, one launch buffer starts each
+branch: to a buffer beside each slice's clock pin, to the tracker's pin, to
+the ingest registers and to the query, datapath and control registers,
+whose leaf trees are built below their branch. axil_clk has a trunk of its
+own to the register slave. Each branch is delayed to one arrival at SS,
+counting a partition's insertion from its timing view, and is checked at
+FF.
+
 9. Timing and power budgets
 ===========================
 
@@ -575,3 +590,134 @@ The RTL of this revision is frozen at commit 661dddf. A later change to the
 RTL needs a reason from a sign-off report, a design review or a failing
 test, and keeps the port traces of the bench runs unchanged where the
 function does not change.
+
+12. Revision B
+==============
+
+Revision B adds a displacement margin to the strongest-bin list of
+section 2.2. A bin that would push the last entry out of a full list must
+exceed that entry's power by a set fraction of it, so that a listed tap is
+not replaced by a bin of nearly the same power. Both revisions ship. The
+base revision is the frozen RTL of section 11, and revision B is built from
+it by a patch. With MARGIN at 0, revision B gives the same values at every
+port in every cycle as the base revision.
+
+12.1 Displacement rule
+----------------------
+
+Let P_last be the power of entry 7 of a full list and P the power of a
+qualifying bin. The bin is inserted only if P > P_last + M, where the
+margin M is P_last shifted right by the number of bits that MARGIN selects.
+The shift is logical on the 21-bit power and drops the bits shifted out, so
+a last entry of 200,007 has a margin of 25,000 at MARGIN 1. The margins are
+given in the following table.
+
+======  ===========
+MARGIN  Margin M
+======  ===========
+0       0
+1       P_last >> 3
+2       P_last >> 2
+3       P_last >> 1
+======  ===========
+
+A bin that passes the rule is inserted as in section 2.2, at the first entry
+whose power it strictly exceeds, and entry 7 falls out. A bin that fails the
+rule is dropped, even when it is stronger than entries above entry 7,
+because its insertion would still push entry 7 out. The slices receive the
+same decision, so their candidate lists keep matching the tracker's list.
+
+The margin applies to a full list only. While entry 7 is invalid, a
+qualifying bin is inserted as in the base revision, since it displaces no
+entry. Which bins enter a list that is not full is set by NOISE_FLOOR
+alone.
+
+MARGIN is sampled by each bin at the compare with entry 7, as NOISE_FLOOR
+is. A write that reaches the tracker while a window runs therefore applies
+from the next bin, and the bins of one window can be compared with both
+values.
+
+12.2 Outcomes at the edges
+--------------------------
+
+The outcomes for a full list whose entry 7 holds 200,000 are given in the
+following table. The last row is a list with entry 7 invalid, where P_last
+is the power of the weakest valid entry, and holds for every MARGIN.
+
+=================  ===========  ==========  ==========  ==========
+MARGIN             P_last + M   P = P_last  P = P_last  P = P_last
+                                + M - 1     + M         + M + 1
+=================  ===========  ==========  ==========  ==========
+0                  200,000      dropped     dropped     inserted
+1                  225,000      dropped     dropped     inserted
+2                  250,000      dropped     dropped     inserted
+3                  300,000      dropped     dropped     inserted
+entry 7 invalid                 inserted    inserted    inserted
+=================  ===========  ==========  ==========  ==========
+
+12.3 Register field
+-------------------
+
+MARGIN is bits 5:4 of TRK_CTRL, reached over the register bus like the
+other tracker registers and cleared by reset. The field in each revision is
+given in the following table.
+
+==============  =========================================================
+Revision        TRK_CTRL[5:4]
+==============  =========================================================
+base            reserved, with writes ignored and the bits read as 0
+B               MARGIN, read and write, reset 0, read back as written
+==============  =========================================================
+
+12.4 Building a revision
+------------------------
+
+The RTL, constraints and scripts of the base revision are not changed, so
+that make rebuilds the base's database. Revision B is held as a patch of
+the RTL and a patch of the testbench, which make applies to copies under
+build/rev_b. A patch that does not apply exactly fails its target. The make
+variable REVISION selects the revision of the bench and synthesis targets.
+It is A for the base, the default, and B for the patched copies. The
+targets are given in the following table.
+
+====================  ==================================================
+Target                Result
+====================  ==================================================
+rtl-rev_b             RTL of revision B in build/rev_b/rtl
+tb-rev_b              testbench of revision B in build/rev_b/tb
+revision-bench        every bench run of REVISION, and for revision B
+                      also the run +test=margin
+revision-synth        the tracker's netlist of REVISION
+trace-compare-rev_b   port traces of revision B with MARGIN at 0 against
+                      the base, run by run
+function-rev_b        the sign-off command's function checks of
+                      revision B
+====================  ==================================================
+
+The run +test=margin writes and reads MARGIN through the AXI4-Lite port,
+and for each value sounds fresh users with bins at P_last + M - 1,
+P_last + M and P_last + M + 1 and with a free entry 7. The trace comparison
+leaves out the run +test=regs, which writes ones to TRK_CTRL and so sets
+MARGIN to 3 in revision B.
+
+12.5 Implementation
+-------------------
+
+The change lies in the tracker and adds no port to it, because bits 5:4 of
+the register write data already reach the tracker registers. It adds the
+logic given in the following table.
+
+==================  ====================================================
+Module              Addition
+==================  ====================================================
+srs_tracker_regs    two flip-flops for MARGIN, with its write and read
+                    paths
+srs_list_update     shift select of entry 7's power, a carry-save stage
+                    of the bin power, entry 7's power and the margin,
+                    their sign, and the enable gate of the insertion
+srs_tracker         MARGIN from the registers to the list update
+==================  ====================================================
+
+The enable gate takes the place of the qualifying flag in the insertion
+enables and in the decision, so the added compare runs beside the list
+compare of the list-update loop.

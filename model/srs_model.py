@@ -277,7 +277,21 @@ def insert_slot(entries, power):
     return None
 
 
-def strongest_bins(samples, noise_floor, slot_rule=insert_slot):
+# MARGIN codes 1 to 3 add 1/8, 1/4 or 1/2 of the held power, truncated.
+MARGIN_SHIFTS = (None, 3, 2, 1)
+
+
+def displace_step(power, margin):
+    shift = MARGIN_SHIFTS[margin]
+    return 0 if shift is None else power >> shift
+
+
+def displaces_last(entries, power, margin):
+    last = entries[-1]
+    return not last.valid or power > last.power + displace_step(last.power, margin)
+
+
+def strongest_bins(samples, noise_floor, slot_rule=insert_slot, margin=0):
     entries   = [Entry()] * NUM_TAPS
     gains     = [[(0, 0)] * NUM_PORTS for _ in range(NUM_TAPS)]
     decisions = []
@@ -289,6 +303,8 @@ def strongest_bins(samples, noise_floor, slot_rule=insert_slot):
                  for k in range(NUM_SLICES)]
         power = sum(parts)
         slot  = slot_rule(entries, power) if power > noise_floor else None
+        if slot is not None and not displaces_last(entries, power, margin):
+            slot = None
         partials.append(parts)
         powers.append(power)
         decisions.append((slot is not None, slot if slot is not None else 0))
@@ -503,8 +519,12 @@ def vector_beats(user, subband, e, samples, last):
 
 
 class SrsModel:
+    """Revision "B" holds MARGIN in TRK_CTRL[5:4]; in revision "A" those bits are reserved."""
 
-    def __init__(self):
+    def __init__(self, revision="A"):
+        if revision not in ("A", "B"):
+            raise ValueError(f"no revision {revision}")
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -512,6 +532,7 @@ class SrsModel:
         self.smooth       = 1
         self.max_age      = 3
         self.merge_en     = True
+        self.margin       = 0
         self.bin_err      = False
         self.window_count = 0
         self.error_count  = 0
@@ -538,6 +559,8 @@ class SrsModel:
             self.max_age = value & 0x7
         elif address == REG_TRK_CTRL:
             self.merge_en = bool(value & 1)
+            if self.revision == "B":
+                self.margin = value >> 4 & 0x3
             if value & 2:
                 self.user_valid = [False] * NUM_USERS
 
@@ -552,7 +575,7 @@ class SrsModel:
             REG_NOISE_FLOOR:  self.noise_floor,
             REG_SMOOTH:       self.smooth,
             REG_MAX_AGE:      self.max_age,
-            REG_TRK_CTRL:     int(self.merge_en),
+            REG_TRK_CTRL:     int(self.merge_en) | self.margin << 4,
             REG_USER_VALID0:  bits & 0xFFFFFFFF,
             REG_USER_VALID1:  bits >> 32,
         }
@@ -571,7 +594,7 @@ class SrsModel:
 
     def take_window(self, window):
         self.window_count = (self.window_count + 1) & 0xFFFF
-        candidates = strongest_bins(window.samples, self.noise_floor)
+        candidates = strongest_bins(window.samples, self.noise_floor, margin=self.margin)
         if not self.merge_en:
             return None
         return self.merge(window.user, candidates)

@@ -121,6 +121,155 @@ def test_power_widths():
 
 
 # =============================================================================
+# Displacement margin of revision B
+# =============================================================================
+
+# Held powers of entries 0 to 7, the last at 200000, spread so that a new bin
+# lands at entry 5 to 7, or packed within 7000 so that with a margin it
+# lands at entry 0.
+MARGIN_SPREAD = [200000 + 40000 * (7 - c) for c in range(8)]
+MARGIN_PACKED = [200000 + 1000 * (7 - c) for c in range(8)]
+MARGIN_STEPS  = (0, 25000, 50000, 100000)
+
+
+def rule_margin(entries, power, margin):
+    return sm.displaces_last(entries, power, margin)
+
+
+def rule_ties_displace(entries, power, margin):
+    last = entries[-1]
+    return not last.valid or power >= last.power + sm.displace_step(last.power, margin)
+
+
+def rule_margin_on_free_slot(entries, power, margin):
+    held = [e for e in entries if e.valid]
+    return not held or power > held[-1].power + sm.displace_step(held[-1].power, margin)
+
+
+def rule_step_of_new_bin(entries, power, margin):
+    last = entries[-1]
+    return not last.valid or power > last.power + sm.displace_step(power, margin)
+
+
+def rule_half_step(entries, power, margin):
+    last = entries[-1]
+    step = last.power >> (sm.MARGIN_SHIFTS[margin] + 1) if margin else 0
+    return not last.valid or power > last.power + step
+
+
+def rule_zero_as_eighth(entries, power, margin):
+    return sm.displaces_last(entries, power, margin or 1)
+
+
+def margin_list(rule):
+    def list_fn(samples, margin):
+        if rule is rule_margin:
+            return sm.strongest_bins(samples, 0, margin=margin)
+
+        def slot_rule(entries, power):
+            slot = sm.insert_slot(entries, power)
+            return slot if slot is not None and rule(entries, power, margin) else None
+        return sm.strongest_bins(samples, 0, slot_rule)
+    return list_fn
+
+
+def check_margin_outcome(list_fn, held, margin, power, enters):
+    new      = len(held)
+    result   = list_fn(window_with_powers(held + [power]), margin)
+    expected = sorted(list(enumerate(held)) + ([(new, power)] if enters else []),
+                      key=lambda entry: -entry[1])[:8]
+    slot     = [delay for delay, _ in expected].index(new) if enters else 0
+    assert listed(result) == expected, (margin, power)
+    assert result.decisions[new] == (enters, slot), (margin, power)
+
+
+def check_margin_edges(list_fn):
+    for margin, step in enumerate(MARGIN_STEPS):
+        for held in (MARGIN_SPREAD, MARGIN_PACKED):
+            bar = held[-1] + step
+            assert sm.displace_step(held[-1], margin) == step
+            for offset in (-1, 0, 1):
+                check_margin_outcome(list_fn, held, margin, bar + offset, offset > 0)
+
+
+def check_margin_free_slot(list_fn):
+    held = MARGIN_SPREAD[:7]
+    for margin in range(4):
+        bar = held[-1] + sm.displace_step(held[-1], margin)
+        for power in (1, held[-1] - 1, held[-1], bar, bar + 1):
+            check_margin_outcome(list_fn, held, margin, power, True)
+
+
+@pytest.mark.parametrize("rule", [rule_margin, rule_ties_displace, rule_margin_on_free_slot,
+                                  rule_step_of_new_bin, rule_half_step])
+def test_margin_edges(rule):
+    if rule is rule_margin:
+        check_margin_edges(margin_list(rule))
+    else:
+        with pytest.raises(AssertionError):
+            check_margin_edges(margin_list(rule))
+
+
+@pytest.mark.parametrize("rule", [rule_margin, rule_margin_on_free_slot])
+def test_margin_free_slot(rule):
+    if rule is rule_margin:
+        check_margin_free_slot(margin_list(rule))
+    else:
+        with pytest.raises(AssertionError):
+            check_margin_free_slot(margin_list(rule))
+
+
+def check_margin_zero(list_fn):
+    rng = random.Random(11)
+    for _ in range(20):
+        powers = [rng.choice((0, 5000, 5001, 90000, 90001, 90002)) for _ in range(40)]
+        samples = window_with_powers(powers)
+        base = sm.strongest_bins(samples, 0)
+        assert list_fn(samples, 0) == base
+        assert listed(base) == sorted(((b, p) for b, p in enumerate(powers) if p),
+                                      key=lambda entry: -entry[1])[:8]
+
+
+def test_margin_zero_is_base():
+    check_margin_zero(margin_list(rule_margin))
+    with pytest.raises(AssertionError):
+        check_margin_zero(margin_list(rule_zero_as_eighth))
+
+
+def test_margin_register():
+    base, rev_b = sm.SrsModel(), sm.SrsModel("B")
+    for model in (base, rev_b):
+        assert model.read_register(sm.REG_TRK_CTRL) == 1
+        model.write_register(sm.REG_TRK_CTRL, 0xFFFFFFFD)
+    assert base.read_register(sm.REG_TRK_CTRL) == 1 and base.margin == 0
+    assert rev_b.read_register(sm.REG_TRK_CTRL) == 0x31 and rev_b.margin == 3
+
+    rev_b.write_register(sm.REG_TRK_CTRL, 0x21)
+    assert rev_b.read_register(sm.REG_TRK_CTRL) == 0x21 and rev_b.margin == 2
+    rev_b.write_register(sm.REG_TRK_CTRL, 0x13)
+    assert rev_b.read_register(sm.REG_TRK_CTRL) == 0x11 and not any(rev_b.user_valid)
+    rev_b.reset()
+    assert rev_b.read_register(sm.REG_TRK_CTRL) == 1 and rev_b.margin == 0
+    with pytest.raises(ValueError):
+        sm.SrsModel("C")
+
+
+def test_margin_reaches_the_merge():
+    held = MARGIN_SPREAD
+    for margin, step in enumerate(MARGIN_STEPS):
+        for offset in (0, 1):
+            base, rev_b = sm.SrsModel(), sm.SrsModel("B")
+            for model in (base, rev_b):
+                model.write_register(sm.REG_TRK_CTRL, 1 | margin << 4)
+                model.feed(window_beats(margin, 0, window_with_powers(held + [held[-1] + step + offset])))
+            # the base ignores MARGIN and keeps the bin once it beats the last entry
+            delays = {tap.delay for tap in rev_b.tracked(margin) if tap.valid}
+            assert (8 in delays) == (offset > 0) and (7 in delays) == (offset == 0)
+            delays = {tap.delay for tap in base.tracked(margin) if tap.valid}
+            assert (8 in delays) == (step + offset > 0)
+
+
+# =============================================================================
 # Merge
 # =============================================================================
 
