@@ -1,45 +1,45 @@
 name,figure,value
 edinal_srs,bench_bin_cycles,1
 edinal_srs,bench_subband_cycles,16
-edinal_srs,cell_area_um2,4356.47
-edinal_srs,core_area_um2,65332.3
-edinal_srs,die_area_um2,66493.9
+edinal_srs,cell_area_um2,3968.73
+edinal_srs,core_area_um2,68375.7
+edinal_srs,die_area_um2,69572.3
 edinal_srs,excepted_endpoints,8
 edinal_srs,exceptions,8
-edinal_srs,hold_slack_ns,0.005264
+edinal_srs,hold_slack_ns,0.003895
 edinal_srs,max_delays_ns,3
 edinal_srs,period_ns,1
-edinal_srs,power_mw,139.535
-edinal_srs,setup_slack_ns,0.093564
-edinal_srs,synth_cells,17465
+edinal_srs,power_mw,139.209
+edinal_srs,setup_slack_ns,0.029669
+edinal_srs,synth_cells,17457
 edinal_srs,timed_endpoints,22802
-edinal_srs,wire_length_um,321006
+edinal_srs,wire_length_um,324975
 srs_slice,bench_bin_cycles,1
 srs_slice,bench_subband_cycles,16
-srs_slice,cell_area_um2,4211.42
-srs_slice,core_area_um2,10178.5
-srs_slice,die_area_um2,10690.9
+srs_slice,cell_area_um2,4193.89
+srs_slice,core_area_um2,10898.7
+srs_slice,die_area_um2,11419.9
 srs_slice,excepted_endpoints,0
 srs_slice,exceptions,2
-srs_slice,hold_slack_ns,0.008866
+srs_slice,hold_slack_ns,0.008875
 srs_slice,period_ns,1
-srs_slice,power_mw,30.3652
-srs_slice,setup_slack_ns,0.01328
+srs_slice,power_mw,30.2777
+srs_slice,setup_slack_ns,0.002657
 srs_slice,synth_cells,22856
 srs_slice,timed_endpoints,24394
-srs_slice,wire_length_um,169670
+srs_slice,wire_length_um,170489
 srs_tracker,bench_bin_cycles,1
 srs_tracker,bench_subband_cycles,16
-srs_tracker,cell_area_um2,1940.48
-srs_tracker,core_area_um2,4947.87
-srs_tracker,die_area_um2,5263.5
-srs_tracker,excepted_endpoints,354
+srs_tracker,cell_area_um2,1931.16
+srs_tracker,core_area_um2,5284.67
+srs_tracker,die_area_um2,5613.13
+srs_tracker,excepted_endpoints,370
 srs_tracker,exceptions,3
-srs_tracker,hold_slack_ns,0.006156
+srs_tracker,hold_slack_ns,0.006908
 srs_tracker,max_delays_ns,0.8
 srs_tracker,period_ns,1
-srs_tracker,power_mw,8.41541
-srs_tracker,setup_slack_ns,0.012873
+srs_tracker,power_mw,8.41041
+srs_tracker,setup_slack_ns,0.01193
 srs_tracker,synth_cells,11782
 srs_tracker,timed_endpoints,8878
-srs_tracker,wire_length_um,83453.6
+srs_tracker,wire_length_um,85031.6
