@@ -18,14 +18,17 @@ CHECK_SEED      ?= 1
 # Layout results
 # ----------------------------------------------------------------------------
 # CHECK_STAGE names the flow's result: 6_final once routed, 3_place before.
+# CHECK_LAYOUTS holds each level's layout/ and views/, as build does, or a
+# copy of them that the flow does not rebuild under a running check.
 # Each level's netlist is written from its DEF; CHECK_NETLIST_<level>
 # takes another netlist.
 CHECK_STAGE     ?= 6_final
+CHECK_LAYOUTS   ?= build
 CHECK_LEVELS    := srs_slice srs_tracker edinal_srs
-CHECK_LEFS      := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
+CHECK_LEFS       = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(CHECK_KIT)/lef/fakeram_256x64.lef $(CHECK_KIT)/lef/fakeram7_64x256.lef \
-                   build/srs_slice/views/srs_slice.lef build/srs_tracker/views/srs_tracker.lef
+                   $(CHECK_LAYOUTS)/srs_slice/views/srs_slice.lef $(CHECK_LAYOUTS)/srs_tracker/views/srs_tracker.lef
 
 check_netlist = $(or $(CHECK_NETLIST_$(1)),$(CHECK_WORK)/$(CHECK_STAGE)/$(1).v)
 CHECK_NETLISTS   = $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
@@ -35,14 +38,15 @@ CHECK_NETLISTS   = $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)
 .PHONY: check-always
 $(CHECK_WORK)/$(CHECK_STAGE)/%.v: check-always
 	@mkdir -p $(@D)
-	@test -f build/$*/layout/$(CHECK_STAGE).def || { echo "build/$*/layout/$(CHECK_STAGE).def is missing"; exit 1; }
-	@NETLIST_DEF=build/$*/layout/$(CHECK_STAGE).def NETLIST_LEFS="$(CHECK_LEFS)" NETLIST_OUT=$@ \
+	@test -f $(CHECK_LAYOUTS)/$*/layout/$(CHECK_STAGE).def || { echo "$(CHECK_LAYOUTS)/$*/layout/$(CHECK_STAGE).def is missing"; exit 1; }
+	@NETLIST_DEF=$(CHECK_LAYOUTS)/$*/layout/$(CHECK_STAGE).def NETLIST_LEFS="$(CHECK_LEFS)" NETLIST_OUT=$@ \
 	  $(CHECK_OPENROAD) scripts/def_netlist.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 
-# Parasitics of the routed levels; before routing, none and ideal clocks
+# Parasitics of the routed levels, as the flow writes them at each level;
+# before routing, none and ideal clocks
 ifeq ($(CHECK_STAGE),6_final)
-CHECK_SPEFS     ?= top=build/edinal_srs/layout/6_final.spef \
-                   $(foreach part,$(CHECK_PARTS),$(part)=build/$(if $(filter u_slice%,$(part)),srs_slice,srs_tracker)/layout/6_final.spef)
+CHECK_SPEFS     ?= top=$(CHECK_LAYOUTS)/edinal_srs/layout/6_final.spef \
+                   $(foreach part,$(CHECK_PARTS),$(part)=$(CHECK_LAYOUTS)/$(if $(filter u_slice%,$(part)),srs_slice,srs_tracker)/layout/6_final.spef)
 CHECK_CLOCKS    ?= propagated
 else
 CHECK_SPEFS     ?= none
@@ -65,6 +69,9 @@ CHECK_PORT_SKEW   := 30
 CHECK_SLVT_LIMIT  := 32
 CHECK_SKIP_PORTS  := clk axil_clk rst_n axil_rst_n scan_en
 
+# Agreement of the top's clock arrivals with a sign-off run, in ps
+CHECK_AGREE       := 10
+
 # One flat session: $(1) script, $(2) mode, $(3) netlists, $(4) top,
 # $(5) constraints, $(6) partition instances, $(7) parasitics, $(8) clocks
 check_flat = FLAT_NETLISTS="$(strip $(3))" FLAT_TOP=$(strip $(4)) FLAT_MODE=$(2) \
@@ -74,14 +81,30 @@ check_flat = FLAT_NETLISTS="$(strip $(3))" FLAT_TOP=$(strip $(4)) FLAT_MODE=$(2)
   CLOCK_INSERTION=$(CHECK_INSERTION) CLOCK_WINDOW=$(CHECK_WINDOW) \
   CLOCK_LEVEL=$(CHECK_LEVEL_SKEW) CLOCK_PORTS=$(CHECK_PORT_SKEW) \
   CLOCK_SKIP_PORTS="$(CLOCK_SKIP)" \
+  FLAT_REFERENCE="$(FLAT_REFERENCE)" FLAT_AGREE=$(CHECK_AGREE) FLAT_REFERENCE_ONLY=$(FLAT_REFERENCE_ONLY) \
   $(CHECK_STA) $(1)
 
-# Summary lines of a flat log, and its status
-check_summary = status=$$?; grep -h '^SLACK\|^CROSSING\|^LIST\|^CLOCK\|^LEVEL\|^PORTS\|^VIOLATION\|^flat_timing\|^clock_tree_check' $(1); \
-  test $$status -eq 0
+# Flat sessions one mode after the other, each run whatever the one before
+# it found. The worst status counts, and a log that lacks its closing line
+# counts as a run not made. $(1) script, $(2) modes, $(3) log prefix, then
+# $(4) to $(9) as $(3) to $(8) of check_flat, with % for the mode in $(6).
+check_modes = ( worst=0; \
+  for mode in $(2); do \
+    $(call check_flat,$(1),$$mode,$(4),$(5),$(subst %,$$mode,$(6)),$(7),$(8),$(9)) > $(3).$$mode.log 2>&1; \
+    status=$$?; \
+    grep -h '^PARASITICS\|^ARRIVALS\|^SLACK\|^CROSSING\|^LIST\|^CLOCK\|^LEVEL\|^PORTS\|^VIOLATION\|^flat_timing\|^clock_tree_check' $(3).$$mode.log; \
+    grep -q "^$(basename $(notdir $(1))): $$mode, " $(3).$$mode.log || \
+      { echo "$(basename $(notdir $(1))) $$mode: ended without its closing line, status $$status"; \
+        tail -3 $(3).$$mode.log; status=2; }; \
+    test $$status -le $$worst || worst=$$status; \
+  done; exit $$worst )
+
+# Sink arrivals of a sign-off run's timing logs in mode $(1)
+signoff_reference = slow=$(CHECK_SIGNOFF_RUN)/timing/$(1)/SS/sta.tsv \
+                    fast=$(CHECK_SIGNOFF_RUN)/timing/$(1)/FF/sta.tsv
 
 .PHONY: check-flat-timing check-clock-tree check-slvt check-reset-x check-scan \
-  selftest-checks flat-timing-func flat-timing-shift check-netlists
+  selftest-checks selftest-arrivals flat-timing-func flat-timing-shift check-netlists
 
 help::
 	@echo "check-flat-timing         flat timing of all levels, DR-4 and DR-11"
@@ -90,31 +113,64 @@ help::
 	@echo "check-reset-x             control outputs defined after reset"
 	@echo "check-scan                scan chains traced and shifted"
 	@echo "selftest-checks           each check fails on its bad case"
+	@echo "selftest-arrivals         top's clock arrivals against a sign-off run"
 	@echo "  CHECK_STAGE=3_place     judge the placed layouts"
+	@echo "  CHECK_LAYOUTS=DIR       judge a copy of build's layouts and views"
+	@echo "  CHECK_SIGNOFF_RUN=DIR   sign-off run of the same layouts, --only clocks"
 
 check-netlists: $(CHECK_NETLISTS)
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock tree
 # ----------------------------------------------------------------------------
-FLAT_LIST_FROM := u_tracker/u_list.list_*
-CLOCK_SKIP     := $(CHECK_SKIP_PORTS)
+FLAT_LIST_FROM      := u_tracker/u_list.list_*
+CLOCK_SKIP          := $(CHECK_SKIP_PORTS)
+FLAT_REFERENCE      :=
+FLAT_REFERENCE_ONLY := 0
+CHECK_SIGNOFF_RUN   ?=
 
-check-flat-timing: flat-timing-func flat-timing-shift
+# Both modes run, each at both corners, whatever the first one finds.
+check-flat-timing: $(CHECK_NETLISTS)
+	@mkdir -p $(CHECK_WORK)
+	@$(call check_modes,scripts/flat_timing.tcl,func shift,$(CHECK_WORK)/flat_timing,\
+	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.%.sdc,$(CHECK_PARTS),\
+	  $(CHECK_SPEFS),$(CHECK_CLOCKS))
 
 flat-timing-func flat-timing-shift: flat-timing-%: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECK_WORK)
-	@$(call check_flat,scripts/flat_timing.tcl,$*,\
-	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.$*.sdc,$(CHECK_PARTS),\
-	  $(CHECK_SPEFS),$(CHECK_CLOCKS)) > $(CHECK_WORK)/flat_timing.$*.log 2>&1; \
-	  $(call check_summary,$(CHECK_WORK)/flat_timing.$*.log)
+	@$(call check_modes,scripts/flat_timing.tcl,$*,$(CHECK_WORK)/flat_timing,\
+	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.%.sdc,$(CHECK_PARTS),\
+	  $(CHECK_SPEFS),$(CHECK_CLOCKS))
 
 check-clock-tree: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECK_WORK)
-	@$(call check_flat,scripts/clock_tree_check.tcl,func,\
-	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.func.sdc,$(CHECK_PARTS),\
-	  $(CHECK_SPEFS),propagated) > $(CHECK_WORK)/clock_tree.log 2>&1; \
-	  $(call check_summary,$(CHECK_WORK)/clock_tree.log)
+	@$(call check_modes,scripts/clock_tree_check.tcl,func,$(CHECK_WORK)/clock_tree,\
+	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.%.sdc,$(CHECK_PARTS),\
+	  $(CHECK_SPEFS),propagated)
+
+# Both flat scripts read the routed layouts as in their checks and hold the
+# arrivals at the top's registers to those that a sign-off run of the same
+# layouts logs, at SS and FF. The run is made by
+#   signoff run signoff/edinal_srs.toml --only clocks --out DIR
+# and its netlist must be the one written here from the top's DEF.
+selftest-arrivals: FLAT_REFERENCE = $(call signoff_reference,func)
+selftest-arrivals: FLAT_REFERENCE_ONLY := 1
+selftest-arrivals: $(CHECK_NETLISTS)
+	@test -n "$(CHECK_SIGNOFF_RUN)" || { echo "$@: CHECK_SIGNOFF_RUN names no sign-off run"; exit 2; }
+	@test "$(CHECK_STAGE)" = 6_final || { echo "$@: needs the routed layouts"; exit 2; }
+	@mkdir -p $(CHECK_WORK)/arrivals
+	@for netlist in $(CHECK_SIGNOFF_RUN)/layout/final.v $(call check_netlist,edinal_srs); do \
+	  test -f $$netlist || { echo "$@: $$netlist is missing"; exit 2; }; \
+	  grep -v '^//' $$netlist > $(CHECK_WORK)/arrivals/$$(echo $$netlist | tr / _); done
+	@cmp -s $(CHECK_WORK)/arrivals/$$(echo $(CHECK_SIGNOFF_RUN)/layout/final.v | tr / _) \
+	  $(CHECK_WORK)/arrivals/$$(echo $(call check_netlist,edinal_srs) | tr / _) || \
+	  { echo "$@: the sign-off run read another top than $(CHECK_LAYOUTS)/edinal_srs/layout/$(CHECK_STAGE).def"; exit 2; }
+	@$(call check_modes,scripts/clock_tree_check.tcl,func,$(CHECK_WORK)/arrivals/clock_tree,\
+	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.%.sdc,$(CHECK_PARTS),\
+	  $(CHECK_SPEFS),propagated)
+	@$(call check_modes,scripts/flat_timing.tcl,func,$(CHECK_WORK)/arrivals/flat_timing,\
+	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.%.sdc,$(CHECK_PARTS),\
+	  $(CHECK_SPEFS),propagated)
 
 # ----------------------------------------------------------------------------
 # SLVT share
@@ -205,11 +261,14 @@ $(CHECK_LEVELS:%=scan-%): scan-%: $(CHECK_MODELS)/models.f
 # ----------------------------------------------------------------------------
 # Each must fail with its own fault; a run that cannot be made does not
 # count. The small flat design misses its period and clocks one partition
-# late, and is mostly SLVT. The scan case passes whole and fails broken.
+# late, and is mostly SLVT. Its parasitics are whole, and damaged they
+# lack a net or a clock load. The scan case passes whole and fails broken.
 SELF_WORK  := $(CHECK_WORK)/selftest
 SELF_FLAT  := tests/checks/flat_small
-SELF_CASES := self-flat-timing self-clock-tree self-slvt self-reset-x self-scan-whole \
-              self-scan-broken self-scan-shift
+SELF_FLAT_CASES := self-flat-timing self-clock-tree self-flat-parasitics self-clock-parasitics \
+                   self-flat-modes self-flat-arrivals self-clock-arrivals
+SELF_CASES := $(SELF_FLAT_CASES) self-slvt self-reset-x self-scan-whole self-scan-broken \
+              self-scan-shift
 
 .PHONY: $(SELF_CASES)
 selftest-checks: $(SELF_CASES)
@@ -219,21 +278,69 @@ self_expect_fail = mkdir -p $(SELF_WORK); \
   $(2) > $(SELF_WORK)/$(1).log 2>&1; status=$$?; \
   if test $$status -eq 0; then echo "$(1): passed, but it holds faults"; exit 1; fi; \
   if test $$status -ne 1; then echo "$(1): could not run (status $$status)"; tail -5 $(SELF_WORK)/$(1).log; exit 1; fi; \
-  grep -m 1 -e '$(3)' $(SELF_WORK)/$(1).log || { echo "$(1): failed without '$(3)'"; exit 1; }; \
+  grep -m 1 -e '$(strip $(3))' $(SELF_WORK)/$(1).log || { echo "$(1): failed without '$(strip $(3))'"; exit 1; }; \
   echo "$(1): failed, as it should"
 
+comma         := ,
+SELF_NETLISTS := $(SELF_FLAT)/flat_part.v $(SELF_FLAT)/flat_small.v
+SELF_SPEFS    := top=$(SELF_FLAT)/flat_small.spef u_a=$(SELF_FLAT)/flat_part.spef u_b=$(SELF_FLAT)/flat_part.spef
+
+# $(1) script, $(2) parasitics
+self_flat = $(call check_flat,$(1),func,$(SELF_NETLISTS),flat_small,$(SELF_FLAT)/flat_small.sdc,\
+  u_a u_b,$(2),propagated)
+
+# $(1) damage, $(2) damaged file
+self_damage = mkdir -p $(SELF_WORK); \
+  sed -f tests/checks/$(1) $(SELF_FLAT)/$(notdir $(2)) > $(2); \
+  ! cmp -s $(SELF_FLAT)/$(notdir $(2)) $(2) || { echo "$@: the damage did not apply"; exit 1; }
+
 self-flat-timing:
-	@$(call self_expect_fail,$@,$(call check_flat,scripts/flat_timing.tcl,func,\
-	  $(SELF_FLAT)/flat_part.v $(SELF_FLAT)/flat_small.v,flat_small,$(SELF_FLAT)/flat_small.sdc,\
-	  u_a u_b,none,propagated),^VIOLATION func slow setup crossing)
+	@$(call self_expect_fail,$@,$(call self_flat,scripts/flat_timing.tcl,$(SELF_SPEFS)),\
+	  ^VIOLATION func slow setup crossing)
 
 self-clock-tree:
-	@$(call self_expect_fail,$@,$(call check_flat,scripts/clock_tree_check.tcl,func,\
-	  $(SELF_FLAT)/flat_part.v $(SELF_FLAT)/flat_small.v,flat_small,$(SELF_FLAT)/flat_small.sdc,\
-	  u_a u_b,none,propagated),^VIOLATION clk slow window)
+	@$(call self_expect_fail,$@,$(call self_flat,scripts/clock_tree_check.tcl,$(SELF_SPEFS)),\
+	  ^VIOLATION clk slow window)
 
-self-flat-timing self-clock-tree: FLAT_LIST_FROM := u_b/list_*
-self-flat-timing self-clock-tree: CLOCK_SKIP := clk
+# The partition's parasitics without one of its nets
+self-flat-parasitics:
+	@$(call self_damage,flat_net_missing.sed,$(SELF_WORK)/flat_part.spef)
+	@$(call self_expect_fail,$@,$(call self_flat,scripts/flat_timing.tcl,\
+	  top=$(SELF_FLAT)/flat_small.spef u_a=$(SELF_WORK)/flat_part.spef u_b=$(SELF_WORK)/flat_part.spef),\
+	  ^VIOLATION func slow parasitics$(comma) net of u_a/list_q/QN has none)
+
+# The top's clock net without the pin of its register
+self-clock-parasitics:
+	@$(call self_damage,flat_clock_load_missing.sed,$(SELF_WORK)/flat_small.spef)
+	@$(call self_expect_fail,$@,$(call self_flat,scripts/clock_tree_check.tcl,\
+	  top=$(SELF_WORK)/flat_small.spef u_a=$(SELF_FLAT)/flat_part.spef u_b=$(SELF_FLAT)/flat_part.spef),\
+	  ^VIOLATION func fast parasitics$(comma) net of clk leaves out top_q/CLK)
+
+# Both modes fail, the second after the first
+self-flat-modes:
+	@$(call self_expect_fail,$@,$(call check_modes,scripts/flat_timing.tcl,func shift,$(SELF_WORK)/modes,\
+	  $(SELF_NETLISTS),flat_small,$(SELF_FLAT)/flat_small.sdc,u_a u_b,$(SELF_SPEFS),propagated),\
+	  ^flat_timing: shift$(comma) [1-9][0-9]* violations)
+	@grep -q '^flat_timing: func, [1-9][0-9]* violations' $(SELF_WORK)/$@.log || \
+	  { echo "$@: the first mode did not fail"; exit 1; }
+	@grep -q '^SLACK shift fast hold ' $(SELF_WORK)/$@.log || \
+	  { echo "$@: the second mode did not reach the fast corner"; exit 1; }
+
+# A sign-off log whose arrival at the top's register is 40 ps late
+self-flat-arrivals self-clock-arrivals: FLAT_REFERENCE = \
+  slow=$(SELF_FLAT)/flat_small_sinks.tsv fast=$(SELF_FLAT)/flat_small_sinks.tsv
+self-flat-arrivals self-clock-arrivals: FLAT_REFERENCE_ONLY := 1
+
+self-flat-arrivals:
+	@$(call self_expect_fail,$@,$(call self_flat,scripts/flat_timing.tcl,$(SELF_SPEFS)),\
+	  ^VIOLATION func slow arrival clk top_q/CLK)
+
+self-clock-arrivals:
+	@$(call self_expect_fail,$@,$(call self_flat,scripts/clock_tree_check.tcl,$(SELF_SPEFS)),\
+	  ^VIOLATION func fast arrival clk top_q/CLK)
+
+$(SELF_FLAT_CASES): FLAT_LIST_FROM := u_b/list_*
+$(SELF_FLAT_CASES): CLOCK_SKIP := clk
 
 self-slvt:
 	@$(call self_expect_fail,$@,python3 scripts/slvt_share.py --top flat_small \
