@@ -25,33 +25,12 @@ foreach name {CLOCK_INSERTION CLOCK_WINDOW CLOCK_LEVEL CLOCK_PORTS
   }
 }
 
-set violations 0
-
-proc violation {text} {
-  global violations
-  incr violations
-  puts "VIOLATION $text"
-}
-
 proc spread {values} {
   expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
 }
 
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-# Early and late arrival of the clock's rising edge, in ps
-proc arrival {pin clock corner} {
-  sta::with_output_to_variable text \
-    [list report_arrival -scene $corner -digits 3 $pin]
-  set head "([get_name $clock] ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] \
-                    %f:%f early late] != 2} {
-    stop "no rising arrival of [get_name $clock] at [get_full_name $pin]"
-  }
-  return [list $early $late]
 }
 
 # Owner of an instance: the partition copy it lies in, or top

@@ -18,14 +18,6 @@ foreach name {FLAT_LIST_FROM FLAT_LIST_MARGIN} {
   }
 }
 
-set violations 0
-
-proc violation {text} {
-  global violations
-  incr violations
-  puts "VIOLATION $text"
-}
-
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
@@ -76,8 +68,9 @@ foreach corner $corners {
     if {$worst eq ""} {
       stop "$mode $corner $check: no path is timed"
     }
-    puts [format "SLACK %-5s %-4s %-5s wns %8s ps  tns %10s ps  failing %d" \
-            $mode $corner $check [ps [$worst slack]] [ps $total] [llength $ends]]
+    puts [format "SLACK %-5s %-4s %-5s wns %8s ps  tns %10s ps  failing %d  %s" \
+            $mode $corner $check [ps [$worst slack]] [ps $total] [llength $ends] \
+            [path_ends $worst]]
     if {[$worst slack] < 0} {
       violation "$mode $corner $check [ps [$worst slack]] ps: [path_ends $worst]"
     }
