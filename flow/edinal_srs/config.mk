@@ -56,8 +56,10 @@ export MACRO_ROWS_HALO_Y       = 1
 
 export PDN_TCL                 = $(FLOW_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL            = $(FLOW_SCRIPTS)/supply_pins_top.tcl
-export SUPPLY_BUMP_PITCH       = 40
-export SUPPLY_BUMP_LENGTH      = 8
+# Bumps 38 um apart for each rail, so that ten columns of alternating
+# rails fit the die's 190 um, each with a pad of half the pitch
+export SUPPLY_BUMP_PITCH       = 38
+export SUPPLY_BUMP_LENGTH      = 19
 export PRE_FINAL_REPORT_TCL    = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 
 export MIN_ROUTING_LAYER       = M2

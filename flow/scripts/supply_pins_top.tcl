@@ -1,14 +1,15 @@
 # ============================================================================
-# supply_pins_top.tcl    supply pins on the M9 straps, bump grid
+# supply_pins_top.tcl    supply pins under a bump grid on M9
 # ============================================================================
 
-# The chip feeds the block from bumps over the whole die, so each M9 strap
-# gets a pin under every bump site that it crosses. VDD and VSS sites
-# alternate along a strap, SUPPLY_BUMP_PITCH apart for each rail.
+# The chip feeds the block from bumps over the whole die. Each rail's bumps
+# lie on a square grid of SUPPLY_BUMP_PITCH, VDD and VSS offset by half a
+# pitch both ways, and each bump's pad of SUPPLY_BUMP_LENGTH lands on the
+# M9 straps of its rail under it, which become the pin.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set pitch [expr { round($::env(SUPPLY_BUMP_PITCH) * $dbu) }]
-set land  [expr { round($::env(SUPPLY_BUMP_LENGTH) * $dbu) }]
+set pad   [expr { round($::env(SUPPLY_BUMP_LENGTH) * $dbu) }]
 set die   [$block getDieArea]
 
 foreach name { VDD VSS } offset { 0.25 0.75 } {
@@ -23,28 +24,40 @@ foreach name { VDD VSS } offset { 0.25 0.75 } {
     odb::dbBPin_destroy $bpin
   }
 
-  set pins 0
+  # Straps of the rail on M9; pieces from channel repair are left out
+  set straps {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if { [$wire isVia] || [[$wire getTechLayer] getName] ne "M9" ||
-           [$wire getDX] < [$wire getDY] / 4 && [$wire getDX] < $dbu } {
-        continue
-      }
-      for { set y [expr { [$die yMin] + round($offset * $pitch) }] } \
-          { $y + $land / 2 <= [$wire yMax] } { incr y $pitch } {
-        if { $y - $land / 2 < [$wire yMin] } {
-          continue
-        }
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin [$wire getTechLayer] [$wire xMin] [expr { $y - $land / 2 }] \
-          [$wire xMax] [expr { $y + $land / 2 }]
-        $bpin setPlacementStatus FIRM
-        incr pins
+      if { ![$wire isVia] && [[$wire getTechLayer] getName] eq "M9" && [$wire getDX] >= $dbu } {
+        lappend straps $wire
       }
     }
   }
-  utl::report [format "%s: %d pins on M9, %.1f um apart on each strap" $name $pins \
-                 [expr { $pitch / double($dbu) }]]
+
+  set bumps 0
+  set pins  0
+  for { set x [expr { [$die xMin] + round($offset * $pitch) }] } { $x < [$die xMax] } { incr x $pitch } {
+    for { set y [expr { [$die yMin] + round($offset * $pitch) }] } { $y + $pad / 2 <= [$die yMax] } \
+        { incr y $pitch } {
+      set landed 0
+      foreach wire $straps {
+        set centre [expr { ([$wire xMin] + [$wire xMax]) / 2 }]
+        if { abs($centre - $x) > $pad / 2 || [$wire yMin] > $y - $pad / 2 ||
+             [$wire yMax] < $y + $pad / 2 } {
+          continue
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$wire getTechLayer] [$wire xMin] [expr { $y - $pad / 2 }] \
+          [$wire xMax] [expr { $y + $pad / 2 }]
+        $bpin setPlacementStatus FIRM
+        incr pins
+        set landed 1
+      }
+      incr bumps $landed
+    }
+  }
+  utl::report [format "%s: %d bumps %.1f um apart, %d pin shapes on M9" $name $bumps \
+                 [expr { $pitch / double($dbu) }] $pins]
 }
 
 source $::env(FLOW_SCRIPTS)/write_floorplan_def.tcl
