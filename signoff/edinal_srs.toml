@@ -104,3 +104,14 @@ reason = "the reserved query bits, the low address bits, the protection bits and
 what   = "constant_output"
 names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers only OKAY (0) or SLVERR (2), so the low response bit is always 0"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/base/edinal_srs.lef"
+built     = "build/edinal_srs/views/edinal_srs.lef"
+
+[[rebuilt]]
+committed = "handoff/base/edinal_srs_*.lib"
+built     = "build/edinal_srs/views/edinal_srs_*.lib"

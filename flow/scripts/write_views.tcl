@@ -35,3 +35,24 @@ if { $::env(VIEW_CORNER) eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/${name}.lef
   write_verilog $::env(VIEW_DIR)/${name}.v
 }
+
+# Header of the views that are handed off
+# The writer's own first line gives its build; the views carry the script
+# and the corner instead, so that a rebuild compares equal to the committed
+# copy.
+proc view_header { path text } {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  if { [regexp {^(#|/\*) generated-by: } [lindex $lines 0] -> mark] } {
+    set lines [lreplace $lines 0 0 [expr { $mark eq "#" ? "# $text" : "/* $text */" }]]
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+}
+view_header $::env(VIEW_DIR)/${name}_$::env(VIEW_CORNER).lib \
+  "written by write_views.tcl from the routed layout, $::env(VIEW_CORNER) corner"
+if { $::env(VIEW_CORNER) eq "slow" } {
+  view_header $::env(VIEW_DIR)/${name}.lef "written by write_views.tcl from the routed layout"
+}
