@@ -188,7 +188,7 @@ help::
 
 layouts:
 	$(MAKE) --no-print-directory $(SIGNOFF_PARTITIONS:%=final-%) $(SIGNOFF_PARTITIONS:%=views-%)
-	$(MAKE) --no-print-directory final-edinal_srs
+	$(MAKE) --no-print-directory final-edinal_srs views-edinal_srs
 
 $(LEVELS:%=signoff-%): signoff-%:
 	signoff run signoff/$*.toml
@@ -198,7 +198,7 @@ signoff: layouts
 	for level in $(SIGNOFF_PARTITIONS) edinal_srs; do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks check-floorplan list-slack || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
