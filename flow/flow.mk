@@ -113,6 +113,11 @@ $(eval $(call flow_route_rule,edinal_srs,\
 # own clock-to-output. The platform names its corners WC, TC and BC.
 FLOW_VIEW_CORNERS := slow:WC typical:TC fast:BC
 
+# The top's view of a corner times its partitions by their views of the
+# same corner; the configuration's ADDITIONAL_LIBS holds the slow ones.
+flow_view_libs = $(if $(filter $(FLOW_PARTITIONS),$(1)),,ADDITIONAL_LIBS="$(foreach part,$(FLOW_PARTITIONS),\
+  $(CURDIR)/$(call flow_views,$(part))/$(part)_$(2).lib)")
+
 flow_view_files = $(call flow_views,$(1))/$(1).lef \
   $(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_views,$(1))/$(1)_$(firstword $(subst :, ,$(corner))).lib)
 
@@ -124,6 +129,7 @@ $(call flow_view_files,$(1)) &: build/$(1)/layout/final.def flow/scripts/write_v
 	  RUN_LOG_NAME_STEM=views_$(firstword $(subst :, ,$(corner))) \
 	  CORNERS= CORNER=$(lastword $(subst :, ,$(corner))) \
 	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) \
+	  $(call flow_view_libs,$(1),$(firstword $(subst :, ,$(corner)))) \
 	  VIEW_DIR=$(CURDIR)/$(call flow_views,$(1)))
 
 .PHONY: views-$(1)
