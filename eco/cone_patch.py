@@ -239,6 +239,12 @@ def register_key(name):
 # ----------------------------------------------------------------------------
 # Signatures
 # ----------------------------------------------------------------------------
+class Loop(Exception):
+    def __init__(self, nets):
+        super().__init__("combinational loop")
+        self.nets = nets
+
+
 class Simulator:
     def __init__(self, netlist, sources):
         self.netlist = netlist
@@ -255,6 +261,7 @@ class Simulator:
     def value(self, net):
         stack = [net]
         values = self.values
+        open_nets = set()
         while stack:
             current = stack[-1]
             if current in values:
@@ -262,9 +269,13 @@ class Simulator:
                 continue
             pending = self.inputs_pending(current)
             if pending:
+                if current in open_nets:
+                    raise Loop([n for n in stack if n in open_nets])
+                open_nets.add(current)
                 stack.extend(pending)
                 continue
             values[current] = self.evaluate(current)
+            open_nets.discard(current)
             stack.pop()
         return values[net]
 
@@ -321,6 +332,49 @@ class Simulator:
         return self.functions[key](inputs)
 
 
+def fanout(netlist, start):
+    """Cells behind a net up to registers, in an order that evaluates them."""
+    order = []
+    state = {}
+    stack = [(start, False)]
+    while stack:
+        net, done = stack.pop()
+        if done:
+            order.append(net)
+            continue
+        if state.get(net):
+            continue
+        state[net] = True
+        stack.append((net, True))
+        for inst, pin in netlist.loads.get(net, []):
+            if inst in ("PORT", "ASSIGN") or netlist.is_register(inst) or netlist.is_macro(inst):
+                continue
+            cell = netlist.cells[netlist.insts[inst][0]]
+            for out in cell.outputs:
+                target = netlist.insts[inst][1].get(out)
+                if target and not state.get(target):
+                    stack.append((target, False))
+    order.reverse()
+    return order[1:]
+
+
+def propagate(netlist, simulator, start, value, order):
+    values = {start: value}
+    for net in order:
+        inst, pin = netlist.driver[net]
+        cell = netlist.insts[inst][0]
+        lib = netlist.cells[cell]
+        key = (cell, pin)
+        if key not in simulator.functions:
+            simulator.functions[key] = compile_function(lib.outputs[pin])
+        inputs = {}
+        for name in lib.inputs:
+            source = netlist.insts[inst][1].get(name)
+            inputs[name] = values[source] if source in values else simulator.value(source) if source else 0
+        values[net] = simulator.functions[key](inputs)
+    return values
+
+
 def endpoints(netlist):
     """Register data, macro inputs and output ports, by a key shared by both netlists."""
     result = {}
@@ -363,7 +417,7 @@ class Patch:
         self.visited = {}
         self.gate_map = {}
 
-    # old nets that a pin change may not reach: those read by unchanged endpoints
+    # An old net of the signature, unless the patch is known to change it
     def existing(self, signature):
         for net in self.by_signature.get(signature, []):
             if net not in self.tainted:
@@ -450,6 +504,22 @@ class Patch:
         self.reach_memo[inst] = points
         return points
 
+    def substitute(self, old_net, new_net, form):
+        """Loads of an old net move to a revised signal, alone or gated with the
+        old net; scan inputs stay."""
+        loads = [(inst, pin) for inst, pin in self.old.loads.get(old_net, [])
+                 if inst not in ("PORT", "ASSIGN") and not (pin == "SI" and self.old.is_register(inst))]
+        net = self.copy(new_net)
+        if form != "plain":
+            gate = f"{self.prefix}{form}_{len(self.added)}"
+            master = {"and": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R"}[form]
+            output = f"{self.prefix}net_{form}_{len(self.added)}"
+            self.added[gate] = (gate, master, {"A": old_net, "B": net, "Y": output})
+            self.added_nets[output] = None
+            net = output
+        for inst, pin in loads:
+            self.rewire(inst, pin, net)
+
     def rewire(self, inst, pin, net):
         self.rewires[(inst, pin)] = net
 
@@ -529,6 +599,82 @@ def main():
     for net in sorted(set(old.driver) | set(old.loads)):
         signatures[old_sim.value(net)].append(net)
 
+    # Substitution points
+    # A change often enters the old logic at one net, as a flag that gains a
+    # condition. Moving that net's loads to the revised signal patches every
+    # endpoint behind it for the price of the signal's own cone.
+    differs = {}
+    for key in changing:
+        if key in old_points and key[0] != "port":
+            old_value = old_sim.value(endpoint_net(old, old_sim, old_points[key]))
+            differs[key] = old_value ^ new_sim.value(endpoint_net(new, new_sim, new_points[key]))
+    order = sorted(differs)
+    reach = defaultdict(int)
+    for index, key in enumerate(order):
+        start = endpoint_net(old, old_sim, old_points[key])
+        seen = {start}
+        stack = [start]
+        while stack:
+            net = stack.pop()
+            reach[net] |= 1 << index
+            driver = old.driver.get(net)
+            if not driver or driver[0] in ("PORT", "ASSIGN"):
+                continue
+            if old.is_register(driver[0]) or old.is_macro(driver[0]):
+                continue
+            for pin in cells[old.insts[driver[0]][0]].inputs:
+                source = old.insts[driver[0]][1].get(pin)
+                if source and source not in seen:
+                    seen.add(source)
+                    stack.append(source)
+    revised = {}
+    for net, driver in sorted(new.driver.items()):
+        if driver[0] in ("PORT", "ASSIGN") or new.is_macro(driver[0]):
+            continue
+        revised.setdefault(new_sim.value(net), net)
+    candidates = sorted(reach, key=lambda net: (-bin(reach[net]).count("1"), net))[:40]
+    substitutions = []
+    covered = set()
+    for net in candidates:
+        mask = reach[net]
+        keys = [order[i] for i in range(len(order)) if mask >> i & 1 and order[i] not in covered]
+        if len(keys) < 2:
+            continue
+        required = 0
+        for key in keys:
+            required |= differs[key]
+        value = old_sim.value(net)
+        want = ~value & required
+        options = []
+        for signal, new_net in revised.items():
+            for form in ("plain", "and", "or"):
+                result = {"plain": signal, "and": value & signal, "or": value | signal}[form]
+                if result & required == want:
+                    stray = bin((result ^ value) & ~required & MASK).count("1")
+                    options.append((stray, form != "plain", new_net, form))
+        # Each option is first judged on the cone behind the net alone.
+        behind_nets = fanout(old, net)
+        behind = [(key, endpoint_net(old, old_sim, point)) for key, point in old_points.items()
+                  if key in new_points]
+        cone = set(behind_nets) | {net}
+        behind = [(key, point) for key, point in behind if point in cone]
+        expected = {key: new_sim.value(endpoint_net(new, new_sim, new_points[key])) for key, _ in behind}
+        for stray, _, new_net, form in sorted(options)[:400]:
+            signal = new_sim.value(new_net)
+            result = {"plain": signal, "and": value & signal, "or": value | signal}[form]
+            values = propagate(old, old_sim, net, result, behind_nets)
+            right = {key for key, point in behind if values.get(point, old_sim.value(point)) == expected[key]}
+            broken = {key for key, _ in behind if key not in changing} - right
+            gained = {key for key in right if key in differs} - covered
+            if broken or not gained:
+                continue
+            substitutions.append((net, new_net, form))
+            covered |= gained
+            print(f"substitution of {net} by {form} {new_net}: {len(gained)} endpoints", file=report)
+            break
+        if len(covered) == len(differs):
+            break
+
     # Nets of the database are reused where their signature fits. A reused
     # net that the patch itself changes is barred, and the patch built again.
     barred = set()
@@ -536,7 +682,9 @@ def main():
         patch = Patch(old, new, old_sim, new_sim, args.prefix, signatures)
         patch.changing = changing
         patch.tainted = barred
-        for key in sorted(changing):
+        for step in substitutions:
+            patch.substitute(*step)
+        for key in sorted(changing - covered):
             point = new_points[key]
             if key in added_registers:
                 patch.copy(new.insts[point[0]][1]["QN"])
@@ -551,7 +699,14 @@ def main():
             pins["D"] = patch.copy(new.insts[point[0]][1]["D"])
         patched = old.patched(patch)
         checked = Simulator(patched, sources)
-        moved = {net for net in patch.reused if checked.value(net) != old_sim.value(net)}
+        try:
+            moved = {net for net in patch.reused if checked.value(net) != old_sim.value(net)}
+            for key, point in endpoints(patched).items():
+                checked.value(endpoint_net(patched, checked, point))
+        except Loop as loop:
+            moved = patch.reused & set(loop.nets)
+            if not moved:
+                raise SystemExit("cone_patch: the patch closes a loop through no reused net")
         print(f"attempt {attempt + 1}: {len(patch.added)} cells, {len(moved)} reused nets moved", file=report)
         if not moved:
             break

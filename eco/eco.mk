@@ -139,3 +139,181 @@ $(REV_B_DESIGN): designs/srs_tracker.json
 function-rev_b: rtl-rev_b tb-rev_b $(REV_B_DESIGN)
 	signoff run $(REV_B_SIGNOFF) -j $(REV_B_CORES) --only design,bench,coverage,mutants \
 	  --out $(REV_B_WORK)/signoff_function
+
+# ----------------------------------------------------------------------------
+# Revision B of the tracker as an ECO on the routed base
+# ----------------------------------------------------------------------------
+# The stage starts from the base's final database and never changes it.
+# ECO_BASE may name a copy of the base layout folder, so that a rebuild of
+# the base under way does not pull the database from under the stage.
+ECO_BASE      ?= build/srs_tracker/layout
+ECO_LAYOUT    := build/srs_tracker_rev_b/layout
+ECO_VIEWS     := build/srs_tracker_rev_b/views
+ECO_NETLIST   := build/rev_b/srs_tracker/synth/srs_tracker.v
+ECO_CORES     ?= 8-11
+
+# Setup repair after routing swaps thresholds only. Aimed at 200 ps it
+# finds no way and takes all back; 40 ps leaves room for sign-off's own
+# extraction.
+ECO_SETUP_MARGIN ?= 40
+ECO_SCRIPTS   := eco/eco_tracker.tcl eco/scan_join.tcl flow/scripts/scan_swap.tcl
+
+eco_orfs = taskset -c $(ECO_CORES) $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/srs_tracker/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_LAYOUT) \
+  RESULTS_DIR=$(CURDIR)/$(ECO_LAYOUT) \
+  LOG_DIR=$(CURDIR)/$(ECO_LAYOUT)/logs \
+  REPORTS_DIR=$(CURDIR)/$(ECO_LAYOUT)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(ECO_LAYOUT)/objects \
+  SDC_FILE=$(CURDIR)/constraints/srs_tracker.func.sdc \
+  NUM_CORES=4 \
+  OPENROAD_EXE=$(OPENROAD_EXE)
+
+.PHONY: eco-srs_tracker eco-patch-srs_tracker eco-views-srs_tracker
+
+help::
+	@echo "eco-srs_tracker           revision B layout and views of the tracker by ECO"
+	@echo "eco-timing-srs_tracker    slack of revision B by mode and corner, list update"
+	@echo "signoff-srs_tracker_rev_b whole sign-off run of revision B"
+	@echo "signoff-edinal_srs_rev_b  top with the revision B tracker"
+
+$(ECO_NETLIST):
+	$(MAKE) --no-print-directory revision-synth REVISION=B SYNTH_CORES=$(ECO_CORES)
+
+$(ECO_LAYOUT)/6_0_base.odb: $(ECO_BASE)/final.def
+	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
+	cp $(ECO_BASE)/6_final.odb $(ECO_LAYOUT)/6_0_base.odb
+	cp $(ECO_BASE)/6_final.sdc $(ECO_LAYOUT)/6_0_base.sdc
+	cp $(ECO_BASE)/6_final.def $(ECO_LAYOUT)/6_0_base.def
+	md5sum $(ECO_BASE)/6_final.odb > $(ECO_LAYOUT)/base.md5
+
+$(ECO_LAYOUT)/6_0_base.v: $(ECO_LAYOUT)/6_0_base.odb eco/base_netlist.tcl
+	$(call eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/base_netlist.tcl RUN_LOG_NAME_STEM=eco_base_netlist
+
+# Register cones of the revised netlist, as edits of the base database
+$(ECO_LAYOUT)/eco_patch.txt: $(ECO_LAYOUT)/6_0_base.v $(ECO_NETLIST) eco/cone_patch.py
+	taskset -c $(ECO_CORES) python3 eco/cone_patch.py --old $(ECO_LAYOUT)/6_0_base.v --new $(ECO_NETLIST) \
+	  --liberty $$(cat $(dir $(ECO_NETLIST))liberty.txt) \
+	  --patch $@ --report $(ECO_LAYOUT)/eco_patch_report.txt
+
+eco-patch-srs_tracker: $(ECO_LAYOUT)/eco_patch.txt
+
+$(ECO_LAYOUT)/6_1_fill.odb: $(ECO_LAYOUT)/eco_patch.txt $(ECO_SCRIPTS)
+	$(call eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/eco_tracker.tcl RUN_LOG_NAME_STEM=eco_tracker \
+	  ECO_PATCH=$(CURDIR)/$(ECO_LAYOUT)/eco_patch.txt ECO_SCRIPTS=$(CURDIR)/eco \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	test -f $@
+	cp $(ECO_LAYOUT)/6_0_base.sdc $(ECO_LAYOUT)/6_1_fill.sdc
+
+$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds &: $(ECO_LAYOUT)/6_1_fill.odb
+	cp $(ECO_LAYOUT)/6_1_fill.sdc $(ECO_LAYOUT)/6_final.sdc
+	$(call eco_orfs) do-6_report do-gds
+	cp $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/final.def
+	cp $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/final.gds
+
+# Views, one corner a session, as the base's
+ECO_VIEW_FILES = $(ECO_VIEWS)/srs_tracker.lef \
+  $(foreach corner,$(FLOW_VIEW_CORNERS),$(ECO_VIEWS)/srs_tracker_$(firstword $(subst :, ,$(corner))).lib)
+
+define eco_views_rule
+$(ECO_VIEW_FILES) &: $(ECO_LAYOUT)/final.def flow/scripts/write_views.tcl
+	mkdir -p $(ECO_VIEWS)
+	$(foreach corner,$(FLOW_VIEW_CORNERS),
+	$(call eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(firstword $(subst :, ,$(corner))) \
+	  CORNERS= CORNER=$(lastword $(subst :, ,$(corner))) \
+	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) \
+	  VIEW_DIR=$(CURDIR)/$(ECO_VIEWS))
+endef
+
+$(eval $(eco_views_rule))
+
+eco-views-srs_tracker: $(ECO_VIEW_FILES)
+
+eco-srs_tracker: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(ECO_VIEW_FILES)
+
+# Slack of both modes at both corners, and the list update
+.PHONY: eco-timing-srs_tracker
+eco-timing-srs_tracker: $(ECO_LAYOUT)/final.def
+	cp constraints/srs_tracker.shift.sdc $(ECO_LAYOUT)/eco_shift.sdc
+	$(foreach mode,func shift,$(call eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=eco_timing_$(mode) ECO_MODE=$(mode) \
+	  ECO_SDC=$(if $(filter func,$(mode)),6_final.sdc,eco_shift.sdc) &&) true
+	cat $(ECO_LAYOUT)/reports/eco_timing_func.txt $(ECO_LAYOUT)/reports/eco_timing_shift.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off of revision B
+# ----------------------------------------------------------------------------
+# The tracker's run is whole. The top keeps its own layout and takes the
+# tracker's revision B views, and its design file the patched RTL.
+REV_B_TOP_DESIGN := $(REV_B_WORK)/edinal_srs.json
+ECO_SIGNOFF_CORES ?= 4
+
+$(REV_B_TOP_DESIGN): designs/edinal_srs.json
+	@mkdir -p $(@D)
+	sed 's#"rtl/#"$(REV_B_WORK)/rtl/#; s#"tb/#"$(REV_B_WORK)/tb/#' $< > $@
+
+# ----------------------------------------------------------------------------
+# Top with the revision B tracker
+# ----------------------------------------------------------------------------
+# The top's own layout is the base's. Its GDS merges the revision B tracker,
+# and its views time the tracker by revision B's views of each corner. The
+# abstracts stay the base's, since the ECO moves no pin and no outline, and
+# the platform adds its other cell libraries to ADDITIONAL_LEFS.
+REV_B_TOP       := build/edinal_srs_rev_b/layout
+REV_B_TOP_VIEWS := build/edinal_srs_rev_b/views
+REV_B_TOP_LIBS   = $(CURDIR)/build/srs_slice/views/srs_slice_$(1).lib \
+                   $(CURDIR)/$(ECO_VIEWS)/srs_tracker_$(1).lib
+
+rev_b_top_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/edinal_srs/config.mk \
+  WORK_HOME=$(CURDIR)/$(REV_B_TOP) \
+  RESULTS_DIR=$(CURDIR)/$(REV_B_TOP) \
+  LOG_DIR=$(CURDIR)/$(REV_B_TOP)/logs \
+  REPORTS_DIR=$(CURDIR)/$(REV_B_TOP)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(REV_B_TOP)/objects \
+  SDC_FILE=$(CURDIR)/constraints/edinal_srs.func.sdc \
+  ADDITIONAL_GDS="$(CURDIR)/build/srs_slice/layout/final.gds $(CURDIR)/$(ECO_LAYOUT)/final.gds" \
+  NUM_CORES=4 \
+  OPENROAD_EXE=$(OPENROAD_EXE)
+
+$(REV_B_TOP)/final.gds: build/edinal_srs/layout/final.def $(ECO_LAYOUT)/final.gds $(ECO_VIEW_FILES)
+	rm -rf $(REV_B_TOP) && mkdir -p $(REV_B_TOP)/logs
+	cp build/edinal_srs/layout/6_final.odb build/edinal_srs/layout/6_final.def \
+	  build/edinal_srs/layout/6_final.sdc $(REV_B_TOP)/
+	$(call rev_b_top_orfs) do-gds
+	cp $(REV_B_TOP)/6_final.gds $@
+
+REV_B_TOP_VIEW_FILES = $(REV_B_TOP_VIEWS)/edinal_srs.lef \
+  $(foreach corner,$(FLOW_VIEW_CORNERS),$(REV_B_TOP_VIEWS)/edinal_srs_$(firstword $(subst :, ,$(corner))).lib)
+
+define rev_b_top_views_rule
+$(REV_B_TOP_VIEW_FILES) &: $(REV_B_TOP)/final.gds flow/scripts/write_views.tcl
+	mkdir -p $(REV_B_TOP_VIEWS)
+	$(foreach corner,$(FLOW_VIEW_CORNERS),
+	$(call rev_b_top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(firstword $(subst :, ,$(corner))) \
+	  CORNERS= CORNER=$(lastword $(subst :, ,$(corner))) \
+	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) \
+	  ADDITIONAL_LIBS="$(call REV_B_TOP_LIBS,$(firstword $(subst :, ,$(corner))))" \
+	  VIEW_DIR=$(CURDIR)/$(REV_B_TOP_VIEWS))
+endef
+
+$(eval $(rev_b_top_views_rule))
+
+.PHONY: eco-edinal_srs
+help::
+	@echo "eco-edinal_srs            top GDS and views with the revision B tracker"
+
+eco-edinal_srs: $(REV_B_TOP)/final.gds $(REV_B_TOP_VIEW_FILES)
+
+.PHONY: signoff-srs_tracker_rev_b signoff-edinal_srs_rev_b
+
+signoff-srs_tracker_rev_b: rtl-rev_b tb-rev_b $(REV_B_DESIGN) eco-srs_tracker
+	taskset -c $(ECO_CORES) signoff run signoff/srs_tracker_rev_b.toml -j $(ECO_SIGNOFF_CORES) \
+	  --out build/eco_so/tracker_rev_b
+
+signoff-edinal_srs_rev_b: rtl-rev_b tb-rev_b $(REV_B_TOP_DESIGN) eco-edinal_srs
+	signoff run signoff/edinal_srs_rev_b.toml --out build/eco_so/edinal_srs_rev_b

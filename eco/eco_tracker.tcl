@@ -1,0 +1,337 @@
+# ============================================================================
+# eco_tracker.tcl    revision B patched into the routed tracker
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_base.odb 6_0_base.sdc
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Fillers out
+# Their places are kept, so that those which no new cell needs come back
+# under their own names.
+set fillers {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+                       [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+utl::report "Fillers out: [llength $fillers]"
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] 1
+}
+
+global_route -start_incremental
+
+# Patch
+# The database keeps the brackets of register names escaped, as the
+# netlist reader stored them, so new registers are named the same way.
+proc eco_inst { block name } {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+
+set touched [dict create]
+set added   {}
+set removed 0
+set rewired 0
+set edits [open $::env(ECO_PATCH)]
+foreach edit [split [read $edits] \n] {
+  lassign $edit verb name what net
+  switch -- $verb {
+    cell {
+      set name [string map {[ \\[ ] \\]} $name]
+      odb::dbInst_create $block [$db findMaster $what] $name
+      lappend added $name
+    }
+    net {
+      odb::dbNet_create $block $name
+    }
+    connect {
+      set inst  [eco_inst $block $name]
+      set iterm [$inst findITerm $what]
+      if { [$iterm getNet] ne "NULL" } {
+        dict set touched [[$iterm getNet] getName] 1
+        $iterm disconnect
+      }
+      if { [lsearch -exact $added [$inst getName]] < 0 } {
+        incr rewired
+      }
+      $iterm connect [$block findNet $net]
+      dict set touched $net 1
+    }
+    remove {
+      set inst [eco_inst $block $name]
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+close $edits
+utl::report "Patch: [llength $added] cells added, $rewired pins moved, $removed cells removed"
+
+# Nets that lost all their pins
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+  }
+}
+
+# Scan twins of the new flops
+# The swap wants a clock on each flop, so the new ones hang on the clock
+# port until they join a leaf.
+set clock_port [[$block findBTerm clk] getNet]
+foreach name $added {
+  set clock [[$block findInst $name] findITerm CLK]
+  if { $clock ne "NULL" && [$clock getNet] eq "NULL" } {
+    $clock connect $clock_port
+  }
+}
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/scan_swap.tcl
+set flops {}
+foreach name $added {
+  if { [string match "SDFH*" [[[$block findInst $name] getMaster] getName]] } {
+    lappend flops $name
+    foreach iterm [[$block findInst $name] getITerms] {
+      if { [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+
+# Threshold of the new cells
+# The margin compare lies on the list-update loop, whose enable the base
+# took straight from a register, so the new cells start in SLVT.
+foreach name $added {
+  set inst [$block findInst $name]
+  regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} fast
+  if { [$db findMaster $fast] ne "NULL" && ![string match "SDFH*" $fast] } {
+    $inst swapMaster [$db findMaster $fast]
+  }
+}
+
+# Start places
+# A new cell starts at the mean of the placed pins it shares a net with;
+# cells that see only new cells wait for a later pass.
+proc eco_centre { inst } {
+  set box [$inst getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+set unplaced $added
+for { set pass 0 } { $pass < 8 && [llength $unplaced] > 0 } { incr pass } {
+  set waiting {}
+  set found   {}
+  foreach name $unplaced {
+    set inst [$block findInst $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} } {
+        continue
+      }
+      if { [llength [$net getITerms]] > 40 } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if { $neighbour eq $inst || ![$neighbour isPlaced] } {
+          continue
+        }
+        lassign [eco_centre $neighbour] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if { [llength $xs] == 0 } {
+      lappend waiting $name
+      continue
+    }
+    lappend found [list $inst [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }] \
+                     [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]]
+  }
+  foreach entry $found {
+    lassign $entry inst x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $waiting
+}
+
+# Legal places
+# Unchanged cells are locked, so that only the new ones move.
+set held [dict create]
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $added [$inst getName]] < 0 } {
+    dict set held [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {40 10}
+dict for {name status} $held {
+  [$block findInst $name] setPlacementStatus $status
+}
+foreach name $added {
+  set box [[$block findInst $name] getBBox]
+  utl::report [format "%s at %.3f %.3f" $name [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 }]]
+}
+
+# Clock leaves
+# Each new flop joins the leaf net of the nearest register, as the memories
+# did when the tree was built.
+foreach name $flops {
+  set flop [$block findInst $name]
+  lassign [eco_centre $flop] x y
+  set best     NULL
+  set distance inf
+  foreach inst [$block getInsts] {
+    if { $inst eq $flop || ![string match "SDFH*" [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [lsearch -exact $flops [$inst getName]] >= 0 } {
+      continue
+    }
+    lassign [eco_centre $inst] fx fy
+    set d [expr { abs($fx - $x) + abs($fy - $y) }]
+    if { $d < $distance } {
+      set distance $d
+      set best     $inst
+    }
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  set clock [$flop findITerm CLK]
+  if { [$clock getNet] ne "NULL" } {
+    $clock disconnect
+  }
+  $clock connect $leaf
+  dict set touched [$leaf getName] 1
+  utl::report [format "%s on %s, %.1f um from %s" $name [$leaf getName] \
+                 [expr { $distance / 1000.0 }] [$best getName]]
+}
+
+# Scan chains
+set ::env(ECO_FLOPS) $flops
+source $::env(ECO_SCRIPTS)/scan_join.tcl
+foreach name $flops {
+  foreach pin {SI QN SE} {
+    dict set touched [[[[$block findInst $name] findITerm $pin] getNet] getName] 1
+  }
+}
+
+global_connect
+
+# Routes
+# The wires of every net whose pins changed go, and the router wires them
+# again from the updated guides.
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::report "Nets to route again: $rerouted"
+
+global_route -end_incremental
+set_propagated_clock [all_clocks]
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+                  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas
+# Rerouted nets can break the ratios again, so repair and route up to
+# three times.
+for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Setup on the extracted wires
+# Only threshold swaps of equal footprint are allowed, so that no cell moves
+# and no pin changes. The tree's cells are held as they are.
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_repair.spef
+read_spef $::env(RESULTS_DIR)/eco_repair.spef
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+      }
+    }
+  }
+}
+repair_timing -setup -sequence vt_swap -match_cell_footprint \
+  -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -setup_margin $::env(ECO_SETUP_MARGIN)
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fillers back
+# A filler returns where no new cell stands, hold cells of the repair
+# included; the gaps left are filled anew.
+set taken [dict create]
+set new_cells 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $base_cells [$inst getName]] } {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    incr new_cells
+  }
+}
+utl::report "Cells new to the layout: $new_cells"
+set returned 0
+foreach filler $fillers {
+  lassign $filler name master x y orient
+  set width [[$db findMaster $master] getWidth]
+  set clear 1
+  if { [dict exists $taken $y] } {
+    foreach span [dict get $taken $y] {
+      lassign $span low high
+      if { $x < $high && $x + $width > $low } {
+        set clear 0
+        break
+      }
+    }
+  }
+  if { $clear } {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr returned
+  }
+}
+utl::report "Fillers back: $returned of [llength $fillers]"
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

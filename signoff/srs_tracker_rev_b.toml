@@ -1,0 +1,101 @@
+# ============================================================================
+# srs_tracker_rev_b.toml    tracker revision B sign-off configuration
+# ============================================================================
+include = "signoff/srs_tracker.limits.toml"
+name    = "srs_tracker_rev_b"
+design  = "build/rev_b/srs_tracker.json"
+
+# Revision B is the base layout with the margin patched in, proved against
+# the netlist synthesized from the patched RTL.
+[files]
+synth = "build/rev_b/srs_tracker/synth/srs_tracker.v"
+def   = "build/srs_tracker_rev_b/layout/final.def"
+gds   = "build/srs_tracker_rev_b/layout/final.gds"
+
+# ----------------------------------------------------------------------------
+# Freeze
+# ----------------------------------------------------------------------------
+# The start is the base's final layout as the ECO read it. The new margin
+# flops join leaves of the standing tree, and two gates that the patch left
+# unread are gone.
+[frozen]
+start  = "build/srs_tracker_rev_b/layout/6_0_base.def"
+keep   = ["clock_tree", "pins", "pin_order", "outline", "ports", "placement"]
+except = ["u_regs.margin*", "_14168_", "_14172_"]
+reason = "the margin flops of revision B are new sinks on existing leaves, and the two gates read nothing once the margin is in"
+
+[[goal]]
+figure = "eco_cells"
+value  = "cells_added + cells_moved"
+max    = 300
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/srs_tracker.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/srs_tracker.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition budget
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.700]
+output_ns = [0.0, 0.800]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+# The design file holds twelve runs already, so the margin run is a bench
+# of its own.
+[[extra_bench]]
+top      = "edinal_srs_tb"
+files    = ["build/rev_b/rtl/edinal_srs.sv", "build/rev_b/rtl/srs_axil_slave.sv",
+            "build/rev_b/rtl/srs_cand_store.sv", "build/rev_b/rtl/srs_gain_banks.sv",
+            "build/rev_b/rtl/srs_gain_merge.sv", "build/rev_b/rtl/srs_gain_ram.sv",
+            "build/rev_b/rtl/srs_gather.sv", "build/rev_b/rtl/srs_ingest.sv", "build/rev_b/rtl/srs_mac.sv",
+            "build/rev_b/rtl/srs_mac_array.sv", "build/rev_b/rtl/srs_out_buffer.sv",
+            "build/rev_b/rtl/srs_query.sv", "build/rev_b/rtl/srs_reg_bank.sv",
+            "build/rev_b/rtl/srs_reset_sync.sv", "build/rev_b/rtl/srs_slice.sv",
+            "build/rev_b/rtl/srs_slice_ingest.sv", "build/rev_b/rtl/srs_top_reset.sv",
+            "build/rev_b/tb/srs_tb_pkg.sv", "build/rev_b/tb/edinal_srs_tb.sv"]
+plusargs = ["+test=margin"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["sim/fakeram7_64x256.sv"]
+
+# The gain banks belong to the slices, whose RTL the bench also runs.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched at layout, the margin flops by the ECO"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]",
+          "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
+reason = "no register of the tracker is wider than 21 bits, and the bus keeps all 32 bits for later fields"
