@@ -15,41 +15,47 @@ a 1.0 GHz core clock. The channel estimator is placed adjacent on its west
 side and drives the four bin streams. The precoder search lies farther away
 to the east and takes the channel stream.
 
-The physical figures are given in the following table. Figures marked
-planned are not yet measured.
+The physical figures are given in the following table. They come from the
+layouts of run 12 (records in runs/).
 
-=========================  ===========================  ===============
-Item                       Value                        Status
-=========================  ===========================  ===============
-outline                    about 160 x 360 um           planned
-placed cells               about 122,000                planned
-SRAM macros                16 fakeram_256x64,
-                           1 fakeram7_64x256
-partition utilization      52%                          planned
-signal layers              M1 to M7
-power layers               M8 and M9
-=========================  ===========================  ===============
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+outline                    190.03 x 366.12 um, 69,572 um2
+partitions                 four srs_slice (179.98 x 63.45 um) and one
+                           srs_tracker (95.36 x 58.86 um), hard macros
+routed cells               150,532 without taps and fill
+SRAM macros                16 fakeram_256x64 in the slices, 1 fakeram7_64x256
+                           in the tracker
+partition utilization      slice 51.8%, tracker 52.3% routed
+signal layers              M1 to M7 (partitions M1 to M6)
+supply layers              M1 to M9, pins on M9
+=========================  ==================================================
 
 2. Views
 ========
 
-The hand-off set is planned as the views in the following table. ``make``
-builds them under build/edinal_srs/.
+``make handoff`` builds the hand-off set of every level in build/handoff/
+from the routed layouts, with a SHA256SUMS file. The views are given in the
+following table.
 
-=============  ========  ==================================================
+=============  ========  =======================================================
 View           Format    Contents
-=============  ========  ==================================================
-layout         GDS       the routed block
+=============  ========  =======================================================
+layout         GDS       the routed block, partitions and cells merged
 abstract       LEF       outline, pins and routing blockages
-timing         Liberty   one view per corner, SS (0.63 V, 100 C) and FF
+timing         Liberty   SS (0.63 V, 100 C), TT and FF, each written in a
+                         session of its own corner, partitions by their views
+                         of the same corner
 netlist        Verilog   gate-level netlist of the routed block
-parasitics     SPEF      extracted parasitics of the routed block
-constraints    SDC       clocks and port budgets, func and shift modes
-=============  ========  ==================================================
+parasitics     SPEF      extracted, one file per corner; the kit has one set
+                         of extraction rules, so the three agree
+constraints    SDC       func and shift modes
+=============  ========  =======================================================
 
-The SRAM macros have typical Liberty views only. Timing through them
-carries a 10% derate, and the block's Liberty figures that rest on them are
-estimates.
+The top's LEF and Liberty of each revision are also committed, in handoff/,
+and the sign-off command holds them to the rebuilt ones. The SRAM macros
+have typical Liberty views only, so timing through them is an estimate.
 
 3. Clocks
 =========
@@ -65,11 +71,24 @@ axil_clk    2.0 ns    divided outside the block from the source of clk
 
 axil_clk rises on every other rising edge of clk and must be delivered with
 that phase, so that each of its rising edges coincides with a rising edge of
-clk at the pins. The block times every path between the two clocks at
-1 ns, with no false path. In the shift mode both clocks run at 100 MHz.
+clk at the pins. The block times every path between the two clocks at 1 ns,
+with no false path. In the shift mode both clocks run at 100 MHz.
 
-The insertion delay from the clk pin to every sink is at most 590 ps
-(planned), and the timing views carry it.
+The block's own tree is a placed trunk with one arrival target for every
+branch. The insertion seen at the ports is given in the following table, as
+the sign-off command's mean arrival at the port registers (run 12).
+
+==========  ===========  ===========  ===========
+Clock       SS           TT           FF
+==========  ===========  ===========  ===========
+clk         411.1 ps     297.2 ps     232.7 ps
+axil_clk    422.7 ps     299.4 ps     228.0 ps
+==========  ===========  ===========  ===========
+
+Over all 29,703 sinks at SS, the project's clock-window script reads the
+latest at 481.1 ps and one window of 49.6 ps; the port registers lie within
+16.8 ps of their mean (run 12). The Liberty views carry the insertion, so
+the chip's tree balances against the views.
 
 4. Resets
 =========
@@ -90,74 +109,145 @@ rst_n          clk         8 clk cycles
 axil_rst_n     axil_clk    4 axil_clk cycles
 =============  ==========  ========================
 
-5. Port budgets
+The reset pins are timed by set_max_delay of one period of their clock
+from the pin to the first synchronizer stage, and hold is not checked.
+
+5. Port Budgets
 ===============
 
-Delays are given against the named clock at the block's pins. The port
-budgets are given in the following table.
+Delays are given against the named clock at the block's pins, from the
+mean arrival at the port registers. The budgets and the registers behind
+each port are given in the following table.
 
-==========  ========  ===========  ============  ==================  ======
-Interface   Clock     Input delay  Output delay  Driver              Load
-==========  ========  ===========  ============  ==================  ======
-s_bin*      clk       400 ps       400 ps        BUFx4_ASAP7_75t_R   5 fF
-s_qry_*     clk       450 ps       450 ps        BUFx4_ASAP7_75t_R   5 fF
-m_chn_*     clk       500 ps       500 ps        BUFx4_ASAP7_75t_R   10 fF
-s_axil_*    axil_clk  900 ps       900 ps        BUFx4_ASAP7_75t_R   5 fF
-==========  ========  ===========  ============  ==================  ======
+==========  ========  ===========  ============  ======  ==================================
+Interface   Clock     Input delay  Output delay  Load    Registers behind the port
+==========  ========  ===========  ============  ======  ==================================
+s_bin*      clk       400 ps       400 ps        5 fF    tdata: each slice's bin input
+                                                         registers; tuser, tvalid, tlast:
+                                                         the top's ingest; tready: ingest
+s_qry_*     clk       450 ps       450 ps        5 fF    the top's query registers
+m_chn_*     clk       500 ps       500 ps        10 fF   the top's output buffer
+s_axil_*    axil_clk  900 ps       900 ps        5 fF    the register slave
+scan_*      clk       500 ps       500 ps        5 fF    chain heads and tails
+==========  ========  ===========  ============  ======  ==================================
 
-Inside the block, the port buffers sit in a strip of about 5 um along each
-die edge. The ports themselves are listed in Ports and Registers, section 1.
+Inputs are driven by BUFx4_ASAP7_75t_R in the budgets. Every input has a
+minimum input delay of 0 from the mean arrival, and the block pads its own
+hold behind the port. Inside the block, the port buffers sit in a strip of
+about 5 um along each die edge.
 
 6. Pins
 =======
 
-The pin sides are given in the following table.
+The pins by edge and layer are given in the following table.
 
-=======  =============================================  ==========
-Edge     Pins                                           Status
-=======  =============================================  ==========
-west     s_bin0 to s_bin3, each beside its own slice    planned
-east     m_chn and s_qry, beside the top's logic        planned
-south    clk, at the middle of the edge
-=======  =============================================  ==========
-
-The sides of axil_clk, the resets, the register port and the scan pins are
-set with the first floorplan.
+=======  =====  =====  ==========================================================
+Edge     Layer  Pins   Contents
+=======  =====  =====  ==========================================================
+west     M4     580    s_bin0 to s_bin3 (139 each), each beside its own slice;
+                       scan_in and scan_out (24), beside their partitions
+east     M4     246    m_chn (212) and s_qry (34), beside the top's logic
+north    M5     112    s_axil, over the top's logic
+south    M5     5      clk, axil_clk, rst_n, axil_rst_n and scan_en, mid-edge
+=======  =====  =====  ==========================================================
 
 7. Power
 ========
 
-The block's power grid runs on M8 and M9, and the chip grid connects to it
-on M9. Static IR drop within the block is at most 3% per rail, shared as
-2.0% in the top grid and 1.0% inside a partition. SLVT cells are at most 32%
-of the cells of each level.
+The supply pins lie on M9 under a bump grid. Each rail's bumps are 38 um
+apart in both directions, VDD and VSS offset by half a pitch, and each
+bump's pad of 19 um lands on the rail's M9 straps under it: 45 bumps for
+each rail, 162 VDD and 171 VSS pin shapes. M9 carries a VDD and VSS pair
+every 5 um (1.2 um straps), M8 pairs every 5.4 um, and stacks from M6 to M9
+feed each partition's M6 rails.
 
-The power figures are given in the following table.
+The power and drop figures are given in the following table, at TT on the
+workload of the testbench.
 
-=========================  =================  =============================
-Item                       Value              Status
-=========================  =================  =============================
-fakeram_256x64, each       1.2 mW             assumed for the drop analysis
-fakeram7_64x256            2.0 mW             assumed for the drop analysis
-block total                                   planned
-leakage                                       planned
-=========================  =================  =============================
+=========================  ==================  ============================
+Item                       Value               Run
+=========================  ==================  ============================
+block total                139.2 mW            12
+each slice                 30.3 mW             10
+tracker                    8.4 mW              10
+top's own cells            9.7 mW              12
+drop in a slice            0.74%               10, slice fed at its M6 pins
+drop in the tracker        0.25%               10
+drop at the top            2.50% VDD,          12 (open, see section 10)
+                           2.07% VSS
+=========================  ==================  ============================
+
+The specification allows 3% per rail inside the block, with the chip's
+grid to the bumps outside it. fakeram_256x64 counts 1.2 mW and
+fakeram7_64x256 2.0 mW in the drop analysis.
 
 8. Scan
 =======
 
 The block has twelve scan chains on scan_in[11:0] and scan_out[11:0], with
-scan_en as the shift enable. In the shift mode scan_en is high, both clocks
-run at 100 MHz, and every integrated clock gate is held open. The scan
-outputs are tied low until the chains are stitched.
+scan_en as the shift enable. In the shift mode scan_en is high and both
+clocks run at 100 MHz. ASAP7's scan flip-flop has only an inverted output,
+so a chain inverts once per flip-flop. The chains are given in the
+following table.
 
-The chains are assigned as given in the following table.
+=======  ======================================  ==========================
+Chain    Registers                               Length
+=======  ======================================  ==========================
+2k       slice k, first chain                    2,880 flip-flops
+2k+1     slice k, second chain                   2,881 flip-flops
+8, 9     tracker                                 979 each (980 in rev B)
+10       top, clk domain                         4,684 flip-flops
+11       top, axil_clk domain                    90 flip-flops
+=======  ======================================  ==========================
 
-=======  ======================================  ==============
-Chains   Registers                               Length
-=======  ======================================  ==============
-0 to 7   slice k on chains 2k and 2k+1           planned
-8, 9     tracker                                 planned
-10       top, clk domain                         planned
-11       top, axil_clk domain                    planned
-=======  ======================================  ==============
+The project's scan check shifts a pattern through every chain of the
+routed netlists.
+
+9. Revisions
+============
+
+Two revisions ship. They differ only in the tracker, as given in the
+following table.
+
+===============  ==================================  ===================================
+Item             Base                                Revision B
+===============  ==================================  ===================================
+TRK_CTRL[5:4]    reserved, reads 0                   MARGIN: a new bin displaces the
+                                                     weakest entry only above its power
+                                                     plus 0, 1/8, 1/4 or 1/2 of it
+tracker layout   build/srs_tracker/layout            build/srs_tracker_rev_b/layout, an
+                                                     ECO of the base: 224 cells added,
+                                                     none moved
+top layout       build/edinal_srs/layout             the base's, its GDS merged with
+                                                     the revision B tracker
+top views        handoff/base                        handoff/rev_b
+pins, outline,   identical                           identical
+clock tree
+scan chains      8, 9: 979 each                      8, 9: 980 each, output polarity
+                                                     flipped
+===============  ==================================  ===================================
+
+A revision is selected by the GDS and views that the chip takes. From the
+repository, the base is built by ``make layouts`` and revision B by ``make
+eco-srs_tracker eco-edinal_srs``; ``REVISION=B`` selects revision B's RTL
+and testbench for the bench and synthesis targets. With MARGIN at 0,
+revision B behaves as the base at every port in every cycle.
+
+10. Open Items
+==============
+
+The items that are not closed stand in signoff/pending. They are given in
+the following table.
+
+=========================  ==================================================
+Item                       State
+=========================  ==================================================
+static IR drop at the top  2.50% on VDD against the 2.0% share of the top
+                           grid. The sign-off command loads each partition
+                           at one column through its centre. Three grids
+                           were tried (run 11).
+tracker mutants            25 of 30 caught (26 needed) in the base, 24 of 30
+                           in revision B; the survivors change no port
+sign-off verdict           srs_slice SIGNOFF PASS; tracker and top OPEN on
+                           the items above
+=========================  ==================================================

@@ -33,4 +33,10 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 07   07-slice-signoff           srs_slice    route  +13.3     0         +8.9   0         0    4,211
 07   07-slice-signoff           srs_tracker  route  +12.9     0         +6.2   0         0    1,941
 08   08-top-signoff             edinal_srs   route  +93.6     0         +5.3   0         0    4,357
+09   09-top-clock-trunk         edinal_srs   route  +27.6     0         +8.4   0         0    -
+10   10-closure-signoff         srs_slice    route  +2.7      0         +8.9   0         0    4,194
+10   10-closure-signoff         srs_tracker  route  +11.9     0         +6.9   0         0    1,931
+10   10-closure-signoff         edinal_srs   route  +29.7     0         +3.9   0         0    3,969
+11   11-top-grid                edinal_srs   route  -         -         -      0         0    -
+12   12-top-signoff             edinal_srs   route  +53.0     0         +6.2   0         0    4,031
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======

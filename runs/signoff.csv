@@ -1,19 +1,19 @@
 name,figure,value
 edinal_srs,bench_bin_cycles,1
 edinal_srs,bench_subband_cycles,16
-edinal_srs,cell_area_um2,3968.73
+edinal_srs,cell_area_um2,4030.85
 edinal_srs,core_area_um2,68375.7
 edinal_srs,die_area_um2,69572.3
 edinal_srs,excepted_endpoints,8
 edinal_srs,exceptions,8
-edinal_srs,hold_slack_ns,0.003895
+edinal_srs,hold_slack_ns,0.006227
 edinal_srs,max_delays_ns,3
 edinal_srs,period_ns,1
-edinal_srs,power_mw,139.209
-edinal_srs,setup_slack_ns,0.029669
+edinal_srs,power_mw,139.221
+edinal_srs,setup_slack_ns,0.053001
 edinal_srs,synth_cells,17457
 edinal_srs,timed_endpoints,22802
-edinal_srs,wire_length_um,324975
+edinal_srs,wire_length_um,319983
 srs_slice,bench_bin_cycles,1
 srs_slice,bench_subband_cycles,16
 srs_slice,cell_area_um2,4193.89
