@@ -39,4 +39,5 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 10   10-closure-signoff         edinal_srs   route  +29.7     0         +3.9   0         0    3,969
 11   11-top-grid                edinal_srs   route  -         -         -      0         0    -
 12   12-top-signoff             edinal_srs   route  +53.0     0         +6.2   0         0    4,031
+13   13-revision-b              srs_tracker  eco    +40.1     0         +6.7   0         0    1,953
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======

@@ -43,3 +43,19 @@ srs_tracker,setup_slack_ns,0.01193
 srs_tracker,synth_cells,11782
 srs_tracker,timed_endpoints,8878
 srs_tracker,wire_length_um,85031.6
+srs_tracker_rev_b,bench_bin_cycles,1
+srs_tracker_rev_b,bench_subband_cycles,16
+srs_tracker_rev_b,cell_area_um2,1953.15
+srs_tracker_rev_b,core_area_um2,5284.67
+srs_tracker_rev_b,die_area_um2,5613.13
+srs_tracker_rev_b,eco_cells,224
+srs_tracker_rev_b,excepted_endpoints,370
+srs_tracker_rev_b,exceptions,3
+srs_tracker_rev_b,hold_slack_ns,0.006702
+srs_tracker_rev_b,max_delays_ns,0.8
+srs_tracker_rev_b,period_ns,1
+srs_tracker_rev_b,power_mw,8.46794
+srs_tracker_rev_b,setup_slack_ns,0.040064
+srs_tracker_rev_b,synth_cells,12068
+srs_tracker_rev_b,timed_endpoints,8886
+srs_tracker_rev_b,wire_length_um,86632.5
