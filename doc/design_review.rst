@@ -14,7 +14,9 @@ work began. Each reading was made independently and worked concrete cases
 through the plan, such as a bin stream that misses one beat, a reset during
 a register access, or a merge and a query of one user. Nothing was simulated
 or built for the review. The first review gave findings DR-1 to DR-12, and a
-second review of the plan gave SR-1 to SR-3.
+second review of the plan gave SR-1 to SR-3. A third review took the
+placed clock trunk, the top's supply and bump grid, and revision B, against
+the requirements and the figures of the built block, and gave CR-1 to CR-9.
 
 The severity grades are defined in the following table.
 
@@ -174,3 +176,75 @@ are listed in the following table.
        reserved in the output buffer. A started subband runs to its end,
        and ingest and merges carry on (section 2.7).
      - ``stall``
+   * - CR-1
+     - Between two partitions the 150 ps left for uncertainty, skew and
+       OCV is overdrawn at the plan's own limits: 30 ps + a 100 ps window
+       + 5% of two uncommon paths of at least 250 ps each is 155 ps.
+     - medium
+     - The partitions' registers lie within 70 ps of each other at SS, a
+       bound that the one arrival target of every branch keeps
+       (section 8).
+     - flat timing of every crossing, and the clock-window script's
+       per-partition arrivals (run 12)
+   * - CR-2
+     - The partitions' 200 ps and 300 ps budgets name no reference, so an
+       insertion of 250 ps would seem to leave -50 ps behind an output.
+     - low
+     - The budgets count from the mean clock arrival at the partition's
+       port registers (section 9).
+     - the partitions' port budgets in their sign-off runs
+   * - CR-3
+     - The check at FF has no pass criterion, and the branches to slices
+       0 and 3 carry about 74 um of M7 more than those to slices 1 and 2,
+       which scales less than cells from SS to FF.
+     - low
+     - Hold is met at FF on every path between levels, and each branch's
+       arrival is reported at SS and FF (section 8).
+     - run 09 (branch arrivals), sign-off hold at FF (run 12)
+   * - CR-4
+     - The partitions' drop is read with every M6 pin as an ideal supply,
+       the top's with each partition's current at its centre column, so
+       the sum of the two is no bound.
+     - medium
+     - None in the grid. The figures of both readings stand in the open
+       item of the top's drop, both rails named (section 9).
+     - open: signoff/pending, run 11
+   * - CR-5
+     - Square 19 um pads at a diagonal offset of 19 um would touch at their
+       corners.
+     - medium
+     - The block's supply pins are the M9 strap pieces under each bump
+       site; the chip's bump pads are round, 19 um across, and stand
+       26.9 um apart between rails (section 9).
+     - the grid and routing checks of the top
+   * - CR-6
+     - The drop is given without a corner; at SS with the same power the
+       top's 2.50% would scale by (0.7/0.63)^2 to 3.09%.
+     - low
+     - The drop is read at TT on the testbench's workload, as the
+       sign-off command does (section 9).
+     - sign-off ir check (run 12)
+   * - CR-7
+     - A gate on entry 7's power alone would take a full list's entry 7
+       from the last window for the first bin of the next.
+     - medium
+     - The compare takes entry 7 as live only when it holds an entry of
+       the current window, as the base's insertion does (section 12.5).
+     - ``trace-compare-rev_b`` over every bench run at MARGIN 0, ``margin``
+   * - CR-8
+     - "Sampled as NOISE_FLOOR is" is one bin off, since the noise-floor
+       flag is registered a cycle before the compare with entry 7.
+     - low
+     - A MARGIN write applies from a later bin, and the bins of one window
+       may be compared with either value (section 12.1).
+     - ``margin``
+   * - CR-9
+     - The margin run's entry 7 of 200,000 divides exactly by 8, 4 and 2,
+       so a margin that rounds instead of truncating passes it. In the
+       shift mode the tracker's chains are one flip-flop longer, so
+       revision B does not equal the base at scan_out[9:8].
+     - low
+     - The equality with the base is stated for the functional mode. A
+       margin run at an entry 7 of 200,007 is still to be added.
+     - open: reference model tests of 200,007 only
+

@@ -242,10 +242,10 @@ the following table.
 =========================  ==================================================
 Item                       State
 =========================  ==================================================
-static IR drop at the top  2.50% on VDD against the 2.0% share of the top
-                           grid. The sign-off command loads each partition
-                           at one column through its centre. Three grids
-                           were tried (run 11).
+static IR drop at the top  2.50% on VDD and 2.07% on VSS against the 2.0%
+                           share of the top grid. The sign-off command loads
+                           each partition at one column through its centre.
+                           Three grids were tried (run 11).
 tracker mutants            25 of 30 caught (26 needed) in the base, 24 of 30
                            in revision B; the survivors change no port
 sign-off verdict           srs_slice SIGNOFF PASS; tracker and top OPEN on

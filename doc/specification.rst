@@ -544,8 +544,10 @@ branch: to a buffer beside each slice's clock pin, to the tracker's pin, to
 the ingest registers and to the query, datapath and control registers,
 whose leaf trees are built below their branch. axil_clk has a trunk of its
 own to the register slave. Each branch is delayed to one arrival at SS,
-counting a partition's insertion from its timing view, and is checked at
-FF.
+counting a partition's insertion from its timing view, so that the
+partitions' registers lie within 70 ps of each other, and each branch's
+arrival is also reported at FF, where hold is met on every path between
+levels.
 
 9. Timing and power budgets
 ===========================
@@ -564,7 +566,8 @@ s_axil_*    900 ps        900 ps         axil_clk
 ==========  ============  =============  =========
 
 A partition output may use 200 ps from its clock (output delay 800 ps) and a
-partition input 300 ps before setup (input delay 700 ps). The top's route
+partition input 300 ps before setup (input delay 700 ps), both counted from
+the mean clock arrival at the partition's port registers. The top's route
 gets 350 ps, and 150 ps remain for uncertainty, skew between partitions and
 OCV.
 
@@ -573,7 +576,11 @@ routing, for the displacement margin planned as a later change.
 
 Static IR drop is within 3% per rail, shared as 1.0% inside a partition and
 2.0% in the top grid, with 1.2 mW for each fakeram_256x64 and 2.0 mW for the
-fakeram7_64x256. SLVT cells are at most 32% of the cells of each level.
+fakeram7_64x256, read at TT on the testbench's workload. The top's supply
+pins are the pieces of its M9 straps under a bump grid of 38 um for each
+rail, VDD and VSS offset by half a pitch in both directions; the chip's
+bump pads are round, 19 um across, 26.9 um apart between rails. SLVT cells
+are at most 32% of the cells of each level.
 
 10. Throughput
 ==============
@@ -599,8 +606,9 @@ section 2.2. A bin that would push the last entry out of a full list must
 exceed that entry's power by a set fraction of it, so that a listed tap is
 not replaced by a bin of nearly the same power. Both revisions ship. The
 base revision is the frozen RTL of section 11, and revision B is built from
-it by a patch. With MARGIN at 0, revision B gives the same values at every
-port in every cycle as the base revision.
+it by a patch. With MARGIN at 0 and in the functional mode, revision B gives
+the same values at every port in every cycle as the base revision. In the
+shift mode the tracker's two chains each hold one flip-flop more.
 
 12.1 Displacement rule
 ----------------------
@@ -632,10 +640,9 @@ qualifying bin is inserted as in the base revision, since it displaces no
 entry. Which bins enter a list that is not full is set by NOISE_FLOOR
 alone.
 
-MARGIN is sampled by each bin at the compare with entry 7, as NOISE_FLOOR
-is. A write that reaches the tracker while a window runs therefore applies
-from the next bin, and the bins of one window can be compared with both
-values.
+MARGIN is sampled by each bin at its compare with entry 7. A write that
+reaches the tracker while a window runs therefore applies from a later bin,
+and the bins of one window can be compared with either value.
 
 12.2 Outcomes at the edges
 --------------------------
@@ -720,4 +727,6 @@ srs_tracker         MARGIN from the registers to the list update
 
 The enable gate takes the place of the qualifying flag in the insertion
 enables and in the decision, so the added compare runs beside the list
-compare of the list-update loop.
+compare of the list-update loop. Entry 7 counts as full only while it holds
+an entry of the current window, as in the base's insertion, so the first
+bin of a window is never held to the last window's entry 7.
