@@ -244,7 +244,9 @@ are listed in the following table.
        shift mode the tracker's chains are one flip-flop longer, so
        revision B does not equal the base at scan_out[9:8].
      - low
-     - The equality with the base is stated for the functional mode. A
-       margin run at an entry 7 of 200,007 is still to be added.
-     - open: reference model tests of 200,007 only
+     - The equality with the base is stated for the functional mode. The
+       margin run draws entry 7's power at random from 60,000 to 400,000,
+       so seven cases in eight do not divide by 8, and the reference model
+       tests 200,007.
+     - ``margin``, reference model tests
 
