@@ -193,11 +193,15 @@ layouts:
 $(LEVELS:%=signoff-%): signoff-%:
 	signoff run signoff/$*.toml
 
+# Revision B follows the base: the tracker by ECO on the routed base, and
+# the top with it.
 signoff: layouts
 	status=0; \
 	for level in $(SIGNOFF_PARTITIONS) edinal_srs; do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-srs_tracker_rev_b || status=1; \
+	$(MAKE) --no-print-directory signoff-edinal_srs_rev_b || status=1; \
 	$(MAKE) --no-print-directory -k checks check-floorplan list-slack || status=1; \
 	exit $$status
 
