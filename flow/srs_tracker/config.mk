@@ -72,6 +72,7 @@ export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_post.tcl
 export SETUP_SLACK_MARGIN      = 0
 export HOLD_SLACK_MARGIN       = 10
+export REPAIR_HOOK             = $(PROJECT_DIR)/tools/hooks/hold_missed_only.tcl
 
 # ----------------------------------------------------------------------------
 # Routing and finish
