@@ -253,8 +253,8 @@ check-scan: $(CHECK_LEVELS:%=scan-%)
 
 $(CHECK_LEVELS:%=scan-%): scan-%: $(CHECK_MODELS)/models.f
 	@$(MAKE) --no-print-directory $(scan_netlists_$*)
-	@test -f build/$*/layout/scan_chains.txt || { echo "build/$*/layout/scan_chains.txt is missing"; exit 2; }
-	@$(call scan_run,$*,$(scan_netlists_$*),build/$*/layout/scan_chains.txt,$(scan_clocks_$*),$(CHECK_WORK)/scan)
+	@test -f $(CHECK_LAYOUTS)/$*/layout/scan_chains.txt || { echo "$(CHECK_LAYOUTS)/$*/layout/scan_chains.txt is missing"; exit 2; }
+	@$(call scan_run,$*,$(scan_netlists_$*),$(CHECK_LAYOUTS)/$*/layout/scan_chains.txt,$(scan_clocks_$*),$(CHECK_WORK)/scan)
 
 # ----------------------------------------------------------------------------
 # Bad cases
