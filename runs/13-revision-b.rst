@@ -76,7 +76,47 @@ bound by 217.6 ps. The worst setup slack of the level improved because the
 threshold swaps along the list update also shortened the path that was
 worst in the base.
 
-3. Open
+3. Top with Revision B
+======================
+
+The top keeps the base's layout (final.def 31f43171). ``make
+eco-edinal_srs`` merged its GDS with the revision B tracker and wrote its
+views, with the tracker's revision B views at each corner. The sign-off
+command ran every check but drc in one run and drc in a run of its own,
+since a second whole top run was going on at the time.
+
+.. code-block:: text
+
+   PASS  rebuilt      handoff/rev_b/edinal_srs.lef equals build/edinal_srs_rev_b/views/edinal_srs.lef
+   PASS  lvs          7 of 7 items passed
+   FAIL  ir           drop/VDD: 2.5044 %, drop/VSS: 2.0701 % (at most 2)
+   OPEN  levels       srs_tracker: build/eco_so/tracker_rev_b/report.json says OPEN
+   SIGNOFF FAIL edinal_srs_rev_b (not signed off): 27 passed; failed: ir; open: levels; not run: drc
+   PASS  drc          3 of 3 items passed, 1449 s      (run of drc alone)
+
+The drop equals the base's. Its pending row for this configuration was
+written after the run started, so the run reads ir as failed rather than
+open.
+
+The project's own checks on the layouts of revision B are given in the
+following table.
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+clock window (SS)          29,705 sinks, latest 481.1 ps, window 49.6 ps,
+                           port registers within 16.8 ps of their mean
+flat timing, func          setup +16.2 ps at SS, +254.7 ps at FF; hold
+                           +25.8 ps at SS, +9.1 ps at FF; list update
+                           241.8 ps
+flat timing, shift         setup and hold met at both corners
+SLVT share                 tracker 9.5%, block 5.3%
+scan shift                 the tracker's chains of 980 flip-flops and the
+                           top's 12 chains shifted through the netlists
+four-state reset           control outputs defined after both resets
+=========================  ==================================================
+
+4. Open
 =======
 
 Mutants stand at 24 of 30, as in the base before its merge-period test;

@@ -40,4 +40,6 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 11   11-top-grid                edinal_srs   route  -         -         -      0         0    -
 12   12-top-signoff             edinal_srs   route  +53.0     0         +6.2   0         0    4,031
 13   13-revision-b              srs_tracker  eco    +40.1     0         +6.7   0         0    1,953
+13   13-revision-b              edinal_srs   route  +53.0     0         +6.2   0         0    4,031
+14   14-clean-rebuild           every level  route  -         -         -      -         -    -
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======

@@ -6,76 +6,116 @@ channel estimate of one 100 MHz, 32-port carrier into a list of at most
 eight taps shared by all ports, tracks that list between sounding
 occasions, and rebuilds the channel per subband for the precoder search.
 It is built in ASAP7 for a 1.0 GHz core clock as a top level with four
-antenna-slice partitions and one tracker partition, about 156,000 placed
-cells and 17 SRAM macros.
+antenna-slice partitions and one tracker partition, 150,532 routed cells
+and 17 SRAM macros, on a die of 190 x 366 um.
 
 <img src="runs/images/edinal_srs_final.png" width="220" alt="Routed top level: four slices, the tracker, the ingest and top-logic fences, M7 routes">
 
-The design is **not signed off**. srs_slice gives SIGNOFF PASS; the
-tracker and the top are routed to GDS, and their open items stand in
-signoff/pending (see Status).
+The design is **not signed off**. srs_slice gives SIGNOFF PASS. The
+tracker is open on its mutant score and the top on static IR drop and on
+the tracker's verdict; both items stand in signoff/pending (see Status).
 
 ## Targets and results
 
-The figures come from commit 661dddf (RTL) and the layouts built from it,
-named by run in the last column (records in runs/). Timing is the sign-off
-command's, at SS, 0.63 V, 100 C (hold also at FF), with 5% OCV and 30 ps of
-setup uncertainty, on extracted parasitics.
+The figures come from the whole sign-off runs 10 (partitions), 12 (top)
+and 13 (revision B), on layouts that commit 5cbb371 rebuilds equal (run
+14), with the RTL unchanged since the freeze at 661dddf; the run is named
+in the last column (records in runs/). Timing is the sign-off command's, at SS, 0.63 V,
+100 C (hold also at FF), with 5% OCV and 30 ps of setup uncertainty, on
+extracted parasitics. Revision B follows in its own table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS | slice +13.3 ps, tracker +12.9 ps, top +93.6 ps | 07, 08 |
-| Hold at SS and FF | met | slice +8.9 ps, tracker +6.2 ps, top +5.3 ps | 07, 08 |
-| List-update slack | at least 200 ps | 318 ps after placement; the 800 ps bound holds in sign-off | 04, 07 |
+| Core clock, setup | 1.0 GHz at SS | slice +2.7 ps, tracker +11.9 ps, top +53.0 ps | 10, 12 |
+| Hold at SS and FF | met | slice +8.9 ps, tracker +6.9 ps, top +6.2 ps | 10, 12 |
+| List-update slack | at least 200 ps at SS | 272.9 ps in the tracker, 284.2 ps flat | 09, 12 |
 | Ingest rate | 1 bin per cycle | 1.000 cycles per bin | bench workload |
 | Subband rate | 16 cycles per vector | 16.000 cycles | bench workload |
-| Placed cells | about 122,000 | 156,035 routed without taps and fill (117,582 synthesized) | 06, 01 |
-| Partition utilization | 52% | slice 54.8%, tracker 55.0% after placement | 04 |
-| Channels | at most 12 um | 10.8 um | 06 |
-| SLVT share | at most 32% per level | block 4.2%, slice 4.6%, tracker 7.1% | 08 |
-| Clock insertion, skew | at most 590 ps, one 100 ps window | top registers at a mean of 435 ps, skew 47 ps (run 06); port registers 62.6 ps from their mean at SS, over the 50 ps that sign-off allows (open) | 06, 08 |
-| Static IR drop | 1% partition, 2% top | slice and tracker pass their 1%; top 2.16% VDD, 2.52% VSS (open) | 07, 08 |
-| Port budgets | 400/450/500/900 ps | met in sign-off at the top | 08 |
-| DRC, LVS | no error beyond a stock block | pass at every level | 07, 08 |
-| Power | | 139.5 mW at the top with its partitions (workload, TT) | 08 |
+| Placed cells | about 122,000 | 150,532 routed without taps and fill (117,582 synthesized) | 12, 01 |
+| Partition utilization | 52% routed | slice 51.8%, tracker 52.3% | 09 |
+| Die area | 11,900 / 5,850 / 73,000 um2 | 11,420 / 5,613 / 69,572 um2 | 10 |
+| Channels, outline | at most 12 um, about 2:1 | 10.8 um, 1.93 | 09 |
+| SLVT share | at most 32% per level | top 2.9%, slice 5.4%, tracker 7.1%, block 5.1% | 12 |
+| Clock insertion | at most 590 ps, one 100 ps window | latest sink 481.1 ps, window 49.6 ps, partitions within 25.0 ps (own script, SS) | 12 |
+| Clock skew at ports | 30 ps own, 50 ps sign-off | port registers within 16.8 ps of their mean; sign-off port skew 14.5 ps at SS | 12 |
+| Hold buffers in the top | at most 1,000 | 420 (7,013 with the stock tree) | 09, 12 |
+| Static IR drop | 1% partition, 2% top, 3% in all | slice 0.74%, tracker 0.25%; top 2.50% VDD, 2.07% VSS (open) | 10, 11, 12 |
+| Port budgets | 400/450/500/900 ps | met in sign-off at the top | 12 |
+| DRC, LVS | no error beyond a stock block | pass at every level | 10, 12 |
+| Power | | 139.2 mW at the top with its partitions (workload, TT) | 12 |
+
+Revision B, the displacement margin in TRK_CTRL[5:4], is an ECO of the
+routed base tracker (run 13); the top keeps the base's layout, with its GDS
+merged with the revision B tracker. Its figures are given in the following
+table.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Instances added or moved | at most 300, all in the tracker | 224 added, 0 moved, 2 removed | 13 |
+| Frozen layout | clock tree, pins, outline unchanged | unchanged (sign-off frozen check) | 13 |
+| Equivalence | layout against the revised RTL | 1,960 registers, 271 outputs proved | 13 |
+| Setup, hold | met at SS and FF | tracker +40.1 / +6.7 ps, top +53.0 / +6.2 ps | 13 |
+| List-update slack | at least 200 ps at SS | 232.3 ps against the period | 13 |
+| Clock window | one 100 ps window, 590 ps | 49.6 ps, latest sink 481.1 ps (own script) | 13 |
+| SLVT share | at most 32% | tracker 9.5%, block 5.3% | 13 |
+| Static IR drop | 2% top | 2.50% VDD, 2.07% VSS, as the base (open) | 13 |
+| Mutants | 26 of 30 | 24 of 30 (open) | 13 |
+| Top DRC, LVS | no error beyond a stock block | pass (drc in a run of its own) | 13 |
 
 ## Status
 
 srs_slice passes every check of the sign-off command (SIGNOFF PASS, run
-07). The tracker passes every check but mutants (24 of 30, an open row in
-signoff/pending). The top passes 26 checks and fails port skew at its
-ingest registers (62.6 ps against 50) and static IR drop (2.52% against
-2.0%), both listed in signoff/pending (run 08). The RTL is frozen at commit 661dddf; later RTL changes need
-a reason from a report, a review or a failing test. Open items stand in
-signoff/pending. Of the project's own checks, the SLVT share (4.2% of the
-block), the scan shift through all 12 chains and the four-state reset check
-pass; flat timing meets setup and the 200 ps of the list update (268.5 ps)
-but reads hold misses from clk to axil_clk that the sign-off command does
-not, and the clock-window script reads the top's registers about 190 ps
-earlier than the sign-off command; both stand in signoff/pending.
+10). The tracker passes every check but mutants: 25 of 30 are caught and
+26 are needed. The five survivors change no port of the top in any bench
+run, each for the reason given in its pending row. The top passes every
+check but static IR drop, which reads 2.50% on VDD against 2.0%, and the
+levels check, which follows the tracker's verdict. The sign-off command
+loads each partition with its whole power at one column through its
+centre, and the drop at that column sets the figure; three grids were
+tried (run 11). The RTL is frozen at commit 661dddf. Revision B's tracker
+and top are open on the same items (run 13).
+
+Of the project's own checks, flat timing meets setup and hold in both
+modes at SS and FF, with the list update at 284.2 ps, and the
+clock-window script reads one 49.6 ps window and 481.1 ps of latest arrival.
+Both read every loaded net with parasitics, and their arrivals at the
+top's registers stay within 7 ps of the sign-off command's. The SLVT
+share, the scan shift through all 12 chains, the four-state reset check,
+the floorplan check and the port assertions' self-test pass (run 12).
+
+A fresh clone of commit 5cbb371 rebuilt every layout of both revisions
+with make: every final DEF, the top's synthesized netlist and the top's
+views equal the signed-off ones byte for byte, and every GDS equals them in
+content (run 14). A first `make signoff` from a clean checkout, of commit
+ce3701f, found that the partitions' configurations lacked the hold-repair
+hook that their signed-off layouts were built with; the sign-off command
+has not been run again end to end on the fixed commit, since its inputs
+equal those of the recorded runs.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | doc/ | specification, ports and registers, design review, integration notes |
-| rtl/, sim/ | RTL of the three levels, behavioral SRAM models |
+| rtl/, sim/ | RTL of the three levels, behavioral SRAM models, port assertions |
 | model/ | bit-exact reference model and its tests |
 | tb/ | self-checking top-level testbench |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, power grid, placement and later stages |
+| flow/ | floorplan, power grid, placement, clock tree and later stages |
+| eco/ | revision B: RTL and bench patches, the ECO scripts |
 | signoff/, designs/ | sign-off configuration and limits of each level |
+| handoff/ | the top's committed LEF and Liberty of each revision |
 | scripts/ | the project's own checks |
 | runs/ | run table, run records and layout pictures |
-| tools/ | tool versions, the synthesis script and make includes |
+| tools/ | tool versions, the synthesis script, hooks and make includes |
 
 ## Building and testing
 
 Required tools: the installed sign-off command `signoff`, the OpenROAD flow
-scripts (`$FLOW_HOME`), ASAP7 (`$PDK_ROOT`), Verilator, Python 3 with pytest,
-and the synthesis, layout, simulation and equivalence tools named in
-tools/README.rst, which also gives their versions and the step each one
-runs. The test command, which CI runs, is:
+scripts (`$FLOW_HOME`), ASAP7 (`$PDK_ROOT`), OpenROAD, OpenSTA, Verilator,
+Python 3 with pytest, and the synthesis, layout, simulation and equivalence
+tools named in tools/README.rst, which also gives their versions and the
+step each one runs. The test command, which CI runs, is:
 
     make ci
 
@@ -83,8 +123,20 @@ It runs the reference model's tests, the sign-off command's lock, design,
 bench and mutant checks of every level, the flow of srs_slice through
 placement with the placed-design checks, the equivalence check of its
 netlist, the sign-off command's early checks of every level, the floorplan
-check and the bad cases of the project's own checks. `make signoff`
-rebuilds every level to GDS and runs the sign-off command and the
-project's own checks, outside CI; `make trace-compare TRACE_BASE=REV`
-holds the port traces of an RTL change to those of REV. Only a `SIGNOFF PASS` of the sign-off command at every
-level, with the project's own checks passing, signs the design off.
+check, the port assertions' self-test and the bad cases of the project's
+own checks. Outside CI:
+
+| Command | Result |
+|---|---|
+| `make signoff` | every level rebuilt to GDS, the sign-off command on each, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner and SDC by mode of every level, in build/handoff/ |
+| `make checks` | the project's own checks on the routed layouts |
+| `make list-slack` | the list update's setup slack in the routed tracker |
+| `make hold-classes-edinal_srs` | hold misses and hold buffers of the top by path class |
+| `make trace-compare TRACE_BASE=REV` | port traces of an RTL change against those of REV |
+| `make trace-compare-rev_b` | port traces of revision B with MARGIN at 0 against the base |
+| `make revision-bench REVISION=B` | every bench run of revision B, with the margin run |
+| `make eco-srs_tracker eco-edinal_srs` | revision B of the tracker by ECO on the routed base, and the top's GDS and views with it |
+
+Only a `SIGNOFF PASS` of the sign-off command at every level, with the
+project's own checks passing, signs the design off.
