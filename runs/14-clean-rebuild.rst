@@ -80,3 +80,32 @@ srs_tracker_rev_b          e7b51d6109313d7637dc7b9d0dcc11e8
 edinal_srs                 be9ac284dece87dba74706bb4bb24ee7
 edinal_srs_rev_b           9293547002f9967362a6e1a2db9ad6d1
 =========================  ==================================
+
+4. Sign-off on the Rebuild
+==========================
+
+The sign-off command then ran whole on the rebuild of commit 5cbb371: the
+two partitions and the top side by side, so the top's power and drop,
+read before the partitions' runs had ended, lacked their powers and were
+read again in a run of power and ir alone once they had. The results are
+given in the following table.
+
+===========  ===============  ===============================================
+Level        Verdict          Failed or open
+===========  ===============  ===============================================
+srs_slice    SIGNOFF PASS     none (29 passed, record within 2%)
+srs_tracker  SIGNOFF OPEN     mutants (28 passed, record within 2%)
+edinal_srs   SIGNOFF FAIL     ir, levels, record (28 passed, drc and rebuilt
+                              among them)
+===========  ===============  ===============================================
+
+All three top failures follow from the side-by-side start. The top read
+its power as 9.7 mW without the partitions (record: recorded as 139.22),
+its drop then passed, so the pending row matched nothing, and levels found
+no partition run that had judged the GDS when the top's run began. Setup
+(+53.0 ps), hold (+6.2 ps), drc and rebuilt equal run 12. The top's power
+and drop read again after the partitions' runs: 139.22 mW, drop/VDD
+2.5044% and drop/VSS 2.0701%, the figures of run 12 to the last digit.
+The top's whole run was not repeated after the partitions', so its levels
+check on this rebuild is not judged. Revision B was not run again on the
+rebuild; its layouts and views equal those of run 13.

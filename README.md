@@ -86,11 +86,15 @@ the floorplan check and the port assertions' self-test pass (run 12).
 A fresh clone of commit 5cbb371 rebuilt every layout of both revisions
 with make: every final DEF, the top's synthesized netlist and the top's
 views equal the signed-off ones byte for byte, and every GDS equals them in
-content (run 14). A first `make signoff` from a clean checkout, of commit
-ce3701f, found that the partitions' configurations lacked the hold-repair
-hook that their signed-off layouts were built with; the sign-off command
-has not been run again end to end on the fixed commit, since its inputs
-equal those of the recorded runs.
+content (run 14). The sign-off command ran whole on that rebuild: srs_slice
+SIGNOFF PASS and srs_tracker SIGNOFF OPEN on mutants, as recorded; the
+top's run was started beside the partitions' and so read their power as
+missing, which failed its ir, levels and record checks, while its other
+28 checks passed and its power and drop, read again afterwards, equal run
+12. A first `make signoff` from a clean checkout, of commit ce3701f, had
+found that the partitions' configurations lacked the hold-repair hook that
+their signed-off layouts were built with. `make signoff` runs the levels
+one after another, and has not been run end to end on the fixed commit.
 
 ## Layout of the repository
 
