@@ -317,3 +317,15 @@ signoff-srs_tracker_rev_b: rtl-rev_b tb-rev_b $(REV_B_DESIGN) eco-srs_tracker
 
 signoff-edinal_srs_rev_b: rtl-rev_b tb-rev_b $(REV_B_TOP_DESIGN) eco-edinal_srs
 	signoff run signoff/edinal_srs_rev_b.toml --out build/eco_so/edinal_srs_rev_b
+
+# ----------------------------------------------------------------------------
+# Picture of the revision B tracker
+# ----------------------------------------------------------------------------
+.PHONY: picture-srs_tracker_rev_b
+picture-srs_tracker_rev_b:
+	mkdir -p runs/images
+	$(call flow_orfs,srs_tracker) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_rev_b OPENROAD_EXE=$(FLOW_VIEWER) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(CURDIR)/$(ECO_LAYOUT)/final.def PICTURE_LAYERS="" \
+	  PICTURE_PNG=$(CURDIR)/runs/images/srs_tracker_rev_b_final.png \
+	  PICTURE_SIZE=$(FLOW_PICTURE_PX) PICTURE_BYTES=$(FLOW_PICTURE_BYTES)

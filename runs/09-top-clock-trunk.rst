@@ -85,6 +85,17 @@ u_tracker             426.1        238.6
 axil_slave            429.9        233.3
 ====================  ===========  ===========
 
+An excerpt of the tree stage's log (build/edinal_srs/layout/logs/4_1_cts.log)
+follows.
+
+.. code-block:: text
+
+   Clock trunk: 21 buffers; leaf trees on 5 nets
+   Clock target 418.9 ps at the slow corner
+   clk_u_slice0   slow  418.7 ps, fast  248.1 ps, 0 delay buffers
+   clk_u_slice1   slow  439.5 ps, fast  254.4 ps, 1 delay buffers
+   [INFO RSZ-0032] Inserted 340 hold buffers.
+
 These are placement estimates, with the partitions' registers at their
 pin's arrival plus the insertion in their slow and fast views. Slices 1 and
 2 overshoot by about 20 ps, since one delay buffer ahead of a BUFx12f is the

@@ -44,6 +44,10 @@ The new flip-flops are ``u_regs.margin[0]`` on clknet_leaf_70_clk and
 chain 0, and ``u_regs.margin[1]`` on clknet_leaf_48_clk and chain 1; each
 chain now holds 980 flip-flops, and its output polarity flips.
 
+The routed revision B tracker is shown in runs/images/srs_tracker_rev_b_final.png
+(make picture-srs_tracker_rev_b); the top's picture is the base's, since its
+own layout is unchanged.
+
 2. Sign-off of the Tracker
 ==========================
 
