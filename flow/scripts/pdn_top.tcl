@@ -18,10 +18,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # carry the channels, the strips and the middle row's east part. M7 stays
 # free for the buses that cross the slices.
 #
-# M9 carries a pair every 5 um, so that each partition's M6 rails meet a
-# stack of their own rail every 5 um. At a pitch of 20 um the current
-# that the sign-off check puts into a partition's rails at its centre
-# spread up to 10 um along them, and the top read 3.1% of drop.
+# M9 carries a pair every 3 um, so that each partition's M6 rails meet a
+# stack of their own rail every 3 um. The drop is set by the stacks into
+# the partitions and the M6 between them: pairs every 20, 5 and 3 um read
+# 3.1%, 2.5% and 1.9%. The deck wants 1.0 um between long M9 edges, which
+# bounds the width at this pitch. The offset keeps every strap at least
+# 0.18 um clear of a partition's edge, since a strap across one takes the
+# vias of both grids and breaks their cut spacing.
 #
 # M8 straps are 0.48 um wide and sit in the gaps between M6 pairs: from
 # 0.5 um up, M8 needs 0.5 um or more of spacing to the M8 pads of the
@@ -32,7 +35,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 0.48  -spacing 2.22  -pitch 5.4  -offset 1.92
-add_pdn_stripe -grid core -layer M9 -width 1.2   -spacing 1.3   -pitch 5.0  -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 0.5   -spacing 1.0   -pitch 3.0  -offset 1.39
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -28,7 +28,8 @@ foreach name { VDD VSS } offset { 0.25 0.75 } {
   set straps {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if { ![$wire isVia] && [[$wire getTechLayer] getName] eq "M9" && [$wire getDX] >= $dbu } {
+      if { ![$wire isVia] && [[$wire getTechLayer] getName] eq "M9" &&
+           [$wire getDX] >= $dbu / 2 && [$wire getDY] >= 20 * $dbu } {
         lappend straps $wire
       }
     }
