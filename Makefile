@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
 -include eco/eco.mk
+include tests/mutants/mutants.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
