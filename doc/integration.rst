@@ -16,7 +16,7 @@ side and drives the four bin streams. The precoder search lies farther away
 to the east and takes the channel stream.
 
 The physical figures are given in the following table. They come from the
-layouts of run 12 (records in runs/).
+layouts of run 15 (records in runs/).
 
 =========================  ==================================================
 Item                       Value
@@ -24,7 +24,7 @@ Item                       Value
 outline                    190.03 x 366.12 um, 69,572 um2
 partitions                 four srs_slice (179.98 x 63.45 um) and one
                            srs_tracker (95.36 x 58.86 um), hard macros
-routed cells               150,532 without taps and fill
+routed cells               151,711 without taps and fill
 SRAM macros                16 fakeram_256x64 in the slices, 1 fakeram7_64x256
                            in the tracker
 partition utilization      slice 51.8%, tracker 52.3% routed
@@ -76,18 +76,18 @@ with no false path. In the shift mode both clocks run at 100 MHz.
 
 The block's own tree is a placed trunk with one arrival target for every
 branch. The insertion seen at the ports is given in the following table, as
-the sign-off command's mean arrival at the port registers (run 12).
+the sign-off command's mean arrival at the port registers (run 15).
 
 ==========  ===========  ===========  ===========
 Clock       SS           TT           FF
 ==========  ===========  ===========  ===========
-clk         411.1 ps     297.2 ps     232.7 ps
-axil_clk    422.7 ps     299.4 ps     228.0 ps
+clk         408.4 ps     294.2 ps     229.5 ps
+axil_clk    423.2 ps     300.2 ps     228.9 ps
 ==========  ===========  ===========  ===========
 
 Over all 29,703 sinks at SS, the project's clock-window script reads the
-latest at 481.1 ps and one window of 49.6 ps; the port registers lie within
-16.8 ps of their mean (run 12). The Liberty views carry the insertion, so
+latest at 481.7 ps and one window of 47.1 ps; the port registers lie within
+18.5 ps of their mean (run 15). The Liberty views carry the insertion, so
 the chip's tree balances against the views.
 
 4. Resets
@@ -157,9 +157,9 @@ south    M5     5      clk, axil_clk, rst_n, axil_rst_n and scan_en, mid-edge
 The supply pins lie on M9 under a bump grid. Each rail's bumps are 38 um
 apart in both directions, VDD and VSS offset by half a pitch, and each
 bump's pad of 19 um lands on the rail's M9 straps under it: 45 bumps for
-each rail, 162 VDD and 171 VSS pin shapes. M9 carries a VDD and VSS pair
-every 5 um (1.2 um straps), M8 pairs every 5.4 um, and stacks from M6 to M9
-feed each partition's M6 rails.
+each rail, 279 pin shapes for each. M9 carries a VDD and VSS pair every
+3 um (0.5 um straps, 1.0 um apart), M8 pairs every 5.4 um, and stacks from
+M6 to M9 feed each partition's M6 rails every 3 um.
 
 The power and drop figures are given in the following table, at TT on the
 workload of the testbench.
@@ -167,14 +167,16 @@ workload of the testbench.
 =========================  ==================  ============================
 Item                       Value               Run
 =========================  ==================  ============================
-block total                139.2 mW            12
+block total                139.2 mW            15
 each slice                 30.3 mW             10
 tracker                    8.4 mW              10
-top's own cells            9.7 mW              12
+top's own cells            9.7 mW              15
 drop in a slice            0.74%               10, slice fed at its M6 pins
 drop in the tracker        0.25%               10
-drop at the top            2.50% VDD,          12 (open, see section 10)
-                           2.07% VSS
+drop at the top            1.90% VDD,          15
+                           1.38% VSS
+sum, slice and top         2.64% VDD,          15
+                           2.12% VSS
 =========================  ==================  ============================
 
 The specification allows 3% per rail inside the block, with the chip's
@@ -242,12 +244,9 @@ the following table.
 =========================  ==================================================
 Item                       State
 =========================  ==================================================
-static IR drop at the top  2.50% on VDD and 2.07% on VSS against the 2.0%
-                           share of the top grid. The sign-off command loads
-                           each partition at one column through its centre.
-                           Three grids were tried (run 11).
 tracker mutants            25 of 30 caught (26 needed) in the base, 24 of 30
                            in revision B; the survivors change no port
-sign-off verdict           srs_slice SIGNOFF PASS; tracker and top OPEN on
-                           the items above
+sign-off verdict           srs_slice SIGNOFF PASS; tracker OPEN on its
+                           mutants, and the top OPEN on levels, which
+                           follows the tracker's verdict
 =========================  ==================================================

@@ -42,4 +42,7 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 13   13-revision-b              srs_tracker  eco    +40.1     0         +6.7   0         0    1,953
 13   13-revision-b              edinal_srs   route  +53.0     0         +6.2   0         0    4,031
 14   14-clean-rebuild           every level  route  -         -         -      -         -    -
+15   15-top-grid-signoff        srs_slice    route  +2.7      0         +8.9   0         0    4,194
+15   15-top-grid-signoff        srs_tracker  route  +11.9     0         +6.9   0         0    1,931
+15   15-top-grid-signoff        edinal_srs   route  +98.6     0         +3.3   0         0    3,966
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======

@@ -6,43 +6,44 @@ channel estimate of one 100 MHz, 32-port carrier into a list of at most
 eight taps shared by all ports, tracks that list between sounding
 occasions, and rebuilds the channel per subband for the precoder search.
 It is built in ASAP7 for a 1.0 GHz core clock as a top level with four
-antenna-slice partitions and one tracker partition, 150,532 routed cells
+antenna-slice partitions and one tracker partition, 151,711 routed cells
 and 17 SRAM macros, on a die of 190 x 366 um.
 
 <img src="runs/images/edinal_srs_final.png" width="220" alt="Routed top level: four slices, the tracker, the ingest and top-logic fences, M7 routes">
 
 The design is **not signed off**. srs_slice gives SIGNOFF PASS. The
-tracker is open on its mutant score and the top on static IR drop and on
-the tracker's verdict; both items stand in signoff/pending (see Status).
+tracker is open on its mutant score, and the top passes every check but
+levels, which follows the tracker's verdict; the mutant rows stand in
+signoff/pending (see Status).
 
 ## Targets and results
 
-The figures come from the whole sign-off runs 10 (partitions), 12 (top)
-and 13 (revision B), on layouts that commit 5cbb371 rebuilds equal (run
-14), with the RTL unchanged since the freeze at 661dddf; the run is named
-in the last column (records in runs/). Timing is the sign-off command's, at SS, 0.63 V,
+The figures come from `make signoff` run end to end on a clean checkout
+of commit 46b7fe9 (run 15), whose partitions equal those of runs 10 and 13
+byte for byte, with the RTL unchanged since the freeze at 661dddf; the run
+is named in the last column (records in runs/). Timing is the sign-off command's, at SS, 0.63 V,
 100 C (hold also at FF), with 5% OCV and 30 ps of setup uncertainty, on
 extracted parasitics. Revision B follows in its own table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS | slice +2.7 ps, tracker +11.9 ps, top +53.0 ps | 10, 12 |
-| Hold at SS and FF | met | slice +8.9 ps, tracker +6.9 ps, top +6.2 ps | 10, 12 |
-| List-update slack | at least 200 ps at SS | 272.9 ps in the tracker, 284.2 ps flat | 09, 12 |
+| Core clock, setup | 1.0 GHz at SS | slice +2.7 ps, tracker +11.9 ps, top +98.6 ps | 15 |
+| Hold at SS and FF | met | slice +8.9 ps, tracker +6.9 ps, top +3.3 ps | 15 |
+| List-update slack | at least 200 ps at SS | 272.9 ps in the tracker | 15 |
 | Ingest rate | 1 bin per cycle | 1.000 cycles per bin | bench workload |
 | Subband rate | 16 cycles per vector | 16.000 cycles | bench workload |
-| Placed cells | about 122,000 | 150,532 routed without taps and fill (117,582 synthesized) | 12, 01 |
+| Placed cells | about 122,000 | 151,711 routed without taps and fill (117,582 synthesized) | 15, 01 |
 | Partition utilization | 52% routed | slice 51.8%, tracker 52.3% | 09 |
 | Die area | 11,900 / 5,850 / 73,000 um2 | 11,420 / 5,613 / 69,572 um2 | 10 |
 | Channels, outline | at most 12 um, about 2:1 | 10.8 um, 1.93 | 09 |
-| SLVT share | at most 32% per level | top 2.9%, slice 5.4%, tracker 7.1%, block 5.1% | 12 |
-| Clock insertion | at most 590 ps, one 100 ps window | latest sink 481.1 ps, window 49.6 ps, partitions within 25.0 ps (own script, SS) | 12 |
-| Clock skew at ports | 30 ps own, 50 ps sign-off | port registers within 16.8 ps of their mean; sign-off port skew 14.5 ps at SS | 12 |
-| Hold buffers in the top | at most 1,000 | 420 (7,013 with the stock tree) | 09, 12 |
-| Static IR drop | 1% partition, 2% top, 3% in all | slice 0.74%, tracker 0.25%; top 2.50% VDD, 2.07% VSS (open) | 10, 11, 12 |
-| Port budgets | 400/450/500/900 ps | met in sign-off at the top | 12 |
-| DRC, LVS | no error beyond a stock block | pass at every level | 10, 12 |
-| Power | | 139.2 mW at the top with its partitions (workload, TT) | 12 |
+| SLVT share | at most 32% per level | top 4.3%, slice 5.4%, tracker 7.1%, block 5.3% | 15 |
+| Clock insertion | at most 590 ps, one 100 ps window | latest sink 481.7 ps, window 47.1 ps, partitions within 25.0 ps (own script, SS) | 15 |
+| Clock skew at ports | 30 ps own, 50 ps sign-off | port registers within 18.5 ps of their mean; sign-off port skew 7.6 ps at SS | 15 |
+| Hold buffers in the top | at most 1,000 | 389 (7,013 with the stock tree) | 09, 15 |
+| Static IR drop | 1% partition, 2% top, 3% in all | slice 0.74%, tracker 0.25%; top 1.90% VDD, 1.38% VSS; sum 2.64% VDD, 2.12% VSS | 15 |
+| Port budgets | 400/450/500/900 ps | met in sign-off at the top | 15 |
+| DRC, LVS | no error beyond a stock block | pass at every level | 15 |
+| Power | | 139.2 mW at the top with its partitions (workload, TT) | 15 |
 
 Revision B, the displacement margin in TRK_CTRL[5:4], is an ECO of the
 routed base tracker (run 13); the top keeps the base's layout, with its GDS
@@ -54,47 +55,38 @@ table.
 | Instances added or moved | at most 300, all in the tracker | 224 added, 0 moved, 2 removed | 13 |
 | Frozen layout | clock tree, pins, outline unchanged | unchanged (sign-off frozen check) | 13 |
 | Equivalence | layout against the revised RTL | 1,960 registers, 271 outputs proved | 13 |
-| Setup, hold | met at SS and FF | tracker +40.1 / +6.7 ps, top +53.0 / +6.2 ps | 13 |
+| Setup, hold | met at SS and FF | tracker +40.1 / +6.7 ps, top +98.6 / +3.3 ps | 15 |
 | List-update slack | at least 200 ps at SS | 232.3 ps against the period | 13 |
 | Clock window | one 100 ps window, 590 ps | 49.6 ps, latest sink 481.1 ps (own script) | 13 |
 | SLVT share | at most 32% | tracker 9.5%, block 5.3% | 13 |
-| Static IR drop | 2% top | 2.50% VDD, 2.07% VSS, as the base (open) | 13 |
-| Mutants | 26 of 30 | 24 of 30 (open) | 13 |
-| Top DRC, LVS | no error beyond a stock block | pass (drc in a run of its own) | 13 |
+| Static IR drop | 2% top | 1.90% VDD, 1.38% VSS, as the base | 15 |
+| Mutants | 26 of 30 | 24 of 30 (open) | 15 |
+| Top DRC, LVS | no error beyond a stock block | pass | 15 |
 
 ## Status
 
-srs_slice passes every check of the sign-off command (SIGNOFF PASS, run
-10). The tracker passes every check but mutants: 25 of 30 are caught and
-26 are needed. The five survivors change no port of the top in any bench
-run, each for the reason given in its pending row. The top passes every
-check but static IR drop, which reads 2.50% on VDD against 2.0%, and the
-levels check, which follows the tracker's verdict. The sign-off command
-loads each partition with its whole power at one column through its
-centre, and the drop at that column sets the figure; three grids were
-tried (run 11). The RTL is frozen at commit 661dddf. Revision B's tracker
-and top are open on the same items (run 13).
+srs_slice passes every check of the sign-off command (SIGNOFF PASS). The
+tracker passes every check but mutants: 25 of 30 are caught and 26 are
+needed. The five survivors change no port of the top in any bench run
+(`make mutant-traces`), each for the reason given in its pending row. The
+top passes every check but levels, which follows the tracker's verdict.
+Its static drop reads 1.90% on VDD and 1.38% on VSS since its M9 pairs
+were set 3 um apart (run 15), against 2.50% and 2.07% at 5 um. The RTL is
+frozen at commit 661dddf. Revision B's tracker and top are open on the same
+items, and its survivors change no port either (`make
+mutant-traces-rev_b`).
 
-Of the project's own checks, flat timing meets setup and hold in both
-modes at SS and FF, with the list update at 284.2 ps, and the
-clock-window script reads one 49.6 ps window and 481.1 ps of latest arrival.
-Both read every loaded net with parasitics, and their arrivals at the
-top's registers stay within 7 ps of the sign-off command's. The SLVT
-share, the scan shift through all 12 chains, the four-state reset check,
-the floorplan check and the port assertions' self-test pass (run 12).
-
-A fresh clone of commit 5cbb371 rebuilt every layout of both revisions
-with make: every final DEF, the top's synthesized netlist and the top's
-views equal the signed-off ones byte for byte, and every GDS equals them in
-content (run 14). The sign-off command ran whole on that rebuild: srs_slice
-SIGNOFF PASS and srs_tracker SIGNOFF OPEN on mutants, as recorded; the
-top's run was started beside the partitions' and so read their power as
-missing, which failed its ir, levels and record checks, while its other
-28 checks passed and its power and drop, read again afterwards, equal run
-12. A first `make signoff` from a clean checkout, of commit ce3701f, had
-found that the partitions' configurations lacked the hold-repair hook that
-their signed-off layouts were built with. `make signoff` runs the levels
-one after another, and has not been run end to end on the fixed commit.
+`make signoff` ran end to end on a clean checkout of commit 46b7fe9 in
+1 h 22 min (run 15). It rebuilt every layout of both revisions, equal to
+the working build, and gave srs_slice SIGNOFF PASS and both trackers
+SIGNOFF OPEN on mutants. Both tops failed only their record check, since
+runs/signoff.csv still held the figures of the old grid; the tops were run
+again with `--record` on that build. The project's own checks, the
+floorplan check and the list-update slack, which the target ends with,
+passed: flat timing meets setup and hold in both modes at SS and FF, the
+clock-window script reads one 47.1 ps window and 481.7 ps of latest
+arrival, and the SLVT share, the scan shift through all 12 chains, the
+four-state reset check and the port assertions' self-test pass.
 
 ## Layout of the repository
 
