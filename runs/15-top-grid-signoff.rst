@@ -159,7 +159,17 @@ the base and 6 and 16 of revision B the project's own port assertions
 fire, so those runs exit with errors while the bench verdict and the port
 traces are unchanged.
 
-7. Open and Unchecked
+7. Second make signoff
+======================
+
+``make signoff`` was started again on a fresh clone of commit fb0f446,
+which holds the new record. Its base levels gave srs_slice SIGNOFF PASS,
+srs_tracker SIGNOFF OPEN on mutants and edinal_srs SIGNOFF OPEN on levels
+alone, with 30 checks passed, the record included. Its revision B levels
+and own checks had not ended when this record was written. CI (``.ci/run``
+with HOME unset) passed on a fresh clone of the same commit.
+
+8. Open and Unchecked
 =====================
 
 The tracker's mutant rows stay open, and the levels check of both tops
