@@ -165,8 +165,10 @@ traces are unchanged.
 ``make signoff`` was started again on a fresh clone of commit fb0f446,
 which holds the new record. Its base levels gave srs_slice SIGNOFF PASS,
 srs_tracker SIGNOFF OPEN on mutants and edinal_srs SIGNOFF OPEN on levels
-alone, with 30 checks passed, the record included. Its revision B levels
-and own checks had not ended when this record was written. CI (``.ci/run``
+alone, with 30 checks passed, the record included. Revision B gave
+srs_tracker_rev_b SIGNOFF OPEN on mutants and edinal_srs_rev_b SIGNOFF OPEN
+on levels alone (30 passed), and the own checks, the floorplan check and
+the list-update slack passed; make exited 0 after 1 h 37 min. CI (``.ci/run``
 with HOME unset) passed on a fresh clone of the same commit.
 
 8. Open and Unchecked

@@ -81,7 +81,9 @@ mutant-traces-rev_b`).
 the working build, and gave srs_slice SIGNOFF PASS and both trackers
 SIGNOFF OPEN on mutants. Both tops failed only their record check, since
 runs/signoff.csv still held the figures of the old grid; the tops were run
-again with `--record` on that build. The project's own checks, the
+again with `--record` on that build. A second `make signoff`, on commit
+fb0f446, ended with exit 0: every verdict as above, both tops OPEN on
+levels alone with their record passing. The project's own checks, the
 floorplan check and the list-update slack, which the target ends with,
 passed: flat timing meets setup and hold in both modes at SS and FF, the
 clock-window script reads one 47.1 ps window and 481.7 ps of latest
