@@ -57,7 +57,7 @@ table.
 | Equivalence | layout against the revised RTL | 1,960 registers, 271 outputs proved | 13 |
 | Setup, hold | met at SS and FF | tracker +40.1 / +6.7 ps, top +98.6 / +3.3 ps | 15 |
 | List-update slack | at least 200 ps at SS | 232.3 ps against the period | 13 |
-| Clock window | one 100 ps window, 590 ps | 49.6 ps, latest sink 481.1 ps (own script) | 13 |
+| Clock window | one 100 ps window, 590 ps | 49.6 ps, latest sink 481.1 ps (own script, on the 5 um grid; not repeated on the 3 um grid) | 13 |
 | SLVT share | at most 32% | tracker 9.5%, block 5.3% | 13 |
 | Static IR drop | 2% top | 1.90% VDD, 1.38% VSS, as the base | 15 |
 | Mutants | 26 of 30 | 24 of 30 (open) | 15 |
