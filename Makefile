@@ -165,7 +165,8 @@ ci-floorplan:
 
 # The project's own checks, each on its bad cases
 ci-selftests:
-	$(MAKE) --no-print-directory selftest-trace selftest-checks selftest-assertions
+	$(MAKE) --no-print-directory selftest-trace selftest-checks selftest-assertions \
+	  check-tracker-shell selftest-tracker-shell
 
 # ----------------------------------------------------------------------------
 # Checks beyond sign-off

@@ -26,7 +26,6 @@
   "bench": {
     "top": "edinal_srs_tb",
     "files": [
-      "rtl/edinal_srs.sv",
       "rtl/srs_axil_slave.sv",
       "rtl/srs_cand_store.sv",
       "rtl/srs_gain_banks.sv",
@@ -43,15 +42,22 @@
       "rtl/srs_slice.sv",
       "rtl/srs_slice_ingest.sv",
       "rtl/srs_top_reset.sv",
+      "sim/srs_assertions.sv",
+      "tb/srs_tracker_pins.sv",
+      "tb/edinal_srs_shell.sv",
       "tb/srs_tb_pkg.sv",
       "tb/edinal_srs_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "."
+    ],
+    "defines": [
+      "SRS_TRACKER_BENCH"
+    ],
     "data": [
       "tests/cases/model_case_*.hex"
     ],
     "seconds": 30,
-    "instance": "dut.u_tracker",
     "plusargs": [
       "+test=workload",
       "+test=errors",

@@ -331,15 +331,18 @@ mg_user                           in   6     user of the merge
 mg_parity                         in   1     candidate set to read
 mg_smooth                         in   2     SMOOTH for this merge
 mg_op                             in   16    2 bits per slot, slot 0 lowest
-mg_cand                           in   24    3 bits per slot
+mg_cand                           in   24    3 bits per slot, 0 for KEEP
+                                             and CLEAR
 tw_valid                          in   8     tap valid, one bit per tap
 tw_re, tw_im                      in   80    10 bits per tap, tap 0 lowest
 ================================  ===  ====  ================================
 
 The tracker drives the twiddles of period J from its output registers in
-all 16 cycles of period J. mg_* data are held from mg_valid until the next
-merge. The tracker has one output set of dec_* per slice
-(dec0_* to dec3_*), and the tracker's input pins are pp_in0 to pp_in3.
+all 16 cycles of period J, and zero twiddles for each tap whose tw_valid
+bit is low. mg_* data are held from mg_valid until the next merge. The
+tracker has one output set of dec_* per slice (dec0_* to dec3_*), all four
+carrying the same decision; dec_insert is high only in cycle t+7 of a bin
+taken at edge t. The tracker's input pins are pp_in0 to pp_in3.
 
 3.2 Top to partitions
 ---------------------

@@ -23,10 +23,11 @@ sdc  = ["constraints/srs_tracker.shift.sdc"]
 # Bench
 # ----------------------------------------------------------------------------
 # The design file already holds twelve runs, the most that one bench may
-# have, so the margin run stands as a bench of its own.
+# have, so the margin run stands as a bench of its own: the tracker's bench,
+# with the rest of the top around the tracker as the generated shell.
 [[extra_bench]]
 top      = "edinal_srs_tb"
-files    = ["build/rev_b/rtl/edinal_srs.sv", "build/rev_b/rtl/srs_axil_slave.sv",
+files    = ["build/rev_b/rtl/srs_axil_slave.sv",
             "build/rev_b/rtl/srs_cand_store.sv", "build/rev_b/rtl/srs_gain_banks.sv",
             "build/rev_b/rtl/srs_gain_merge.sv", "build/rev_b/rtl/srs_gain_ram.sv",
             "build/rev_b/rtl/srs_gather.sv", "build/rev_b/rtl/srs_ingest.sv", "build/rev_b/rtl/srs_mac.sv",
@@ -34,7 +35,10 @@ files    = ["build/rev_b/rtl/edinal_srs.sv", "build/rev_b/rtl/srs_axil_slave.sv"
             "build/rev_b/rtl/srs_query.sv", "build/rev_b/rtl/srs_reg_bank.sv",
             "build/rev_b/rtl/srs_reset_sync.sv", "build/rev_b/rtl/srs_slice.sv",
             "build/rev_b/rtl/srs_slice_ingest.sv", "build/rev_b/rtl/srs_top_reset.sv",
+            "sim/srs_assertions.sv", "build/rev_b/tb/srs_tracker_pins.sv", "build/rev_b/tb/edinal_srs_shell.sv",
             "build/rev_b/tb/srs_tb_pkg.sv", "build/rev_b/tb/edinal_srs_tb.sv"]
+inc      = ["."]
+defines  = ["SRS_TRACKER_BENCH"]
 plusargs = ["+test=margin"]
 
 # ----------------------------------------------------------------------------

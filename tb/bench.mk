@@ -18,12 +18,16 @@ TB_NETLIST_srs_slice   := build/srs_slice/synth/srs_slice.v
 TB_NETLIST_edinal_srs  := build/edinal_srs/synth/edinal_srs.v
 TB_LEVELS  := srs_tracker srs_slice edinal_srs
 
-.PHONY: bench bench-netlist $(TB_LEVELS:%=bench-netlist-%) selftest-assertions bench-simulator
+.PHONY: bench bench-netlist $(TB_LEVELS:%=bench-netlist-%) selftest-assertions bench-simulator \
+  bench-tracker tracker-shell check-tracker-shell selftest-tracker-shell
 
 help::
 	@echo "bench                     every bench run in the simulator, with the port assertions"
 	@echo "bench-netlist             the bench on each level's netlist from random starts"
 	@echo "selftest-assertions       each port assertion fires on its broken RTL"
+	@echo "bench-tracker             every bench run with the tracker as the design under test"
+	@echo "tracker-shell             write the tracker bench's shell from the top's RTL"
+	@echo "check-tracker-shell       the committed shell is as generated; selftest-tracker-shell"
 
 bench-simulator:
 	@test -n "$(BENCH_SIMULATOR)" -a -n "$(BENCH_ERRORS)" || { echo "no simulator: tools/bench.mk is missing"; exit 1; }
@@ -48,6 +52,41 @@ bench: bench-simulator
 	  $(BENCH_SIMULATOR) $(TB_FILES) --top edinal_srs_tb $(call tb_args,$$run) > $$log 2>&1; status=$$?; \
 	  $(call tb_judge,$$run,$$log); \
 	done; test $$fails -eq 0
+
+# ----------------------------------------------------------------------------
+# The tracker's own bench
+# ----------------------------------------------------------------------------
+# The same bench with SRS_TRACKER_BENCH: the tracker is the design under
+# test, the rest of the top the generated shell around it, and the port
+# assertions stand on the tracker's pins. Sign-off runs the tracker so.
+TB_TRACKER_FILES := $(shell cat tb/tracker_files.f)
+TB_SHELL_FILES   := tb/srs_tracker_pins.sv tb/edinal_srs_shell.sv tb/srs_tracker_dut.svh
+TB_SHELL_GEN     := python3 scripts/tracker_shell.py
+
+bench-tracker: bench-simulator
+	@rm -rf $(TB_WORK)/tracker; mkdir -p $(TB_WORK)/tracker
+	@fails=0; for run in $(TB_RUNS); do \
+	  log=$(TB_WORK)/tracker/$$run.log; \
+	  $(BENCH_SIMULATOR) $(TB_TRACKER_FILES) -D SRS_TRACKER_BENCH -I . --top edinal_srs_tb \
+	    $(call tb_args,$$run) > $$log 2>&1; status=$$?; \
+	  $(call tb_judge,$$run,$$log); \
+	done; test $$fails -eq 0
+
+tracker-shell:
+	$(TB_SHELL_GEN) rtl/edinal_srs.sv rtl/srs_tracker.sv tb
+
+check-tracker-shell:
+	$(TB_SHELL_GEN) --check rtl/edinal_srs.sv rtl/srs_tracker.sv tb
+
+# The check must fail on a shell that has lost one assignment.
+selftest-tracker-shell:
+	@work=$(TB_WORK)/shell_selftest; rm -rf $$work; mkdir -p $$work; \
+	  cp $(TB_SHELL_FILES) $$work/; \
+	  sed -i '/assign trk.tag_last = tag_last;/d' $$work/edinal_srs_shell.sv; \
+	  if cmp -s tb/edinal_srs_shell.sv $$work/edinal_srs_shell.sv; then echo "selftest-tracker-shell: the damage did not apply"; exit 1; fi; \
+	  if $(TB_SHELL_GEN) --check rtl/edinal_srs.sv rtl/srs_tracker.sv $$work > $$work/check.log 2>&1; then \
+	    echo "selftest-tracker-shell: the check passed a damaged shell"; exit 1; fi; \
+	  cat $$work/check.log; echo "selftest-tracker-shell: failed, as it should"
 
 # ----------------------------------------------------------------------------
 # Netlists
@@ -84,6 +123,11 @@ TB_ASSERT_CASES := top_core_gated:srs_ingest:reset \
                    tracker_merge_period:srs_merge_engine:merge_period \
                    tracker_merge_overlap:srs_ingest:empty_user \
                    tracker_answer_timing:srs_tracker_regs:regs \
+                   tracker_decisions_equal:srs_tracker:empty_user \
+                   tracker_cand_unused:srs_merge_engine:workload \
+                   tracker_merge_held:srs_merge_engine:workload \
+                   tracker_twiddles_held:srs_twiddle_gen:workload \
+                   tracker_twiddle_zero:srs_twiddle_gen:workload \
                    list_ram_phase:srs_merge_engine:same_user \
                    slice_read_lock:srs_merge_engine:back_to_back \
                    slice_merge_phase:srs_merge_engine:same_user \

@@ -26,5 +26,6 @@ rtl/srs_twiddle_rom.sv
 sim/fakeram7_64x256.sv
 sim/fakeram_256x64.sv
 sim/srs_assertions.sv
+sim/srs_assertion_binds.sv
 tb/srs_tb_pkg.sv
 tb/edinal_srs_tb.sv
