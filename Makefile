@@ -183,17 +183,21 @@ checks: check-flat-timing check-clock-tree check-slvt check-reset-x check-scan
 # placed on their routed views and its levels check reads their runs.
 SIGNOFF_PARTITIONS := srs_slice srs_tracker
 
-.PHONY: signoff layouts $(LEVELS:%=signoff-%)
+# --release holds every level to the release bars: nothing may be open.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff release layouts $(LEVELS:%=signoff-%)
 
 help::
 	@echo "signoff                   every level to GDS, sign-off and own checks"
+	@echo "release                   the same, each level's sign-off at the release bars"
 
 layouts:
 	$(MAKE) --no-print-directory $(SIGNOFF_PARTITIONS:%=final-%) $(SIGNOFF_PARTITIONS:%=views-%)
 	$(MAKE) --no-print-directory final-edinal_srs views-edinal_srs
 
 $(LEVELS:%=signoff-%): signoff-%:
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 # Revision B follows the base: the tracker by ECO on the routed base, and
 # the top with it.
@@ -206,6 +210,9 @@ signoff: layouts
 	$(MAKE) --no-print-directory signoff-edinal_srs_rev_b || status=1; \
 	$(MAKE) --no-print-directory -k checks check-floorplan list-slack || status=1; \
 	exit $$status
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # ----------------------------------------------------------------------------
 # Port traces before and after an RTL change

@@ -313,10 +313,10 @@ eco-edinal_srs: $(REV_B_TOP)/final.gds $(REV_B_TOP_VIEW_FILES)
 
 signoff-srs_tracker_rev_b: rtl-rev_b tb-rev_b $(REV_B_DESIGN) eco-srs_tracker
 	taskset -c $(ECO_CORES) signoff run signoff/srs_tracker_rev_b.toml -j $(ECO_SIGNOFF_CORES) \
-	  --out build/eco_so/tracker_rev_b
+	  --out build/eco_so/tracker_rev_b $(SIGNOFF_FLAGS)
 
 signoff-edinal_srs_rev_b: rtl-rev_b tb-rev_b $(REV_B_TOP_DESIGN) eco-edinal_srs
-	signoff run signoff/edinal_srs_rev_b.toml --out build/eco_so/edinal_srs_rev_b
+	signoff run signoff/edinal_srs_rev_b.toml --out build/eco_so/edinal_srs_rev_b $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Picture of the revision B tracker
