@@ -238,15 +238,20 @@ revision B behaves as the base at every port in every cycle.
 10. Open Items
 ==============
 
-The items that are not closed stand in signoff/pending. They are given in
-the following table.
+No item is open: signoff/pending is empty, and every level of both
+revisions gives SIGNOFF PASS at the release bars (run 16, release 1.0).
+The following are within the limits but worth knowing at integration.
 
 =========================  ==================================================
 Item                       State
 =========================  ==================================================
-tracker mutants            25 of 30 caught (26 needed) in the base, 24 of 30
-                           in revision B; the survivors change no port
-sign-off verdict           srs_slice SIGNOFF PASS; tracker OPEN on its
-                           mutants, and the top OPEN on levels, which
-                           follows the tracker's verdict
+tracker mutants            27 of 30 caught in the base and 26 of 30 in
+                           revision B (26 needed), by the tracker's own
+                           bench; the survivors change the list SRAM's
+                           enable and the tracked power, which no port reads
+top hold slack             +3.3 ps at FF, the smallest margin of the block
+DRC sample                 the sign-off command's deck reads 148 of the
+                           top's 740 windows of 10 um
+IR share                   the top's reading counts the slices' rails to
+                           their centre column as well as the slices' own
 =========================  ==================================================

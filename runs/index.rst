@@ -45,4 +45,7 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 15   15-top-grid-signoff        srs_slice    route  +2.7      0         +8.9   0         0    4,194
 15   15-top-grid-signoff        srs_tracker  route  +11.9     0         +6.9   0         0    1,931
 15   15-top-grid-signoff        edinal_srs   route  +98.6     0         +3.3   0         0    3,966
+16   16-tracker-bench-release   srs_slice    route  +2.7      0         +8.9   0         0    4,194
+16   16-tracker-bench-release   srs_tracker  route  +11.9     0         +6.9   0         0    1,931
+16   16-tracker-bench-release   edinal_srs   route  +98.6     0         +3.3   0         0    3,966
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======

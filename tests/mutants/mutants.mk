@@ -7,7 +7,10 @@ MUTANT_CORES   ?= 11-14
 MUTANT_JOBS    ?= 2
 MUTANT_TIMEOUT ?= 600
 
-# Survivors of the draw "all", numbered as in each revision's mutants.csv
+# Survivors of the draw "all" under the top's bench (run 15), numbered as in
+# each revision's mutants.csv. The tracker's own bench catches 7 and 17
+# (revision B: 7 and 16) at the tracker's pins since run 16; the traces here
+# show what the top's ports see of each.
 MUTANT_BASE    := 5 7 8 17 22
 MUTANT_REV_B   := 6 7 8 16 21 29
 
