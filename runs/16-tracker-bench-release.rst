@@ -58,7 +58,7 @@ tracker_decisions_equal    the four dec_* sets are equal        slice 3's entry 
 tracker_cand_unused        mg_cand is 0 on KEEP and CLEAR       CLEAR names candidate 4
 tracker_merge_held         mg_* change only with mg_valid       command registers load every cycle
 tracker_twiddles_held      tw_* change only in phase 0          twiddles load every cycle
-tracker_twiddle_zero       zero twiddles on an invalid tap      invalid tap gets the cosine 1   
+tracker_twiddle_zero       zero twiddles on an invalid tap      invalid tap gets the cosine 1
 =========================  ===================================  =================================
 
 The specification now states four rules that the RTL already kept and
@@ -220,7 +220,7 @@ Nothing is open: signoff/pending is empty. Within the limits and listed:
   file itself.
 * tracker_twiddle_zero first fired on an unknown twiddle of its damaged
   copy; its damage now gives an invalid tap the cosine 1, a known wrong
-  value, on which it fires (commit after 0115da0).
+  value, on which it fires; this change came after the release commit.
 * The top's hold slack is +3.3 ps at FF. The sign-off DRC read 148 of the
   top's 740 windows. The top's IR reading counts the slices' rails to
   their centre column in its own share as well.
