@@ -7,7 +7,8 @@ eight taps shared by all ports, tracks that list between sounding
 occasions, and rebuilds the channel per subband for the precoder search.
 It is built in ASAP7 for a 1.0 GHz core clock as a top level with four
 antenna-slice partitions and one tracker partition, 151,711 routed cells
-and 17 SRAM macros, on a die of 190 x 366 um.
+(run 15, equal in run 16) and 17 SRAM macros, on a die of 190 x 366 um
+(run 10).
 
 <img src="runs/images/edinal_srs_final.png" width="220" alt="Routed top level: four slices, the tracker, the ingest and top-logic fences, M7 routes">
 
@@ -83,16 +84,16 @@ Since run 16 its sign-off bench is the same system bench with the tracker
 as the design under test, the rest of the top generated around it as a
 shell from the top's RTL, and the tracker's port assertions on its pins.
 That catches 27 of 30 mutants in the base and 26 of 30 in revision B, with
-26 needed. The RTL is frozen at commit 661dddf; the specification now
+26 needed (run 16). The RTL is frozen at commit 661dddf; the specification now
 states four interface rules that the RTL already kept (run 16, section
 2).
 
 Left as they are, within the bars: the tracker's three survivors (the list
 SRAM's enable held high, and two changes to the tracked power, which only
 the merge engine writes and reads back), which no bench run shows at the
-tracker's pins or the top's ports; the top's hold slack of +3.3 ps at FF;
-the sign-off command's DRC, which reads a sample of 148 of the top's 740
-windows; and the top's IR reading, which counts the slices' rails to
+tracker's pins or the top's ports; the top's hold slack of +3.3 ps at FF
+(run 16); the sign-off command's DRC, which reads a sample of 148 of the
+top's 740 windows (run 16); and the top's IR reading, which counts the slices' rails to
 their centre column in the top's share as well.
 
 ## Layout of the repository
