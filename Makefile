@@ -166,7 +166,7 @@ ci-floorplan:
 # The project's own checks, each on its bad cases
 ci-selftests:
 	$(MAKE) --no-print-directory selftest-trace selftest-checks selftest-assertions \
-	  check-tracker-shell selftest-tracker-shell
+	  check-tracker-shell selftest-tracker-shell check-view-corners-handoff selftest-view-corners
 
 # ----------------------------------------------------------------------------
 # Checks beyond sign-off
@@ -174,7 +174,43 @@ ci-selftests:
 -include tools/checks.mk
 
 .PHONY: checks
-checks: check-flat-timing check-clock-tree check-slvt check-reset-x check-scan
+checks: check-flat-timing check-clock-tree check-slvt check-reset-x check-scan \
+  check-view-corners
+
+# ----------------------------------------------------------------------------
+# Timing views by corner
+# ----------------------------------------------------------------------------
+# A view written with several corners loaded keeps the slow clock-to-output
+# in its fast copy, which hides hold misses at the level above. The bad
+# case is a fast view that is the slow one renamed.
+VIEW_SETS    = $(foreach level,$(CHECK_LEVELS),$(CHECK_LAYOUTS)/$(level)/views/$(level)) \
+               $(CHECK_LAYOUTS)/srs_tracker_rev_b/views/srs_tracker $(CHECK_LAYOUTS)/edinal_srs_rev_b/views/edinal_srs
+VIEW_HANDOFF = handoff/base/edinal_srs handoff/rev_b/edinal_srs
+VIEW_WORK   := build/work_checks/view_corners
+
+.PHONY: check-view-corners check-view-corners-handoff selftest-view-corners
+
+help::
+	@echo "check-view-corners        every level's views keep their own corner"
+	@echo "selftest-view-corners     the check fails on a fast view with slow arcs"
+
+check-view-corners:
+	python3 scripts/check_view_corners.py $(VIEW_SETS) $(VIEW_HANDOFF)
+
+check-view-corners-handoff:
+	python3 scripts/check_view_corners.py $(VIEW_HANDOFF)
+
+selftest-view-corners:
+	@rm -rf $(VIEW_WORK) && mkdir -p $(VIEW_WORK)
+	@cp handoff/base/edinal_srs_slow.lib handoff/base/edinal_srs_typical.lib $(VIEW_WORK)/
+	@sed 's/^library (edinal_srs_slow)/library (edinal_srs_fast)/' handoff/base/edinal_srs_slow.lib \
+	  > $(VIEW_WORK)/edinal_srs_fast.lib
+	@python3 scripts/check_view_corners.py $(VIEW_WORK)/edinal_srs > $(VIEW_WORK)/bad.log 2>&1; \
+	  status=$$?; head -3 $(VIEW_WORK)/bad.log; \
+	  if test $$status -ne 1; then echo "selftest-view-corners: status $$status, not 1"; exit 1; fi; \
+	  grep -q 'not in falling order' $(VIEW_WORK)/bad.log || \
+	    { echo "selftest-view-corners: failed without the corner fault"; exit 1; }; \
+	  echo "selftest-view-corners: failed, as it should"
 
 # ----------------------------------------------------------------------------
 # Full sign-off
