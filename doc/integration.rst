@@ -27,7 +27,7 @@ partitions                 four srs_slice (179.98 x 63.45 um) and one
 routed cells               151,711 without taps and fill
 SRAM macros                16 fakeram_256x64 in the slices, 1 fakeram7_64x256
                            in the tracker
-partition utilization      slice 51.8%, tracker 52.3% routed
+partition utilization      slice 51.8%, tracker 51.8% routed (run 17)
 signal layers              M1 to M7 (partitions M1 to M6)
 supply layers              M1 to M9, pins on M9
 =========================  ==================================================
@@ -35,9 +35,12 @@ supply layers              M1 to M9, pins on M9
 2. Views
 ========
 
-``make handoff`` builds the hand-off set of every level in build/handoff/
-from the routed layouts, with a SHA256SUMS file. The views are given in the
-following table.
+``make handoff`` builds the hand-off set of every level of both revisions
+in build/handoff/ from the routed layouts (revision B in the folders
+srs_tracker_rev_b and edinal_srs_rev_b), with a SHA256SUMS file. The GDS
+writer stamps each file with its time of writing, so GDS_CONTENT_MD5 gives
+a digest with those dates cleared, which stays the same over rebuilds of
+one layout. The views are given in the following table.
 
 =============  ========  =======================================================
 View           Format    Contents
@@ -54,8 +57,12 @@ constraints    SDC       func and shift modes
 =============  ========  =======================================================
 
 The top's LEF and Liberty of each revision are also committed, in handoff/,
-and the sign-off command holds them to the rebuilt ones. The SRAM macros
-have typical Liberty views only, so timing through them is an estimate.
+and the sign-off command holds them to the rebuilt ones. In every level's
+views each clock-to-output and clock-tree arc falls from SS to TT to FF,
+with the FF delay at 0.53 to 0.55 of the SS one in the median
+(``make check-view-corners``, run 17).
+The SRAM macros have typical Liberty views only, so timing through them is
+an estimate.
 
 3. Clocks
 =========

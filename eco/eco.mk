@@ -309,6 +309,14 @@ help::
 
 eco-edinal_srs: $(REV_B_TOP)/final.gds $(REV_B_TOP_VIEW_FILES)
 
+# Hand-off views of revision B, beside the base's
+$(eval $(call flow_handoff_rule,srs_tracker_rev_b,srs_tracker,$(ECO_LAYOUT)/final.gds,\
+  $(ECO_VIEWS),$(ECO_LAYOUT)/final.gds $(ECO_VIEW_FILES)))
+$(eval $(call flow_handoff_rule,edinal_srs_rev_b,edinal_srs,$(REV_B_TOP)/final.gds,\
+  $(REV_B_TOP_VIEWS),$(REV_B_TOP)/final.gds $(REV_B_TOP_VIEW_FILES)))
+
+handoff: handoff-srs_tracker_rev_b handoff-edinal_srs_rev_b
+
 .PHONY: signoff-srs_tracker_rev_b signoff-edinal_srs_rev_b
 
 signoff-srs_tracker_rev_b: rtl-rev_b tb-rev_b $(REV_B_DESIGN) eco-srs_tracker

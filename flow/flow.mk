@@ -142,22 +142,26 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views_rule,$(level))))
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Each level's GDS, abstract, timing views, parasitics and netlist, and its
-# constraints by mode, in build/handoff/LEVEL.
+# constraints by mode, in build/handoff/LEVEL. The GDS carries its time of
+# writing, so its content digest, with the dates cleared, is given apart:
+# it stays the same over rebuilds of one layout.
 FLOW_HANDOFF := build/handoff
 
+# $(1) folder, $(2) design, $(3) GDS, $(4) views folder, $(5) prerequisites
 define flow_handoff_rule
 .PHONY: handoff-$(1)
-handoff-$(1): $(call flow_view_files,$(1))
+handoff-$(1): $(5)
 	rm -rf $(FLOW_HANDOFF)/$(1)
 	mkdir -p $(FLOW_HANDOFF)/$(1)
-	cp build/$(1)/layout/final.gds $(FLOW_HANDOFF)/$(1)/$(1).gds
-	cp $(call flow_views,$(1))/$(1).lef $(call flow_views,$(1))/$(1).v \
-	  $(call flow_views,$(1))/$(1)_*.lib $(call flow_views,$(1))/$(1)_*.spef $(FLOW_HANDOFF)/$(1)/
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(FLOW_HANDOFF)/$(1)/
+	cp $(3) $(FLOW_HANDOFF)/$(1)/$(2).gds
+	cp $(4)/$(2).lef $(4)/$(2).v $(4)/$(2)_*.lib $(4)/$(2)_*.spef $(FLOW_HANDOFF)/$(1)/
+	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(FLOW_HANDOFF)/$(1)/
 	cd $(FLOW_HANDOFF)/$(1) && sha256sum * > SHA256SUMS
+	python3 scripts/gds_digest.py $(FLOW_HANDOFF)/$(1)/$(2).gds > $(FLOW_HANDOFF)/$(1)/GDS_CONTENT_MD5
 endef
 
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_handoff_rule,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_handoff_rule,$(level),$(level),\
+  build/$(level)/layout/final.gds,$(call flow_views,$(level)),$(call flow_view_files,$(level)))))
 
 .PHONY: handoff
 handoff: $(FLOW_LEVELS:%=handoff-%)
