@@ -48,4 +48,7 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 16   16-tracker-bench-release   srs_slice    route  +2.7      0         +8.9   0         0    4,194
 16   16-tracker-bench-release   srs_tracker  route  +11.9     0         +6.9   0         0    1,931
 16   16-tracker-bench-release   edinal_srs   route  +98.6     0         +3.3   0         0    3,966
+17   17-release-repeat          srs_slice    route  +2.7      0         +8.9   0         0    4,194
+17   17-release-repeat          srs_tracker  route  +11.9     0         +6.9   0         0    1,931
+17   17-release-repeat          edinal_srs   route  +98.6     0         +3.3   0         0    3,966
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======

@@ -15,7 +15,9 @@ antenna-slice partitions and one tracker partition, 151,711 routed cells
 The design is **signed off**: every level of both revisions gives SIGNOFF
 PASS from the installed sign-off command at its release bars (`signoff run
 --release`), in one `make release` on a clean checkout of commit 667b58a
-(run 16). **Release 1.0 is commit 667b58a.** The pending list is empty.
+(run 16), repeated with the same verdicts and layouts on a clean checkout
+of commit 505c52f (run 17). **Release 1.0 is commit 667b58a.** The pending
+list is empty.
 
 ## Targets and results
 
@@ -35,7 +37,7 @@ uncertainty, on extracted parasitics. Revision B follows in its own table.
 | Ingest rate | 1 bin per cycle | 1.000 cycles per bin | bench workload |
 | Subband rate | 16 cycles per vector | 16.000 cycles | bench workload |
 | Placed cells | about 122,000 | 151,711 routed without taps and fill (117,582 synthesized) | 15, 01 |
-| Partition utilization | 52% routed | slice 51.8%, tracker 52.3% | 09 |
+| Partition utilization | 52% routed | slice 51.8%, tracker 51.8% | 17 |
 | Die area | 11,900 / 5,850 / 73,000 um2 | 11,420 / 5,613 / 69,572 um2 | 10 |
 | Channels, outline | at most 12 um, about 2:1 | 10.8 um, 1.93 | 09 |
 | SLVT share | at most 32% per level | top 4.3%, slice 5.4%, tracker 7.1%, block 5.3% | 15 |
@@ -75,7 +77,11 @@ on every level: srs_slice (29 checks passed), srs_tracker (29),
 edinal_srs (31, levels and record included), srs_tracker_rev_b (30) and
 edinal_srs_rev_b. The project's own checks, the floorplan check and the
 list-update slack, which the target ends with, passed. CI (`.ci/run` with
-HOME unset) passed on a clean checkout of the same commit.
+HOME unset) passed on a clean checkout of the same commit. Run 17 repeated
+`make release` on a clean checkout of commit 505c52f, which changes only
+documents and one self-test. It gave the same five verdicts and final DEFs
+equal byte for byte to run 16's, and the new check that every level's
+timing views keep their own corner passed on both revisions.
 
 The tracker was the last open level. Up to run 15 it was tested where it
 stands, by the top's bench, which sees only the top's ports, and five
@@ -93,7 +99,7 @@ SRAM's enable held high, and two changes to the tracked power, which only
 the merge engine writes and reads back), which no bench run shows at the
 tracker's pins or the top's ports; the top's hold slack of +3.3 ps at FF
 (run 16); the sign-off command's DRC, which reads a sample of 148 of the
-top's 740 windows (run 16); and the top's IR reading, which counts the slices' rails to
+top's 740 windows in each draw (runs 16 and 17, a second draw in 17); and the top's IR reading, which counts the slices' rails to
 their centre column in the top's share as well.
 
 ## Layout of the repository
@@ -128,16 +134,16 @@ bench and mutant checks of every level, the flow of srs_slice through
 placement with the placed-design checks, the equivalence check of its
 netlist, the sign-off command's early checks of every level, the floorplan
 check, the port assertions' self-test, the check of the tracker bench's
-generated shell against its script, and the bad cases of the project's
-own checks. Outside CI:
+generated shell against its script, the corner check of the committed top
+views, and the bad cases of the project's own checks. Outside CI:
 
 | Command | Result |
 |---|---|
 | `make signoff` | every level rebuilt to GDS, the sign-off command on each, and the project's own checks |
 | `make release` | the same, with each level's sign-off at the release bars (`--release`) |
 | `make bench-tracker` | every bench run with the tracker as the design under test, as its sign-off bench runs |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner and SDC by mode of every level, in build/handoff/ |
-| `make checks` | the project's own checks on the routed layouts |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner and SDC by mode of every level of both revisions, with checksums, in build/handoff/ |
+| `make checks` | the project's own checks on the routed layouts, each level's timing views by corner included |
 | `make list-slack` | the list update's setup slack in the routed tracker |
 | `make hold-classes-edinal_srs` | hold misses and hold buffers of the top by path class |
 | `make trace-compare TRACE_BASE=REV` | port traces of an RTL change against those of REV |
