@@ -94,6 +94,8 @@ Excerpts of the top's run:
 
 Each level's record check passed, so every figure lies within its
 tolerance of runs/signoff.csv, which is unchanged.
+CI (``.ci/run`` with HOME unset) passed on a fresh clone of commit
+427f434, which adds the view corner check, in 1,740 s of steps.
 
 The project's own checks that ``make release`` ends with passed, as did the
 floorplan check, with its three bad cases failing, and the list-update
