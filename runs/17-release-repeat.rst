@@ -47,7 +47,9 @@ handoff/ byte for byte below their first line.
 ===================
 
 Every final DEF equals run 16's byte for byte (MD5 prefixes: top 3c2ff747,
-slice 10bc7059, tracker bf4fc2b3, revision B tracker 710964f1). The GDS
+slice 10bc7059, tracker bf4fc2b3, revision B tracker 710964f1), so no
+level's layout changed and the pictures of run 15 stand
+(runs/images/edinal_srs_final.png and the partitions' beside it). The GDS
 files differ from run 16's as files, since the stream writer stamps each
 with its time of writing. scripts/gds_digest.py now gives an MD5 with those
 dates cleared, and ``make handoff`` writes it beside each level's
