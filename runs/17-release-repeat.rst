@@ -97,7 +97,11 @@ Excerpts of the top's run:
 Each level's record check passed, so every figure lies within its
 tolerance of runs/signoff.csv, which is unchanged.
 CI (``.ci/run`` with HOME unset) passed on a fresh clone of commit
-427f434, which adds the view corner check, in 1,740 s of steps.
+427f434, which adds the view corner check, in 1,740 s of steps, and again
+on e7665c5 with HOME an empty folder, in 1,815 s. Both are over the 20
+minutes that CI aims at, against 1,071 to 1,316 s in run 16 on another
+machine; the function checks (889 s) and the early checks (519 s) take
+most of it, and the new checks take under a minute.
 
 The project's own checks that ``make release`` ends with passed, as did the
 floorplan check, with its three bad cases failing, and the list-update
