@@ -7,6 +7,11 @@
 TB_WORK    := build/verif/bench
 TB_FILES   := $(shell cat tb/files.f)
 TB_RTL     := $(filter rtl/%,$(TB_FILES))
+
+# The simulator has no model of the kit's clock gate, which the RTL places by
+# name. Netlist runs take the kit's models instead.
+TB_CELLS   := sim/icg_cell.sv
+
 TB_RUNS    := test=workload test=errors test=errors,seed=2 test=reset test=same_user \
               test=back_to_back test=back_to_back,seed=2 test=smooth test=stall test=regs \
               test=model test=empty_user test=merge_period
@@ -49,7 +54,7 @@ bench: bench-simulator
 	@rm -rf $(TB_WORK)/rtl; mkdir -p $(TB_WORK)/rtl
 	@fails=0; for run in $(TB_RUNS); do \
 	  log=$(TB_WORK)/rtl/$$run.log; \
-	  $(BENCH_SIMULATOR) $(TB_FILES) --top edinal_srs_tb $(call tb_args,$$run) > $$log 2>&1; status=$$?; \
+	  $(BENCH_SIMULATOR) $(TB_FILES) $(TB_CELLS) --top edinal_srs_tb $(call tb_args,$$run) > $$log 2>&1; status=$$?; \
 	  $(call tb_judge,$$run,$$log); \
 	done; test $$fails -eq 0
 
@@ -67,7 +72,7 @@ bench-tracker: bench-simulator
 	@rm -rf $(TB_WORK)/tracker; mkdir -p $(TB_WORK)/tracker
 	@fails=0; for run in $(TB_RUNS); do \
 	  log=$(TB_WORK)/tracker/$$run.log; \
-	  $(BENCH_SIMULATOR) $(TB_TRACKER_FILES) -D SRS_TRACKER_BENCH -I . --top edinal_srs_tb \
+	  $(BENCH_SIMULATOR) $(TB_TRACKER_FILES) $(TB_CELLS) -D SRS_TRACKER_BENCH -I . --top edinal_srs_tb \
 	    $(call tb_args,$$run) > $$log 2>&1; status=$$?; \
 	  $(call tb_judge,$$run,$$log); \
 	done; test $$fails -eq 0
@@ -150,7 +155,7 @@ $(TB_ASSERT_NAMES:%=assert-case-%): assert-case-%: bench-simulator
 	  cp $(TB_RTL) $$work/rtl/; \
 	  sed -f tests/checks/assert_$*.sed rtl/$$file.sv > $$work/rtl/$$file.sv; \
 	  if cmp -s rtl/$$file.sv $$work/rtl/$$file.sv; then echo "$*: the damage did not apply"; exit 1; fi; \
-	  $(BENCH_SIMULATOR) $(patsubst rtl/%,$$work/rtl/%,$(TB_FILES)) --top edinal_srs_tb \
+	  $(BENCH_SIMULATOR) $(patsubst rtl/%,$$work/rtl/%,$(TB_FILES)) $(TB_CELLS) --top edinal_srs_tb \
 	    +test=$$test +period_ns=1 > $$work/run.log 2>&1; \
 	  if ! grep -q '^note cycle 0: test' $$work/run.log; then echo "$*: the bench did not run"; tail -5 $$work/run.log; exit 1; fi; \
 	  if ! grep -m 1 '$(call BENCH_FIRED,$*)' $$work/run.log; then \
