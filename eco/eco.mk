@@ -66,12 +66,16 @@ $(REV_B_FILES): tb/files.f
 # failure or an assertion error.
 REVISION_WORK := $(REV_B_WORK)/bench_$(REVISION)
 
+# The RTL places the kit's clock gate by name, and the simulator has no model
+# of it.
+REVISION_CELLS := sim/icg_cell.sv
+
 revision-bench: $(REVISION_DEPS)
 	@rm -rf $(REVISION_WORK) && mkdir -p $(REVISION_WORK)
 	@status=0; \
 	for run in $(REVISION_RUNS); do \
 	  log=$(REVISION_WORK)/$$run.log; \
-	  $(CHECK_SIMULATOR) -f $(REVISION_FILES) --top edinal_srs_tb \
+	  $(CHECK_SIMULATOR) -f $(REVISION_FILES) $(REVISION_CELLS) --top edinal_srs_tb \
 	    $$(echo +$$run | sed 's/,/ +/g') +period_ns=1 > $$log 2>&1; \
 	  last=$$(awk 'NF { line = $$0 } END { print line }' $$log); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|ERROR\|%Error\|Assertion failed' $$log; then \
