@@ -121,7 +121,7 @@ trace-compare-rev_b: rtl-rev_b tb-rev_b
 	for run in $(TRACE_REV_B_RUNS); do \
 	  for side in base rev_b; do \
 	    files=$$( [ $$side = base ] && echo tb/files.f || echo $(REV_B_FILES) ); \
-	    $(CHECK_SIMULATOR) -f $$files tests/checks/trace_top.sv --top trace_top \
+	    $(CHECK_SIMULATOR) -f $$files $(REVISION_CELLS) tests/checks/trace_top.sv --top trace_top \
 	      $$(echo +$$run | sed 's/,/ +/g') +period_ns=1 \
 	      +trace_file=$(TRACE_REV_B_WORK)/$$side.$$run.vcd > $(TRACE_REV_B_WORK)/$$side.$$run.log 2>&1; \
 	    test -s $(TRACE_REV_B_WORK)/$$side.$$run.vcd || { echo "$$side $$run: no trace"; status=1; }; \
