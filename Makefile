@@ -253,11 +253,14 @@ release:
 # ----------------------------------------------------------------------------
 # Port traces before and after an RTL change
 # ----------------------------------------------------------------------------
-# The bench runs on the RTL of TRACE_BASE and on the working tree, and every
-# port of the top must change at the same times to the same values.
+# Every bench run goes on the RTL of TRACE_BASE and on the working tree, and
+# every port of the top must change at the same times to the same values.
+# Both sides take the clock gate's model of the working tree, since the RTL
+# places the kit's cell by name. A base without gates leaves it unused.
 TRACE_BASE  ?= HEAD
-TRACE_TESTS ?= workload errors reset same_user back_to_back stall regs model merge_period
+TRACE_RUNS  ?= $(TB_RUNS)
 TRACE_WORK  := build/trace
+TRACE_CELLS := $(CURDIR)/sim/icg_cell.sv
 
 .PHONY: trace-compare selftest-trace
 
@@ -265,27 +268,23 @@ help::
 	@echo "trace-compare             port traces of TRACE_BASE against the working tree"
 
 trace-compare:
+	@test -n "$(TRACE_RUNS)" || { echo "trace-compare: no bench runs, tb/bench.mk is missing"; exit 1; }
 	rm -rf $(TRACE_WORK) && mkdir -p $(TRACE_WORK)
 	git worktree prune
 	git worktree add --detach $(TRACE_WORK)/base $(TRACE_BASE) > /dev/null
-	for side in base work; do \
-	  root=$$( [ $$side = base ] && echo $(TRACE_WORK)/base || echo . ); \
-	  ( cd $$root && verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style \
-	      -j 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	      --top-module trace_top -f tb/files.f $(CURDIR)/tests/checks/trace_top.sv \
-	      -Mdir $(CURDIR)/$(TRACE_WORK)/$$side.obj -o simv ) > $(TRACE_WORK)/$$side.build.log 2>&1 \
-	    || { echo "$$side: build failed"; exit 1; }; \
-	done
 	status=0; \
-	for test in $(TRACE_TESTS); do \
+	for run in $(TRACE_RUNS); do \
 	  for side in base work; do \
 	    root=$$( [ $$side = base ] && echo $(TRACE_WORK)/base || echo . ); \
-	    ( cd $$root && $(CURDIR)/$(TRACE_WORK)/$$side.obj/simv +test=$$test +period_ns=1 \
-	        +trace_file=$(CURDIR)/$(TRACE_WORK)/$$side.$$test.vcd \
-	        > $(CURDIR)/$(TRACE_WORK)/$$side.$$test.log 2>&1 ); \
+	    trace=$(CURDIR)/$(TRACE_WORK)/$$side.$$run; \
+	    ( cd $$root && $(CHECK_SIMULATOR) -f tb/files.f $(TRACE_CELLS) $(CURDIR)/tests/checks/trace_top.sv \
+	        --top trace_top $$(echo +$$run | sed 's/,/ +/g') +period_ns=1 +trace_file=$$trace.vcd \
+	        > $$trace.log 2>&1 ); \
+	    test -s $$trace.vcd || { echo "$$side $$run: no trace"; tail -3 $$trace.log; status=1; }; \
 	  done; \
+	  echo "$$run:"; \
 	  python3 scripts/port_trace_diff.py --rtl rtl/edinal_srs.sv --scope trace_top.bench.dut \
-	    $(TRACE_WORK)/base.$$test.vcd $(TRACE_WORK)/work.$$test.vcd || status=1; \
+	    $(TRACE_WORK)/base.$$run.vcd $(TRACE_WORK)/work.$$run.vcd || status=1; \
 	done; \
 	git worktree remove --force $(TRACE_WORK)/base; \
 	exit $$status
