@@ -93,12 +93,19 @@ revision-bench: $(REVISION_DEPS)
 # folder it runs in. Revision B runs it in its own folder, whose build link
 # points back at that folder, so the netlist lands in
 # build/rev_b/srs_tracker/synth.
+#
+# The ECO can add no clock gate to the frozen tree, so revision B takes no
+# gate beyond the base's. The margin flops are excepted from gate inference
+# and keep their load enable in the data path.
+REV_B_GATE_EXCEPTIONS ?= u_regs.margin*
+
 revision-synth: $(REVISION_DEPS)
 ifeq ($(REVISION),B)
 	@ln -sfn $(CURDIR)/tools $(REV_B_WORK)/tools
 	@ln -sfn $(CURDIR)/constraints $(REV_B_WORK)/constraints
 	@ln -sfn . $(REV_B_WORK)/build
-	$(MAKE) --no-print-directory -C $(REV_B_WORK) -f $(CURDIR)/tools/tools.mk \
+	SYNTH_GATE_EXCEPTIONS='$(REV_B_GATE_EXCEPTIONS)' \
+	  $(MAKE) --no-print-directory -C $(REV_B_WORK) -f $(CURDIR)/tools/tools.mk \
 	  LEVELS=srs_tracker synth-srs_tracker
 else
 	$(MAKE) --no-print-directory synth-srs_tracker
