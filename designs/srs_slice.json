@@ -3,6 +3,7 @@
   "files": [
     "rtl/srs_pkg.sv",
     "rtl/srs_cand_store.sv",
+    "rtl/srs_clock_gate.sv",
     "rtl/srs_gain_banks.sv",
     "rtl/srs_gain_merge.sv",
     "rtl/srs_gain_ram.sv",

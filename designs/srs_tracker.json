@@ -2,6 +2,7 @@
   "top": "srs_tracker",
   "files": [
     "rtl/srs_pkg.sv",
+    "rtl/srs_clock_gate.sv",
     "rtl/srs_list_ram.sv",
     "rtl/srs_list_update.sv",
     "rtl/srs_merge_engine.sv",

@@ -7,6 +7,7 @@ module srs_gain_banks
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // reconstruction read, for the next cycle
   input  logic              recon_read,
@@ -67,12 +68,13 @@ module srs_gain_banks
     end
 
     srs_gain_ram u_ram (
-      .clk        (clk),
-      .enable     (enable_q),
-      .write      (write_q),
-      .address    (address_q),
-      .write_data (write_data_q),
-      .read_data  (bank_data[b])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (enable_q),
+      .write       (write_q),
+      .address     (address_q),
+      .write_data  (write_data_q),
+      .read_data   (bank_data[b])
     );
   end
 

@@ -4,6 +4,7 @@
 
 module srs_list_ram (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [5:0]   address,
@@ -11,8 +12,19 @@ module srs_list_ram (
   output logic [255:0] read_data
 );
 
+  // The macro's clock pin draws power on every edge, whatever its enable,
+  // so its clock runs only in cycles with an access.
+  logic macro_clk;
+
+  srs_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -140,6 +140,7 @@ module srs_slice
   srs_gain_banks u_banks (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .recon_read       (recon_read),
     .recon_word       (recon_word),
     .recon_user       (recon_user),

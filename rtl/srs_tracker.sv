@@ -292,12 +292,13 @@ module srs_tracker
   assign list_address = twiddle_read ? twiddle_user : merge_user;
 
   srs_list_ram u_list_ram (
-    .clk        (clk),
-    .enable     (list_enable),
-    .write      (merge_write),
-    .address    (list_address),
-    .write_data (merge_word),
-    .read_data  (list_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (list_enable),
+    .write       (merge_write),
+    .address     (list_address),
+    .write_data  (merge_word),
+    .read_data   (list_data)
   );
 
   // ==========================================================================

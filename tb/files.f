@@ -2,6 +2,7 @@ rtl/srs_pkg.sv
 rtl/edinal_srs.sv
 rtl/srs_axil_slave.sv
 rtl/srs_cand_store.sv
+rtl/srs_clock_gate.sv
 rtl/srs_gain_banks.sv
 rtl/srs_gain_merge.sv
 rtl/srs_gain_ram.sv
