@@ -55,9 +55,9 @@ read_lef {*}$lef_files
 # Cells
 # ----------------------------------------------------------------------------
 # DFFHQx4 has no scan twin, so flip-flops must map to DFFHQN for the swap at
-# layout. Scan flip-flops come in at layout, and clock gates are not inferred
-# because their test enable would be tied low.
+# layout. Scan flip-flops come in at layout.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use ICGx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Registers
@@ -100,12 +100,26 @@ set_clock_latency 0 [all_clocks]
 set_timing_derate -late -cell_delay -net_delay 1.10
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Enables of four bits or more become clock gates. Synthesis ties their test
+# enable low, and the layout moves it to scan_en before the tree is built.
+# The strongest-bin list and its decision registers load with nearly every
+# bin, and a gate would end the single-cycle loop at its enable pin.
+set gate_exceptions {u_list.* slice_insert* slice_slot* slice_parity*}
+if {[info exists ::env(SYNTH_GATE_EXCEPTIONS)]} {
+  lappend gate_exceptions {*}$::env(SYNTH_GATE_EXCEPTIONS)
+}
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4 -except $gate_exceptions
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 synthesize -effort $effort -stages $out/stages
 
 write_netlist $out/$level.v
 write_reference $out/reference.v
+write_hints $out/hints
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -120,7 +134,7 @@ puts $file [join $liberty \n]
 close $file
 
 # cell counts by kind and threshold voltage
-set count [dict create total 0 buffers 0 ties 0 registers 0 macros 0 RVT 0 LVT 0 SLVT 0]
+set count [dict create total 0 buffers 0 ties 0 registers 0 gates 0 macros 0 RVT 0 LVT 0 SLVT 0]
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   if {![string match *_ASAP7_75t_* $master]} {
@@ -134,6 +148,7 @@ foreach cell [get_cells *] {
     DFF*     -
     DHL*     -
     DLL*     { dict incr count registers }
+    ICG*     { dict incr count gates }
   }
   switch -glob -- $master {
     *_SL    { dict incr count SLVT }
@@ -150,6 +165,7 @@ puts $file [format "%-24s %8d" "cells less buffers, ties" [expr {$total - [dict 
 puts $file [format "%-24s %8d" buffers [dict get $count buffers]]
 puts $file [format "%-24s %8d" ties [dict get $count ties]]
 puts $file [format "%-24s %8d" registers [dict get $count registers]]
+puts $file [format "%-24s %8d" "clock gates" [dict get $count gates]]
 puts $file [format "%-24s %8d" macros [dict get $count macros]]
 foreach vt {RVT LVT SLVT} {
   puts $file [format "%-24s %8d %6.1f%%" $vt [dict get $count $vt] [expr {100.0 * [dict get $count $vt] / max($total, 1)}]]

@@ -47,7 +47,7 @@ equiv-$(1): build/$(1)/synth/$(1).v
 	mkdir -p build/$(1)/eqcheck/inputs
 	cp build/$(1)/synth/$(1).v build/$(1)/eqcheck/inputs/netlist.v
 	cp build/$(1)/synth/reference.v build/$(1)/synth/reference.v.boxes build/$(1)/eqcheck/inputs/
-	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/inputs/stages
+	cp -r build/$(1)/synth/hints build/$(1)/eqcheck/inputs/hints
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
@@ -59,7 +59,8 @@ equiv-$(1): build/$(1)/synth/$(1).v
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['inputs/stages']"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "hints: ['inputs/hints']"; \
 	  echo "threads: $$(SYNTH_THREADS)"; \
 	  echo "budget_wall_s: $$(EQCHECK_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
