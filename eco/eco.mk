@@ -29,12 +29,14 @@ TRACKER_RUNS = $(shell python3 -c "import json; \
   for a in json.load(open('designs/srs_tracker.json'))['bench']['plusargs']))")
 
 .PHONY: rtl-rev_b tb-rev_b revision-bench revision-synth trace-compare-rev_b \
-  function-rev_b
+  function-rev_b gate-pairs-rev_b selftest-gate-pairs
 
 help::
 	@echo "rtl-rev_b, tb-rev_b       RTL and bench of revision B in $(REV_B_WORK)"
 	@echo "revision-bench            every bench run of REVISION (A or B)"
 	@echo "revision-synth            tracker netlist of REVISION"
+	@echo "gate-pairs-rev_b          clock gates of revision B against the base's"
+	@echo "selftest-gate-pairs       the gate pairing fails on an extra gate"
 	@echo "trace-compare-rev_b       port traces of revision B against the base"
 	@echo "function-rev_b            sign-off function checks of revision B"
 
@@ -110,6 +112,35 @@ ifeq ($(REVISION),B)
 else
 	$(MAKE) --no-print-directory synth-srs_tracker
 endif
+
+# Clock gates of revision B and the base pair one to one by the flops behind
+# them, with equal enables, and the excepted flops are on no gate.
+GATE_PAIRS_BASE     ?= build/srs_tracker/synth/srs_tracker.v
+GATE_PAIRS_REVISION := $(REV_B_WORK)/srs_tracker/synth/srs_tracker.v
+GATE_PAIRS_CASE     := tests/cases/gate_pairs_bad_extra
+GATE_PAIRS_LIBS      = $(foreach group,SEQ_RVT_SS_nldm_220123.lib INVBUF_RVT_SS_nldm_220122.lib.gz \
+                         SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz,\
+                         $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))
+
+gate-pairs-rev_b: $(GATE_PAIRS_REVISION)
+	python3 eco/gate_pairs.py --base $(GATE_PAIRS_BASE) --revision $(GATE_PAIRS_REVISION) \
+	  --liberty $$(cat $(dir $(GATE_PAIRS_REVISION))liberty.txt) --ungated '$(REV_B_GATE_EXCEPTIONS)' \
+	  --report $(REV_B_WORK)/gate_pairs.txt
+
+# The bad case puts the margin flops behind a gate of their own.
+selftest-gate-pairs:
+	@mkdir -p $(REV_B_WORK)/selftest
+	@python3 eco/gate_pairs.py --base $(GATE_PAIRS_CASE)/base.v --revision $(GATE_PAIRS_CASE)/base.v \
+	  --liberty $(GATE_PAIRS_LIBS) --ungated 'u_regs.margin*' --report $(REV_B_WORK)/selftest/good.txt \
+	  > /dev/null || { echo "selftest-gate-pairs: the base against itself failed"; exit 1; }
+	@status=0; python3 eco/gate_pairs.py --base $(GATE_PAIRS_CASE)/base.v --revision $(GATE_PAIRS_CASE)/revision.v \
+	  --liberty $(GATE_PAIRS_LIBS) --ungated 'u_regs.margin*' --report $(REV_B_WORK)/selftest/bad.txt \
+	  > /dev/null || status=$$?; \
+	  test $$status -eq 1 || { echo "selftest-gate-pairs: status $$status, not 1"; exit 1; }; \
+	  grep -q '^FAULT 0 gates of the base and 1 of the revision unpaired' $(REV_B_WORK)/selftest/bad.txt && \
+	  grep -q '^FAULT u_regs.margin\[0\] is behind clockgate\$$_2' $(REV_B_WORK)/selftest/bad.txt || \
+	  { echo "selftest-gate-pairs: failed without the extra-gate faults"; exit 1; }; \
+	  echo "selftest-gate-pairs: the extra gate fails, as it should"
 
 # ----------------------------------------------------------------------------
 # Port traces of revision B against the base
