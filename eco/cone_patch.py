@@ -23,6 +23,7 @@ class Cell:
         self.inputs = []
         self.outputs = {}
         self.sequential = False
+        self.clock_gate = False
 
     def kind(self):
         return (tuple(sorted(self.inputs)), tuple(sorted(self.outputs.items())))
@@ -66,6 +67,8 @@ def read_liberty(paths):
                     continue
                 if re.match(r"\s*(ff|latch)\s*\(", line):
                     cell.sequential = True
+                if re.match(r"\s*clock_gating_integrated_cell\s*:", line):
+                    cell.clock_gate = True
     return cells
 
 
@@ -204,6 +207,7 @@ class Netlist:
     def index(self):
         self.driver = {}
         self.loads = defaultdict(list)
+        self.gate_memo = None
         for name, direction in self.ports.items():
             if direction == "input":
                 self.driver[name] = ("PORT", name)
@@ -228,8 +232,72 @@ class Netlist:
     def is_macro(self, name):
         return self.insts[name][0].startswith("fakeram")
 
+    def is_clock_gate(self, name):
+        lib = self.cells.get(self.insts[name][0])
+        return lib is not None and lib.clock_gate
+
     def registers(self):
         return {register_key(n): n for n in self.insts if self.is_register(n)}
+
+    # ------------------------------------------------------------------------
+    # Clock network
+    # ------------------------------------------------------------------------
+    def passes_clock(self, name):
+        lib = self.cells.get(self.insts[name][0])
+        return (lib is not None and not lib.sequential and not lib.clock_gate
+                and len(lib.inputs) == 1 and len(lib.outputs) == 1)
+
+    def clock_sinks(self, net):
+        """Registers, macros and clock gates that a clock net reaches through
+        buffers and inverters."""
+        sinks = []
+        stack = [net]
+        seen = {net}
+        while stack:
+            current = stack.pop()
+            for inst, pin in self.loads.get(current, []):
+                if inst == "PORT":
+                    continue
+                if inst == "ASSIGN":
+                    following = [pin]
+                elif ((self.is_register(inst) or self.is_clock_gate(inst)) and pin == "CLK"
+                        or self.is_macro(inst) and pin == "clk"):
+                    sinks.append(inst)
+                    continue
+                elif self.passes_clock(inst):
+                    lib = self.cells[self.insts[inst][0]]
+                    following = [self.insts[inst][1].get(out) for out in lib.outputs]
+                else:
+                    continue
+                for target in following:
+                    if target and target not in seen:
+                        seen.add(target)
+                        stack.append(target)
+        return sinks
+
+    def sink_key(self, inst):
+        return register_key(inst) if self.is_register(inst) else inst
+
+    def clock_gates(self):
+        """Each clock gate with the sink keys behind it."""
+        if getattr(self, "gate_memo", None) is None:
+            self.gate_memo = {}
+            for name in self.insts:
+                if self.is_clock_gate(name):
+                    out = self.insts[name][1].get("GCLK")
+                    self.gate_memo[name] = frozenset(
+                        self.sink_key(sink) for sink in (self.clock_sinks(out) if out else []))
+        return self.gate_memo
+
+    def gate_label(self, name):
+        sinks = sorted(self.clock_gates()[name])
+        if not sinks:
+            return f"{name} (no sink)"
+        return f"{sinks[0]} and {len(sinks) - 1} more" if len(sinks) > 1 else sinks[0]
+
+    def ungated_sinks(self, clock="clk"):
+        return {self.sink_key(sink) for sink in self.clock_sinks(clock)
+                if not self.is_clock_gate(sink)}
 
 
 def register_key(name):
@@ -294,7 +362,8 @@ class Simulator:
         if driver[0] == "ASSIGN":
             return [] if driver[1] in self.values else [driver[1]]
         inst = driver[0]
-        if self.netlist.is_register(inst) or self.netlist.is_macro(inst):
+        if (self.netlist.is_register(inst) or self.netlist.is_macro(inst)
+                or self.netlist.is_clock_gate(inst)):
             return []
         lib = self.netlist.cells[self.netlist.insts[inst][0]]
         pending = []
@@ -320,6 +389,8 @@ class Simulator:
         if self.netlist.is_register(inst):
             state = self.source(("register", register_key(inst)))
             return state if pin == "Q" else (~state) & MASK
+        if self.netlist.is_clock_gate(inst):
+            return self.source(("gated clock", self.netlist.gate_label(inst)))
         cell = self.netlist.insts[inst][0]
         lib = self.netlist.cells[cell]
         key = (cell, pin)
@@ -347,7 +418,8 @@ def fanout(netlist, start):
         state[net] = True
         stack.append((net, True))
         for inst, pin in netlist.loads.get(net, []):
-            if inst in ("PORT", "ASSIGN") or netlist.is_register(inst) or netlist.is_macro(inst):
+            if (inst in ("PORT", "ASSIGN") or netlist.is_register(inst) or netlist.is_macro(inst)
+                    or netlist.is_clock_gate(inst)):
                 continue
             cell = netlist.cells[netlist.insts[inst][0]]
             for out in cell.outputs:
@@ -376,11 +448,14 @@ def propagate(netlist, simulator, start, value, order):
 
 
 def endpoints(netlist):
-    """Register data, macro inputs and output ports, by a key shared by both netlists."""
+    """Register data, clock gate enables, macro inputs and output ports, by a
+    key shared by both netlists."""
     result = {}
     for name, (cell, pins) in netlist.insts.items():
         if netlist.is_register(name):
             result[("register", register_key(name))] = (name, "D")
+        elif netlist.is_clock_gate(name):
+            result[("gate", netlist.gate_label(name))] = (name, "ENA")
         elif netlist.is_macro(name):
             lib = netlist.cells[cell]
             for pin in pins:
@@ -390,6 +465,25 @@ def endpoints(netlist):
         if direction == "output" and not port.startswith("scan_out"):
             result[("port", port)] = ("PORT", port)
     return result
+
+
+def pair_gates(old, new):
+    """Clock gates of both netlists paired by the sinks behind them."""
+    old_by_sinks = defaultdict(list)
+    for name, sinks in old.clock_gates().items():
+        old_by_sinks[sinks].append(name)
+    new_by_sinks = defaultdict(list)
+    for name, sinks in new.clock_gates().items():
+        new_by_sinks[sinks].append(name)
+    pairs = []
+    for sinks in sorted(set(old_by_sinks) & set(new_by_sinks), key=sorted):
+        if len(old_by_sinks[sinks]) == len(new_by_sinks[sinks]) == 1:
+            pairs.append((old_by_sinks[sinks][0], new_by_sinks[sinks][0]))
+    paired_old = {a for a, _ in pairs}
+    paired_new = {b for _, b in pairs}
+    only_old = sorted(set(old.clock_gates()) - paired_old)
+    only_new = sorted(set(new.clock_gates()) - paired_new)
+    return pairs, only_old, only_new
 
 
 def endpoint_net(netlist, simulator, point):
@@ -496,6 +590,9 @@ class Patch:
                     elif self.old.is_register(load):
                         if load_pin == "D":
                             points.add(("register", register_key(load)))
+                    elif self.old.is_clock_gate(load):
+                        if load_pin == "ENA":
+                            points.add(("gate", self.old.gate_label(load)))
                     elif self.old.is_macro(load):
                         points.add(("macro", load, load_pin))
                     elif load not in seen:
@@ -535,6 +632,8 @@ class Patch:
             raise SystemExit(f"cone_patch: no source for {new_net}")
         inst, pin = driver
         cell, pins = self.new.insts[inst]
+        if self.new.is_clock_gate(inst):
+            raise SystemExit(f"cone_patch: {new_net} needs a copy of clock gate {inst}")
         if self.new.is_register(inst):
             name = inst
         else:
@@ -575,6 +674,19 @@ def main():
     new_sim = Simulator(new, sources)
     report = open(args.report, "w")
 
+    # Clock gates
+    # The tree is frozen, so the revision must keep exactly the base's gates
+    # with the same sinks behind each one.
+    pairs, only_old, only_new = pair_gates(old, new)
+    print(f"clock gates paired: {len(pairs)}", file=report)
+    for name in only_old:
+        print(f"GATE of the database only: {name}, {old.gate_label(name)}", file=report)
+    for name in only_new:
+        print(f"GATE of the revision only: {name}, {new.gate_label(name)}", file=report)
+    if only_old or only_new:
+        report.close()
+        raise SystemExit(f"cone_patch: {len(only_old) + len(only_new)} clock gates do not pair")
+
     # Endpoints whose function differs
     old_points = endpoints(old)
     new_points = endpoints(new)
@@ -594,6 +706,18 @@ def main():
     print(f"endpoints that change: {len(changing)}", file=report)
     for key in sorted(changing):
         print(f"  {'/'.join(key[1:])}", file=report)
+
+    # A changed enable would change a gate, and an added register on a gate
+    # would need one, so both stop the patch.
+    ungated = new.ungated_sinks()
+    refused = [f"enable of the gate of {key[1]} changes" for key in sorted(changing) if key[0] == "gate"]
+    refused += [f"added register {key[1]} is not on the ungated clock" for key in added_registers
+                if key[1] not in ungated]
+    for line in refused:
+        print(f"REFUSED {line}", file=report)
+    if refused:
+        report.close()
+        raise SystemExit(f"cone_patch: {refused[0]}")
 
     signatures = defaultdict(list)
     for net in sorted(set(old.driver) | set(old.loads)):
@@ -715,6 +839,10 @@ def main():
     # Check: the patched database against the revision, endpoint by endpoint
     patched_points = endpoints(patched)
     failures = 0
+    for inst, pin in sorted(patch.rewires):
+        if old.is_clock_gate(inst):
+            failures += 1
+            print(f"GATE CHANGED {inst}/{pin}", file=report)
     for key, point in new_points.items():
         expect = new_sim.value(endpoint_net(new, new_sim, point))
         if key not in patched_points:
@@ -735,7 +863,8 @@ def main():
             continue
         cell, pins = patched.insts[inst]
         lib = cells.get(cell)
-        if lib is None or not lib.outputs or old.is_register(inst) or old.is_macro(inst):
+        if (lib is None or not lib.outputs or old.is_register(inst) or old.is_macro(inst)
+                or old.is_clock_gate(inst)):
             continue
         outputs = [net for pin, net in pins.items() if pin in lib.outputs]
         if outputs and all(readers.get(net, 0) == 0 for net in outputs):
