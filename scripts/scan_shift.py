@@ -8,8 +8,9 @@ Each chain is traced from scan_in[i] through the scan inputs (SI) of the
 flops, inverters and buffers, and the partitions' own chains, to
 scan_out[i]. An ASAP7 scan flop has only QN, so each flop inverts, and so
 does each inverter between flops. Every scan flop must lie on a chain and
-take its SE from scan_en. Where a chain file is given, its order and
-inversions must equal the netlist's.
+take its SE from scan_en, and so must every clock gate, which opens on SE
+in shift. Where a chain file is given, its order and inversions must equal
+the netlist's.
 
 Chain file, as the layout flow writes it: '#' starts a comment;
 'chain INDEX clock CLOCK flops LENGTH scan_out_inverted PARITY' opens a
@@ -18,10 +19,12 @@ PARITY', where PARITY counts the inversions between scan_in and the flop's
 state, modulo 2; 'chain INDEX through INSTANCE scan_in[BIT]' names a chain
 that is a partition's chain BIT.
 
-The bench holds scan_en high, shifts a pattern longer than the chain into
-each scan_in and checks each bit at scan_out after the chain's length,
-inverted where the chain inverts. Exit status: 0 when the chains are whole,
-1 on a broken chain, 2 when a file is missing or not understood.
+The bench holds scan_en high and every clock gate's ENA low, shifts a
+pattern longer than the chain into each scan_in and checks each bit at
+scan_out after the chain's length, inverted where the chain inverts. A
+gated flop therefore shifts only if scan_en opens its gate. Exit status: 0
+when the chains are whole, 1 on a broken chain, 2 when a file is missing or
+not understood.
 """
 
 import argparse
@@ -32,6 +35,7 @@ from collections import defaultdict
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx|HB)\w+_ASAP7_75t_(R|L|SL)$")
+CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 DECLARATION = {"wire", "reg", "supply0", "supply1", "tri", "wand", "wor"}
 INSTANCE = re.compile(r"^([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$",
                       re.S)
@@ -328,35 +332,75 @@ def next_stage(level, net, ends, depth=0):
     return found[0] if found else None
 
 
+def source(level, net, enable):
+    """Whether a net is enable through buffers and pairs of inverters."""
+    inverted = 0
+    for _ in range(64):
+        if net is None or net == enable:
+            break
+        driver = level.driver.get(net)
+        if driver is None:
+            return False
+        driver_cell = level.cell(driver[0])
+        if INVERTER.match(driver_cell):
+            inverted ^= 1
+        elif not BUFFER.match(driver_cell):
+            return False
+        net = level.pins[driver[0]].get("A", [None])[0]
+    return net == enable and not inverted
+
+
 def check_enables(level):
-    """Each scan flop takes SE from scan_en, through buffers and pairs of
-    inverters only."""
+    """Each scan flop and clock gate takes SE from scan_en."""
     enable = level.port_net("scan_en", 0) if "scan_en" in level.module.ports else None
     if enable is None:
         raise NetlistError(f"{level.module.name} has no port scan_en")
     for instance, (cell, _) in level.module.instances.items():
-        if not SCAN_FLOP.match(cell):
+        if SCAN_FLOP.match(cell):
+            kind = "scan flop"
+        elif CLOCK_GATE.match(cell):
+            kind = "clock gate"
+        else:
             continue
         nets = level.pins[instance].get("SE", [])
-        net = nets[0] if len(nets) == 1 else None
-        inverted = 0
-        for _ in range(64):
-            if net is None or net == enable:
-                break
-            driver = level.driver.get(net)
-            if driver is None:
-                net = None
-                break
-            driver_cell = level.cell(driver[0])
-            if INVERTER.match(driver_cell):
-                inverted ^= 1
-            elif not BUFFER.match(driver_cell):
-                net = None
-                break
-            net = level.pins[driver[0]].get("A", [None])[0]
-        if net != enable or inverted:
-            raise ChainFault(f"{level.module.name} scan flop {instance} takes SE "
+        if len(nets) != 1 or not source(level, nets[0], enable):
+            raise ChainFault(f"{level.module.name} {kind} {instance} takes SE "
                              f"from {nets[0] if nets else 'nothing'}, not scan_en")
+
+
+def clock_gate_of(level, instance):
+    """The clock gate that drives a flop's CLK through buffers and
+    inverters, or None."""
+    nets = level.pins[instance].get("CLK", [])
+    net = nets[0] if len(nets) == 1 else None
+    for _ in range(64):
+        driver = level.driver.get(net) if net is not None else None
+        if driver is None:
+            return None
+        driver_cell = level.cell(driver[0])
+        if CLOCK_GATE.match(driver_cell):
+            return driver[0]
+        if not (INVERTER.match(driver_cell) or BUFFER.match(driver_cell)):
+            return None
+        net = level.pins[driver[0]].get("A", [None])[0]
+    return None
+
+
+def gates(level, path, levels):
+    """Clock gates of a level and its partitions, each as its path of
+    instances, and the count of scan flops behind them."""
+    found, gated = [], 0
+    for instance, (cell, _) in level.module.instances.items():
+        if CLOCK_GATE.match(cell):
+            found.append(path + (instance,))
+        elif SCAN_FLOP.match(cell):
+            if clock_gate_of(level, instance) is not None:
+                gated += 1
+        elif cell in levels:
+            inner_gates, inner_gated = gates(levels[cell], path + (instance,), levels)
+            found.extend(inner_gates)
+            gated += inner_gated
+    return found, gated
 
 
 def flops(level, prefix, levels):
@@ -435,7 +479,15 @@ def thue_morse(start, length):
     return [bin(position).count("1") % 2 for position in range(start, start + length)]
 
 
-def write_bench(path, module, clocks, chains, extra, period):
+def hierarchical(path):
+    """A path of instances as a Verilog reference from the bench."""
+    parts = ["dut"]
+    for part in path:
+        parts.append(part if re.match(r"^[A-Za-z_][\w$]*$", part) else f"\\{part} ")
+    return ".".join(parts)
+
+
+def write_bench(path, module, clocks, chains, extra, period, closed):
     lines = [
         "// scan shift bench, written by scan_shift.py",
         "module tb;",
@@ -459,6 +511,11 @@ def write_bench(path, module, clocks, chains, extra, period):
             lines.append(f"  logic {declared}{port}_in = {value};")
             connections.append(f"    .{port}({port}_in)")
     lines += ["", f"  {module.name} dut (", ",\n".join(connections), "  );", ""]
+    if closed:
+        lines.append("  initial begin")
+        for gate in closed:
+            lines.append(f"    force {hierarchical(gate)}.ENA = 1'b0;")
+        lines += ["  end", ""]
 
     cycles = max(chain["length"] for chain in chains.values()) + extra
     lines += ["  int faults = 0;", "", "  initial begin"]
@@ -531,17 +588,21 @@ def main():
                              "inversions": sum(inversions for _, inversions in stages),
                              "stages": stages, "through": through}
         for level in levels.values():
-            if flops(level, "", {}):
+            if flops(level, "", {}) or gates(level, (), {})[0]:
                 check_enables(level)
         on_chains = {name for chain in traced.values() for name, _ in chain["stages"]}
-        missing = [name for name in flops(top, "", levels) if name not in on_chains]
+        scan_flops = flops(top, "", levels)
+        missing = [name for name in scan_flops if name not in on_chains]
         if missing:
             raise ChainFault(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
+        clock_gates, gated = gates(top, (), levels)
 
         for index, chain in traced.items():
             print(f"chain {index:2d}  {chain['length']:5d} flops  "
                   f"{chain['inversions']:5d} inversions  "
                   f"{'inverts' if chain['inversions'] % 2 else 'keeps'} the pattern")
+        print(f"scan_shift: {len(scan_flops)} scan flops on chains, {gated} of them "
+              f"behind {len(clock_gates)} clock gates, every gate's SE on scan_en")
 
         if options.chains:
             listed = read_chains(options.chains)
@@ -556,7 +617,7 @@ def main():
 
         if options.bench:
             write_bench(options.bench, top.module, options.clocks, traced,
-                        options.extra, options.period)
+                        options.extra, options.period, clock_gates)
     except NetlistError as error:
         print(f"scan_shift: {error}")
         return 2
