@@ -200,8 +200,10 @@ $(CHECK_MODELS)/models.f: $(CHECK_KIT_MODELS)
 # ----------------------------------------------------------------------------
 # Four-state reset
 # ----------------------------------------------------------------------------
-# The RTL with the memory models, and the synthesized netlists of all levels
-CHECK_RTL_FILES  := $(filter-out tb/%,$(shell cat tb/files.f))
+# The RTL with the memory models, and the synthesized netlists of all levels.
+# The RTL places the kit's clock gate, which has no model in the simulator,
+# so the RTL run takes the own one and the netlist run the kit's.
+CHECK_RTL_FILES  := $(filter-out tb/%,$(shell cat tb/files.f)) sim/icg_cell.sv
 CHECK_SYNTH      := build/srs_slice/synth/srs_slice.v build/srs_tracker/synth/srs_tracker.v \
                     build/edinal_srs/synth/edinal_srs.v
 RESET_BENCH      := tests/checks/reset_x_tb.sv
@@ -268,7 +270,7 @@ SELF_FLAT  := tests/checks/flat_small
 SELF_FLAT_CASES := self-flat-timing self-clock-tree self-flat-parasitics self-clock-parasitics \
                    self-flat-modes self-flat-arrivals self-clock-arrivals
 SELF_CASES := $(SELF_FLAT_CASES) self-slvt self-reset-x self-scan-whole self-scan-broken \
-              self-scan-shift
+              self-scan-shift self-scan-gate self-scan-gate-shift
 
 .PHONY: $(SELF_CASES)
 selftest-checks: $(SELF_CASES)
@@ -373,4 +375,19 @@ self-scan-broken:
 self-scan-shift: self-scan-whole self-scan-broken
 	@$(call self_expect_fail,$@,$(CHECK_SIMULATOR) -f $(CHECK_MODELS)/models.f \
 	  $(SELF_WORK)/scan/scan_broken.v $(SELF_WORK)/scan/scan_small_scan_tb.sv \
+	  --top tb --seed $(CHECK_SEED) $(CHECK_GATE_SIM),^FAULT chain 1)
+
+# The clock gate of chain 1 with its SE tied low: the trace names the gate,
+# and the whole level's bench, which holds ENA low, finds chain 1 frozen.
+self-scan-gate:
+	@mkdir -p $(SELF_WORK)/scan
+	@sed -f tests/checks/scan_gate_closed.sed tests/checks/scan_small.v > $(SELF_WORK)/scan/scan_gate_closed.v
+	@! cmp -s tests/checks/scan_small.v $(SELF_WORK)/scan/scan_gate_closed.v || \
+	  { echo "$@: the damage did not apply"; exit 1; }
+	@$(call self_expect_fail,$@,python3 scripts/scan_shift.py --top scan_small \
+	  $(SELF_WORK)/scan/scan_gate_closed.v,^VIOLATION scan_small clock gate g0 takes SE from 1.b0)
+
+self-scan-gate-shift: self-scan-whole self-scan-gate
+	@$(call self_expect_fail,$@,$(CHECK_SIMULATOR) -f $(CHECK_MODELS)/models.f \
+	  $(SELF_WORK)/scan/scan_gate_closed.v $(SELF_WORK)/scan/scan_small_scan_tb.sv \
 	  --top tb --seed $(CHECK_SEED) $(CHECK_GATE_SIM),^FAULT chain 1)
