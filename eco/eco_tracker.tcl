@@ -92,28 +92,43 @@ foreach name [dict keys $touched] {
 }
 
 # Scan twins of the new flops
-# The swap wants a clock on each flop, so the new ones hang on the clock
-# port until they join a leaf.
-set clock_port [[$block findBTerm clk] getNet]
-foreach name $added {
-  set clock [[$block findInst $name] findITerm CLK]
-  if { $clock ne "NULL" && [$clock getNet] eq "NULL" } {
-    $clock connect $clock_port
-  }
-}
-set ::clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/scan_swap.tcl
+# Only the new flops are swapped here. The flow's own swap would also move
+# the test enable of every clock gate to the scan_en port, undoing the
+# base's scan_en buffers on the frozen gates.
+source $::env(FLOW_SCRIPTS)/scan_twin.tcl
+set clock_port  [[$block findBTerm clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set flops {}
 foreach name $added {
-  if { [string match "SDFH*" [[[$block findInst $name] getMaster] getName]] } {
-    lappend flops $name
-    foreach iterm [[$block findInst $name] getITerms] {
-      if { [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
-        dict set touched [[$iterm getNet] getName] 1
-      }
+  set inst [$block findInst $name]
+  set twin [scan_twin [[$inst getMaster] getName]]
+  if { $twin eq "NULL" } {
+    continue
+  }
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  if { [dict exists $nets Q] || ![dict exists $nets QN] || ![dict exists $nets D] } {
+    utl::error FLW 902 "New flop $name needs D and QN, and no Q"
+  }
+  set flop_name [$inst getName]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $twin $flop_name]
+  [$flop findITerm D] connect [dict get $nets D]
+  [$flop findITerm QN] connect [dict get $nets QN]
+  [$flop findITerm SI] connect [dict get $nets QN]
+  [$flop findITerm SE] connect $scan_enable
+  lappend flops $name
+  foreach iterm [$flop getITerms] {
+    if { [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
+      dict set touched [[$iterm getNet] getName] 1
     }
   }
 }
+utl::report "Scan flops swapped in: [llength $flops]"
 
 # Threshold of the new cells
 # The margin compare lies on the list-update loop, whose enable the base
@@ -193,9 +208,38 @@ foreach name $added {
   utl::report [format "%s at %.3f %.3f" $name [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 }]]
 }
 
+# Leaves of the ungated tree
+# Clock gates have trees of their own below them, and a new flop must never
+# join one, so a leaf counts only if the clock port reaches it through
+# buffers and inverters alone.
+set ungated [dict create]
+set front   [list $clock_port]
+while { [llength $front] > 0 } {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![$iterm isInputSignal] || [lsearch -exact $flops [$inst getName]] >= 0 } {
+        continue
+      }
+      if { [string match "SDFH*" $master] && [[$iterm getMTerm] getName] eq "CLK" } {
+        dict set ungated [$net getName] 1
+      } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set front $next
+}
+if { [dict size $ungated] == 0 } {
+  utl::error FLW 901 "No leaf of the ungated clock tree found"
+}
+utl::report "Leaves of the ungated clock: [dict size $ungated]"
+
 # Clock leaves
-# Each new flop joins the leaf net of the nearest register, as the memories
-# did when the tree was built.
+# Each new flop joins the ungated leaf net of the nearest register, as the
+# memories did when the tree was built.
 foreach name $flops {
   set flop [$block findInst $name]
   lassign [eco_centre $flop] x y
@@ -206,6 +250,9 @@ foreach name $flops {
       continue
     }
     if { [lsearch -exact $flops [$inst getName]] >= 0 } {
+      continue
+    }
+    if { ![dict exists $ungated [[[$inst findITerm CLK] getNet] getName]] } {
       continue
     }
     lassign [eco_centre $inst] fx fy

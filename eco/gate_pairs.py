@@ -94,8 +94,8 @@ def main():
     base = Netlist(args.base, cells)
     revision = Netlist(args.revision, cells)
     for title, netlist in (("base", base), ("revision", revision)):
-        unknown = sorted({cell for cell, _ in netlist.insts.values()
-                          if cell not in cells and not cell.startswith("fakeram")})
+        unknown = sorted({cell for cell, pins in netlist.insts.values()
+                          if pins and cell not in cells and not cell.startswith("fakeram")})
         if unknown:
             faults.append(f"{title}: cells without Liberty: {', '.join(unknown[:5])}")
         if not netlist.insts:
