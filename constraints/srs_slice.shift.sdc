@@ -26,6 +26,11 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
+# The gain banks' clock gates take their derate, so that the enable is timed
+# as the memory's own inputs are.
+set_timing_derate -early -cell_delay 0.90 [get_cells *u_gate.u_cell]
+set_timing_derate -late  -cell_delay 1.10 [get_cells *u_gate.u_cell]
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------

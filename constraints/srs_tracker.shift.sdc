@@ -26,6 +26,11 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
+# The list memory's clock gate takes its derate, so that the enable is timed
+# as the memory's own inputs are.
+set_timing_derate -early -cell_delay 0.90 [get_cells *u_gate.u_cell]
+set_timing_derate -late  -cell_delay 1.10 [get_cells *u_gate.u_cell]
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
