@@ -44,14 +44,34 @@ proc branch { pins location name { cell "" } } {
   return [get_name $inst]
 }
 
+# A clock gate counts by the first register that it clocks, since
+# synthesis names it by number only.
+proc clock_name { inst } {
+  if { ![string match "ICG*" [[$inst getMaster] getName]] } {
+    return [$inst getName]
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net eq "NULL" } {
+    return [$inst getName]
+  }
+  set names {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend names [[$iterm getInst] getName]
+    }
+  }
+  return [lindex [lsort $names] 0]
+}
+
 proc group_pins { patterns clock } {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+    if { ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] } {
       continue
     }
+    set name [clock_name $inst]
     foreach pattern $patterns {
-      if { [string match $pattern [$inst getName]] } {
+      if { [string match $pattern $name] } {
         set iterm [$inst findITerm CLK]
         if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $clock } {
           lappend pins [get_pins [$inst getName]/CLK]
@@ -128,14 +148,51 @@ set groups [dict create \
   query    {u_query.*} \
   datapath {u_gather.* u_out_buffer.*} \
   control  {u_reg_bank.* u_core_reset.*}]
-set group_nets {}
+# A group's clock gates get a branch of their own, beside that of its
+# ungated registers. The tree builder does not balance what lies behind a
+# gate against the rest, so the gated registers would come about the gate
+# and its leaf tree late; the delay buffers of cts_top.tcl then even out
+# the two branches as any others.
+proc gate_pins { pins } {
+  set gates {}
+  foreach pin $pins {
+    if { [string match ICG* [get_property [get_property $pin instance] ref_name]] } {
+      lappend gates $pin
+    }
+  }
+  return $gates
+}
+
+proc register_pins { pins } {
+  set registers {}
+  foreach pin $pins {
+    if { ![string match ICG* [get_property [get_property $pin instance] ref_name]] } {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+
+proc group_branches { name pins } {
+  set roots {}
+  foreach { suffix part } [list "" [register_pins $pins] _gated [gate_pins $pins]] {
+    if { [llength $part] == 0 } {
+      continue
+    }
+    set inst [branch $part [centroid $part] $name$suffix]
+    lappend roots $inst
+    lappend ::group_nets [[[[ord::get_db_block] findInst $inst] getFirstOutput] getNet]
+  }
+  return $roots
+}
+
+set ::group_nets {}
 set group_root [dict create]
 dict for { name patterns } $groups {
   set pins [group_pins $patterns clk]
-  set inst [branch $pins [centroid $pins] clk_$name]
-  dict set group_root $name $inst
-  lappend group_nets [[[[ord::get_db_block] findInst $inst] getFirstOutput] getNet]
-  utl::report [format "clk group %s: %d registers" $name [llength $pins]]
+  dict set group_root $name [group_branches clk_$name $pins]
+  utl::report [format "clk group %s: %d registers, %d clock gates" $name \
+                 [llength [register_pins $pins]] [llength [gate_pins $pins]]]
 }
 
 set left [group_pins * clk]
@@ -171,12 +228,13 @@ foreach inst [$block getInsts] {
 # balanced for.
 set south [lmap name {u_slice0 u_slice1} { get_pins [dict get $partition_root $name]/A }]
 set north [lmap name {u_slice2 u_slice3} { get_pins [dict get $partition_root $name]/A }]
-set east  [lmap name {query datapath control} { get_pins [dict get $group_root $name]/A }]
+set east  [lmap inst [concat {*}[lmap name {query datapath control} { dict get $group_root $name }]] \
+             { get_pins $inst/A }]
+set west  [lmap inst [dict get $group_root ingest] { get_pins $inst/A }]
 branch $south [list $lane_x [expr { $middle_y0 + 2.0 }]] clk_south $::trunk_cell
 branch $north [list $lane_x [expr { $middle_y1 - 2.0 }]] clk_north $::trunk_cell
 branch $east  [list $lane_x [expr { $middle_y + 2.0 }]] clk_east $::trunk_cell
-branch [list [get_pins [dict get $group_root ingest]/A]] [list $lane_x [expr { $middle_y - 2.0 }]] \
-  clk_west $::trunk_cell
+branch $west  [list $lane_x [expr { $middle_y - 2.0 }]] clk_west $::trunk_cell
 
 # ----------------------------------------------------------------------------
 # Trunk
@@ -196,26 +254,38 @@ branch [list [get_pins $lower/A]] [list $clock_x $strip_y] clk_root $::trunk_cel
 # ----------------------------------------------------------------------------
 lassign [port_centre axil_clk] axil_x axil_y
 set pins [group_pins {u_axil_slave.* u_axil_reset.*} axil_clk]
-set slave [branch $pins [centroid $pins] axil_slave]
-lappend group_nets [[[[ord::get_db_block] findInst $slave] getFirstOutput] getNet]
+set slave [group_branches axil_slave $pins]
 set left [group_pins * axil_clk]
 if { [llength $left] > 0 } {
   utl::error FLW 911 "[llength $left] registers on axil_clk belong to no group"
 }
-set upper [branch [list [get_pins $slave/A]] [list [expr { $axil_x + 1.0 }] $channel_1m] axil_trunk $::branch_cell]
+set upper [branch [lmap inst $slave { get_pins $inst/A }] [list [expr { $axil_x + 1.0 }] $channel_1m] \
+             axil_trunk $::branch_cell]
 set lower [branch [list [get_pins $upper/A]] [list [expr { $axil_x + 1.0 }] $channel_01] axil_trunk $::branch_cell]
 branch [list [get_pins $lower/A]] [list [expr { $axil_x + 1.0 }] $strip_y] axil_root $::branch_cell
 
 # ----------------------------------------------------------------------------
 # Leaf trees
 # ----------------------------------------------------------------------------
-# The tree builder works below the group nets only, and leaves the trunk
-# and the partition branches as placed here.
-foreach net [concat $group_nets [list [[$block findBTerm clk] getNet] [[$block findBTerm axil_clk] getNet]]] {
+# The tree builder works below the group nets and the clock gates' outputs
+# only, and leaves the trunk and the partition branches as placed here. A
+# gate's output gets no tree unless it is named.
+set gated_nets 0
+foreach inst [$block getInsts] {
+  if { [string match "ICG*" [[$inst getMaster] getName]] } {
+    set net [[$inst findITerm GCLK] getNet]
+    if { $net ne "NULL" } {
+      lappend ::group_nets $net
+      incr gated_nets
+    }
+  }
+}
+utl::report "Clock gates with a leaf tree of their own: $gated_nets"
+foreach net [concat $::group_nets [list [[$block findBTerm clk] getNet] [[$block findBTerm axil_clk] getNet]]] {
   $net setSigType CLOCK
 }
 foreach item $::clock_branches {
   [[lindex $item 2] getNet] setSigType CLOCK
 }
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [lmap net $group_nets { $net getName }]]]
-utl::report "Clock trunk: [llength $::clock_branches] buffers; leaf trees on [llength $group_nets] nets"
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [lmap net $::group_nets { $net getName }]]]
+utl::report "Clock trunk: [llength $::clock_branches] buffers; leaf trees on [llength $::group_nets] nets"

@@ -122,13 +122,14 @@ proc partition_arrival { name scene } {
   return [expr { [clock_arrival $pin clk $scene] + [view_insertion $lib $slew] }]
 }
 
-# Nets below a branch, the tree builder's buffers included
+# Nets below a branch, the tree builder's buffers and the clock gates
+# included
 proc branch_leaf_nets { net } {
   set nets [list $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if { [$iterm isInputSignal] && [[$inst getMaster] getName] ne "" &&
-         [regexp {^BUF|^INV} [[$inst getMaster] getName]] } {
+         [regexp {^BUF|^INV|^ICG} [[$inst getMaster] getName]] } {
       set output [$inst getFirstOutput]
       if { [$output getNet] ne "NULL" } {
         lappend nets {*}[branch_leaf_nets [$output getNet]]

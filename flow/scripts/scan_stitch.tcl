@@ -25,6 +25,12 @@ proc scan_clock_port { net } {
     set next NULL
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
+        # a clock gate is passed by its clock pin, not its enables
+        set gate [[$iterm getInst] findITerm CLK]
+        if { [string match "ICG*" [[[$iterm getInst] getMaster] getName]] && [$gate getNet] ne "NULL" } {
+          set next [$gate getNet]
+          break
+        }
         foreach input [[$iterm getInst] getITerms] {
           if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
             set next [$input getNet]
@@ -102,20 +108,60 @@ proc scan_centre { object } {
   list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
 }
 
+# Place that orders a flop: the centre of its clock gate's flops, or its
+# own clock pin. Flops behind one gate then follow each other, since a step
+# between two gates' leaf trees carries their skew into a short shift path
+# and takes hold buffers.
+proc scan_places { flops } {
+  set groups [dict create]
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    set gated 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match "ICG*" [[[$iterm getInst] getMaster] getName]] } {
+        set gated 1
+      }
+    }
+    if { $gated } {
+      dict lappend groups [$net getName] $flop
+    } else {
+      dict set groups [$flop getName] [list $flop]
+    }
+  }
+  set places [dict create]
+  dict for { name members } $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach flop $members {
+      lassign [scan_centre [$flop findITerm CLK]] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    set centre [list [expr { $sx / [llength $members] }] [expr { $sy / [llength $members] }]]
+    foreach flop $members {
+      dict set places $flop $centre
+    }
+  }
+  return $places
+}
+
 # Flops ordered out and back from a port, in an even count of sectors
 proc scan_order { block flops port sectors } {
   lassign [scan_centre $port] px py
   set die [$block getDieArea]
   set nx [expr { ([$die xMin] + [$die xMax]) / 2.0 - $px }]
   set ny [expr { ([$die yMin] + [$die yMax]) / 2.0 - $py }]
+  set places [scan_places $flops]
   set placed {}
   foreach flop $flops {
-    lassign [scan_centre [$flop findITerm CLK]] x y
+    lassign [dict get $places $flop] x y
     set vx [expr { $x - $px }]
     set vy [expr { $y - $py }]
     set angle  [expr { atan2($nx * $vy - $ny * $vx, $nx * $vx + $ny * $vy) }]
     set radius [expr { hypot($vx, $vy) }]
-    lappend placed [list $angle $radius $flop]
+    lassign [scan_centre [$flop findITerm CLK]] fx fy
+    set own [expr { hypot($fx - $px, $fy - $py) }]
+    lappend placed [list $angle $radius $own $flop]
   }
   set placed [lsort -real -index 0 $placed]
   set count  [llength $placed]
@@ -123,11 +169,12 @@ proc scan_order { block flops port sectors } {
   for { set sector 0 } { $sector < $sectors } { incr sector } {
     set part [lrange $placed [expr { $sector * $count / $sectors }] \
                 [expr { ($sector + 1) * $count / $sectors - 1 }]]
+    set part [lsort -real -index 2 $part]
     set part [lsort -real -index 1 $part]
     if { $sector % 2 } {
       set part [lreverse $part]
     }
-    lappend order {*}[lmap entry $part { lindex $entry 2 }]
+    lappend order {*}[lmap entry $part { lindex $entry 3 }]
   }
   return $order
 }

@@ -54,6 +54,52 @@ foreach inst [$block getInsts] {
 
 utl::report "Scan flops swapped in: $swapped, of which $inverted with an inverter"
 
+# Clock gate test enables
+# Synthesis ties the test enable of the gates that it infers low. On
+# scan_en every gate is open in shift, so the chains pass through gated
+# flops. A tie cell left without loads goes.
+set moved 0
+set ties  [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match "ICG*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  set test [$inst findITerm SE]
+  set net  [$test getNet]
+  if { $net eq $scan_enable } {
+    continue
+  }
+  if { $net ne "NULL" } {
+    dict set ties [$net getName] $net
+    $test disconnect
+  }
+  $test connect $scan_enable
+  incr moved
+}
+set removed 0
+dict for { name net } $ties {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if { $loads > 0 } {
+    continue
+  }
+  foreach driver $drivers {
+    if { [string match "TIE*" [[$driver getMaster] getName]] } {
+      odb::dbInst_destroy $driver
+      incr removed
+    }
+  }
+  odb::dbNet_destroy $net
+}
+utl::report "Clock gate test enables moved to scan_en: $moved; tie cells removed: $removed"
+
 # The swapped flops are new instances, and exceptions that named the old ones
 # were dropped with them, so the constraints are read again.
 read_sdc $::env(PROJECT_SDC)

@@ -26,6 +26,27 @@ foreach inst [$block getInsts] {
     dict set ingest [$inst getName] $inst
   }
 }
+
+# Clock gates go with the registers that they clock, since synthesis names
+# them by number only.
+foreach inst [$block getInsts] {
+  if { ![string match "ICG*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set only 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![dict exists $ingest [[$iterm getInst] getName]] } {
+      set only 0
+    }
+  }
+  if { $only } {
+    dict set ingest [$inst getName] $inst
+  }
+}
 set grown 1
 while { $grown } {
   set grown 0
