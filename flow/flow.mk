@@ -39,7 +39,7 @@ flow_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 # Scripts of the later stages restart the flow from the clock tree only.
 FLOW_LATE_SCRIPTS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                      flow/scripts/cts_top.tcl flow/scripts/clock_trunk_top.tcl flow/scripts/write_views.tcl \
-                     flow/scripts/write_stage_def.tcl
+                     flow/scripts/write_stage_def.tcl flow/scripts/recover_route.tcl
 FLOW_SCRIPTS      := $(filter-out $(FLOW_LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 
 # The top's own scripts leave the partitions as they are.
@@ -85,7 +85,7 @@ build/$(1)/layout/4_cts.odb: build/$(1)/layout/3_place.def \
 	$(call flow_orfs,$(1)) do-cts
 	$(call flow_stage_def,$(1),4_cts)
 
-build/$(1)/layout/5_route.odb: build/$(1)/layout/4_cts.odb
+build/$(1)/layout/5_route.odb: build/$(1)/layout/4_cts.odb flow/scripts/recover_route.tcl
 	$(call flow_orfs,$(1)) do-route
 	$(call flow_stage_def,$(1),5_route)
 

@@ -75,6 +75,11 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS             = clk:10 axil_clk:11
 export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl
 
+# Buffers that the layout no longer needs go, and cells shrink, on half
+# of the paths with slack; the list update is left out.
+export POST_RESIZE_TCL         = $(FLOW_SCRIPTS)/recover_place.tcl
+export RECOVER_PLACE_SHARE     = 50
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -98,3 +103,8 @@ export PRE_GLOBAL_ROUTE_TCL    = $(REPAIR_HOOK)
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SKIP_REPORT_METRICS     = 1
+
+# Threshold swaps on the routed database, before the fill cells, down to
+# 25 ps of setup slack at SS; sign-off's extraction reads a few ps apart.
+export PRE_FILLCELL_TCL        = $(FLOW_SCRIPTS)/recover_route.tcl
+export RECOVER_ROUTE_MARGIN    = 25

@@ -1,0 +1,19 @@
+# ============================================================================
+# recover_place.tcl    buffers out and cells down at placement
+# ============================================================================
+
+# The strongest-bin list keeps its cells as synthesis sized them: its loop
+# holds the slack that revision B's margin compare needs.
+source $::env(FLOW_SCRIPTS)/list_cone.tcl
+set kept [lmap inst [list_cone_cells] { get_cells [$inst getName] }]
+if { [llength $kept] > 0 } {
+  set_dont_touch $kept
+}
+utl::report "Recovery at placement leaves [llength $kept] list update cells as they are"
+
+estimate_parasitics -placement
+repair_timing -recover_power $::env(RECOVER_PLACE_SHARE) -skip_vt_swap
+
+if { [llength $kept] > 0 } {
+  unset_dont_touch $kept
+}

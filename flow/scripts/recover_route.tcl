@@ -1,0 +1,106 @@
+# ============================================================================
+# recover_route.tcl    higher threshold voltage where slack allows
+# ============================================================================
+
+# A cell of the kit has the same outline and pins in every threshold
+# voltage, so a swap on the routed database needs no new wire. Cells go
+# from SLVT or LVT to RVT in rounds, most slack first, and a round that
+# leaves a setup end at SS under the margin takes back the swaps on its
+# failing paths. Slower cells only add hold slack. The clock network and
+# the strongest-bin list stay as they are.
+source $::env(FLOW_SCRIPTS)/list_cone.tcl
+
+if { ![info exists ::env(RCX_RULES)] } {
+  utl::error FLW 920 "No extraction rules: the threshold swaps need extracted parasitics"
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set_propagated_clock [all_clocks]
+
+set block  [ord::get_db_block]
+set margin $::env(RECOVER_ROUTE_MARGIN)
+
+# Candidates
+set kept [dict create]
+foreach inst [list_cone_cells] {
+  dict set kept [$inst getName] 1
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt] } {
+    continue
+  }
+  if { [dict exists $kept [$inst getName]] || [regexp {^(ICG|TAP|FILL|DECAP)} $master] } {
+    continue
+  }
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      set clock 1
+    }
+  }
+  set twin [[ord::get_db] findMaster "${base}_ASAP7_75t_R"]
+  if { $clock || $twin eq "NULL" } {
+    continue
+  }
+  lappend candidates [list $inst [$inst getMaster] $twin]
+}
+utl::report "Threshold candidates: [llength $candidates]"
+utl::report [format "Before the swaps: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+               [worst_slack -max] [worst_slack -min]]
+
+# Worst setup slack at SS of the paths through a cell
+proc cell_slack { inst } {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Rounds, from the cells with most slack down
+set swapped 0
+foreach floor { 200 120 80 50 } {
+  set round {}
+  foreach entry $candidates {
+    lassign $entry inst master twin
+    if { [[$inst getMaster] getName] ne [$master getName] } {
+      continue
+    }
+    if { [cell_slack $inst] > $floor } {
+      $inst swapMaster $twin
+      lappend round $entry
+    }
+  }
+
+  # Take back swaps on paths under the margin
+  for { set pass 0 } { $pass < 8 } { incr pass } {
+    set back 0
+    foreach entry $round {
+      lassign $entry inst master twin
+      if { [[$inst getMaster] getName] eq [$twin getName] && [cell_slack $inst] < $margin } {
+        $inst swapMaster $master
+        incr back
+      }
+    }
+    if { $back == 0 } {
+      break
+    }
+  }
+  set kept_round 0
+  foreach entry $round {
+    lassign $entry inst master twin
+    if { [[$inst getMaster] getName] eq [$twin getName] } {
+      incr kept_round
+    }
+  }
+  incr swapped $kept_round
+  utl::report [format "Threshold round above %d ps: %d swapped, %d kept, worst setup slack %.1f ps" \
+                 $floor [llength $round] $kept_round [worst_slack -max]]
+}
+utl::report [format "Cells swapped to RVT: %d; worst setup slack %.1f ps, worst hold slack %.1f ps" \
+               $swapped [worst_slack -max] [worst_slack -min]]
