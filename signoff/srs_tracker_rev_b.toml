@@ -16,13 +16,13 @@ gds   = "build/srs_tracker_rev_b/layout/final.gds"
 # Freeze
 # ----------------------------------------------------------------------------
 # The start is the base's final layout as the ECO read it. The new margin
-# flops join leaves of the standing tree, and two gates that the patch left
-# unread are gone.
+# flops join leaves of the standing tree, and the two cells that the patch
+# left unread are gone. Their names follow the base's synthesis.
 [frozen]
 start  = "build/srs_tracker_rev_b/layout/6_0_base.def"
 keep   = ["clock_tree", "pins", "pin_order", "outline", "ports", "placement"]
-except = ["u_regs.margin*", "_14168_", "_14172_"]
-reason = "the margin flops of revision B are new sinks on existing leaves, and the two gates read nothing once the margin is in"
+except = ["u_regs.margin*", "_13374_", "_13378_"]
+reason = "the margin flops of revision B are new sinks on existing leaves of the ungated clock, and the two cells of the old read path of rb_rdata[5:4] read nothing once the margin is in"
 
 [[goal]]
 figure = "eco_cells"
