@@ -3,7 +3,9 @@
 # ============================================================================
 
 # A cell of the kit has the same outline and pins in every threshold
-# voltage, so a swap on the routed database needs no new wire. Cells go
+# voltage, so a swap on the routed database needs no new wire. The swaps go
+# through the timer (replace_cell), since a change of master in the
+# database alone leaves its slacks as they were. Cells go
 # from SLVT or LVT to RVT in rounds, most slack first, and a round that
 # leaves a setup end at SS under the margin takes back the swaps on its
 # failing paths. Slower cells only add hold slack. The clock network and
@@ -13,8 +15,11 @@ source $::env(FLOW_SCRIPTS)/list_cone.tcl
 if { ![info exists ::env(RCX_RULES)] } {
   utl::error FLW 920 "No extraction rules: the threshold swaps need extracted parasitics"
 }
+# The extracted parasitics reach the timer only through a SPEF file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_recover.spef
+read_spef $::env(RESULTS_DIR)/5_2_recover.spef
 set_propagated_clock [all_clocks]
 
 set block  [ord::get_db_block]
@@ -44,7 +49,7 @@ foreach inst [$block getInsts] {
   if { $clock || $twin eq "NULL" } {
     continue
   }
-  lappend candidates [list $inst [$inst getMaster] $twin]
+  lappend candidates [list $inst $master [$twin getName]]
 }
 utl::report "Threshold candidates: [llength $candidates]"
 utl::report [format "Before the swaps: worst setup slack %.1f ps, worst hold slack %.1f ps" \
@@ -68,11 +73,11 @@ foreach floor { 200 120 80 50 } {
   set round {}
   foreach entry $candidates {
     lassign $entry inst master twin
-    if { [[$inst getMaster] getName] ne [$master getName] } {
+    if { [[$inst getMaster] getName] ne $master } {
       continue
     }
     if { [cell_slack $inst] > $floor } {
-      $inst swapMaster $twin
+      replace_cell [get_cells [$inst getName]] $twin
       lappend round $entry
     }
   }
@@ -82,8 +87,8 @@ foreach floor { 200 120 80 50 } {
     set back 0
     foreach entry $round {
       lassign $entry inst master twin
-      if { [[$inst getMaster] getName] eq [$twin getName] && [cell_slack $inst] < $margin } {
-        $inst swapMaster $master
+      if { [[$inst getMaster] getName] eq $twin && [cell_slack $inst] < $margin } {
+        replace_cell [get_cells [$inst getName]] $master
         incr back
       }
     }
@@ -94,7 +99,7 @@ foreach floor { 200 120 80 50 } {
   set kept_round 0
   foreach entry $round {
     lassign $entry inst master twin
-    if { [[$inst getMaster] getName] eq [$twin getName] } {
+    if { [[$inst getMaster] getName] eq $twin } {
       incr kept_round
     }
   }

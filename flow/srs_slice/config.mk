@@ -26,10 +26,11 @@ export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 # The die spans the top's width; its height follows from the cell area.
 export PARTITION_WIDTH         = 180
-# Cells grew 10.3% from the scan netlist (3,817 um2) to routing (4,211 um2)
-# in run 07; about 4 of those points come after placement.
+# With clock gates, cells grow about 12% from the scan netlist (3,500 um2)
+# to routing, against 10.3% before (run 07): the gates' leaf trees and the
+# hold buffers between them. Run 19 routed 52.9% at a growth of 1.10.
 export PARTITION_UTILIZATION   = 52
-export PARTITION_GROWTH        = 1.10
+export PARTITION_GROWTH        = 1.12
 export PARTITION_PLACED_UTILIZATION = 50
 export CORE_MARGIN             = 1.08
 
