@@ -11,8 +11,10 @@
 #   CLOCK_PORTS      offset of a port-path register from their mean
 #   CLOCK_SKIP_PORTS inputs that start no port path (clocks, resets, modes)
 # The late arrival of the rising edge counts for the insertion, and the
-# midpoint of early and late for the spreads. Exit status: 0 when every
-# limit is met, 1 on a violation, 2 when the run cannot be made.
+# midpoint of early and late for the spreads. The registers and memory
+# clock pins behind clock gates are sinks, and the gates' own clock pins
+# are not. Exit status: 0 when every limit is met, 1 on a violation, 2 when
+# the run cannot be made.
 
 set check_name clock_tree_check
 set ::env(FLAT_CLOCKS) propagated
@@ -78,17 +80,76 @@ if {![dict size $port_cells]} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Clock pins behind each gate, through the buffers and inverters of its
+# tree and into partitions. A gate behind another is left to its own search.
+set gates [get_cells -hierarchical -quiet -filter "is_clock_gate == 1" *]
+set gated [dict create]
+foreach gate $gates {
+  set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [get_full_name $net]]} {
+        continue
+      }
+      dict set seen [get_full_name $net] 1
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $load is_hierarchical]} {
+          lappend next {*}[get_nets -quiet [get_full_name $load]]
+          continue
+        }
+        set cell [$load instance]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+          lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } elseif {![get_property $cell is_clock_gate]} {
+          dict set gated [get_full_name $load] [get_full_name $gate]
+        }
+      }
+    }
+    set nets $next
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Sinks
 # ----------------------------------------------------------------------------
+set timed [dict create]
 foreach clock [all_clocks] {
   if {[$clock is_virtual]} {
     continue
   }
   set name  [get_name $clock]
-  set sinks [all_registers -clock $clock -clock_pins]
+  set sinks {}
+  set left_out 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [$pin instance] is_clock_gate]} {
+      incr left_out
+    } else {
+      lappend sinks $pin
+    }
+  }
   if {![llength $sinks]} {
     stop "$name reaches no register"
   }
+
+  # Sinks behind clock gates
+  set behind  0
+  set memories 0
+  foreach pin $sinks {
+    set pin_name [get_full_name $pin]
+    dict set timed $pin_name 1
+    if {[dict exists $gated $pin_name]} {
+      incr behind
+      if {[get_property [$pin instance] is_memory] || [get_property [$pin instance] is_macro]} {
+        incr memories
+      }
+    }
+  }
+  puts [format "GATES %-8s %6d sinks  %6d behind clock gates, %d of them memory pins  %d gate clock pins left out" \
+          $name [llength $sinks] $behind $memories $left_out]
 
   foreach corner $corners {
     set late     {}
@@ -146,6 +207,19 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# A pin behind a gate that no clock times would leave the window unchecked.
+set untimed 0
+dict for {pin gate} $gated {
+  if {![dict exists $timed $pin]} {
+    incr untimed
+    if {$untimed <= 10} {
+      violation "$pin behind clock gate $gate is no clock sink"
+    }
+  }
+}
+puts [format "GATES %d clock gates  %d clock pins behind them  %d of those untimed" \
+        [llength $gates] [dict size $gated] $untimed]
 
 puts "$check_name: $mode, $violations violations"
 exit [expr {$violations ? 1 : 0}]

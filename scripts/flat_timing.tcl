@@ -81,19 +81,28 @@ foreach corner $corners {
 # Crossings between levels
 # ----------------------------------------------------------------------------
 # Registers and memories of each level by instance path; ports on their own.
+# Clock gates start no path, but their enables end paths, so each level's
+# gates join its ends.
+proc owner {name} {
+  set found top
+  foreach level $::levels {
+    if {[string match "$level/*" $name]} {
+      set found $level
+    }
+  }
+  return $found
+}
+
 set registers [all_registers -cells]
 foreach level [concat top $levels] {
   set group($level) {}
+  set gated($level) {}
 }
 foreach cell $registers {
-  set name  [get_full_name $cell]
-  set owner top
-  foreach level $levels {
-    if {[string match "$level/*" $name]} {
-      set owner $level
-    }
-  }
-  lappend group($owner) $cell
+  lappend group([owner [get_full_name $cell]]) $cell
+}
+foreach cell [get_cells -hierarchical -quiet -filter "is_clock_gate == 1" *] {
+  lappend gated([owner [get_full_name $cell]]) $cell
 }
 foreach level [concat top $levels] {
   if {![llength $group($level)]} {
@@ -113,6 +122,7 @@ foreach port [all_inputs] {
   }
 }
 set group(outputs) [all_outputs]
+set gated(outputs) {}
 
 set starts [concat inputs top $levels]
 set ends   [concat top $levels outputs]
@@ -124,7 +134,7 @@ foreach corner $corners {
         if {$from eq $to || ($from eq "inputs" && $to eq "outputs")} {
           continue
         }
-        set path [worst_path $corner $side $group($from) $group($to)]
+        set path [worst_path $corner $side $group($from) [concat $group($to) $gated($to)]]
         if {$path eq ""} {
           continue
         }
