@@ -92,7 +92,7 @@ check_modes = ( worst=0; \
   for mode in $(2); do \
     $(call check_flat,$(1),$$mode,$(4),$(5),$(subst %,$$mode,$(6)),$(7),$(8),$(9)) > $(3).$$mode.log 2>&1; \
     status=$$?; \
-    grep -h '^PARASITICS\|^ARRIVALS\|^SLACK\|^CROSSING\|^LIST\|^CLOCK\|^LEVEL\|^PORTS\|^VIOLATION\|^flat_timing\|^clock_tree_check' $(3).$$mode.log; \
+    grep -h '^PARASITICS\|^ARRIVALS\|^SLACK\|^CROSSING\|^LIST\|^CLOCK\|^GATES\|^LEVEL\|^PORTS\|^VIOLATION\|^flat_timing\|^clock_tree_check' $(3).$$mode.log; \
     grep -q "^$(basename $(notdir $(1))): $$mode, " $(3).$$mode.log || \
       { echo "$(basename $(notdir $(1))) $$mode: ended without its closing line, status $$status"; \
         tail -3 $(3).$$mode.log; status=2; }; \
@@ -268,7 +268,7 @@ $(CHECK_LEVELS:%=scan-%): scan-%: $(CHECK_MODELS)/models.f
 SELF_WORK  := $(CHECK_WORK)/selftest
 SELF_FLAT  := tests/checks/flat_small
 SELF_FLAT_CASES := self-flat-timing self-clock-tree self-flat-parasitics self-clock-parasitics \
-                   self-flat-modes self-flat-arrivals self-clock-arrivals
+                   self-flat-modes self-flat-arrivals self-clock-arrivals self-clock-gate
 SELF_CASES := $(SELF_FLAT_CASES) self-slvt self-reset-x self-scan-whole self-scan-broken \
               self-scan-shift self-scan-gate self-scan-gate-shift
 
@@ -317,6 +317,13 @@ self-clock-parasitics:
 	@$(call self_expect_fail,$@,$(call self_flat,scripts/clock_tree_check.tcl,\
 	  top=$(SELF_WORK)/flat_small.spef u_a=$(SELF_FLAT)/flat_part.spef u_b=$(SELF_FLAT)/flat_part.spef),\
 	  ^VIOLATION func fast parasitics$(comma) net of clk leaves out top_q/CLK)
+
+# u_b behind a clock gate that no clock reaches, without parasitics
+self-clock-gate:
+	@$(call self_damage,clock_gate_unclocked.sed,$(SELF_WORK)/flat_small.v)
+	@$(call self_expect_fail,$@,$(call check_flat,scripts/clock_tree_check.tcl,func,\
+	  $(SELF_FLAT)/flat_part.v $(SELF_WORK)/flat_small.v,flat_small,$(SELF_FLAT)/flat_small.sdc,\
+	  u_a u_b,none,propagated),^VIOLATION u_b/[a-z_]*/CLK behind clock gate clock_b is no clock sink)
 
 # Both modes fail, the second after the first
 self-flat-modes:
