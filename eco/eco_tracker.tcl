@@ -339,17 +339,161 @@ repair_timing -setup -sequence vt_swap -match_cell_footprint \
   -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_route {*}$route_args
+
+# Drives on the list update
+# The margin compare lies on the list update, whose cells are SLVT after
+# the swaps. A cell of the worst list path takes a stronger cell of its
+# kind where its row has room at its right, so that no cell moves. A change
+# stays only if the path gains and neither the worst setup nor the worst
+# hold slack of the level falls.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_repair.spef
+read_spef $::env(RESULTS_DIR)/eco_repair.spef
+
+set list_state [get_cells {u_list.list_* u_list.bin_power* u_list.bin_qualifies*}]
+set list_next  [get_cells {u_list.list_* u_list.dec_*}]
+
+proc eco_list_slack {} {
+  set path [lindex [find_timing_paths -from $::list_state -to $::list_next -path_delay max] 0]
+  list [get_property $path slack] $path
+}
+
+set drives [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if { ![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_(ASAP7_75t_\w+)$} $name -> kind drive fast suffix] } {
+      continue
+    }
+    set usable 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set usable 0
+      }
+    }
+    if { $usable } {
+      dict lappend drives "$kind$fast $suffix" [list $drive $name]
+    }
+  }
+}
+
+# Cells by row, the memory in every row it covers
+# A row that the memory cuts comes in two pieces of the same height.
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set spans [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict for {low pieces} $rows {
+    if { $low < [$box yMax] && [lindex $pieces 0 2] > [$box yMin] } {
+      dict set spans $low [$inst getName] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+proc eco_fits { rows spans inst } {
+  set box [$inst getBBox]
+  if { ![dict exists $rows [$box yMin]] } {
+    return 0
+  }
+  set inside 0
+  foreach piece [dict get $rows [$box yMin]] {
+    lassign $piece left right
+    if { [$box xMin] >= $left && [$box xMax] <= $right } {
+      set inside 1
+    }
+  }
+  if { !$inside } {
+    return 0
+  }
+  dict for {name span} [dict get $spans [$box yMin]] {
+    lassign $span low high
+    if { $name ne [$inst getName] && $low < [$box xMax] && $high > [$box xMin] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set resized [dict create]
+lassign [eco_list_slack] list_slack path
+utl::report [format "List update before drives: %.1f ps" $list_slack]
+global_route -start_incremental
+for { set round 0 } { $round < 20 && $list_slack < $::env(ECO_SETUP_MARGIN) } { incr round } {
+  set setup [worst_slack -max]
+  set hold  [worst_slack -min]
+  set best  {}
+  set gain  0.5
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if { [$inst isFixed] || ![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_(ASAP7_75t_\w+)$} $master -> kind drive fast suffix]
+         || [string match "SDF*" $master] || [string match "ICG*" $master]
+         || ![dict exists $drives "$kind$fast $suffix"] } {
+      continue
+    }
+    set corner [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+    foreach option [lsort -integer -index 0 [dict get $drives "$kind$fast $suffix"]] {
+      lassign $option stronger name
+      if { $stronger <= $drive } {
+        continue
+      }
+      replace_cell $cell $name
+      set box [$inst getBBox]
+      if { [list [$box xMin] [$box yMin]] eq $corner && [eco_fits $rows $spans $inst] } {
+        set trial [lindex [eco_list_slack] 0]
+        if { $trial - $list_slack > $gain && [worst_slack -max] >= $setup
+             && [worst_slack -min] >= $hold } {
+          set gain [expr { $trial - $list_slack }]
+          set best [list $cell $inst $name]
+        }
+      }
+      replace_cell $cell $master
+    }
+  }
+  if { $best eq {} } {
+    break
+  }
+  lassign $best cell inst name
+  utl::report [format "Drive: %s %s to %s, %+.1f ps" [$inst getName] [[$inst getMaster] getName] $name $gain]
+  if { ![dict exists $resized [$inst getName]] } {
+    dict set resized [$inst getName] [[$inst getMaster] getName]
+  }
+  replace_cell $cell $name
+  set box [$inst getBBox]
+  dict set spans [$box yMin] [$inst getName] [list [$box xMin] [$box xMax]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lassign [eco_list_slack] list_slack path
+}
+global_route -end_incremental
+utl::report [format "List update after drives: %.1f ps, %d cells resized" $list_slack [dict size $resized]]
+detailed_route {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Fillers back
-# A filler returns where no new cell stands, hold cells of the repair
-# included; the gaps left are filled anew.
+# A filler returns where no new or widened cell stands, hold cells of the
+# repair included; the gaps left are filled anew.
 set taken [dict create]
 set new_cells 0
 foreach inst [$block getInsts] {
-  if { ![dict exists $base_cells [$inst getName]] } {
+  if { ![dict exists $base_cells [$inst getName]] || [dict exists $resized [$inst getName]] } {
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  if { ![dict exists $base_cells [$inst getName]] } {
     incr new_cells
   }
 }
