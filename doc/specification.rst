@@ -457,6 +457,41 @@ scan_out[1:0]). The top has twelve: chains 0 to 7 are the slices' (2k and
 11 its axil_clk registers. A chain never ends on a synchronizer's first
 stage.
 
+4.4 Clock gates
+---------------
+
+Registers and memories take their clock through integrated clock gates of
+the PDK (ICGx2_ASAP7_75t_R) to save power. A gate's enable is the load
+enable that the registers or the memory behind it already had, so a gated
+register holds the same value in every cycle as an ungated one, and nothing
+changes at the ports. Each memory has a gate of its own (section 5.1).
+Register gates are inferred at synthesis. Every load enable shared by at
+least 4 bits gets a gate, and registers with a narrower enable, or loaded in
+every cycle, stay on the ungated clock.
+
+A few registers of the tracker stay on the ungated clock although their
+enables are wide enough. They are listed in the following table.
+
+======================================  ====================================
+Registers                               Reason
+======================================  ====================================
+u_list (strongest-bin list)             Loaded with nearly every bin. A
+                                        gate's enable pin would end the
+                                        list-update loop one gate and a
+                                        leaf net ahead of the flops
+                                        (section 9).
+slice_insert, slice_slot, slice_parity  Decision outputs of the list
+                                        update, loaded with nearly every
+                                        bin, as u_list.
+u_regs.margin (MARGIN, revision B)      The frozen base has no gate to
+                                        give it (section 12.5).
+======================================  ====================================
+
+The test enable of every gate, inferred or placed in the RTL, is scan_en.
+In the functional mode scan_en is low and each gate follows its enable. In
+the shift mode every gate is held open (section 4.3), so the scan chains
+pass through gated flops and shift at every edge.
+
 5. Memories
 ===========
 
@@ -477,8 +512,30 @@ fakeram7_64x256  1      tracked lists               one word per user
 A read returns the word at the edge after the access. A write cycle returns
 the old word. The design reads rd_out only in the cycle after a read.
 
+A macro's clock pin draws power on every edge, whatever its chip enable.
+Each wrapper therefore clocks its macro through its own integrated clock
+gate of the PDK (ICGx2_ASAP7_75t_R, instance u_gate.u_cell). The gate is
+opened by the macro's chip enable (ce_in) and held open by scan_en in the
+shift mode. The macro sees an edge only in cycles with an access, which are
+the cycles in which it acted before, and rd_out holds its value between
+accesses as it did without the gate. The gates are given in the
+following table.
+
+===============  ===============  ======  ==================================
+Wrapper          Macro            Gates   Enable
+===============  ===============  ======  ==================================
+srs_gain_ram     fakeram_256x64   16      the bank's registered access:
+                                          reconstruction read, merge read
+                                          or merge write
+srs_list_ram     fakeram7_64x256  1       tracked-list read for the
+                                          twiddles or the merge, or merge
+                                          write
+===============  ===============  ======  ==================================
+
 Their Liberty views are typical only, so timing through them carries the
-10% derate, and figures that rest on them are estimates.
+10% derate, and figures that rest on them are estimates. The clock gate in
+front of each macro carries the same derate, so that its enable is timed as
+the macro's own inputs are.
 
 5.2 User-valid register
 -----------------------
@@ -526,8 +583,11 @@ are at most 12 um wide and hold the top's buffers, and a strip of about
 5 um inside each die edge holds the port buffers. Partitions route signals
 on M1 to M6, with pins on M4 on the west and east edges and on M5 on the
 north and south edges. The top routes to M7, and M8 and M9 carry power.
-Partition utilization is 52%, as standard-cell area over the core less
-macros.
+Partition utilization is 52% within one point on the routed layout, as
+standard-cell area over the core less macros. Each outline is sized from the
+gated netlist after power recovery at placement (section 9), because gating
+and recovery remove cells, and the top's placed clock trunk is built on
+those outlines.
 
 8. Clock tree
 =============
@@ -538,7 +598,8 @@ and the top's registers). It is split as at most 300 ps from the port to a
 partition's clock pin and at most 250 ps inside a partition, with 40 ps in
 reserve. Each partition keeps its arrivals within 40 ps, and registers on
 port paths stay within 30 ps of their mean. SRAM clock pins join the
-register tree.
+register tree behind their clock gates. A sink behind a clock gate counts
+in the window like any other, and the gate's own clock pin is not a sink.
 
 The top's tree is placed as a structure. A trunk runs on M7 from the clock
 pin in the middle of the south edge to a branch point in the lane between
@@ -546,7 +607,9 @@ the tracker and the top's logic. There, one launch buffer starts each
 branch: to a buffer beside each slice's clock pin, to the tracker's pin, to
 the ingest registers and to the query, datapath and control registers,
 whose leaf trees are built below their branch. axil_clk has a trunk of its
-own to the register slave. Each branch is delayed to one arrival at SS,
+own to the register slave. Each register group of the top, the register
+slave included, has a second branch for its clock gates, delayed to the
+same arrival as the first. Each branch is delayed to one arrival at SS,
 counting a partition's insertion from its timing view, so that the
 partitions' registers lie within 70 ps of each other, and each branch's
 arrival is also reported at FF, where hold is met on every path between
@@ -575,7 +638,16 @@ gets 350 ps, and 150 ps remain for uncertainty, skew between partitions and
 OCV.
 
 The list-update path keeps at least 200 ps of setup slack at SS after
-routing, for the displacement margin planned as a later change.
+routing, for the displacement margin planned as a later change. The slack
+is read at the list's flops and at the enable pin of any clock gate that
+the loop reaches.
+
+Power is recovered in two steps. At placement, cells on paths with slack
+are downsized and buffers that are no longer needed are removed. After
+routing, SLVT and LVT cells move to RVT where setup at SS allows. The list
+update's cells keep their synthesized size and threshold through both. The
+base keeps at least 241 ps of list-update slack, so that revision B, whose
+margin compare takes about 40 ps of it on a frozen placement, keeps 200 ps.
 
 Static IR drop is within 3% per rail, shared as 1.0% inside a partition and
 2.0% in the top grid, with 1.2 mW for each fakeram_256x64 and 2.0 mW for the
@@ -600,6 +672,10 @@ The RTL of this revision is frozen at commit 661dddf. A later change to the
 RTL needs a reason from a sign-off report, a design review or a failing
 test, and keeps the port traces of the bench runs unchanged where the
 function does not change.
+
+Release 1.1 changes the RTL only to put a clock gate in front of each
+memory (section 5.1). The function does not change, so the port traces of
+every bench run must equal those of release 1.0 (commit 667b58a).
 
 12. Revision B
 ==============
@@ -733,3 +809,9 @@ enables and in the decision, so the added compare runs beside the list
 compare of the list-update loop. Entry 7 counts as full only while it holds
 an entry of the current window, as in the base's insertion, so the first
 bin of a window is never held to the last window's entry 7.
+
+The ECO can add no clock gate to the frozen clock tree of the base. The two
+MARGIN flip-flops therefore take no gate and keep their load enable in
+their data path, and revision B has the base's clock gates and no other.
+Its reference netlist is synthesized with the MARGIN flip-flops excepted
+from gate inference.
