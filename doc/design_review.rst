@@ -17,6 +17,8 @@ or built for the review. The first review gave findings DR-1 to DR-12, and a
 second review of the plan gave SR-1 to SR-3. A third review took the
 placed clock trunk, the top's supply and bump grid, and revision B, against
 the requirements and the figures of the built block, and gave CR-1 to CR-9.
+The review of the plan for release 1.1, which recovers power by clock gating
+of registers and memories, gave PR-1 to PR-3.
 
 The severity grades are defined in the following table.
 
@@ -249,4 +251,41 @@ are listed in the following table.
        so seven cases in eight do not divide by 8, and the reference model
        tests 200,007.
      - ``margin``, reference model tests
-
+   * - PR-1
+     - Gating and power recovery as planned would spend the list update's
+       reserve. Release 1.0 keeps 272.9 ps in the base and 232.3 ps in
+       revision B, whose margin compare took about 40 ps after threshold
+       swaps along the loop. A gate on the eight list entries would end the
+       loop at its enable pin, one gate and a leaf net ahead of the flops,
+       and size recovery could take the base down to 200 ps. Revision B, on
+       a frozen placement, would then end near 160 ps.
+     - high
+     - The strongest-bin list and its decision output registers are not
+       gated, and the list update's cells are left out of size recovery and
+       threshold swaps. The base keeps at least 241 ps, so that both
+       revisions keep 200 ps (sections 4.4 and 9).
+     - list-update slack of both revisions, read at the flops and the gate
+       enables (runs 19 and 20)
+   * - PR-2
+     - TRK_CTRL[5:4] are new flops. With gate inference on, synthesis of
+       revision B could put their write enable on a new gate or share a wider
+       one, while the ECO can add no gate to the frozen tree. On an ungated
+       leaf MARGIN would then load the write data in every cycle, and both
+       the equivalence check and ``margin`` would fail.
+     - high
+     - Revision B's reference netlist is synthesized with gate inference
+       limited to the base's gates. The MARGIN flops are excepted, so each
+       keeps its load enable in its data path (sections 4.4 and 12.5).
+     - equivalence of revision B's layout against that reference, and
+       ``margin`` at every edge of section 12.2 (run 20)
+   * - PR-3
+     - The kept floorplan cannot hold 52% within one point after recovery.
+       The partitions route at 51.8%. Gating removes the hold buffers of
+       gated flops and recovery removes and shrinks cells, so on the same
+       outlines the tracker falls below 51% once it loses about 30 um2 of
+       its 1,940 um2.
+     - medium
+     - Recovery is done at placement. Each partition's outline is set again
+       at 52% from the gated netlist after recovery, and the top's placed
+       trunk is rebuilt on that floorplan (section 7).
+     - floorplan check on the routed layouts (runs 19 and 20)
