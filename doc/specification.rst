@@ -465,9 +465,9 @@ the PDK (ICGx2_ASAP7_75t_R) to save power. A gate's enable is the load
 enable that the registers or the memory behind it already had, so a gated
 register holds the same value in every cycle as an ungated one, and nothing
 changes at the ports. Each memory has a gate of its own (section 5.1).
-Register gates are inferred at synthesis. Every load enable shared by at
-least 4 bits gets a gate, and registers with a narrower enable, or loaded in
-every cycle, stay on the ungated clock.
+Register gates are inferred at synthesis. Every load enable that drives at
+least 4 register bits gets a gate, and registers with a narrower enable, or
+loaded in every cycle, stay on the ungated clock.
 
 A few registers of the tracker stay on the ungated clock although their
 enables are wide enough. They are listed in the following table.
