@@ -194,11 +194,12 @@ ECO_VIEWS     := build/srs_tracker_rev_b/views
 ECO_NETLIST   := build/rev_b/srs_tracker/synth/srs_tracker.v
 ECO_CORES     ?= 8-11
 
-# Setup repair after routing swaps thresholds only. Aimed at 200 ps it
-# finds no way and takes all back; 40 ps leaves room for sign-off's own
+# Setup repair after routing swaps thresholds, and the list update's cells
+# then take stronger drives where their rows have room. Aimed at 200 ps the
+# swaps find no way and take all back; 40 ps leaves room for sign-off's own
 # extraction.
 ECO_SETUP_MARGIN ?= 40
-ECO_SCRIPTS   := eco/eco_tracker.tcl eco/scan_join.tcl flow/scripts/scan_swap.tcl
+ECO_SCRIPTS   := eco/eco_tracker.tcl eco/scan_join.tcl flow/scripts/scan_twin.tcl
 
 eco_orfs = taskset -c $(ECO_CORES) $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
