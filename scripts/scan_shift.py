@@ -19,12 +19,12 @@ PARITY', where PARITY counts the inversions between scan_in and the flop's
 state, modulo 2; 'chain INDEX through INSTANCE scan_in[BIT]' names a chain
 that is a partition's chain BIT.
 
-The bench holds scan_en high and every clock gate's ENA low, shifts a
-pattern longer than the chain into each scan_in and checks each bit at
-scan_out after the chain's length, inverted where the chain inverts. A
-gated flop therefore shifts only if scan_en opens its gate. Exit status: 0
-when the chains are whole, 1 on a broken chain, 2 when a file is missing or
-not understood.
+The bench holds scan_en high, shifts a pattern longer than the chain into
+each scan_in and checks each bit at scan_out after the chain's length,
+inverted where the chain inverts. The gates' enables are left as the
+design drives them, since a force on a gate's input pin holds its whole
+net, which can also carry a chain. Exit status: 0 when the chains are
+whole, 1 on a broken chain, 2 when a file is missing or not understood.
 """
 
 import argparse
@@ -386,19 +386,19 @@ def clock_gate_of(level, instance):
     return None
 
 
-def gates(level, path, levels):
-    """Clock gates of a level and its partitions, each as its path of
-    instances, and the count of scan flops behind them."""
-    found, gated = [], 0
+def gates(level, levels):
+    """Counts of the clock gates of a level and its partitions, and of the
+    scan flops behind them."""
+    found, gated = 0, 0
     for instance, (cell, _) in level.module.instances.items():
         if CLOCK_GATE.match(cell):
-            found.append(path + (instance,))
+            found += 1
         elif SCAN_FLOP.match(cell):
             if clock_gate_of(level, instance) is not None:
                 gated += 1
         elif cell in levels:
-            inner_gates, inner_gated = gates(levels[cell], path + (instance,), levels)
-            found.extend(inner_gates)
+            inner_found, inner_gated = gates(levels[cell], levels)
+            found += inner_found
             gated += inner_gated
     return found, gated
 
@@ -479,15 +479,7 @@ def thue_morse(start, length):
     return [bin(position).count("1") % 2 for position in range(start, start + length)]
 
 
-def hierarchical(path):
-    """A path of instances as a Verilog reference from the bench."""
-    parts = ["dut"]
-    for part in path:
-        parts.append(part if re.match(r"^[A-Za-z_][\w$]*$", part) else f"\\{part} ")
-    return ".".join(parts)
-
-
-def write_bench(path, module, clocks, chains, extra, period, closed):
+def write_bench(path, module, clocks, chains, extra, period):
     lines = [
         "// scan shift bench, written by scan_shift.py",
         "module tb;",
@@ -511,11 +503,6 @@ def write_bench(path, module, clocks, chains, extra, period, closed):
             lines.append(f"  logic {declared}{port}_in = {value};")
             connections.append(f"    .{port}({port}_in)")
     lines += ["", f"  {module.name} dut (", ",\n".join(connections), "  );", ""]
-    if closed:
-        lines.append("  initial begin")
-        for gate in closed:
-            lines.append(f"    force {hierarchical(gate)}.ENA = 1'b0;")
-        lines += ["  end", ""]
 
     cycles = max(chain["length"] for chain in chains.values()) + extra
     lines += ["  int faults = 0;", "", "  initial begin"]
@@ -588,21 +575,21 @@ def main():
                              "inversions": sum(inversions for _, inversions in stages),
                              "stages": stages, "through": through}
         for level in levels.values():
-            if flops(level, "", {}) or gates(level, (), {})[0]:
+            if flops(level, "", {}) or gates(level, {})[0]:
                 check_enables(level)
         on_chains = {name for chain in traced.values() for name, _ in chain["stages"]}
         scan_flops = flops(top, "", levels)
         missing = [name for name in scan_flops if name not in on_chains]
         if missing:
             raise ChainFault(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
-        clock_gates, gated = gates(top, (), levels)
+        clock_gates, gated = gates(top, levels)
 
         for index, chain in traced.items():
             print(f"chain {index:2d}  {chain['length']:5d} flops  "
                   f"{chain['inversions']:5d} inversions  "
                   f"{'inverts' if chain['inversions'] % 2 else 'keeps'} the pattern")
         print(f"scan_shift: {len(scan_flops)} scan flops on chains, {gated} of them "
-              f"behind {len(clock_gates)} clock gates, every gate's SE on scan_en")
+              f"behind {clock_gates} clock gates, every gate's SE on scan_en")
 
         if options.chains:
             listed = read_chains(options.chains)
@@ -617,7 +604,7 @@ def main():
 
         if options.bench:
             write_bench(options.bench, top.module, options.clocks, traced,
-                        options.extra, options.period, clock_gates)
+                        options.extra, options.period)
     except NetlistError as error:
         print(f"scan_shift: {error}")
         return 2
