@@ -385,7 +385,8 @@ self-scan-shift: self-scan-whole self-scan-broken
 	  --top tb --seed $(CHECK_SEED) $(CHECK_GATE_SIM),^FAULT chain 1)
 
 # The clock gate of chain 1 with its SE tied low: the trace names the gate,
-# and the whole level's bench, which holds ENA low, finds chain 1 frozen.
+# and the whole level's bench, which holds the gate's enable input low,
+# finds chain 1 frozen.
 self-scan-gate:
 	@mkdir -p $(SELF_WORK)/scan
 	@sed -f tests/checks/scan_gate_closed.sed tests/checks/scan_small.v > $(SELF_WORK)/scan/scan_gate_closed.v
