@@ -155,7 +155,7 @@ foreach clock [all_clocks] {
     set late     {}
     set middle   {}
     set by_level [dict create]
-    set on_ports {}
+    set on_ports [dict create]
     foreach pin $sinks {
       lassign [arrival $pin $clock $corner] early latest
       set time [expr {($early + $latest) / 2.0}]
@@ -164,7 +164,7 @@ foreach clock [all_clocks] {
       set cell [get_full_name [$pin instance]]
       dict lappend by_level [owner $cell] $time
       if {[dict exists $port_cells $cell]} {
-        lappend on_ports $time
+        dict set on_ports [get_full_name $pin] $time
       }
     }
 
@@ -193,16 +193,25 @@ foreach clock [all_clocks] {
     }
 
     # Registers on port paths, against their mean
-    if {[llength $on_ports]} {
-      set centre [mean $on_ports]
+    if {[dict size $on_ports]} {
+      set centre [mean [dict values $on_ports]]
       set offset 0.0
-      foreach time $on_ports {
-        set offset [expr {max($offset, abs($time - $centre))}]
+      set farthest ""
+      set behind 0
+      dict for {pin time} $on_ports {
+        if {abs($time - $centre) >= $offset} {
+          set offset [expr {abs($time - $centre)}]
+          set farthest $pin
+        }
+        if {[dict exists $gated $pin]} {
+          incr behind
+        }
       }
-      puts [format "PORTS %-8s %-4s %6d registers  mean %7.1f ps  largest offset %6.1f ps" \
-              $name $corner [llength $on_ports] $centre $offset]
+      set where [expr {[dict exists $gated $farthest] ? "behind [dict get $gated $farthest]" : "ungated"}]
+      puts [format "PORTS %-8s %-4s %6d registers, %d gated  mean %7.1f ps  largest offset %6.1f ps at %s, %s" \
+              $name $corner [dict size $on_ports] $behind $centre $offset $farthest $where]
       if {$offset > $::env(CLOCK_PORTS)} {
-        violation "$name $corner port register offset [format %.1f $offset] ps, over $::env(CLOCK_PORTS) ps"
+        violation "$name $corner port register offset [format %.1f $offset] ps at $farthest, over $::env(CLOCK_PORTS) ps"
       }
     }
   }
