@@ -166,7 +166,8 @@ ci-floorplan:
 # The project's own checks, each on its bad cases
 ci-selftests:
 	$(MAKE) --no-print-directory selftest-trace selftest-checks selftest-assertions \
-	  check-tracker-shell selftest-tracker-shell check-view-corners-handoff selftest-view-corners
+	  check-tracker-shell selftest-tracker-shell check-view-corners-handoff selftest-view-corners \
+	  selftest-power-groups
 
 # ----------------------------------------------------------------------------
 # Checks beyond sign-off
@@ -176,6 +177,28 @@ ci-selftests:
 .PHONY: checks
 checks: check-flat-timing check-clock-tree check-slvt check-reset-x check-scan \
   check-view-corners
+
+# ----------------------------------------------------------------------------
+# Power by group
+# ----------------------------------------------------------------------------
+# Each level's sign-off power run split into memories, registers, clock
+# network and combinational cells, the partitions counted by copy.
+POWER_RUNS ?= build/signoff
+
+.PHONY: power-groups selftest-power-groups
+
+help::
+	@echo "power-groups              power of every level by group, from the sign-off runs"
+	@echo "selftest-power-groups     the grouping fails on its bad cases"
+
+power-groups:
+	python3 scripts/power_groups.py $(POWER_RUNS)/edinal_srs build/edinal_srs/layout/final.def \
+	  --config signoff/edinal_srs.toml \
+	  --part srs_slice=$(POWER_RUNS)/srs_slice,build/srs_slice/layout/final.def,signoff/srs_slice.toml \
+	  --part srs_tracker=$(POWER_RUNS)/srs_tracker,build/srs_tracker/layout/final.def,signoff/srs_tracker.toml
+
+selftest-power-groups:
+	python3 scripts/power_groups.py --self-test tests/cases/power_bad
 
 # ----------------------------------------------------------------------------
 # Timing views by corner

@@ -61,7 +61,13 @@ set_output_delay {*}$outside -min 0   $outputs
 # ----------------------------------------------------------------------------
 # The single-cycle list update keeps 200 ps of setup slack for the
 # displacement margin planned as a later change, so its paths are held to
-# 800 ps instead of the period.
+# 800 ps instead of the period. The layout aims at LIST_LAYOUT_BOUND when
+# it is set, so that the base keeps the 241 ps that revision B's margin
+# compare needs; sign-off reads 800 ps.
+set list_bound 800
+if {[info exists ::env(LIST_LAYOUT_BOUND)]} {
+  set list_bound $::env(LIST_LAYOUT_BOUND)
+}
 set list_state [get_cells {u_list.list_* u_list.bin_power* u_list.bin_qualifies*}]
 set list_next  [get_cells {u_list.list_* u_list.dec_*}]
-set_max_delay 800 -from $list_state -to $list_next
+set_max_delay $list_bound -from $list_state -to $list_next

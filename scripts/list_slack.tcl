@@ -16,6 +16,13 @@ if { [llength $paths] == 0 } {
 }
 set path [lindex $paths 0]
 set slack [expr { [$path slack] * 1e12 }]
+
+# The layout may hold the loop to a bound of its own, below the 800 ps that
+# sign-off reads.
+set reserve $::env(LIST_RESERVE)
+if { [info exists ::env(LIST_LAYOUT_BOUND)] } {
+  set reserve [expr { 1000 - $::env(LIST_LAYOUT_BOUND) }]
+}
 puts [format "LIST slack %.1f ps to the bound, %.1f ps to the period, at SS, from %s to %s" \
-        $slack [expr { $slack + $::env(LIST_RESERVE) }] \
+        $slack [expr { $slack + $reserve }] \
         [get_full_name [$path startpoint]] [get_full_name [$path pin]]]

@@ -83,6 +83,9 @@ proc delay_pin { pins location name measure } {
 }
 
 proc median { values } {
+  if { [llength $values] == 0 } {
+    return ""
+  }
   set values [lsort -real $values]
   return [lindex $values [expr { [llength $values] / 2 }]]
 }
@@ -173,5 +176,34 @@ foreach item $branches {
   utl::report [format "%-14s slow %6.1f ps, fast %6.1f ps, %d delay buffers" \
                  $name $arrival $fast $added]
 }
+
+# ----------------------------------------------------------------------------
+# Delay in front of early clock gates
+# ----------------------------------------------------------------------------
+# A gate of few registers has no tree of its own, so its registers come a
+# buffer or more ahead of the others of its branch (out_buffer's count by
+# 38 ps). Such a gate's clock pin gets delay buffers as a branch does.
+set early 0
+foreach inst [$block getInsts] {
+  if { ![string match "ICG*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set clock clk
+  if { [clock_arrival [get_pins [$inst getName]/CLK] clk slow] eq "" } {
+    set clock axil_clk
+  }
+  set arrival [branch_arrival $net $clock slow]
+  if { $arrival eq "" || $::target - $arrival <= 2 * $::tolerance } {
+    continue
+  }
+  set location [list [expr { [lindex [$inst getLocation] 0] / double($dbu) }] \
+                     [expr { [lindex [$inst getLocation] 1] / double($dbu) }]]
+  incr early
+  lassign [delay_pin [list [get_pins [$inst getName]/CLK]] $location gate_$early \
+             [list branch_arrival $net $clock slow]] after added
+  utl::report [format "%-14s slow %6.1f to %6.1f ps, %d delay buffers" [$inst getName] $arrival $after $added]
+}
+utl::report "Early clock gates given delay: $early"
 
 source $::env(FLOW_SCRIPTS)/cts_post.tcl
