@@ -29,9 +29,11 @@ export PARTITION_WIDTH         = 180
 # With clock gates, cells grow about 12% from the scan netlist (3,500 um2)
 # to routing, against 10.3% before (run 07): the gates' leaf trees and the
 # hold buffers between them. Run 19 routed 52.9% at a growth of 1.10.
+# At 1.12 it places at 48.2% and routes at 51.5%: the trees and the hold
+# buffers come after placement.
 export PARTITION_UTILIZATION   = 52
 export PARTITION_GROWTH        = 1.12
-export PARTITION_PLACED_UTILIZATION = 50
+export PARTITION_PLACED_UTILIZATION = 48
 export CORE_MARGIN             = 1.08
 
 export PRE_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/size_partition.tcl
