@@ -12,7 +12,9 @@ if { [llength $kept] > 0 } {
 utl::report "Recovery at placement leaves [llength $kept] list update cells as they are"
 
 estimate_parasitics -placement
-repair_timing -recover_power $::env(RECOVER_PLACE_SHARE) -skip_vt_swap
+# Logic keeps its form, so that equivalence and revision B's cone patch
+# pair the layout with synthesis gate for gate.
+repair_timing -recover_power $::env(RECOVER_PLACE_SHARE) -skip_vt_swap -skip_remap
 
 if { [llength $kept] > 0 } {
   unset_dont_touch $kept

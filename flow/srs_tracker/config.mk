@@ -61,13 +61,14 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS             = clk:0,1
 export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl
 
-# Buffers that the layout no longer needs go, and cells shrink, on half
-# of the paths with slack; the list update is left out.
+# Buffers that the layout no longer needs go, and cells shrink, wherever
+# paths have slack; the list update is left out. At a share of 50 the
+# repair on the slice was taken back whole, since it saved no area.
 export POST_RESIZE_TCL         = $(FLOW_SCRIPTS)/recover_place.tcl
 # The list update is repaired to 750 ps, 50 ps inside the sign-off bound:
 # at 800 the gated base kept 238.7 ps against the period, 241 needed.
 export LIST_LAYOUT_BOUND       = 750
-export RECOVER_PLACE_SHARE     = 50
+export RECOVER_PLACE_SHARE     = 100
 
 # ----------------------------------------------------------------------------
 # Clock tree
