@@ -167,7 +167,7 @@ ci-floorplan:
 ci-selftests:
 	$(MAKE) --no-print-directory selftest-trace selftest-checks selftest-assertions \
 	  check-tracker-shell selftest-tracker-shell check-view-corners-handoff selftest-view-corners \
-	  selftest-power-groups
+	  selftest-power-groups selftest-gate-report
 
 # ----------------------------------------------------------------------------
 # Checks beyond sign-off
@@ -177,6 +177,28 @@ ci-selftests:
 .PHONY: checks
 checks: check-flat-timing check-clock-tree check-slvt check-reset-x check-scan \
   check-view-corners
+
+# ----------------------------------------------------------------------------
+# Clock gates by level
+# ----------------------------------------------------------------------------
+.PHONY: gate-report selftest-gate-report
+
+help::
+	@echo "gate-report               clock gates by level: fan-out, insertion they add"
+
+# The bad case puts u_b's registers behind a gate that no clock reaches.
+selftest-gate-report:
+	@mkdir -p $(SELF_WORK)
+	@$(call self_damage,clock_gate_unclocked.sed,$(SELF_WORK)/flat_small.v)
+	@$(call self_expect_fail,$@,$(call check_flat,scripts/gate_report.tcl,func,\
+	  $(SELF_FLAT)/flat_part.v $(SELF_WORK)/flat_small.v,flat_small,$(SELF_FLAT)/flat_small.sdc,\
+	  u_a u_b,none,propagated),^VIOLATION clock_b is reached by no clock)
+
+gate-report: $(CHECK_NETLISTS)
+	@mkdir -p $(CHECK_WORK)
+	@$(call check_modes,scripts/gate_report.tcl,func,$(CHECK_WORK)/gate_report,\
+	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.%.sdc,$(CHECK_PARTS),\
+	  $(CHECK_SPEFS),propagated)
 
 # ----------------------------------------------------------------------------
 # Power by group

@@ -76,7 +76,9 @@ export RECOVER_PLACE_SHARE     = 100
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_post.tcl
-export SETUP_SLACK_MARGIN      = 0
+# Repair keeps 10 ps of setup in hand: a slice input path missed by 0.6 ps
+# at sign-off after the flow had closed it.
+export SETUP_SLACK_MARGIN      = 10
 export HOLD_SLACK_MARGIN       = 10
 export REPAIR_HOOK             = $(PROJECT_DIR)/tools/hooks/hold_missed_only.tcl
 
