@@ -105,8 +105,11 @@ set_timing_derate -late -cell_delay -net_delay 1.10
 # Enables of four bits or more become clock gates. Synthesis ties their test
 # enable low, and the layout moves it to scan_en before the tree is built.
 # The strongest-bin list and its decision registers load with nearly every
-# bin, and a gate would end the single-cycle loop at its enable pin.
-set gate_exceptions {u_list.* slice_insert* slice_slot* slice_parity*}
+# bin, and a gate would end the single-cycle loop at its enable pin. The
+# slice's bin register loads in 60% of the workload's cycles, and its gate
+# would delay the clock of the registers that take the top's bin ports,
+# whose hold then failed at FF by 9.8 ps.
+set gate_exceptions {u_list.* slice_insert* slice_slot* slice_parity* u_ingest.bin_q*}
 if {[info exists ::env(SYNTH_GATE_EXCEPTIONS)]} {
   lappend gate_exceptions {*}$::env(SYNTH_GATE_EXCEPTIONS)
 }
