@@ -21,8 +21,8 @@ reach. No design file changed, and no layout or sign-off run was made.
 2. Inputs and Method
 ====================
 
-Every figure comes from the clean rebuild of release 1.0 in
-/var/cache/edinal-srs/clean7_build (run 17), whose final DEFs are the
+Every figure comes from the clean rebuild of release 1.0 of run 17, whose
+final DEFs are the
 release's (MD5 prefixes: top 3c2ff747, slice 10bc7059, tracker bf4fc2b3),
 and whose sign-off run of each level hashed the same DEF. Its power runs
 are those of the release: the run ``+test=workload`` (6,176 cycles of clk at
@@ -46,13 +46,13 @@ report.json, and a note of the slice's, read as follows.
                 are estimates
 
 Three scripts and a monitor were written for this run (commit c4dbe23), and
-the following was run, all in /var/cache/edinal-srs/power18 on cores 8 to
-11 with at most 4 threads.
+the following was run, in a build folder of its own on cores 8 to 11
+with at most 4 threads.
 
 * ``scripts/power_groups.py`` on each level's sign-off run and final DEF
   (and again on the routed Verilog netlists, with the same result), the top
   with both partitions: section 3.
-* The 1.0 RTL in a worktree of 667b58a (``power18/wt``), built by the
+* The 1.0 RTL in a worktree of 667b58a, built by the
   simulator from ``tb/files.f`` with ``scripts/access_monitor.sv`` and a
   hold monitor written by ``scripts/hold_share.py monitor`` from the trial
   netlists, with ``--x-initial unique --x-assign unique`` as sign-off
@@ -208,7 +208,7 @@ tracker), so the RTL and the netlists agree on the memories' enables.
 5. Held Registers
 =================
 
-The trial synthesis with clock gating (/var/cache/edinal-srs/b11/try,
+The trial synthesis with clock gating (tools/synth.tcl with gating on,
 working RTL with the SRAMs' gates, register names as in 1.0) has 286 gates
 over 3,130 of the slice's 5,761 flip-flops and 72 over 820 of the
 tracker's 1,958, besides one gate per SRAM. Its script excepts u_list.*,
