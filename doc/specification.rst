@@ -469,8 +469,8 @@ Register gates are inferred at synthesis. Every load enable that drives at
 least 4 register bits gets a gate, and registers with a narrower enable, or
 loaded in every cycle, stay on the ungated clock.
 
-A few registers of the tracker stay on the ungated clock although their
-enables are wide enough. They are listed in the following table.
+A few registers stay on the ungated clock although their enables are wide
+enough. They are listed in the following table.
 
 ======================================  ====================================
 Registers                               Reason
@@ -485,6 +485,10 @@ slice_insert, slice_slot, slice_parity  Decision outputs of the list
                                         bin, as u_list.
 u_regs.margin (MARGIN, revision B)      The frozen base has no gate to
                                         give it (section 12.5).
+u_ingest.bin_q (slice bin register)     Loaded in most cycles of a window.
+                                        A gate would delay the clock of the
+                                        registers that take the top's bin
+                                        ports, and their hold at FF.
 ======================================  ====================================
 
 The test enable of every gate, inferred or placed in the RTL, is scan_en.
