@@ -72,6 +72,13 @@ set outside [at_mean_arrival clk]
 # bin streams
 set_input_delay  {*}$outside -max 400 $bin_inputs
 set_input_delay  {*}$outside -min 0   $bin_inputs
+
+# The layout holds the bin inputs LAYOUT_BIN_HOLD ps earlier than their
+# minimum when it is set: its own timing read their hold into the slices
+# about 13 ps better than sign-off does at FF. Sign-off reads 0.
+if {[info exists ::env(LAYOUT_BIN_HOLD)]} {
+  set_input_delay {*}$outside -min -$::env(LAYOUT_BIN_HOLD) $bin_inputs
+}
 set_output_delay {*}$outside -max 400 $bin_outputs
 set_output_delay {*}$outside -min 0   $bin_outputs
 

@@ -95,6 +95,11 @@ export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/clock_trunk_top.tcl
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_top.tcl
 export SETUP_SLACK_MARGIN      = 0
 export HOLD_SLACK_MARGIN       = 10
+# Bin inputs held 6 ps beyond their minimum delay in the layout alone:
+# sign-off read slice 0's bin inputs 3 ps short of hold at FF where the
+# layout's repair had left 10 ps. At 20 ps the tree stage took 1,752 hold
+# buffers, over the 1,000 allowed.
+export LAYOUT_BIN_HOLD         = 6
 export REPAIR_HOOK             = $(PROJECT_DIR)/tools/hooks/hold_missed_only.tcl
 
 # ----------------------------------------------------------------------------

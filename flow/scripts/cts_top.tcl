@@ -68,6 +68,9 @@ foreach lib_file $::env(ADDITIONAL_LIBS) {
 
 # Delay buffers in front of pins, beside a place, until the arrival that the
 # script gives comes within the tolerance of the target
+# A buffer that leaves the arrival farther past the target than it was
+# short of it is taken out again: on the long branches to slices 1 and 2
+# one buffer added 33 ps and left them 21 ps late.
 proc delay_pin { pins location name measure } {
   set added 0
   while { 1 } {
@@ -75,9 +78,15 @@ proc delay_pin { pins location name measure } {
     if { $::target - $arrival <= $::tolerance || $added >= $::max_buffers } {
       return [list $arrival $added]
     }
-    insert_buffer -buffer_cell $::delay_cell -load_pins $pins -location $location \
-      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins $pins -location $location \
+                  -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
     estimate_parasitics -placement
+    set after [uplevel #0 $measure]
+    if { $after - $::target > $::target - $arrival } {
+      remove_buffers [list [get_name $buffer]]
+      estimate_parasitics -placement
+      return [list $arrival $added]
+    }
     incr added
   }
 }
