@@ -140,6 +140,35 @@ whose first M5 strap lay at the row's very end, too narrow for a via, so
 its rails ran 5 um to the next strap. The partitions' M5 straps now stand
 every 2.7 um, and repair keeps 10 ps of setup in hand.
 
+4.7 Bin inputs at the top
+-------------------------
+
+With the slices' bin register gated, sign-off read slice 3's bin inputs
+9.8 ps short of hold at FF on 92 endpoints, where the top's repair had left
+10 ps by its own timing:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.009799 ns (at least 0), s_bin3_tdata[114] to u_slice3/bin_tdata[114];
+        92 of 11506 endpoints miss
+
+The register loads in 60% of the workload's cycles, and its gate put a
+gate and a leaf tree into the slice's hold requirement at those pins
+(87.4 ps in its fast view). It now stays ungated (commit 4db8f8f), and the
+miss fell to 3.1 ps on 67 endpoints of slice 0. The top's layout then holds
+the bin inputs 6 ps beyond their minimum delay (LAYOUT_BIN_HOLD); at 20 ps
+its tree stage took 1,752 hold buffers, and that setting was dropped.
+
+4.8 Slices 1 and 2 late at the top
+----------------------------------
+
+On that layout the clock-window script read a slice 1 port register
+42.7 ps from the mean of the port registers: the branches to slices 1 and
+2 took one delay buffer of 33 ps for a shortfall of 12 ps, and came 21 ps
+late. cts_top.tcl now takes out a delay buffer that leaves a branch
+farther past the target than it was short of it. The slices' branches then
+lay within 484.0 to 493.6 ps at SS.
+
 5. Not Checked Here
 ===================
 

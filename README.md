@@ -6,101 +6,81 @@ channel estimate of one 100 MHz, 32-port carrier into a list of at most
 eight taps shared by all ports, tracks that list between sounding
 occasions, and rebuilds the channel per subband for the precoder search.
 It is built in ASAP7 for a 1.0 GHz core clock as a top level with four
-antenna-slice partitions and one tracker partition, 151,711 routed cells
-(run 15, equal in run 16) and 17 SRAM macros, on a die of 190 x 366 um
-(run 10).
+antenna-slice partitions and one tracker partition and 17 SRAM macros, on
+a die of 190 x 355 um (release 1.1, run 20).
 
-<img src="runs/images/edinal_srs_final.png" width="220" alt="Routed top level: four slices, the tracker, the ingest and top-logic fences, M7 routes">
+<img src="runs/images/edinal_srs_final.png" width="220" alt="Routed top level of release 1.1: four slices, the tracker, the ingest and top-logic fences, M7 routes">
 
-The design is **signed off**: every level of both revisions gives SIGNOFF
-PASS from the installed sign-off command at its release bars (`signoff run
---release`), in one `make release` on a clean checkout of commit 667b58a
-(run 16), repeated with the same verdicts and layouts on a clean checkout
-of commit 505c52f (run 17). **Release 1.0 is commit 667b58a.** The pending
-list is empty.
+The picture is the routed top of release 1.1 (run 20). Two releases exist.
+
+| Release | Commit | State | Rebuild |
+|---|---|---|---|
+| 1.0 | 667b58a | signed off: SIGNOFF PASS at the release bars on every level of both revisions (run 16, repeated in run 17) | `git checkout 667b58a`, then `make release` with an empty build folder |
+| 1.1 | @@REL11@@ | clock gating of registers and memories; @@STATE11@@ | `git checkout @@REL11@@`, then `make release` with an empty build folder |
+
+@@STATUS_SHORT@@
 
 ## Targets and results
 
-The figures come from `make release` run end to end on a clean checkout
-of commit 667b58a (run 16), which rebuilt every layout of both revisions
-equal byte for byte to those of run 15, with the RTL unchanged since the
-freeze at 661dddf; figures that run 16 did not measure name their own run
-in the last column (records in runs/). Timing is the sign-off command's, at
-SS, 0.63 V, 100 C (hold also at FF), with 5% OCV and 30 ps of setup
-uncertainty, on extracted parasitics. Revision B follows in its own table.
+Release 1.0's figures come from `make release` on a clean checkout of
+commit 667b58a (run 16) unless a run is named; release 1.1's from the
+layouts of run 20, rebuilt from a clean checkout, and the sign-off runs
+on them. Timing is the sign-off command's, at SS, 0.63 V, 100 C (hold also
+at FF), with 5% OCV and 30 ps of setup uncertainty, on extracted parasitics.
+Power is the sign-off command's at TT on the testbench's workload, and
+rests on the SRAMs' typical-only views, so it is an estimate.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 | Release 1.1 (run 20) |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS | slice +2.7 ps, tracker +11.9 ps, top +98.6 ps | 16 |
-| Hold at SS and FF | met | slice +8.9 ps, tracker +6.9 ps, top +3.3 ps | 16 |
-| List-update slack | at least 200 ps at SS | 272.9 ps in the tracker | 16 |
-| Ingest rate | 1 bin per cycle | 1.000 cycles per bin | bench workload |
-| Subband rate | 16 cycles per vector | 16.000 cycles | bench workload |
-| Placed cells | about 122,000 | 151,711 routed without taps and fill (117,582 synthesized) | 15, 01 |
-| Partition utilization | 52% routed | slice 51.8%, tracker 51.8% | 17 |
-| Die area | 11,900 / 5,850 / 73,000 um2 | 11,420 / 5,613 / 69,572 um2 | 10 |
-| Channels, outline | at most 12 um, about 2:1 | 10.8 um, 1.93 | 09 |
-| SLVT share | at most 32% per level | top 4.3%, slice 5.4%, tracker 7.1%, block 5.3% | 15 |
-| Clock insertion | at most 590 ps, one 100 ps window | latest sink 481.7 ps, window 47.1 ps, partitions within 25.0 ps (own script, SS) | 15 |
-| Clock skew at ports | 30 ps own, 50 ps sign-off | port registers within 18.5 ps of their mean (own script, 15); sign-off port skew 9.0 ps | 16 |
-| Hold buffers in the top | at most 1,000 | 389 (7,013 with the stock tree) | 09, 15 |
-| Static IR drop | 1% partition, 2% top, 3% in all | slice 0.74%, tracker 0.25%; top 1.90% VDD, 1.38% VSS; sum 2.64% VDD, 2.12% VSS | 16, 15 |
-| Port budgets | 400/450/500/900 ps | met in sign-off at the top | 16 |
-| DRC, LVS | no error beyond a stock block | pass at every level | 16 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 / 16, tracker 27 / 17, top 28 / 20 | 16 |
-| Power | | 139.2 mW at the top with its partitions (workload, TT) | 16 |
+| Power of the block | at most 104 mW (release 1.1) | 139.2 mW (16) | @@POWER@@ |
+| Core clock, setup | 1.0 GHz at SS | slice +2.7 ps, tracker +11.9 ps, top +98.6 ps (16) | slice +23.0 ps, tracker +28.1 ps, top @@TOPSETUP@@ |
+| Hold at SS and FF | met | slice +8.9 ps, tracker +6.9 ps, top +3.3 ps (16) | slice +3.0 ps, tracker +9.8 ps, top @@TOPHOLD@@ |
+| List-update slack | at least 200 ps at SS; 241 ps in the base | 272.9 ps (16) | 306.3 ps in the tracker, 313.0 ps in flat timing |
+| Ingest rate | 1 bin per cycle | 1.000 cycles per bin | 1.000 cycles per bin |
+| Subband rate | 16 cycles per vector | 16.000 cycles | 16.000 cycles |
+| Synthesized cells | about 122,000 | 117,582 (01) | 99,996 (19,703 per slice, 11,046 tracker, 10,138 top) |
+| Partition utilization | 52% routed, within 1 point | slice 51.8%, tracker 51.8% (17) | slice 51.6%, tracker 52.2% |
+| Die area | 11,900 / 5,850 / 73,000 um2 | 11,420 / 5,613 / 69,572 um2 (10) | 10,934 / 5,483 / 67,520 um2 |
+| Channels, outline | at most 12 um, about 2:1 | 10.8 um, 1.93 (09) | 10.8 um, 1.87 |
+| SLVT share | at most 32% per level | top 4.3%, slice 5.4%, tracker 7.1%, block 5.3% (15) | top 0.1%, slice 5.9%, tracker 7.0%, block 5.1% |
+| Clock insertion | at most 590 ps, one 100 ps window | latest sink 481.7 ps, window 47.1 ps (own script, 15) | @@CLOCK@@ |
+| Partition sinks | within 40 ps | 25.0 ps (15) | @@LEVELSPREAD@@ |
+| Port registers | within 30 ps of their mean (own script) | 18.5 ps (15) | @@PORTS@@ |
+| Hold buffers in the top | at most 1,000 | 389 (15) | @@HOLDBUF@@ |
+| Static IR drop | 1% partition, 2% top, 3% in all | slice 0.74%, tracker 0.25%; top 1.90% VDD (16, 15) | slice 0.28%, tracker @@TRKIR@@; top @@TOPIR@@ |
+| DRC, LVS | no error beyond a stock block | pass at every level (16) | slice, tracker pass; top @@TOPDRC@@ |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 / 16, tracker 27 / 17, top 28 / 20 (16) | slice 29 / 16, tracker @@TRKMUT@@, top @@TOPMUT@@ |
+| Port traces | equal to release 1.0 in every bench run | | equal in all 13 runs against 667b58a |
+
+The block's power by group is given in the following table, in mW, for
+one slice, the tracker and the top's own cells (release 1.0 from run 18,
+release 1.1 from run 20).
+
+| Level | Release | Total | SRAMs | Registers | Clock network | Combinational | Leakage |
+|---|---|---|---|---|---|---|---|
+| srs_slice | 1.0 | 30.28 | 16.15 | 8.03 | 2.98 | 3.11 | 0.53 |
+| srs_slice | 1.1 | 18.95 | 8.30 | 5.15 | 2.83 | 2.66 | 0.53 |
+| srs_tracker | 1.0 | 8.41 | 4.83 | 2.32 | 1.03 | 0.24 | 0.14 |
+| srs_tracker | 1.1 | 4.96 | @@TRKGROUPS@@ |
+| edinal_srs, own | 1.0 | 9.66 | 0 | 5.52 | 2.70 | 1.45 | 0.02 |
+| edinal_srs, own | 1.1 | @@TOPGROUPS@@ |
 
 Revision B, the displacement margin in TRK_CTRL[5:4], is an ECO of the
-routed base tracker (run 13); the top keeps the base's layout, with its GDS
-merged with the revision B tracker. Its figures are given in the following
-table.
+routed base tracker; the top keeps the base's layout, with its GDS merged
+with the revision B tracker. Its figures are given in the following table.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 | Release 1.1 (run 20) |
 |---|---|---|---|
-| Instances added or moved | at most 300, all in the tracker | 224 added, 0 moved, 2 removed | 13 |
-| Frozen layout | clock tree, pins, outline unchanged | unchanged (sign-off frozen check) | 13 |
-| Equivalence | layout against the revised RTL | 1,960 registers, 271 outputs proved | 13 |
-| Setup, hold | met at SS and FF | tracker +40.1 / +6.7 ps, top +98.6 / +3.3 ps | 16 |
-| List-update slack | at least 200 ps at SS | 232.3 ps against the period; 241.8 ps in flat timing (16) | 13 |
-| Clock window | one 100 ps window, 590 ps | 47.1 ps, latest sink 481.7 ps, tracker's sinks within 25.4 ps (own script, SS) | 16 |
-| SLVT share | at most 32% | tracker 9.5% (13), block 5.5% | 16 |
-| Static IR drop | 2% top | 1.90% VDD, 1.38% VSS, as the base | 16 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20, by the tracker's own bench alone | 16 |
-| Top DRC, LVS | no error beyond a stock block | pass | 16 |
+| Instances added or moved | at most 300, all in the tracker | 224 added, 0 moved, 2 removed (13) | 147 added, 0 moved, 2 removed |
+| Clock gates | none added | | 73 gates pair one to one with the base's; MARGIN on no gate |
+| Setup, hold | met at SS and FF | tracker +40.1 / +6.7 ps (16) | tracker @@REVBSLACK@@ |
+| List-update slack | at least 200 ps at SS | 232.3 ps (13) | 241.1 ps |
+| Power | | 139.2 mW with the base's slices (16) | tracker 4.99 mW |
+| Sign-off | SIGNOFF PASS at the release bars | pass, tracker and top (16) | @@REVBSTATE@@ |
 
 ## Status
 
-`make release` ran end to end on a clean checkout of commit 667b58a (run
-16). It rebuilt every layout of both revisions, each final DEF equal to
-run 15's, and the sign-off command gave SIGNOFF PASS at the release bars
-on every level: srs_slice (29 checks passed), srs_tracker (29),
-edinal_srs (31, levels and record included), srs_tracker_rev_b (30) and
-edinal_srs_rev_b. The project's own checks, the floorplan check and the
-list-update slack, which the target ends with, passed. CI (`.ci/run` with
-HOME unset) passed on a clean checkout of the same commit. Run 17 repeated
-`make release` on a clean checkout of commit 505c52f, which changes only
-documents and one self-test. It gave the same five verdicts and final DEFs
-equal byte for byte to run 16's, and the new check that every level's
-timing views keep their own corner passed on both revisions.
-
-The tracker was the last open level. Up to run 15 it was tested where it
-stands, by the top's bench, which sees only the top's ports, and five
-mutants survived that changed the tracker's pins but no port of the top.
-Since run 16 its sign-off bench is the same system bench with the tracker
-as the design under test, the rest of the top generated around it as a
-shell from the top's RTL, and the tracker's port assertions on its pins.
-That catches 27 of 30 mutants in the base and 26 of 30 in revision B, with
-26 needed (run 16). The RTL is frozen at commit 661dddf; the specification now
-states four interface rules that the RTL already kept (run 16, section
-2).
-
-Left as they are, within the bars: the tracker's three survivors (the list
-SRAM's enable held high, and two changes to the tracked power, which only
-the merge engine writes and reads back), which no bench run shows at the
-tracker's pins or the top's ports; the top's hold slack of +3.3 ps at FF
-(run 16); the sign-off command's DRC, which reads a sample of 148 of the
-top's 740 windows in each draw (runs 16 and 17, a second draw in 17); and the top's IR reading, which counts the slices' rails to
-their centre column in the top's share as well.
+@@STATUS@@
 
 ## Layout of the repository
 
