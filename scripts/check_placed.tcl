@@ -54,6 +54,23 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
+# A clock gate whose test enable is held high passes no clock edge in this
+# timer, which leaves every register behind it unclocked in the shift mode
+# (the sign-off command times them). The test enables are set low here, so
+# that the clock passes each gate while its enable is live.
+set test_enables {}
+foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *] {
+  foreach pin [get_pins -quiet -of_objects $gate] {
+    if {[string match {*/SE} [get_full_name $pin]]} {
+      lappend test_enables $pin
+    }
+  }
+}
+if {[llength $test_enables]} {
+  set_case_analysis 0 $test_enables
+}
+puts "check_placed: [llength $test_enables] clock gate test enables held low"
+
 # check_setup only warns of unconstrained endpoints, then lists them.
 set setup_log ""
 set command   [list check_setup -unconstrained_endpoints -verbose]
