@@ -16,18 +16,18 @@ side and drives the four bin streams. The precoder search lies farther away
 to the east and takes the channel stream.
 
 The physical figures are given in the following table. They come from the
-layouts of run 15 (records in runs/).
+layouts of release 1.1 (run 20; records in runs/).
 
 =========================  ==================================================
 Item                       Value
 =========================  ==================================================
-outline                    190.03 x 366.12 um, 69,572 um2
-partitions                 four srs_slice (179.98 x 63.45 um) and one
-                           srs_tracker (95.36 x 58.86 um), hard macros
-routed cells               151,711 without taps and fill
+outline                    190.03 x 355.32 um, 67,520 um2
+partitions                 four srs_slice (179.98 x 60.75 um) and one
+                           srs_tracker (93.15 x 58.86 um), hard macros
+synthesized cells          99,996, with 1,563 clock gates
 SRAM macros                16 fakeram_256x64 in the slices, 1 fakeram7_64x256
-                           in the tracker
-partition utilization      slice 51.8%, tracker 51.8% routed (run 17)
+                           in the tracker, each behind its own clock gate
+partition utilization      slice 51.6%, tracker 52.2% routed
 signal layers              M1 to M7 (partitions M1 to M6)
 supply layers              M1 to M9, pins on M9
 =========================  ==================================================
@@ -82,20 +82,29 @@ clk at the pins. The block times every path between the two clocks at 1 ns,
 with no false path. In the shift mode both clocks run at 100 MHz.
 
 The block's own tree is a placed trunk with one arrival target for every
-branch. The insertion seen at the ports is given in the following table, as
-the sign-off command's mean arrival at the port registers (run 15).
+branch, and each register group's clock gates take a branch of their own.
+The mean arrival at the port registers, read by the project's clock-window
+script on the routed levels (run 20), is given in the following table.
 
-==========  ===========  ===========  ===========
-Clock       SS           TT           FF
-==========  ===========  ===========  ===========
-clk         408.4 ps     294.2 ps     229.5 ps
-axil_clk    423.2 ps     300.2 ps     228.9 ps
-==========  ===========  ===========  ===========
+==========  ===========  ===========
+Clock       SS           FF
+==========  ===========  ===========
+clk         475.6 ps     265.5 ps
+axil_clk    489.1 ps     261.3 ps
+==========  ===========  ===========
 
-Over all 29,703 sinks at SS, the project's clock-window script reads the
-latest at 481.7 ps and one window of 47.1 ps; the port registers lie within
-18.5 ps of their mean (run 15). The Liberty views carry the insertion, so
-the chip's tree balances against the views.
+Over all 29,703 sinks at SS, the script reads the latest at 541.9 ps and
+one window of 44.6 ps; the port registers lie within 26.8 ps of their mean,
+28.1 ps at FF (run 20). The Liberty views carry the insertion, so the
+chip's tree balances against the views.
+
+The block holds 1,563 integrated clock gates (ICGx2_ASAP7_75t_R): 279 in
+each slice, 4 of them for the SRAMs, 73 in the tracker, 1 for its SRAM,
+and 374 in the top. A gate clocks a median of 11 to 12 registers and adds
+a median of 61 ps of insertion (gate and leaf tree), which the trees
+balance (``make gate-report``, run 20). Every gate's test enable is
+scan_en, so in the shift mode every gate is open. A gated register holds
+the value that an ungated one would, so no port sees the gates.
 
 4. Resets
 =========
@@ -169,21 +178,19 @@ each rail, 279 pin shapes for each. M9 carries a VDD and VSS pair every
 M6 to M9 feed each partition's M6 rails every 3 um.
 
 The power and drop figures are given in the following table, at TT on the
-workload of the testbench.
+workload of the testbench. The power rests on the SRAMs' typical-only
+views and is an estimate.
 
 =========================  ==================  ============================
-Item                       Value               Run
+Item                       Release 1.1         Release 1.0
 =========================  ==================  ============================
-block total                139.2 mW            15
-each slice                 30.3 mW             10
-tracker                    8.4 mW              10
-top's own cells            9.7 mW              15
-drop in a slice            0.74%               10, slice fed at its M6 pins
-drop in the tracker        0.25%               10
-drop at the top            1.90% VDD,          15
-                           1.38% VSS
-sum, slice and top         2.64% VDD,          15
-                           2.12% VSS
+block total                85.5 mW (run 20)    139.2 mW (run 16)
+each slice                 18.9 mW             30.3 mW
+tracker                    4.96 mW             8.41 mW
+top's own cells            4.8 mW              9.7 mW
+drop in a slice            0.28%               0.74%
+drop in the tracker        0.20%               0.25%
+drop at the top            @@TOPIR@@           1.90% VDD, 1.38% VSS
 =========================  ==================  ============================
 
 The specification allows 3% per rail inside the block, with the chip's
@@ -204,13 +211,15 @@ Chain    Registers                               Length
 =======  ======================================  ==========================
 2k       slice k, first chain                    2,880 flip-flops
 2k+1     slice k, second chain                   2,881 flip-flops
-8, 9     tracker                                 979 each (980 in rev B)
+8, 9     tracker                                 979 each (981 and 979 in
+                                                 rev B)
 10       top, clk domain                         4,684 flip-flops
 11       top, axil_clk domain                    90 flip-flops
 =======  ======================================  ==========================
 
 The project's scan check shifts a pattern through every chain of the
-routed netlists.
+routed netlists, 17,085 of whose flip-flops lie behind clock gates, and
+checks that every gate's test enable comes from scan_en (run 20).
 
 9. Revisions
 ============
@@ -225,15 +234,15 @@ TRK_CTRL[5:4]    reserved, reads 0                   MARGIN: a new bin displaces
                                                      weakest entry only above its power
                                                      plus 0, 1/8, 1/4 or 1/2 of it
 tracker layout   build/srs_tracker/layout            build/srs_tracker_rev_b/layout, an
-                                                     ECO of the base: 224 cells added,
-                                                     none moved
+                                                     ECO of the base: 147 cells added,
+                                                     none moved, no clock gate added
 top layout       build/edinal_srs/layout             the base's, its GDS merged with
                                                      the revision B tracker
 top views        handoff/base                        handoff/rev_b
 pins, outline,   identical                           identical
 clock tree
-scan chains      8, 9: 979 each                      8, 9: 980 each, output polarity
-                                                     flipped
+scan chains      8, 9: 979 each                      8: 981, 9: 979; two flops more
+                                                     on chain 8 keep its polarity
 ===============  ==================================  ===================================
 
 A revision is selected by the GDS and views that the chip takes. From the

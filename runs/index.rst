@@ -51,4 +51,11 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 17   17-release-repeat          srs_slice    route  +2.7      0         +8.9   0         0    4,194
 17   17-release-repeat          srs_tracker  route  +11.9     0         +6.9   0         0    1,931
 17   17-release-repeat          edinal_srs   route  +98.6     0         +3.3   0         0    3,966
+18   18-power-baseline          every level  power  -         -         -      -         -    -
+19   19-clock-gating            srs_slice    route  +22.2     0         +9.4   0         0    3,951
+19   19-clock-gating            srs_tracker  route  +23.6     0         +8.7   0         0    1,874
+19   19-clock-gating            edinal_srs   route  +25.7     0         -3.1   0         1    3,439
+20   20-release-1-1             srs_slice    route  +23.0     0         +3.0   0         0    3,929
+20   20-release-1-1             srs_tracker  route  +28.1     0         +9.8   0         0    1,879
+20   20-release-1-1             edinal_srs   route  +35.6     0         +8.1   0         1    3,440
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======

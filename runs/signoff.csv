@@ -1,7 +1,19 @@
 name,figure,value
 edinal_srs,bench_bin_cycles,1
 edinal_srs,bench_subband_cycles,16
-edinal_srs,synth_cells,10139
+edinal_srs,cell_area_um2,3440.05
+edinal_srs,core_area_um2,66346.8
+edinal_srs,die_area_um2,67520
+edinal_srs,excepted_endpoints,8
+edinal_srs,exceptions,8
+edinal_srs,hold_slack_ns,0.008088
+edinal_srs,max_delays_ns,3
+edinal_srs,period_ns,1
+edinal_srs,power_mw,85.5214
+edinal_srs,setup_slack_ns,0.035598
+edinal_srs,synth_cells,10138
+edinal_srs,timed_endpoints,23550
+edinal_srs,wire_length_um,317397
 edinal_srs_rev_b,bench_bin_cycles,1
 edinal_srs_rev_b,bench_subband_cycles,16
 edinal_srs_rev_b,cell_area_um2,3965.59
@@ -51,7 +63,7 @@ srs_tracker_rev_b,bench_subband_cycles,16
 srs_tracker_rev_b,cell_area_um2,1895.87
 srs_tracker_rev_b,core_area_um2,5159.13
 srs_tracker_rev_b,die_area_um2,5482.81
-srs_tracker_rev_b,eco_cells,224
+srs_tracker_rev_b,eco_cells,152
 srs_tracker_rev_b,excepted_endpoints,441
 srs_tracker_rev_b,exceptions,3
 srs_tracker_rev_b,hold_slack_ns,0.009892
