@@ -2,9 +2,9 @@
 .. 20-release-1-1.rst    release 1.1 from a clean checkout
 .. ===========================================================================
 
-=====================================
+======================================
 Run 20: Release 1.1 from a Clean Clone
-=====================================
+======================================
 
 1. Cause
 ========
@@ -39,8 +39,8 @@ Level                Verdict (--release)     Open or failed
 ===================  ======================  ==================================
 srs_slice            SIGNOFF PASS            none
 srs_tracker          SIGNOFF PASS            none
-edinal_srs           SIGNOFF FAIL (30 pass) routing: one M5 spacing marker
-srs_tracker_rev_b    whole run at the release bars under way at landing             see section 4
+edinal_srs           SIGNOFF FAIL (30 pass)  routing: one M5 spacing marker
+srs_tracker_rev_b    running at landing      see section 4
 edinal_srs_rev_b     not run whole           routing, as the base's
 ===================  ======================  ==================================
 
@@ -68,33 +68,33 @@ an open item.
 The main figures of release 1.1 against release 1.0 are given in the
 following table.
 
-==============================  ==================  ==================
-Figure                          Release 1.0         Release 1.1
-==============================  ==================  ==================
-block power, TT, workload       139.2 mW            85.5 mW
-slice power                     30.28 mW            18.95 mW
-  of which SRAMs                16.15 mW            8.30 mW
-  of which registers            8.03 mW             5.15 mW
-tracker power                   8.41 mW             4.96 mW
-setup at SS, slice / tracker    +2.7 / +11.9 ps     +23.0 / +28.1 ps
-setup at SS, top                +98.6 ps            +35.6 ps
-hold, slice / tracker / top     +8.9 / +6.9 / +3.3  +3.0 / +9.8 / +8.1
-list update, tracker            272.9 ps            306.3 ps
-list update, revision B         232.3 ps            241.1 ps
-synthesized cells, block        117,582             99,996
-clock gates                     0                   1,563
-utilization, slice / tracker    51.8% / 51.8%       51.6% / 52.2%
-die, slice / tracker / top      11,420 / 5,613 /    10,934 / 5,483 /
-                                69,572 um2          67,520 um2
-clock window, latest sink       47.1 ps, 481.7 ps   44.6 ps, 541.9 ps
-port registers, largest offset  18.5 ps             26.8 ps (SS)
-hold buffers, top               389                 1,082
-drop, slice / tracker / top     0.74 / 0.25 /       0.28 / 0.20 /
-                                1.90% VDD           1.28% VDD
-SLVT share, block               5.3%                5.1%
-mutants, slice / tracker / top  29/16, 27/17, 28/20 29/16, 27/17, 28/20
-revision B ECO cells            224                 152 (sign-off)
-==============================  ==================  ==================
+==============================  ======================  ======================
+Figure                          Release 1.0             Release 1.1
+==============================  ======================  ======================
+block power, TT, workload       139.2 mW                85.5 mW
+slice power                     30.28 mW                18.95 mW
+  of which SRAMs                16.15 mW                8.30 mW
+  of which registers            8.03 mW                 5.15 mW
+tracker power                   8.41 mW                 4.96 mW
+setup at SS, slice / tracker    +2.7 / +11.9 ps         +23.0 / +28.1 ps
+setup at SS, top                +98.6 ps                +35.6 ps
+hold, slice / tracker / top     +8.9 / +6.9 / +3.3      +3.0 / +9.8 / +8.1
+list update, tracker            272.9 ps                306.3 ps
+list update, revision B         232.3 ps                241.1 ps
+synthesized cells, block        117,582                 99,996
+clock gates                     0                       1,563
+utilization, slice / tracker    51.8% / 51.8%           51.6% / 52.2%
+die, slice / tracker / top      11,420 / 5,613 /        10,934 / 5,483 /
+                                69,572 um2              67,520 um2
+clock window, latest sink       47.1 ps, 481.7 ps       44.6 ps, 541.9 ps
+port registers, largest offset  18.5 ps                 26.8 ps (SS)
+hold buffers, top               389                     1,082
+drop, slice / tracker / top     0.74 / 0.25 /           0.28 / 0.20 /
+                                1.90% VDD               1.28% VDD
+SLVT share, block               5.3%                    5.1%
+mutants, slice / tracker / top  29/16, 27/17, 28/20     29/16, 27/17, 28/20
+revision B ECO cells            224                     152 (sign-off)
+==============================  ======================  ======================
 
 The clock gates add a median of 61 ps of insertion each, gate and leaf
 tree, and clock a median of 11 registers in the slices and 12 in the

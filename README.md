@@ -16,7 +16,7 @@ The picture is the routed top of release 1.1 (run 20). Two releases exist.
 | Release | Commit | State | Rebuild |
 |---|---|---|---|
 | 1.0 | 667b58a | signed off: SIGNOFF PASS at the release bars on every level of both revisions (run 16, repeated in run 17) | `git checkout 667b58a`, then `make release` with an empty build folder |
-| 1.1 | @@REL11@@ | clock gating of registers and memories; not signed off: the top is open on one routing marker and its hold-buffer count (signoff/pending) | `git checkout @@REL11@@`, then `make release` with an empty build folder |
+| 1.1 | 608c338 (candidate) | clock gating of registers and memories; not signed off: the top is open on one routing marker and its hold-buffer count (signoff/pending) | `git checkout 608c338 (candidate)`, then `make release` with an empty build folder |
 
 Release 1.1 meets its power target: the block draws 85.5 mW at the
 workload, against 139.2 mW in release 1.0 and 104 mW allowed. The slice
