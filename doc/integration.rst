@@ -190,7 +190,8 @@ tracker                    4.96 mW             8.41 mW
 top's own cells            4.8 mW              9.7 mW
 drop in a slice            0.28%               0.74%
 drop in the tracker        0.20%               0.25%
-drop at the top            @@TOPIR@@           1.90% VDD, 1.38% VSS
+drop at the top            1.28% VDD,          1.90% VDD, 1.38% VSS
+                           0.88% VSS
 =========================  ==================  ============================
 
 The specification allows 3% per rail inside the block, with the chip's
@@ -254,20 +255,23 @@ revision B behaves as the base at every port in every cycle.
 10. Open Items
 ==============
 
-No item is open: signoff/pending is empty, and every level of both
-revisions gives SIGNOFF PASS at the release bars (run 16, release 1.0).
-The following are within the limits but worth knowing at integration.
+Release 1.1 is not signed off at the top. The slice and the tracker give
+SIGNOFF PASS at the release bars (run 20). The items that stay open, and
+those that are within the limits but worth knowing at integration, are
+given in the following table.
 
 =========================  ==================================================
 Item                       State
 =========================  ==================================================
-tracker mutants            27 of 30 caught in the base and 26 of 30 in
-                           revision B (26 needed), by the tracker's own
-                           bench; the survivors change the list SRAM's
-                           enable and the tracked power, which no port reads
-top hold slack             +3.3 ps at FF, the smallest margin of the block
-DRC sample                 the sign-off command's deck reads 148 of the
-                           top's 740 windows of 10 um
-IR share                   the top's reading counts the slices' rails to
-                           their centre column as well as the slices' own
+top routing                one M5 spacing marker where the top's own M5
+                           strap in the channel ends under a tracker pin;
+                           open in signoff/pending
+top hold buffers           1,082 against release 1.0's 1,000; open
+revision B                 the tracker's whole run at the release bars was
+                           under way at landing, the top's was not run
+power                      an estimate: the SRAMs have typical views only,
+                           and the sign-off command adds 1.2 mW per gain
+                           bank and 2.0 mW for the list memory
+DRC sample                 the sign-off command's deck reads a sample of the
+                           top's windows
 =========================  ==================================================
