@@ -267,8 +267,8 @@ top routing                one M5 spacing marker where the top's own M5
                            strap in the channel ends under a tracker pin;
                            open in signoff/pending
 top hold buffers           1,082 against release 1.0's 1,000; open
-revision B                 the tracker's whole run at the release bars was
-                           under way at landing, the top's was not run
+revision B                 the tracker gives SIGNOFF PASS at the release
+                           bars; the top's whole run was not made
 power                      an estimate: the SRAMs have typical views only,
                            and the sign-off command adds 1.2 mW per gain
                            bank and 2.0 mW for the list memory

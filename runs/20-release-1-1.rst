@@ -40,7 +40,7 @@ Level                Verdict (--release)     Open or failed
 srs_slice            SIGNOFF PASS            none
 srs_tracker          SIGNOFF PASS            none
 edinal_srs           SIGNOFF FAIL (30 pass)  routing: one M5 spacing marker
-srs_tracker_rev_b    running at landing      see section 4
+srs_tracker_rev_b    SIGNOFF PASS            none
 edinal_srs_rev_b     not run whole           routing, as the base's
 ===================  ======================  ==================================
 

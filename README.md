@@ -20,10 +20,10 @@ The picture is the routed top of release 1.1 (run 20). Two releases exist.
 
 Release 1.1 meets its power target: the block draws 85.5 mW at the
 workload, against 139.2 mW in release 1.0 and 104 mW allowed. The slice
-and the tracker give SIGNOFF PASS at the release bars. The top is not
-signed off, for the two items in signoff/pending, and revision B's
-tracker and top were not signed off whole at the release bars in run 20
-(section Status).
+and the tracker give SIGNOFF PASS at the release bars. Revision B's tracker
+gives SIGNOFF PASS at the release bars too. The top is not signed off,
+for the two items in signoff/pending, and revision B's top was not run
+whole in run 20 (section Status).
 
 ## Targets and results
 
@@ -81,7 +81,7 @@ with the revision B tracker. Its figures are given in the following table.
 | Setup, hold | met at SS and FF | tracker +40.1 / +6.7 ps (16) | tracker +47.3 / +9.9 ps |
 | List-update slack | at least 200 ps at SS | 232.3 ps (13) | 241.1 ps |
 | Power | | 139.2 mW with the base's slices (16) | tracker 4.99 mW |
-| Sign-off | SIGNOFF PASS at the release bars | pass, tracker and top (16) | tracker: whole run at the release bars under way at landing; top: not run whole in run 20 |
+| Sign-off | SIGNOFF PASS at the release bars | pass, tracker and top (16) | tracker: SIGNOFF PASS, 30 checks; top: not run whole in run 20 |
 
 ## Status
 
@@ -106,7 +106,7 @@ in the following table.
 | srs_slice | SIGNOFF PASS, 29 checks | |
 | srs_tracker | SIGNOFF PASS, 29 checks | |
 | edinal_srs | SIGNOFF FAIL, 30 checks passed, DRC and LVS included | routing: one M5 spacing marker |
-| srs_tracker_rev_b | whole run at the release bars under way at landing | |
+| srs_tracker_rev_b | SIGNOFF PASS, 30 checks | |
 | edinal_srs_rev_b | not run whole in run 20 | routing, as the base's |
 
 Open, in signoff/pending: one M5 spacing marker at the top, where the top's
