@@ -44,6 +44,26 @@ srs_tracker_rev_b    SIGNOFF PASS            none
 edinal_srs_rev_b     not run whole           routing, as the base's
 ===================  ======================  ==================================
 
+Excerpts of the partitions' runs:
+
+.. code-block:: text
+
+   signoff run signoff/srs_slice.toml --release
+   PASS  mutants      2 of 2 items passed, 638 s
+   PASS  power        3 of 3 items passed, 664 s
+   PASS  ir           2 of 2 items passed, 702 s
+   figures: ... power_mw=18.946 period_ns=1 setup_slack_ns=0.022961 hold_slack_ns=0.003026
+   SIGNOFF PASS srs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/srs_tracker.toml --release
+   SIGNOFF PASS srs_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/srs_tracker_rev_b.toml --out build/eco_so/tracker_rev_b --release
+   figures: ... power_mw=4.9891 period_ns=1 setup_slack_ns=0.04...
+   SIGNOFF PASS srs_tracker_rev_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The pictures in runs/images are of these layouts: every level placed and
+routed, the top's redrawn after its last layout, and the revision B
+tracker's.
+
 Excerpts of the top's run:
 
 .. code-block:: text
@@ -120,4 +140,6 @@ final top gave no violation.
   written; the figure was recorded by a run of the frozen and goals
   checks.
 * CI (``.ci/run`` with HOME unset) passed on a clean clone of commit
-  7ad71c7.
+  7ad71c7 in 2,022 s of steps, over the 20 minutes that CI aims at; the
+  function checks (927 s) and the early checks (618 s) take most of it,
+  and it ran beside the top's sign-off run.

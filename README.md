@@ -109,7 +109,10 @@ in the following table.
 | srs_tracker_rev_b | SIGNOFF PASS, 30 checks | |
 | edinal_srs_rev_b | not run whole in run 20 | routing, as the base's |
 
-Open, in signoff/pending: one M5 spacing marker at the top, where the top's
+CI (`.ci/run` with HOME unset) passed on a clean clone of commit 7ad71c7
+in 2,022 s of steps, over its 20-minute aim (run 20).
+
+Open, in signoff/pending: revision B's top, not run whole (run 20); one M5 spacing marker at the top, where the top's
 own M5 strap in the channel ends under a tracker pin that the gated
 tracker's narrower outline moved there, and 1,082 hold buffers in the top
 against release 1.0's 1,000. The first needs the top's M5 straps trimmed
