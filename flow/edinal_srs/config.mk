@@ -56,6 +56,9 @@ export MACRO_ROWS_HALO_Y       = 1
 
 export PDN_TCL                 = $(FLOW_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL            = $(FLOW_SCRIPTS)/supply_pins_top.tcl
+# M5 straps stop this far short of a partition's M5 pin (pdn_top.tcl)
+export PDN_PIN_KEEPOUT         = 1.0
+export PDN_PIN_KEEPOUT_SIDE    = 0.1
 # Bumps 38 um apart for each rail, so that ten columns of alternating
 # rails fit the die's 190 um, each with a pad of half the pitch
 export SUPPLY_BUMP_PITCH       = 38
@@ -101,6 +104,11 @@ export HOLD_SLACK_MARGIN       = 10
 # buffers, over the 1,000 allowed.
 export LAYOUT_BIN_HOLD         = 6
 export REPAIR_HOOK             = $(PROJECT_DIR)/tools/hooks/hold_missed_only.tcl
+# Hold repair may take the kit's delay cells, which the platform bars
+# with its other *xp* cells; a delay cell of about 34 ps at FF does the
+# work of two or three BUFx2 (run 21).
+export HOLD_REPAIR_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                                 HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routing and finish

@@ -55,6 +55,50 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 
 # ----------------------------------------------------------------------------
+# Keep-outs at the partitions' M5 pins
+# ----------------------------------------------------------------------------
+# The partitions' signal pins on their top and bottom edges are M5, the
+# layer of the channel straps. A strap that ends at a partition's edge
+# within reach of such a pin leaves the top's wire into it no room: the
+# tracker's pp_in0[15] lay 0.05 um beside a VDD strap that ended 0.2 um
+# short of the edge, and the router could not keep the M5 spacing there.
+# An M5 obstruction of PDN_PIN_KEEPOUT um outside each such pin, and
+# PDN_PIN_KEEPOUT_SIDE um to either side of it, stops the straps short of
+# it; supply_pins_top.tcl removes the obstructions once the grid stands.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set m5     [[ord::get_db_tech] findLayer M5]
+set depth  [expr { round($::env(PDN_PIN_KEEPOUT) * $dbu) }]
+set side   [expr { round($::env(PDN_PIN_KEEPOUT_SIDE) * $dbu) }]
+set ::pdn_pin_keepouts {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set edge [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    # Pins on the horizontal edges are M5, those on the vertical edges M4.
+    set pin [$iterm getBBox]
+    if { [$pin yMin] == [$edge yMin] } {
+      set y0 [expr { [$edge yMin] - $depth }]
+      set y1 [$edge yMin]
+    } elseif { [$pin yMax] == [$edge yMax] } {
+      set y0 [$edge yMax]
+      set y1 [expr { [$edge yMax] + $depth }]
+    } else {
+      continue
+    }
+    lappend ::pdn_pin_keepouts [odb::dbObstruction_create $block $m5 \
+      [expr { [$pin xMin] - $side }] $y0 [expr { [$pin xMax] + $side }] $y1]
+  }
+}
+utl::report [format "M5 keep-outs at %d partition pins, %.2f um deep" \
+               [llength $::pdn_pin_keepouts] $::env(PDN_PIN_KEEPOUT)]
+
+# ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
 # Their supply pins are M6 straps, reached from M9 by the same stacks. Each

@@ -61,4 +61,11 @@ foreach name { VDD VSS } offset { 0.25 0.75 } {
                  [expr { $pitch / double($dbu) }] $pins]
 }
 
+# The grid stands: the M5 keep-outs at the partitions' pins (pdn_top.tcl)
+# go, so that the router reaches the pins through them.
+foreach keepout $::pdn_pin_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+utl::report [format "%d M5 keep-outs removed" [llength $::pdn_pin_keepouts]]
+
 source $::env(FLOW_SCRIPTS)/write_floorplan_def.tcl
