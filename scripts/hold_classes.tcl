@@ -40,12 +40,14 @@ foreach scene { slow fast } {
 # Hold buffers by the pin that each chain ends on
 set block [ord::get_db_block]
 set sinks [dict create]
+set masters [dict create]
 set count 0
 foreach inst [$block getInsts] {
   if { ![string match hold* [$inst getName]] } {
     continue
   }
   incr count
+  dict incr masters [[$inst getMaster] getName]
   set net [[$inst getFirstOutput] getNet]
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
@@ -56,6 +58,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "HOLD buffers $count"
+dict for { key value } $masters {
+  puts [format "HOLD cells %-28s %5d" $key $value]
+}
 dict for { key value } $sinks {
   puts [format "HOLD chain ends at %-28s %5d" $key $value]
 }
