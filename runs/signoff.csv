@@ -1,34 +1,34 @@
 name,figure,value
 edinal_srs,bench_bin_cycles,1
 edinal_srs,bench_subband_cycles,16
-edinal_srs,cell_area_um2,3440.05
+edinal_srs,cell_area_um2,3432.67
 edinal_srs,core_area_um2,66346.8
 edinal_srs,die_area_um2,67520
 edinal_srs,excepted_endpoints,8
 edinal_srs,exceptions,8
-edinal_srs,hold_slack_ns,0.008088
+edinal_srs,hold_slack_ns,0.007049
 edinal_srs,max_delays_ns,3
 edinal_srs,period_ns,1
-edinal_srs,power_mw,85.5214
-edinal_srs,setup_slack_ns,0.035598
+edinal_srs,power_mw,85.4737
+edinal_srs,setup_slack_ns,0.030882
 edinal_srs,synth_cells,10138
 edinal_srs,timed_endpoints,23550
-edinal_srs,wire_length_um,317397
+edinal_srs,wire_length_um,318211
 edinal_srs_rev_b,bench_bin_cycles,1
 edinal_srs_rev_b,bench_subband_cycles,16
-edinal_srs_rev_b,cell_area_um2,3965.59
-edinal_srs_rev_b,core_area_um2,68375.7
-edinal_srs_rev_b,die_area_um2,69572.3
+edinal_srs_rev_b,cell_area_um2,3432.67
+edinal_srs_rev_b,core_area_um2,66346.8
+edinal_srs_rev_b,die_area_um2,67520
 edinal_srs_rev_b,excepted_endpoints,8
 edinal_srs_rev_b,exceptions,8
-edinal_srs_rev_b,hold_slack_ns,0.003312
+edinal_srs_rev_b,hold_slack_ns,0.007049
 edinal_srs_rev_b,max_delays_ns,3
 edinal_srs_rev_b,period_ns,1
-edinal_srs_rev_b,power_mw,139.238
-edinal_srs_rev_b,setup_slack_ns,0.098579
-edinal_srs_rev_b,synth_cells,17457
-edinal_srs_rev_b,timed_endpoints,22802
-edinal_srs_rev_b,wire_length_um,328903
+edinal_srs_rev_b,power_mw,85.5052
+edinal_srs_rev_b,setup_slack_ns,0.030882
+edinal_srs_rev_b,synth_cells,10138
+edinal_srs_rev_b,timed_endpoints,23550
+edinal_srs_rev_b,wire_length_um,318211
 srs_slice,bench_bin_cycles,1
 srs_slice,bench_subband_cycles,16
 srs_slice,cell_area_um2,3929.24
