@@ -58,4 +58,5 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 20   20-release-1-1             srs_slice    route  +23.0     0         +3.0   0         0    3,929
 20   20-release-1-1             srs_tracker  route  +28.1     0         +9.8   0         0    1,879
 20   20-release-1-1             edinal_srs   route  +35.6     0         +8.1   0         1    3,440
+21   21-top-closure             edinal_srs   route  +30.9     0         +7.0   0         0    3,433
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======
