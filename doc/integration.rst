@@ -16,7 +16,7 @@ side and drives the four bin streams. The precoder search lies farther away
 to the east and takes the channel stream.
 
 The physical figures are given in the following table. They come from the
-layouts of release 1.1 (run 20; records in runs/).
+layouts of release 1.1 (partitions run 20, top run 21; records in runs/).
 
 =========================  ==================================================
 Item                       Value
@@ -84,18 +84,18 @@ with no false path. In the shift mode both clocks run at 100 MHz.
 The block's own tree is a placed trunk with one arrival target for every
 branch, and each register group's clock gates take a branch of their own.
 The mean arrival at the port registers, read by the project's clock-window
-script on the routed levels (run 20), is given in the following table.
+script on the routed levels (run 21), is given in the following table.
 
 ==========  ===========  ===========
 Clock       SS           FF
 ==========  ===========  ===========
-clk         475.6 ps     265.5 ps
-axil_clk    489.1 ps     261.3 ps
+clk         478.7 ps     267.7 ps
+axil_clk    483.8 ps     257.8 ps
 ==========  ===========  ===========
 
-Over all 29,703 sinks at SS, the script reads the latest at 541.9 ps and
-one window of 44.6 ps; the port registers lie within 26.8 ps of their mean,
-28.1 ps at FF (run 20). The Liberty views carry the insertion, so the
+Over all 29,703 sinks at SS, the script reads the latest at 545.6 ps and
+one window of 45.6 ps; the port registers lie within 27.3 ps of their mean,
+28.2 ps at FF (run 21). The Liberty views carry the insertion, so the
 chip's tree balances against the views.
 
 The block holds 1,563 integrated clock gates (ICGx2_ASAP7_75t_R): 279 in
@@ -184,10 +184,10 @@ views and is an estimate.
 =========================  ==================  ============================
 Item                       Release 1.1         Release 1.0
 =========================  ==================  ============================
-block total                85.5 mW (run 20)    139.2 mW (run 16)
+block total                85.5 mW (run 21)    139.2 mW (run 16)
 each slice                 18.9 mW             30.3 mW
 tracker                    4.96 mW             8.41 mW
-top's own cells            4.8 mW              9.7 mW
+top's own cells            4.7 mW              9.7 mW
 drop in a slice            0.28%               0.74%
 drop in the tracker        0.20%               0.25%
 drop at the top            1.28% VDD,          1.90% VDD, 1.38% VSS
@@ -255,20 +255,18 @@ revision B behaves as the base at every port in every cycle.
 10. Open Items
 ==============
 
-Release 1.1 is not signed off at the top. The slice and the tracker give
-SIGNOFF PASS at the release bars (run 20). The items that stay open, and
-those that are within the limits but worth knowing at integration, are
-given in the following table.
+Release 1.1 is signed off: every level of both revisions gives SIGNOFF
+PASS at the release bars (partitions run 20, tops run 21), and the pending
+list is empty. The items that are within the limits but worth knowing at
+integration are given in the following table.
 
 =========================  ==================================================
 Item                       State
 =========================  ==================================================
-top routing                one M5 spacing marker where the top's own M5
-                           strap in the channel ends under a tracker pin;
-                           open in signoff/pending
-top hold buffers           1,082 against release 1.0's 1,000; open
-revision B                 the tracker gives SIGNOFF PASS at the release
-                           bars; the top's whole run was not made
+top hold buffers           751, 732 of them the kit's delay cells, nearly
+                           one for each of the slices' bin inputs: the bin
+                           streams need their minimum delay of 0 ps at the
+                           port registers' mean arrival
 power                      an estimate: the SRAMs have typical views only,
                            and the sign-off command adds 1.2 mW per gain
                            bank and 2.0 mW for the list memory

@@ -171,7 +171,7 @@ cell area at the top            3,440.1 um2             3,432.7 um2
 wire length at the top          317,397 um              318,211 um
 clock window, latest sink       44.6 ps, 541.9 ps       45.6 ps, 545.6 ps
 port registers, largest offset  26.8 / 28.1 ps          27.3 / 28.2 ps
-drop, top, worst rail            1.28% VDD               1.28%
+drop, top                       1.28% VDD, 0.88% VSS    1.28% VDD, 0.88% VSS
 SLVT share, top / block         0.1% / 5.1%             0.0% / 5.0%
 mutants, top                    28 / 20                 28 / 20
 ==============================  ======================  ======================
