@@ -111,15 +111,15 @@ top was then signed off whole at the release bars, one at a time.
 The verdicts are given in the following table; the partitions' are those
 of run 20, whose layouts this run did not change.
 
-===================  ======================  ==================================
-Level                Verdict (--release)     Run
-===================  ======================  ==================================
-srs_slice            SIGNOFF PASS, 29 checks  run 20
-srs_tracker          SIGNOFF PASS, 29 checks  run 20
-edinal_srs           SIGNOFF PASS, 31 checks  this run
-srs_tracker_rev_b    SIGNOFF PASS, 30 checks  run 20
-edinal_srs_rev_b     SIGNOFF PASS, 31 checks  this run
-===================  ======================  ==================================
+===================  ========================  =========
+Level                Verdict (--release)       Run
+===================  ========================  =========
+srs_slice            SIGNOFF PASS, 29 checks   run 20
+srs_tracker          SIGNOFF PASS, 29 checks   run 20
+edinal_srs           SIGNOFF PASS, 31 checks   this run
+srs_tracker_rev_b    SIGNOFF PASS, 30 checks   run 20
+edinal_srs_rev_b     SIGNOFF PASS, 31 checks   this run
+===================  ========================  =========
 
 Excerpts of the top's run:
 
