@@ -151,6 +151,26 @@ Excerpt of revision B's top:
 The pictures runs/images/edinal_srs_place.png and edinal_srs_final.png are
 of this run's top.
 
+The whole flow was then repeated from a second clean clone, of commit
+bd04602 with an empty build folder, by ``make signoff`` in one step
+(whole sign-off runs, without ``--release``, each comparing its figures
+with the record). Its final DEFs equal those above (MD5 prefixes: slice
+1edb3d36, tracker 9ab046dc, top b0cc6ed2), and every level passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS srs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS srs_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS edinal_srs: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS srs_tracker_rev_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS edinal_srs_rev_b: 31 passed; not applicable: frozen, antenna, faults
+
+The project's own checks that end ``make signoff`` (flat timing in both
+modes, clock tree, SLVT share, reset, scan, view corners, floorplan and
+list-update slack) were still in flat timing when this record was written,
+and their result is not known here; on this layout only the clock-tree
+and SLVT checks were run to the end (section 4).
+
 4. Figures
 ==========
 
@@ -183,17 +203,19 @@ check-slvt``'s, both on the working build's layouts, equal to the clone's.
 5. Open and Unchecked
 =====================
 
-* CI (``.ci/run`` with HOME unset) passed on a clean clone of commit
-  08025fa in 1,896 s, over the 20 minutes that CI aims at; the function
-  checks (903 s) and the early checks (574 s) take most of it, and it ran
-  beside the top's sign-off run.
+* CI (``.ci/run`` with HOME unset) passed on clean clones of commit
+  08025fa in 1,896 s and of commit bd04602 in 2,098 s, over the 20
+  minutes that CI aims at; the function checks (903 and 1,049 s) and the
+  early checks (574 and 580 s) take most of it, and both ran beside
+  sign-off runs.
 * The sign-off command's DRC reads 144 of the top's 720 windows.
 * The partitions were not laid out or signed off again in this run: their
   inputs are unchanged since run 20, whose clean clone holds their
   layouts and release runs.
 * The top's project checks other than the clock tree and SLVT share (flat
-  timing, scan, reset, view corners, floorplan) were not run again on this
-  layout.
+  timing, scan, reset, view corners, floorplan, list-update slack) did not
+  finish on this layout: the second clone's ``make signoff`` was still in
+  them when the run ended.
 * The weaknesses of run 20 stand: the tracker's SRAM gate test enable
   inverted survives the locked bench, and power rests on the SRAMs'
   typical views.

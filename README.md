@@ -30,9 +30,14 @@ Release 1.0's figures come from `make release` on a clean checkout of
 commit 667b58a (run 16) unless a run is named; release 1.1's from the
 partitions' layouts of run 20 and the tops' of run 21, built on a clean
 clone (the tops at commit 08025fa), and the sign-off runs on them. The
-levels were built and signed off step by step on that clone, not by one
-`make signoff` or `make release`, since the sign-off command refuses
-`--release` together with `--record`. Timing is the sign-off command's, at SS, 0.63 V, 100 C (hold also
+release runs were made step by step on that clone, since the sign-off
+command refuses `--release` together with `--record`. `make signoff` on a
+second clean clone, of commit bd04602 with an empty build folder, then
+rebuilt every layout equal byte for byte to these and gave SIGNOFF PASS on
+all five levels in whole runs, each within 2% of the record (run 21); the
+project's own checks that end that target had not finished when the run
+was written up, and only the clock-tree and SLVT checks were run to the
+end on release 1.1's top. Timing is the sign-off command's, at SS, 0.63 V, 100 C (hold also
 at FF), with 5% OCV and 30 ps of setup uncertainty, on extracted parasitics.
 Power is the sign-off command's at TT on the testbench's workload, and
 rests on the SRAMs' typical-only views, so it is an estimate.
@@ -115,8 +120,9 @@ and release runs stand. The results are given in the following table.
 | srs_tracker_rev_b | SIGNOFF PASS, 30 checks | 20 |
 | edinal_srs_rev_b | SIGNOFF PASS, 31 checks, DRC and LVS included | 21 |
 
-CI (`.ci/run` with HOME unset) passed on a clean clone of commit 08025fa
-in 1,896 s, over its 20-minute aim (run 21).
+CI (`.ci/run` with HOME unset) passed on clean clones of commit 08025fa
+in 1,896 s and of commit bd04602 in 2,098 s, over its 20-minute aim; both
+ran beside sign-off runs (run 21).
 
 The pending list (signoff/pending) is empty. Run 20's open items were
 closed in run 21: the M5 spacing marker where the top's channel strap
