@@ -257,7 +257,7 @@ revision B behaves as the base at every port in every cycle.
 
 Release 1.1 is signed off: every level of both revisions gives SIGNOFF
 PASS at the release bars (partitions run 20, tops run 21), and the pending
-list is empty. The items that are within the limits but worth knowing at
+list holds no sign-off item. The items that are within the limits but worth knowing at
 integration are given in the following table.
 
 =========================  ==================================================

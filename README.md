@@ -20,8 +20,8 @@ The picture is the routed top of release 1.1 (run 21). Two releases exist.
 
 Release 1.1 meets its power target: the block draws 85.5 mW at the
 workload, against 139.2 mW in release 1.0 and 104 mW allowed. Every level
-of both revisions gives SIGNOFF PASS at the release bars, and the pending
-list is empty (section Status). Commit 608c338, named as the candidate
+of both revisions gives SIGNOFF PASS at the release bars; the pending list
+holds no sign-off item, only two of the project's own (section Status). Commit 608c338, named as the candidate
 before run 21, is not a release: its top failed one routing check.
 
 ## Targets and results
@@ -124,8 +124,10 @@ CI (`.ci/run` with HOME unset) passed on clean clones of commit 08025fa
 in 1,896 s and of commit bd04602 in 2,098 s, over its 20-minute aim; both
 ran beside sign-off runs (run 21).
 
-The pending list (signoff/pending) is empty. Run 20's open items were
-closed in run 21: the M5 spacing marker where the top's channel strap
+The pending list (signoff/pending) holds no sign-off item. It lists two
+items of the project's own: the own checks that end `make signoff` did not
+finish on release 1.1's top (run 21), and CI takes longer than its
+20-minute aim (run 21). Run 20's open items were closed in run 21: the M5 spacing marker where the top's channel strap
 ended under a tracker pin, and 1,082 hold buffers in the top against the
 1,000 allowed, now 751.
 
