@@ -627,6 +627,8 @@ def main():
         lines, failures = report(args)
     except ReadError as error:
         lines, failures = [], [(error.kind, str(error))]
+    except UnicodeDecodeError as error:
+        lines, failures = [], [("cannot read", f"a DEF or LEF file is not text: {error}")]
     counts = Counter(kind for kind, _ in failures)
     if failures:
         verdict = f"FAIL {args.level}: " + ", ".join(
