@@ -59,6 +59,15 @@ read_lef {*}$lef_files
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use ICGx2_ASAP7_75t_R
 
+# A metal-only change maps onto the kinds of the spare cells alone. The
+# flip-flops stay DFFHQNx1, whose scan twin the spare flip-flops are.
+if {[info exists ::env(SYNTH_ONLY_CELLS)]} {
+  set_dont_use {*_ASAP7_75t_*}
+  foreach cell [concat $::env(SYNTH_ONLY_CELLS) DFFHQNx1_ASAP7_75t_R ICGx2_ASAP7_75t_R] {
+    unset_dont_use $cell
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Registers
 # ----------------------------------------------------------------------------

@@ -33,6 +33,11 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
+# A functional patch's logic onto the spare kinds; {in} and {out} are the
+# patch module and the mapped netlist.
+SPARE_PATCH_SCRIPT := tools/synth_patch.tcl
+SPARE_PATCH_SYNTH   = gatesyn $(SPARE_PATCH_SCRIPT) {in} {out}
+
 # The top times the partitions by their slow views, so they come first.
 build/edinal_srs/synth/edinal_srs.v: $(foreach part,$(PARTITIONS),build/$(part)/views/$(part)_slow.lib)
 
