@@ -147,7 +147,11 @@ set groups [dict create \
   ingest   {u_ingest.*} \
   query    {u_query.*} \
   datapath {u_gather.* u_out_buffer.*} \
-  control  {u_reg_bank.* u_core_reset.*}]
+  control  {u_reg_bank.* u_core_reset.*} \
+  spare    {spare_*}]
+# Spare flip-flops sit in both fences and match no group above, so they get
+# a branch of their own, balanced with the others by cts_top.tcl.
+
 # A group's clock gates get a branch of their own, beside that of its
 # ungated registers. The tree builder does not balance what lies behind a
 # gate against the rest, so the gated registers would come about the gate

@@ -34,6 +34,17 @@ foreach pin $::memory_clock_pins {
                  [expr { $distance / double([$block getDbUnitsPerMicron]) }]]
 }
 
+# Spare flip-flops
+# The tree is built, so repair and recovery now leave them as they stand.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+utl::report "Spare flip-flops held: $spare_flops"
+
 # Constraints against the built tree
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints find only once the tree stands.

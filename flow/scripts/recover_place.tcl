@@ -6,10 +6,17 @@
 # holds the slack that revision B's margin compare needs.
 source $::env(FLOW_SCRIPTS)/list_cone.tcl
 set kept [lmap inst [list_cone_cells] { get_cells [$inst getName] }]
+
+# Spare flip-flops are left out by name; the gates are dont_touch already.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] && ![$inst isDoNotTouch] } {
+    lappend kept [get_cells [$inst getName]]
+  }
+}
 if { [llength $kept] > 0 } {
   set_dont_touch $kept
 }
-utl::report "Recovery at placement leaves [llength $kept] list update cells as they are"
+utl::report "Recovery at placement leaves [llength $kept] list update cells and spare flip-flops as they are"
 
 estimate_parasitics -placement
 # Logic keeps its form, so that equivalence and revision B's cone patch

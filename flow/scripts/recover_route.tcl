@@ -36,7 +36,8 @@ foreach inst [$block getInsts] {
   if { ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt] } {
     continue
   }
-  if { [dict exists $kept [$inst getName]] || [regexp {^(ICG|TAP|FILL|DECAP)} $master] } {
+  if { [dict exists $kept [$inst getName]] || [regexp {^(ICG|TAP|FILL|DECAP)} $master]
+       || [string match spare_* [$inst getName]] } {
     continue
   }
   set clock 0

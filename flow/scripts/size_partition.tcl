@@ -3,12 +3,14 @@
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/scan_twin.tcl
+source $::env(FLOW_SCRIPTS)/spare_mix.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Cell and macro area, each flop counted as its scan twin
 set cell_area    0.0
+set logic_cells  0
 set macro_area   0.0
 set macro_height 0.0
 foreach inst [$block getInsts] {
@@ -23,8 +25,10 @@ foreach inst [$block getInsts] {
     set master $twin
   }
   set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] }]
+  incr logic_cells
 }
 set cell_area  [expr { $cell_area / $dbu / $dbu }]
+set spare_area [spare_area $logic_cells]
 set macro_area [expr { $macro_area / $dbu / $dbu }]
 
 # Core in whole sites and rows
@@ -38,9 +42,10 @@ set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set margin     $::env(CORE_MARGIN)
 # Utilization is planned on the routed layout, whose cells outgrow the
-# scan netlist by PARTITION_GROWTH (tree, repair and hold buffers).
-set core_need  [expr { $cell_area * $::env(PARTITION_GROWTH) * 100.0 / $::env(PARTITION_UTILIZATION) \
-                       + $macro_area }]
+# scan netlist by PARTITION_GROWTH (tree, repair and hold buffers). Spares
+# count at their own size.
+set core_need  [expr { ($cell_area * $::env(PARTITION_GROWTH) + $spare_area) * 100.0 \
+                       / $::env(PARTITION_UTILIZATION) + $macro_area }]
 
 # A partition gets either its width, from the top's outline, or its height,
 # from the top's middle row; the other side follows from the area.
@@ -70,5 +75,6 @@ set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
                         [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
 
-utl::report [format "Partition cells %.1f um2 with scan, macros %.1f um2" $cell_area $macro_area]
+utl::report [format "Partition cells %.1f um2 with scan, spares %.1f um2, macros %.1f um2" \
+               $cell_area $spare_area $macro_area]
 utl::report [format "Partition die %s, core %s" $::env(DIE_AREA) $::env(CORE_AREA)]

@@ -57,7 +57,10 @@ export MAX_ROUTING_LAYER       = M6
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export PLACE_DENSITY_LB_ADDON  = 0.15
-export POST_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/global_place_post.tcl
+# Spare clusters take 2% of the logic cells, spread over the core or the
+# fences (flow/scripts/spares.tcl)
+export SPARE_SHARE             = 2
 export SCAN_CHAINS             = clk:0,1
 export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl
 

@@ -57,7 +57,17 @@ export MAX_ROUTING_LAYER       = M6
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export PLACE_DENSITY_LB_ADDON  = 0.15
-export POST_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/global_place_post.tcl
+# Spare clusters take 2% of the logic cells, spread over the core or the
+# fences (flow/scripts/spares.tcl)
+export SPARE_SHARE             = 2
+# The list field holds SLVT spares of the margin compare's kinds beside the
+# list update: revision B's list cone mapped onto the spare kinds takes 40
+# AO22, 58 NOR2, 51 INVx1, 29 NAND2 and 13 FA among 215 cells, and the field
+# holds about 1.5 times each, 30 full adders.
+export SPARE_LIST_FIELD        = FAx1:30 AO22x1:60 NOR2x1:87 INVx1:77 INVx2:9 NAND2x1:44 \
+                                 AOI22x1:9 OAI22x1:16 MAJx2:5 XOR2x1:6 XNOR2x1:4 BUFx2:4 \
+                                 INVx3:8 NAND2x2:8 NOR2x2:8 AO22x2:8 BUFx4:4
 export SCAN_CHAINS             = clk:0,1
 export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl
 
