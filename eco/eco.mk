@@ -245,12 +245,43 @@ $(ECO_LAYOUT)/eco_patch.txt: $(ECO_LAYOUT)/6_0_base.v $(ECO_NETLIST) eco/cone_pa
 
 eco-patch-srs_tracker: $(ECO_LAYOUT)/eco_patch.txt
 
+# The patch's logic onto the kinds that the spares hold, timed by the base's
+# arrival and required times at its ports. Cells of the list update are
+# marked, so that they take the list field's spares.
+ECO_SPARE_KINDS := $(foreach kind,INVx1 INVx2 INVx3 BUFx2 BUFx4 NAND2x1 NAND2x2 NOR2x1 NOR2x2 \
+                     AOI22x1 OAI22x1 AO22x1 AO22x2 XOR2x1 XNOR2x1 FAx1 MAJx2,$(kind)_ASAP7_75t_*)
+ECO_SPARE_ARGS   = --patch $(ECO_LAYOUT)/eco_patch.txt --base $(ECO_LAYOUT)/6_0_base.v \
+  --liberty $$(cat $(dir $(ECO_NETLIST))liberty.txt) --work $(ECO_LAYOUT)/spare_patch \
+  --ports $(ECO_LAYOUT)/spare_patch/ports.txt --out $(ECO_LAYOUT)/spare_patch.txt \
+  --synth '$(SPARE_PATCH_SYNTH) > $(CURDIR)/$(ECO_LAYOUT)/spare_patch_synth.log 2>&1'
+
+$(ECO_LAYOUT)/spare_patch.txt: $(ECO_LAYOUT)/eco_patch.txt eco/spare_patch.py eco/patch_timing.tcl \
+    $(SPARE_PATCH_SCRIPT)
+	taskset -c $(ECO_CORES) python3 eco/spare_patch.py $(ECO_SPARE_ARGS)
+	$(call eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/patch_timing.tcl RUN_LOG_NAME_STEM=patch_timing \
+	  PATCH_PORTS=$(CURDIR)/$(ECO_LAYOUT)/spare_patch/ports.txt \
+	  PATCH_TIMES=$(CURDIR)/$(ECO_LAYOUT)/spare_patch/times.txt
+	SYNTH_ONLY_CELLS='$(ECO_SPARE_KINDS)' taskset -c $(ECO_CORES) python3 eco/spare_patch.py \
+	  $(ECO_SPARE_ARGS) --times $(ECO_LAYOUT)/spare_patch/times.txt
+
+# ECO_KIND metal gives each patch cell to a spare and changes only wires;
+# place adds new cells as release 1.1 did.
+ECO_KIND ?= metal
+
+ifeq ($(ECO_KIND),metal)
+$(ECO_LAYOUT)/6_1_fill.odb: $(ECO_LAYOUT)/spare_patch.txt eco/eco_spares.tcl
+	$(call eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/eco_spares.tcl RUN_LOG_NAME_STEM=eco_spares \
+	  ECO_PATCH=$(CURDIR)/$(ECO_LAYOUT)/spare_patch.txt
+	test -f $@
+	cp $(ECO_LAYOUT)/6_0_base.sdc $(ECO_LAYOUT)/6_1_fill.sdc
+else
 $(ECO_LAYOUT)/6_1_fill.odb: $(ECO_LAYOUT)/eco_patch.txt $(ECO_SCRIPTS)
 	$(call eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/eco_tracker.tcl RUN_LOG_NAME_STEM=eco_tracker \
 	  ECO_PATCH=$(CURDIR)/$(ECO_LAYOUT)/eco_patch.txt ECO_SCRIPTS=$(CURDIR)/eco \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	test -f $@
 	cp $(ECO_LAYOUT)/6_0_base.sdc $(ECO_LAYOUT)/6_1_fill.sdc
+endif
 
 $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds &: $(ECO_LAYOUT)/6_1_fill.odb
 	cp $(ECO_LAYOUT)/6_1_fill.sdc $(ECO_LAYOUT)/6_final.sdc
