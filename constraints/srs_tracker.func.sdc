@@ -68,6 +68,14 @@ set list_bound 800
 if {[info exists ::env(LIST_LAYOUT_BOUND)]} {
   set list_bound $::env(LIST_LAYOUT_BOUND)
 }
-set list_state [get_cells {u_list.list_* u_list.bin_power* u_list.bin_qualifies*}]
 set list_next  [get_cells {u_list.list_* u_list.dec_*}]
-set_max_delay $list_bound -from $list_state -to $list_next
+set_max_delay $list_bound -from [get_cells {u_list.list_* u_list.bin_power*}] -to $list_next
+
+# Revision B ands its margin into bin_qualifies ahead of that register's
+# fan-out to every tap, so the layout keeps the fan-out short when
+# LIST_TAIL_BOUND is set.
+set tail_bound $list_bound
+if {[info exists ::env(LIST_TAIL_BOUND)]} {
+  set tail_bound $::env(LIST_TAIL_BOUND)
+}
+set_max_delay $tail_bound -from [get_cells {u_list.bin_qualifies*}] -to $list_next

@@ -229,7 +229,8 @@ $(ECO_LAYOUT)/6_0_base.odb: $(ECO_BASE)/final.def
 	cp $(ECO_BASE)/6_final.odb $(ECO_LAYOUT)/6_0_base.odb
 	cp $(ECO_BASE)/6_final.sdc $(ECO_LAYOUT)/6_0_base.sdc
 	printf '%s\n' '# Revision B holds its list update to the sign-off bound, not the base layout'"'"'s.' \
-	  'set_max_delay 800 -from [get_cells {u_list.list_* u_list.bin_power* u_list.bin_qualifies*}] -to [get_cells {u_list.list_* u_list.dec_*}]' \
+	  'set_max_delay 800 -from [get_cells {u_list.list_* u_list.bin_power*}] -to [get_cells {u_list.list_* u_list.dec_*}]' \
+	  'set_max_delay 800 -from [get_cells {u_list.bin_qualifies*}] -to [get_cells {u_list.list_* u_list.dec_*}]' \
 	  >> $(ECO_LAYOUT)/6_0_base.sdc
 	cp $(ECO_BASE)/6_final.def $(ECO_LAYOUT)/6_0_base.def
 	md5sum $(ECO_BASE)/6_final.odb > $(ECO_LAYOUT)/base.md5

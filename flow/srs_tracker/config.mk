@@ -77,7 +77,10 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl
 export POST_RESIZE_TCL         = $(FLOW_SCRIPTS)/recover_place.tcl
 # The list update is repaired to 750 ps, 50 ps inside the sign-off bound:
 # at 800 the gated base kept 238.7 ps against the period, 241 needed.
-export LIST_LAYOUT_BOUND       = 750
+export LIST_LAYOUT_BOUND       = 650
+# Revision B's margin compare enters the list update at bin_qualifies,
+# whose fan-out to every tap then ends each list path (run 22).
+export LIST_TAIL_BOUND         = 300
 export RECOVER_PLACE_SHARE     = 100
 
 # ----------------------------------------------------------------------------
