@@ -95,19 +95,40 @@ $(PLACED_CASES:%=placed-case-%): placed-case-%:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Steps run in order and stop at the first failure; each prints its time.
-CI_OUT       := build/ci
-CI_CORES     := 8
-CI_JOBS      := 8
-CI_FUNCTION  := lock,design,bench,coverage,mutants
-CI_STEPS     := ci-model ci-function ci-place ci-check-placed ci-equiv \
-                ci-early ci-floorplan ci-selftests
+# Steps run side by side in five lanes, one step at a time in each lane, and
+# a step starts once the steps whose files it reads have passed. After a
+# failure no further step starts, and the steps still running finish.
+CI_OUT      := build/ci
+CI_FUNCTION := lock,design,bench,coverage,mutants
+
+# Cores of each lane, 15 in all. The top's function run holds about twice
+# the work of a partition's. Synthesis and the router take 4 threads.
+CI_FUNCTION_CORES_edinal_srs  := 4
+CI_FUNCTION_CORES_srs_slice   := 2
+CI_FUNCTION_CORES_srs_tracker := 2
+CI_LAYOUT_CORES               := 4
+CI_CHECK_CORES                := 3
+
+CI_EARLY_CORES_srs_slice      := $(CI_CHECK_CORES)
+CI_EARLY_CORES_srs_tracker    := $(CI_LAYOUT_CORES)
+CI_EARLY_CORES_edinal_srs     := $(CI_LAYOUT_CORES)
+
+# Lanes
+CI_LANE_LAYOUT := ci-place ci-layout-srs_slice ci-layout-srs_tracker ci-synth-edinal_srs \
+                  ci-early-srs_tracker ci-early-edinal_srs ci-equiv
+CI_LANE_CHECKS := ci-model ci-selftests ci-check-placed ci-early-srs_slice ci-floorplan
+CI_LANES       := 5
+CI_STEPS       := $(CI_LANE_CHECKS) $(LEVELS:%=ci-function-%) $(CI_LANE_LAYOUT)
+
+# Synthesis and the bench pin cores of their own. In CI they get every core
+# that CI was given instead, so that no lane is crowded onto those.
+CI_CORE_LIST = $(shell taskset -cp $$$$ | sed 's/.*: //')
 
 # signoff exits 0 on PARTIAL and OPEN as well, so the last line decides;
 # with --only or --early the best verdict is PARTIAL.
 ci_signoff = mkdir -p $(CI_OUT)/signoff; \
   out=$(CI_OUT)/signoff/$(1).$(2); \
-  signoff run signoff/$(1).toml -j $(CI_CORES) --out $$out $(3) > $$out.log 2>&1; \
+  signoff run signoff/$(1).toml -j $(4) --out $$out $(3) > $$out.log 2>&1; \
   status=$$?; cat $$out.log; \
   verdict=$$(awk 'NF { line = $$0 } END { print line }' $$out.log); \
   case "$$verdict" in \
@@ -115,17 +136,52 @@ ci_signoff = mkdir -p $(CI_OUT)/signoff; \
     *) echo "$(1): $(2) run ended without a passing verdict"; exit 1 ;; \
   esac
 
-.PHONY: ci $(CI_STEPS) $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-early-%)
+# The step's make leaves the jobserver of the lanes, whose slots count
+# steps and not cores, and runs as it would alone. Its log is printed whole
+# when it ends.
+ci_step = steps=$(CI_OUT)/steps; \
+  flock $$steps/print.lock echo "ci: $(1) started"; start=$$(date +%s); \
+  MAKEFLAGS=$$(echo "$$MAKEFLAGS" | sed 's/ -j[0-9]*\| --jobserver-auth=[^ ]*//g') \
+    $(MAKE) --no-print-directory $(1) > $$steps/$(1).log 2>&1; \
+  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+  if test $$status -eq 0; then result="passed in $$seconds s"; else result="failed after $$seconds s"; fi; \
+  echo "$$result" > $$steps/$(1).result; \
+  flock $$steps/print.lock sh -c 'cat "$$1"; echo "ci: $$2 $$3"' ci $$steps/$(1).log $(1) "$$result"; \
+  exit $$status
+
+.PHONY: ci $(CI_STEPS) ci-function ci-early $(CI_STEPS:%=ci-step-%)
 
 help::
 	@echo "ci                        every check that runs at each landing"
 
 ci:
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
-	  echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
-	done
+	@rm -rf $(CI_OUT)/steps; mkdir -p $(CI_OUT)/steps
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_LANES) SYNTH_CORES=$(CI_CORE_LIST) BENCH_CORES=$(CI_CORE_LIST) \
+	  $(CI_STEPS:%=ci-step-%); \
+	status=$$?; \
+	echo "ci: steps"; \
+	for step in $(CI_STEPS); do \
+	  printf "  %-26s %s\n" $$step "$$(cat $(CI_OUT)/steps/$$step.result 2>/dev/null || echo 'not run')"; \
+	done; \
+	if test $$status -eq 0; then echo "ci: passed in $$(( $$(date +%s) - start )) s"; \
+	else echo "ci: failed after $$(( $$(date +%s) - start )) s"; fi; \
+	exit $$status
+
+$(CI_STEPS:%=ci-step-%): ci-step-%:
+	@$(call ci_step,$*)
+
+# Files each step reads
+ci-step-ci-check-placed ci-step-ci-equiv ci-step-ci-early-srs_slice: ci-step-ci-place
+ci-step-ci-layout-srs_slice: ci-step-ci-place
+ci-step-ci-early-srs_tracker: ci-step-ci-layout-srs_tracker
+ci-step-ci-synth-edinal_srs ci-step-ci-floorplan: ci-step-ci-layout-srs_slice ci-step-ci-layout-srs_tracker
+ci-step-ci-early-edinal_srs: ci-step-ci-synth-edinal_srs
+
+# Order within each lane
+ci_lane = $(if $(word 2,$(1)),$(eval ci-step-$(word 2,$(1)): | ci-step-$(word 1,$(1)))$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
+$(call ci_lane,$(CI_LANE_LAYOUT))
+$(call ci_lane,$(CI_LANE_CHECKS))
 
 ci-model:
 	python3 -m pytest -q model/
@@ -134,7 +190,7 @@ ci-model:
 ci-function: $(PARTITIONS:%=ci-function-%) ci-function-edinal_srs
 
 $(LEVELS:%=ci-function-%): ci-function-%:
-	@$(call ci_signoff,$*,function,--only $(CI_FUNCTION))
+	@$(call ci_signoff,$*,function,--only $(CI_FUNCTION),$(CI_FUNCTION_CORES_$*))
 
 # The slice through placement, from the netlist of this run
 ci-place:
@@ -142,7 +198,7 @@ ci-place:
 	$(MAKE) --no-print-directory -o build/srs_slice/synth/srs_slice.v place-srs_slice
 
 ci-check-placed:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) check-placed check-placed-selftest
+	$(MAKE) --no-print-directory -j $(CI_CHECK_CORES) check-placed check-placed-selftest
 
 ci-equiv:
 	$(MAKE) --no-print-directory equiv-srs_slice
@@ -151,23 +207,34 @@ ci-equiv:
 # The partitions' views come first, so that the top's synthesis and its
 # early run time the paths into and out of the partitions.
 ci-early:
-	$(MAKE) --no-print-directory synth-srs_tracker
-	$(MAKE) --no-print-directory -o build/srs_slice/synth/srs_slice.v \
-	  -o build/srs_tracker/synth/srs_tracker.v views-srs_slice views-srs_tracker
-	$(MAKE) --no-print-directory synth-edinal_srs
+	$(MAKE) --no-print-directory ci-layout-srs_tracker ci-layout-srs_slice
+	$(MAKE) --no-print-directory ci-synth-edinal_srs
 	$(MAKE) --no-print-directory $(PARTITIONS:%=ci-early-%) ci-early-edinal_srs
 
+ci-layout-srs_slice:
+	$(MAKE) --no-print-directory -o build/srs_slice/synth/srs_slice.v views-srs_slice
+
+ci-layout-srs_tracker:
+	$(MAKE) --no-print-directory synth-srs_tracker
+	$(MAKE) --no-print-directory -o build/srs_tracker/synth/srs_tracker.v views-srs_tracker
+
+ci-synth-edinal_srs:
+	$(MAKE) --no-print-directory synth-edinal_srs
+
 $(LEVELS:%=ci-early-%): ci-early-%:
-	@$(call ci_signoff,$*,early,--early $(firstword $(wildcard build/$*/layout/3_place.def) build/$*/synth/$*.v))
+	@$(call ci_signoff,$*,early,--early $(firstword $(wildcard build/$*/layout/3_place.def) build/$*/synth/$*.v),$(CI_EARLY_CORES_$*))
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
-# The project's own checks, each on its bad cases
+# The project's own checks, each on its bad cases. selftest-gate-report
+# damages the same copy of the small netlist as self-clock-gate, so it runs
+# after the others.
 ci-selftests:
-	$(MAKE) --no-print-directory selftest-trace selftest-checks selftest-assertions \
-	  check-tracker-shell selftest-tracker-shell check-view-corners-handoff selftest-view-corners \
-	  selftest-power-groups selftest-gate-report
+	$(MAKE) --no-print-directory -j $(CI_CHECK_CORES) --output-sync=target selftest-trace selftest-checks \
+	  selftest-assertions check-tracker-shell selftest-tracker-shell check-view-corners-handoff \
+	  selftest-view-corners selftest-power-groups
+	$(MAKE) --no-print-directory selftest-gate-report
 
 # ----------------------------------------------------------------------------
 # Checks beyond sign-off
