@@ -15,14 +15,14 @@ gds   = "build/srs_tracker_rev_b/layout/final.gds"
 # ----------------------------------------------------------------------------
 # Freeze
 # ----------------------------------------------------------------------------
-# The start is the base's final layout as the ECO read it. The new margin
-# flops join leaves of the standing tree, and the two cells that the patch
-# left unread are gone. Their names follow the base's synthesis.
+# The start is the base's final layout as the ECO read it. Revision B is a
+# change of metal and via layers only: its cells are the base's spares,
+# rewired, so no cell is added, removed, moved or resized, and the clock
+# tree, pins and outline stay as they are.
 [frozen]
 start  = "build/srs_tracker_rev_b/layout/6_0_base.def"
-keep   = ["clock_tree", "pins", "pin_order", "outline", "ports", "placement"]
-except = ["u_regs.margin*", "_13374_", "_13378_"]
-reason = "the margin flops of revision B are new sinks on existing leaves of the ungated clock, and the two cells of the old read path of rb_rdata[5:4] read nothing once the margin is in"
+keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+reason = "revision B takes the base's spare cells and changes only wires and vias, so that both revisions share their base layers"
 
 [[goal]]
 figure = "eco_cells"
