@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
 -include eco/eco.mk
+-include flow/spares.mk
 include tests/mutants/mutants.mk
 
 # ----------------------------------------------------------------------------
