@@ -819,3 +819,114 @@ MARGIN flip-flops therefore take no gate and keep their load enable in
 their data path, and revision B has the base's clock gates and no other.
 Its reference netlist is synthesized with the MARGIN flip-flops excepted
 from gate inference.
+
+13. Spare cells
+===============
+
+Every level carries spare cells in its base layers, so that a later change
+can be made in the metal and via layers alone. Release 1.2 builds revision
+B of section 12 in this way (section 13.4).
+
+13.1 Clusters
+-------------
+
+Spares sit in clusters of the same 17 cells, all RVT. The kit has no
+multiplexer cell, so AO22 and AOI22 take that role. A cluster is given in
+the following table.
+
+==========================  ======  =========================================
+Cell                        Count   Use
+==========================  ======  =========================================
+INVx1, INVx2                1, 1    inversion, a QN output turned to Q
+BUFx2, BUFx4                1, 1    repeaters
+NAND2x1, NOR2x1             1, 1    gates
+AOI22x1, OAI22x1, AO22x1    1 each  multiplexers, hold selects, resets
+XOR2x1, XNOR2x1             1, 1    compares and sums
+FAx1, MAJx2                 1, 1    adders
+SDFHx1                      2       flip-flops, D tied low
+TIEHIx1, TIELOx1            1, 1    ties of the cluster
+==========================  ======  =========================================
+
+A cluster covers about 2.4 um2. The clusters take 2% of each level's logic
+cells, counted after global placement, on an even grid over the partition
+core, or over the top's ingest and logic fences in proportion to their
+area.
+
+Spares are created after global placement at legal sites near their
+cluster's grid point, as fixed cells. Gate inputs are tied to the
+cluster's TIELO and gate outputs are left open. Gates, ties and the tie
+nets are dont_touch, which keeps them out of buffering, resizing and
+threshold swaps. The flip-flops are connected to the ungated clock port,
+so that the tree is built with them as sinks, and to scan_en. They are
+stitched into their level's scan chains with the other flip-flops. They
+stay free of dont_touch through the tree stage, since the tree builder
+stops at a dont_touch sink, and are held by dont_touch from the first
+repair after the tree on. Recovery at placement leaves them out by name.
+The top's spare flip-flops have a branch of their own in the trunk, which
+is balanced to the common arrival as the other branches are.
+
+13.2 List field
+---------------
+
+The tracker also holds a list field, a block of SLVT spares placed at the
+centre of the list-update cone (the list registers and the logic behind
+their D pins). It is sized for the displacement margin of section 12:
+revision B's list cone mapped onto the spare kinds takes 211 cells, and
+the field holds about 1.5 times each kind, with stronger drives for the
+fan-out of the insertion enables. The field is given in the following
+table.
+
+==========  =====  ==========  =====  ==========  =====
+Cell        Count  Cell        Count  Cell        Count
+==========  =====  ==========  =====  ==========  =====
+FAx1        30     INVx1       77     AOI22x1     9
+AO22x1      60     INVx2       9      OAI22x1     16
+AO22x2      8      INVx3       8      MAJx2       5
+NOR2x1      87     NAND2x1     44     XOR2x1      6
+NOR2x2      8      NAND2x2     8      XNOR2x1     4
+BUFx2       4      BUFx4       4      TIELOx1     25
+==========  =====  ==========  =====  ==========  =====
+
+One TIELO serves each group of 16 field cells. The base keeps the list
+update to 650 ps at layout, and the fan-out of bin_qualifies to the list
+registers to 300 ps, because revision B's enable gate enters the list
+update at bin_qualifies (section 12.5). Sign-off still reads 800 ps for
+the list update.
+
+13.3 Cost
+---------
+
+Spares count in utilization, and each partition's outline is sized with
+them at 52%. The spare report (make spare-report) gives each level's
+spares by cell, free and used, with their area, leakage at TT and the
+clock power of the spare flip-flops (clock pin capacitance and internal
+energy at 0.7 V and 1 GHz). It fails when a spare of the placed layout is
+missing from the final layout, has another cell or has moved. The cost of
+each level is given in the following table (run 22).
+
+===========  ======  ========  ========  ===========  ========
+Level        Spares  Of logic  Area um2  Leakage uW   Clock uW
+===========  ======  ========  ========  ===========  ========
+srs_slice    425     2.0%      59.4      0.06         41.9
+srs_tracker  650     5.4%      74.5      4.30         23.5
+edinal_srs   323     2.0%      45.2      0.05         31.8
+===========  ======  ========  ========  ===========  ========
+
+With four slices, the block holds 2,673 spares of 77.4 um2 more cell area,
+about 4.6 uW of leakage and about 0.22 mW of clock power at the workload's
+TT corner.
+
+13.4 Metal-only change
+----------------------
+
+A functional change is first made as a patch of the RTL. The patch of
+cells is found from the synthesized netlist of the changed RTL against the
+base layout (eco/cone_patch.py). Its logic is then mapped onto the spare
+kinds alone, timed by the base's arrival and required times at its ports
+(eco/spare_patch.py, eco/patch_timing.tcl). Each mapped cell is given to
+the free spare of its kind nearest to the pins it will share nets with,
+the list cone first and from the list field, then the rest, then the
+flip-flops (eco/eco_spares.tcl). A flip-flop of the patch becomes a spare
+flip-flop, whose QN keeps its scan net and whose D leaves its tie. Only the
+wires of nets whose pins change are drawn again. No cell is added,
+removed, moved or resized.

@@ -155,7 +155,7 @@ proc branch_leaf_nets { net } {
 set branches {}
 foreach item $::clock_branches {
   lassign $item name inst iterm
-  if { [regexp {^(clk_(u_|ingest|query|datapath|control)|axil_slave)} $name] } {
+  if { [regexp {^(clk_(u_|ingest|query|datapath|control|spare)|axil_slave)} $name] } {
     set clock [expr { [string match axil* $name] ? "axil_clk" : "clk" }]
     lappend branches [list $name $inst $clock]
   }
