@@ -33,6 +33,26 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
 # ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+# The SRAM clock check binds to the macro models, so it runs as a bench of
+# its own. It fails when a macro is clocked on a cycle without an access,
+# which costs power and changes no output. An extra bench counts for
+# coverage and mutants, but not at a release.
+[[extra_bench]]
+top      = "edinal_srs_tb"
+files    = ["rtl/srs_axil_slave.sv", "rtl/srs_cand_store.sv", "rtl/srs_gain_banks.sv",
+            "rtl/srs_gain_merge.sv", "rtl/srs_gain_ram.sv", "rtl/srs_gather.sv", "rtl/srs_ingest.sv",
+            "rtl/srs_mac.sv", "rtl/srs_mac_array.sv", "rtl/srs_out_buffer.sv", "rtl/srs_query.sv",
+            "rtl/srs_reg_bank.sv", "rtl/srs_reset_sync.sv", "rtl/srs_slice.sv",
+            "rtl/srs_slice_ingest.sv", "rtl/srs_top_reset.sv",
+            "sim/srs_assertions.sv", "tb/srs_tracker_pins.sv", "tb/edinal_srs_shell.sv",
+            "tb/srs_tb_pkg.sv", "tb/edinal_srs_tb.sv", "tests/checks/sram_clock_gate.sv"]
+inc      = ["."]
+defines  = ["SRS_TRACKER_BENCH"]
+plusargs = ["+test=empty_user", "+test=same_user"]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
