@@ -72,6 +72,27 @@ inc      = ["."]
 defines  = ["SRS_TRACKER_BENCH"]
 plusargs = ["+test=margin"]
 
+# The SRAM clock check binds to the macro models, so it runs as a bench of
+# its own. It fails when a macro is clocked on a cycle without an access,
+# which costs power and changes no output. An extra bench counts for
+# coverage and mutants, but not at a release.
+[[extra_bench]]
+top      = "edinal_srs_tb"
+files    = ["build/rev_b/rtl/srs_axil_slave.sv",
+            "build/rev_b/rtl/srs_cand_store.sv", "build/rev_b/rtl/srs_gain_banks.sv",
+            "build/rev_b/rtl/srs_gain_merge.sv", "build/rev_b/rtl/srs_gain_ram.sv",
+            "build/rev_b/rtl/srs_gather.sv", "build/rev_b/rtl/srs_ingest.sv", "build/rev_b/rtl/srs_mac.sv",
+            "build/rev_b/rtl/srs_mac_array.sv", "build/rev_b/rtl/srs_out_buffer.sv",
+            "build/rev_b/rtl/srs_query.sv", "build/rev_b/rtl/srs_reg_bank.sv",
+            "build/rev_b/rtl/srs_reset_sync.sv", "build/rev_b/rtl/srs_slice.sv",
+            "build/rev_b/rtl/srs_slice_ingest.sv", "build/rev_b/rtl/srs_top_reset.sv",
+            "sim/srs_assertions.sv", "build/rev_b/tb/srs_tracker_pins.sv", "build/rev_b/tb/edinal_srs_shell.sv",
+            "build/rev_b/tb/srs_tb_pkg.sv", "build/rev_b/tb/edinal_srs_tb.sv",
+            "tests/checks/sram_clock_gate.sv"]
+inc      = ["."]
+defines  = ["SRS_TRACKER_BENCH"]
+plusargs = ["+test=empty_user", "+test=same_user"]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
