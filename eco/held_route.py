@@ -513,17 +513,23 @@ def splice(args):
 # Check of a splice
 # ----------------------------------------------------------------------------
 def net_lines(lines, wanted):
-    """Lines outside the wanted nets' entries, and each wanted entry's lines."""
+    """Lines outside the VIAS section and the wanted nets, the VIAS section's body, and each wanted net."""
     outside = []
+    vias = []
     entries = {}
     section = None
     current = None
     for line in lines:
         words = line.split()
-        if words[:1] == ["NETS"]:
-            section = "NETS"
-        elif words == ["END", "NETS"]:
+        if words[:1] in (["NETS"], ["VIAS"]):
+            section = words[0]
+            outside.append(line if section == "NETS" else "VIAS")
+            continue
+        if words[:1] == ["END"] and words[1:2] == [section]:
             section = None
+        if section == "VIAS":
+            vias.append(line)
+            continue
         if section == "NETS" and words[:1] == ["-"]:
             current = words[1] if words[1] in wanted else None
             if current:
@@ -534,23 +540,21 @@ def net_lines(lines, wanted):
                 current = None
         else:
             outside.append(line)
-    return outside, entries
+    return outside, vias, entries
 
 
 def check(args):
     wanted = set(read_list(args.nets))
-    before_outside, before = net_lines(open(args.patched).read().split("\n"), wanted)
-    after_outside, after = net_lines(open(args.result).read().split("\n"), wanted)
+    before_outside, before_vias, before = net_lines(open(args.patched).read().split("\n"), wanted)
+    after_outside, after_vias, after = net_lines(open(args.result).read().split("\n"), wanted)
     faults = []
-    known = set(before_outside)
-    added = [line for line in after_outside if line not in known]
-    new = set(added)
-    remaining = [line for line in after_outside if line not in new]
-    if remaining != before_outside:
-        faults.append("lines outside the routed nets differ from the patched DEF")
-    via_lines = [line for line in added if line.lstrip().startswith(("- ", "+ ")) or line.startswith("VIAS ")]
-    if len(via_lines) != len(added):
-        faults.append(f"{len(added) - len(via_lines)} added lines are not via definitions")
+    if after_outside != before_outside:
+        changed = sum(1 for one, other in zip(before_outside, after_outside) if one != other)
+        changed += abs(len(before_outside) - len(after_outside))
+        faults.append(f"lines outside the routed nets differ from the patched DEF ({changed} or more)")
+    added = after_vias[len(before_vias):]
+    if after_vias[:len(before_vias)] != before_vias:
+        faults.append("the patched DEF's via definitions changed")
     for name in sorted(wanted):
         if name not in before or name not in after:
             faults.append(f"net {name} is missing")
@@ -563,7 +567,7 @@ def check(args):
         if pins > 1 and len(head_after) == len(after[name]):
             faults.append(f"net {name}: {pins} pins and no routing")
     print(f"check: {len(before_outside)} lines outside {len(wanted)} routed nets compared, "
-          f"{len(added)} lines added")
+          f"{len(added)} via definition lines added")
     for fault in faults[:20]:
         print(f"check: FAULT {fault}")
     print("check: FAIL" if faults else "check: PASS")
