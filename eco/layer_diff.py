@@ -1,0 +1,206 @@
+#!/usr/bin/env python3
+# ============================================================================
+# layer_diff.py    layers whose shapes differ between two layouts
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+import xml.etree.ElementTree as ElementTree
+
+try:
+    import klayout.db as db
+except ImportError:
+    print("layer_diff: ERROR the klayout Python module is not installed", file=sys.stderr)
+    sys.exit(2)
+
+PURPOSES = {"drawing": "", "pin": ".pin", "label": ".label", "net": ".net", "blockage": ".blockage"}
+DEF_SUFFIXES = ("", ".PIN", ".LABEL", ".VIA", ".OBS", ".BLK", ".FILL", ".LEFPIN", ".LEFOBS")
+
+
+class LayoutError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Kit layer names
+# ----------------------------------------------------------------------------
+def kit_names(properties, technology):
+    """Names by (layer, datatype): the layer table first, then the technology's stream map."""
+    names = {}
+    for node in ElementTree.parse(properties).iter("properties"):
+        match = re.match(r"(\d+)/(\d+)@", node.findtext("source") or "")
+        words = (node.findtext("name") or "").split()[3:]
+        if not match or not words:
+            continue
+        if len(words) > 1 and words[-1].lower() in PURPOSES:
+            name = " ".join(words[:-1]) + PURPOSES[words[-1].lower()]
+        else:
+            name = " ".join(words)
+        names.setdefault((int(match.group(1)), int(match.group(2))), name)
+    for node in ElementTree.parse(technology).iter("layer-map"):
+        for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", node.text or ""):
+            names.setdefault((int(layer), int(datatype)), name)
+    if not names:
+        raise LayoutError(f"no layer names in {properties} or {technology}")
+    return names
+
+
+# ----------------------------------------------------------------------------
+# Reading
+# ----------------------------------------------------------------------------
+def used_vias(path):
+    with open(path) as handle:
+        text = handle.read()
+    names = set()
+    for section in ("SPECIALNETS", "NETS"):
+        start = text.find(f"\n{section} ")
+        end = text.find(f"\nEND {section}", start)
+        if start >= 0:
+            names.update(re.findall(r"\) ([A-Za-z_][\w.\-\[\]]*)", text[start:end]))
+    return names - {"RECT", "NEW", "MASK", "VIRTUAL"}
+
+
+def defined_vias(paths):
+    names = set()
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        names.update(re.findall(r"^\s*VIA\s+(\S+)", text, re.MULTILINE))
+        vias = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.MULTILINE | re.DOTALL)
+        if vias:
+            names.update(re.findall(r"^\s*-\s+(\S+)", vias.group(1), re.MULTILINE))
+    return names
+
+
+def read_layout(path, lefs):
+    if not os.path.isfile(path):
+        raise LayoutError(f"{path} does not exist")
+    options = db.LoadLayoutOptions()
+    is_def = path.endswith((".def", ".def.gz"))
+    if is_def:
+        if not lefs:
+            raise LayoutError(f"{path} is a DEF, and no LEF was given")
+        for lef in lefs:
+            if not os.path.isfile(lef):
+                raise LayoutError(f"LEF {lef} does not exist")
+        # Every via must be defined by a given LEF or by the DEF itself, or
+        # the reader drops its shapes with nothing but a warning.
+        missing = used_vias(path) - defined_vias(lefs + [path])
+        if missing:
+            raise LayoutError(f"{path}: {len(missing)} vias are defined nowhere, first {sorted(missing)[0]}")
+        config = options.lefdef_config
+        config.lef_files = [os.path.abspath(lef) for lef in lefs]
+        config.read_lef_with_def = False
+        config.produce_routing = True
+        config.produce_special_routing = True
+        config.produce_via_geometry = True
+        config.produce_pins = True
+        config.produce_lef_pins = True
+        config.produce_fills = True
+        config.produce_labels = False
+        config.produce_obstructions = False
+        config.produce_blockages = False
+        config.produce_cell_outlines = False
+        config.produce_placement_blockages = False
+        config.produce_regions = False
+    layout = db.Layout()
+    try:
+        layout.read(path, options)
+    except RuntimeError as error:
+        raise LayoutError(f"{path} cannot be read: {str(error).splitlines()[0]}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise LayoutError(f"{path} has {len(tops)} top cells")
+    if not list(layout.layer_indexes()):
+        raise LayoutError(f"{path} has no layers")
+    return layout, is_def
+
+
+def layer_key(layout, index, is_def, names, path):
+    info = layout.get_info(index)
+    if is_def:
+        if not info.name or not any(info.name.endswith(suffix) for suffix in DEF_SUFFIXES):
+            raise LayoutError(f"{path}: layer {info} has no LEF name")
+        return info.name
+    key = (info.layer, info.datatype)
+    if key not in names:
+        raise LayoutError(f"{path}: layer {info.layer}/{info.datatype} is not in the kit's layer table")
+    return f"{names[key]} ({info.layer}/{info.datatype})"
+
+
+def shapes_by_layer(layout, is_def, names, path):
+    top = layout.top_cell()
+    found = {}
+    for index in layout.layer_indexes():
+        key = layer_key(layout, index, is_def, names, path)
+        region, texts = found.setdefault(key, (db.Region(), set()))
+        region.insert(top.begin_shapes_rec(index))
+        iterator = top.begin_shapes_rec(index)
+        iterator.shape_flags = db.Shapes.STexts
+        while not iterator.at_end():
+            shape = iterator.shape()
+            if shape.is_text():
+                text = shape.text.transformed(iterator.trans())
+                texts.add((text.string, text.x, text.y))
+            iterator.next()
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Report the layers whose shapes differ between two layouts.")
+    parser.add_argument("first", help="GDS or DEF")
+    parser.add_argument("second", help="GDS or DEF of the same design")
+    parser.add_argument("--lef", nargs="*", default=[], help="technology LEF first, then cell and macro LEFs")
+    kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/KLayout")
+    parser.add_argument("--technology", default=os.path.join(kit, "asap7.lyt"))
+    parser.add_argument("--properties", default=os.path.join(kit, "asap7.lyp"))
+    args = parser.parse_args()
+
+    try:
+        names = kit_names(args.properties, args.technology)
+        first, first_def = read_layout(args.first, args.lef)
+        second, second_def = read_layout(args.second, args.lef)
+        if first_def != second_def:
+            raise LayoutError("one input is a DEF and the other a GDS")
+        if first.top_cell().name != second.top_cell().name:
+            raise LayoutError(f"top cells {first.top_cell().name} and {second.top_cell().name} differ")
+        before = shapes_by_layer(first, first_def, names, args.first)
+        after = shapes_by_layer(second, second_def, names, args.second)
+    except (LayoutError, OSError, ElementTree.ParseError) as error:
+        print(f"layer_diff: ERROR {error}", file=sys.stderr)
+        return 2
+
+    # Both databases are brought to the finer unit before the XOR.
+    dbu = min(first.dbu, second.dbu)
+    scale = {id(first): first.dbu / dbu, id(second): second.dbu / dbu}
+    empty = (db.Region(), set())
+    differing = []
+    print(f"{'layer':<24} {'shapes A':>9} {'shapes B':>9} {'XOR um2':>12} {'texts':>6}  result")
+    for key in sorted(set(before) | set(after)):
+        region_a, texts_a = before.get(key, empty)
+        region_b, texts_b = after.get(key, empty)
+        if first.dbu != second.dbu:
+            region_a = region_a.transformed(db.ICplxTrans(scale[id(first)]))
+            region_b = region_b.transformed(db.ICplxTrans(scale[id(second)]))
+        area = (region_a ^ region_b).area() * dbu * dbu
+        if first.dbu != second.dbu:
+            texts_a = {(text, round(x * first.dbu, 6), round(y * first.dbu, 6)) for text, x, y in texts_a}
+            texts_b = {(text, round(x * second.dbu, 6), round(y * second.dbu, 6)) for text, x, y in texts_b}
+        text_changes = len(texts_a ^ texts_b)
+        differs = area > 0 or text_changes > 0
+        print(f"{key:<24} {region_a.count():>9} {region_b.count():>9} {area:>12.6f} {text_changes:>6}  "
+              f"{'differs' if differs else 'same'}")
+        if differs:
+            differing.append(key.split(" (")[0])
+    print(f"layers compared: {len(set(before) | set(after))}")
+    print("differing layers: " + (" ".join(sorted(set(differing), key=differing.index)) if differing else "none"))
+    return 1 if differing else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
