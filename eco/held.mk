@@ -1,0 +1,137 @@
+# ============================================================================
+# held.mk    ECO routes with other wires held, and layer diffs
+# ============================================================================
+
+ifndef OPENROAD_EXE
+-include tools/pnr.mk
+endif
+
+HELD_DEF     ?=
+HELD_NETS    ?=
+HELD_OUT     ?=
+HELD_WORK    ?= $(basename $(HELD_OUT))_held
+HELD_ROUTER  ?= $(OPENROAD_EXE)
+HELD_THREADS ?= 4
+HELD_CORES   ?= 11-14
+HELD_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+HELD_MACROS  ?= fakeram7_64x256
+HELD_BOTTOM  ?= M2
+HELD_TOP     ?= M6
+HELD_KIT     := $(FLOW_HOME)/platforms/asap7/lef
+HELD_LEFS    := $(HELD_KIT)/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(HELD_KIT)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(HELD_MACROS:%=$(HELD_KIT)/%.lef)
+HELD_CASE    := tests/cases/held_small
+
+LAYER_A      ?=
+LAYER_B      ?=
+LAYER_LEFS   ?= $(HELD_LEFS)
+
+.PHONY: held-route layer-diff selftest-held-route selftest-layer-diff
+
+help::
+	@echo "held-route                route HELD_NETS of HELD_DEF, other wires held, to HELD_OUT"
+	@echo "layer-diff                layers whose shapes differ between LAYER_A and LAYER_B"
+	@echo "selftest-held-route       the held route refuses a net left open and a moved wire"
+	@echo "selftest-layer-diff       the layer diff names an altered layer, fails on bad input"
+
+# $(1) step name, written with its wall time to the work folder's times.txt
+held_time = /usr/bin/time -a -o $(abspath $(HELD_WORK))/times.txt -f "$(1) %e s"
+
+# ----------------------------------------------------------------------------
+# Held route
+# ----------------------------------------------------------------------------
+# The scratch DEF must hold exactly the shapes of the patched one before the
+# router sees it, and the router's own DEF exactly those of the result.
+held-route:
+	@test -n "$(HELD_DEF)" -a -n "$(HELD_NETS)" -a -n "$(HELD_OUT)" || \
+	  { echo "held-route: set HELD_DEF, HELD_NETS and HELD_OUT"; exit 2; }
+	@test -n "$(HELD_ROUTER)" || { echo "held-route: no router, set HELD_ROUTER"; exit 2; }
+	@rm -rf $(HELD_WORK) && mkdir -p $(HELD_WORK)
+	$(call held_time,scratch) python3 eco/held_route.py scratch --patched $(HELD_DEF) --nets $(HELD_NETS) \
+	  --tech-lef $(firstword $(HELD_LEFS)) --out $(HELD_WORK)/scratch.def
+	@$(call held_time,scratch-shapes) $(HELD_PYTHON) eco/layer_diff.py $(HELD_DEF) $(HELD_WORK)/scratch.def \
+	  --lef $(HELD_LEFS) > $(HELD_WORK)/scratch_layers.txt 2> $(HELD_WORK)/scratch_layers.log || \
+	  { tail -3 $(HELD_WORK)/scratch_layers.txt $(HELD_WORK)/scratch_layers.log; \
+	    echo "held-route: the scratch DEF's shapes are not those of $(HELD_DEF)"; exit 1; }
+	@echo "held-route: scratch DEF's shapes equal the patched DEF's"
+	@cd $(HELD_WORK) && HELD_SCRATCH=scratch.def HELD_ROUTED=routed.def HELD_DRC=drc.rpt \
+	  HELD_MACROS="$(HELD_MACROS)" HELD_BOTTOM=$(HELD_BOTTOM) HELD_TOP=$(HELD_TOP) \
+	  $(call held_time,route) taskset -c $(HELD_CORES) $(HELD_ROUTER) -exit -no_init -threads $(HELD_THREADS) \
+	  $(CURDIR)/eco/held_route.tcl > route.log 2>&1; status=$$?; \
+	  grep '^held_route:' route.log; test $$status -eq 0 || { tail -5 route.log; exit 1; }
+	$(call held_time,splice) python3 eco/held_route.py splice --patched $(HELD_DEF) --nets $(HELD_NETS) \
+	  --routed $(HELD_WORK)/routed.def --tech-lef $(firstword $(HELD_LEFS)) --out $(HELD_OUT)
+	$(call held_time,check) python3 eco/held_route.py check --patched $(HELD_DEF) --nets $(HELD_NETS) \
+	  --result $(HELD_OUT)
+	@$(call held_time,routed-shapes) $(HELD_PYTHON) eco/layer_diff.py $(HELD_WORK)/routed.def $(HELD_OUT) \
+	  --lef $(HELD_LEFS) > $(HELD_WORK)/routed_layers.txt 2> $(HELD_WORK)/routed_layers.log || \
+	  { tail -3 $(HELD_WORK)/routed_layers.txt $(HELD_WORK)/routed_layers.log; \
+	    echo "held-route: $(HELD_OUT) does not hold the router's shapes"; exit 1; }
+	@echo "held-route: $(HELD_OUT) holds exactly the router's shapes"
+	@status=0; $(call held_time,changed-layers) $(HELD_PYTHON) eco/layer_diff.py $(HELD_DEF) $(HELD_OUT) \
+	  --lef $(HELD_LEFS) > $(HELD_WORK)/changed_layers.txt 2> $(HELD_WORK)/changed_layers.log || status=$$?; \
+	  test $$status -le 1 || { tail -3 $(HELD_WORK)/changed_layers.log; exit 1; }; \
+	  tail -1 $(HELD_WORK)/changed_layers.txt
+	@cat $(HELD_WORK)/times.txt
+
+# ----------------------------------------------------------------------------
+# Layer diff
+# ----------------------------------------------------------------------------
+# Status 1 only says that layers differ; 2 is a failure to read.
+layer-diff:
+	@test -n "$(LAYER_A)" -a -n "$(LAYER_B)" || { echo "layer-diff: set LAYER_A and LAYER_B"; exit 2; }
+	@status=0; taskset -c $(HELD_CORES) $(HELD_PYTHON) eco/layer_diff.py $(LAYER_A) $(LAYER_B) \
+	  --lef $(LAYER_LEFS) || status=$$?; test $$status -le 1
+
+# ----------------------------------------------------------------------------
+# Self-tests
+# ----------------------------------------------------------------------------
+HELD_TEST ?= build/held_selftest
+
+selftest-held-route:
+	@rm -rf $(HELD_TEST)/route && mkdir -p $(HELD_TEST)/route
+	@python3 eco/held_route.py scratch --patched $(HELD_CASE)/patched.def --nets $(HELD_CASE)/nets_open.txt \
+	  --tech-lef $(firstword $(HELD_LEFS)) --out $(HELD_TEST)/route/good.def > /dev/null || \
+	  { echo "selftest-held-route: the good case failed"; exit 1; }
+	@status=0; python3 eco/held_route.py scratch --patched $(HELD_CASE)/patched.def \
+	  --nets $(HELD_CASE)/nets_short.txt --tech-lef $(firstword $(HELD_LEFS)) \
+	  --out $(HELD_TEST)/route/bad.def 2> $(HELD_TEST)/route/bad.log || status=$$?; \
+	  test $$status -eq 2 && grep -q 'net n3 has 2 pins and no routing' $(HELD_TEST)/route/bad.log || \
+	  { echo "selftest-held-route: an open net left off the list passed (status $$status)"; exit 1; }
+	@status=0; cd $(HELD_TEST)/route && HELD_SCRATCH=$(CURDIR)/$(HELD_CASE)/patched.def HELD_ROUTED=routed.def \
+	  HELD_DRC=drc.rpt taskset -c $(HELD_CORES) $(HELD_ROUTER) -exit -no_init -threads 1 \
+	  $(CURDIR)/eco/held_route.tcl > route.log 2>&1 || status=$$?; \
+	  test $$status -eq 2 && grep -q 'regular nets carry wiring' route.log || \
+	  { echo "selftest-held-route: the router took wired regular nets (status $$status)"; exit 1; }
+	@sed 's/( 2187 \* )/( 2223 * )/' $(HELD_CASE)/patched.def > $(HELD_TEST)/route/moved.def
+	@status=0; python3 eco/held_route.py check --patched $(HELD_CASE)/patched.def --nets $(HELD_CASE)/nets_open.txt \
+	  --result $(HELD_TEST)/route/moved.def > $(HELD_TEST)/route/moved.log || status=$$?; \
+	  test $$status -eq 1 && grep -q 'FAULT lines outside the routed nets differ' $(HELD_TEST)/route/moved.log || \
+	  { echo "selftest-held-route: a moved held wire passed the check (status $$status)"; exit 1; }
+	@echo "selftest-held-route: 4 passed, 0 failed"
+
+selftest-layer-diff:
+	@rm -rf $(HELD_TEST)/layers && mkdir -p $(HELD_TEST)/layers
+	@sed 's/( 2187 \* )/( 2223 * )/' $(HELD_CASE)/patched.def > $(HELD_TEST)/layers/moved.def
+	@sed 's/ VIA12$$/ VIA99/' $(HELD_CASE)/patched.def > $(HELD_TEST)/layers/undefined.def
+	@$(HELD_PYTHON) $(HELD_CASE)/make_gds.py $(HELD_TEST)/layers
+	@head -c 300 $(HELD_TEST)/layers/base.gds > $(HELD_TEST)/layers/truncated.gds
+	@passed=0; failed=0; \
+	for case in "0 none patched.def $(HELD_CASE)/patched.def" \
+	            "1 M2 patched.def $(HELD_TEST)/layers/moved.def" \
+	            "2 - patched.def $(HELD_TEST)/layers/undefined.def" \
+	            "1 M4 base.gds $(HELD_TEST)/layers/altered.gds" \
+	            "2 - base.gds $(HELD_TEST)/layers/stray.gds" \
+	            "2 - base.gds $(HELD_TEST)/layers/truncated.gds"; do \
+	  set -- $$case; first=$(HELD_CASE)/$$3; \
+	  case $$3 in *.gds) first=$(HELD_TEST)/layers/$$3;; esac; \
+	  status=0; $(HELD_PYTHON) eco/layer_diff.py $$first $$4 --lef $(HELD_LEFS) \
+	    > $(HELD_TEST)/layers/out.txt 2>&1 || status=$$?; \
+	  if [ $$status -eq $$1 ] && { [ $$2 = - ] || grep -q "^differing layers: $$2$$" $(HELD_TEST)/layers/out.txt; }; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "selftest-layer-diff: $$4 gave status $$status, not $$1"; \
+	  fi; \
+	done; \
+	echo "selftest-layer-diff: $$passed passed, $$failed failed"; test $$failed -eq 0
