@@ -9,7 +9,7 @@ endif
 HELD_DEF     ?=
 HELD_NETS    ?=
 HELD_OUT     ?=
-HELD_WORK    ?= $(basename $(HELD_OUT))_held
+HELD_WORK    ?= $(dir $(HELD_OUT))held_work
 HELD_ROUTER  ?= $(OPENROAD_EXE)
 HELD_THREADS ?= 4
 HELD_CORES   ?= 11-14
@@ -36,7 +36,7 @@ help::
 	@echo "selftest-layer-diff       the layer diff names an altered layer, fails on bad input"
 
 # $(1) step name, written with its wall time to the work folder's times.txt
-held_time = /usr/bin/time -a -o $(abspath $(HELD_WORK))/times.txt -f "$(1) %e s"
+held_time = /usr/bin/time -q -a -o $(abspath $(HELD_WORK))/times.txt -f "$(1) %e s"
 
 # ----------------------------------------------------------------------------
 # Held route

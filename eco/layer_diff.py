@@ -130,22 +130,49 @@ def layer_key(layout, index, is_def, names, path):
     return f"{names[key]} ({info.layer}/{info.datatype})"
 
 
-def shapes_by_layer(layout, is_def, names, path):
-    top = layout.top_cell()
+def layers_by_key(layout, is_def, names, path):
     found = {}
     for index in layout.layer_indexes():
-        key = layer_key(layout, index, is_def, names, path)
-        region, texts = found.setdefault(key, (db.Region(), set()))
-        region.insert(top.begin_shapes_rec(index))
-        iterator = top.begin_shapes_rec(index)
+        found.setdefault(layer_key(layout, index, is_def, names, path), []).append(index)
+    return found
+
+
+def texts(layout, indexes):
+    """Texts in microns, searched only where some cell holds one."""
+    found = set()
+    for index in indexes:
+        if not any(any(True for _ in cell.shapes(index).each(db.Shapes.STexts)) for cell in layout.each_cell()):
+            continue
+        iterator = layout.top_cell().begin_shapes_rec(index)
         iterator.shape_flags = db.Shapes.STexts
         while not iterator.at_end():
-            shape = iterator.shape()
-            if shape.is_text():
-                text = shape.text.transformed(iterator.trans())
-                texts.add((text.string, text.x, text.y))
+            text = iterator.shape().text.transformed(iterator.trans())
+            found.add((text.string, round(text.x * layout.dbu, 6), round(text.y * layout.dbu, 6)))
             iterator.next()
     return found
+
+
+def xor_area(first, first_indexes, second, second_indexes, threads):
+    """Area of the XOR in square microns, computed in tiles on the finer unit."""
+    processor = db.TilingProcessor()
+    processor.threads = threads
+    processor.dbu = min(first.dbu, second.dbu)
+    processor.tile_size(20, 20)
+    names = []
+    for side, layout, indexes in (("a", first, first_indexes), ("b", second, second_indexes)):
+        for number, index in enumerate(indexes):
+            names.append(f"{side}{number}")
+            processor.input(names[-1], layout.top_cell().begin_shapes_rec(index))
+        if not indexes:
+            names.append(f"{side}0")
+            processor.input(names[-1], db.Region())
+    result = db.Region()
+    processor.output("result", result)
+    side_a = " + ".join(name for name in names if name[0] == "a")
+    side_b = " + ".join(name for name in names if name[0] == "b")
+    processor.queue(f"_output(result, ({side_a}) ^ ({side_b}))")
+    processor.execute("layer XOR")
+    return result.area() * processor.dbu * processor.dbu
 
 
 # ----------------------------------------------------------------------------
@@ -159,6 +186,7 @@ def main():
     kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/KLayout")
     parser.add_argument("--technology", default=os.path.join(kit, "asap7.lyt"))
     parser.add_argument("--properties", default=os.path.join(kit, "asap7.lyp"))
+    parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     try:
@@ -169,36 +197,24 @@ def main():
             raise LayoutError("one input is a DEF and the other a GDS")
         if first.top_cell().name != second.top_cell().name:
             raise LayoutError(f"top cells {first.top_cell().name} and {second.top_cell().name} differ")
-        before = shapes_by_layer(first, first_def, names, args.first)
-        after = shapes_by_layer(second, second_def, names, args.second)
+        before = layers_by_key(first, first_def, names, args.first)
+        after = layers_by_key(second, second_def, names, args.second)
     except (LayoutError, OSError, ElementTree.ParseError) as error:
         print(f"layer_diff: ERROR {error}", file=sys.stderr)
         return 2
 
-    # Both databases are brought to the finer unit before the XOR.
-    dbu = min(first.dbu, second.dbu)
-    scale = {id(first): first.dbu / dbu, id(second): second.dbu / dbu}
-    empty = (db.Region(), set())
     differing = []
-    print(f"{'layer':<24} {'shapes A':>9} {'shapes B':>9} {'XOR um2':>12} {'texts':>6}  result")
-    for key in sorted(set(before) | set(after)):
-        region_a, texts_a = before.get(key, empty)
-        region_b, texts_b = after.get(key, empty)
-        if first.dbu != second.dbu:
-            region_a = region_a.transformed(db.ICplxTrans(scale[id(first)]))
-            region_b = region_b.transformed(db.ICplxTrans(scale[id(second)]))
-        area = (region_a ^ region_b).area() * dbu * dbu
-        if first.dbu != second.dbu:
-            texts_a = {(text, round(x * first.dbu, 6), round(y * first.dbu, 6)) for text, x, y in texts_a}
-            texts_b = {(text, round(x * second.dbu, 6), round(y * second.dbu, 6)) for text, x, y in texts_b}
-        text_changes = len(texts_a ^ texts_b)
+    keys = sorted(set(before) | set(after))
+    print(f"{'layer':<24} {'XOR um2':>12} {'texts':>6}  result")
+    for key in keys:
+        area = xor_area(first, before.get(key, []), second, after.get(key, []), args.threads)
+        text_changes = len(texts(first, before.get(key, [])) ^ texts(second, after.get(key, [])))
         differs = area > 0 or text_changes > 0
-        print(f"{key:<24} {region_a.count():>9} {region_b.count():>9} {area:>12.6f} {text_changes:>6}  "
-              f"{'differs' if differs else 'same'}")
+        print(f"{key:<24} {area:>12.6f} {text_changes:>6}  {'differs' if differs else 'same'}")
         if differs:
             differing.append(key.split(" (")[0])
-    print(f"layers compared: {len(set(before) | set(after))}")
-    print("differing layers: " + (" ".join(sorted(set(differing), key=differing.index)) if differing else "none"))
+    print(f"layers compared: {len(keys)}")
+    print("differing layers: " + (" ".join(dict.fromkeys(differing)) if differing else "none"))
     return 1 if differing else 0
 
 
