@@ -57,6 +57,8 @@ class Technology:
 
     def read_layer(self, path, name, statements, microns):
         for statement in statements:
+            if not statement:
+                continue
             if statement[0] == "TYPE":
                 self.kind[name] = statement[1]
             elif statement[0] == "WIDTH" and len(statement) == 2 and name not in self.width:
@@ -134,7 +136,7 @@ class Design:
                     layers.append(words[index + 1])
             technology.via_layers[words[1]] = sorted(set(layers), key=layers.index)
 
-    def rules(self, technology):
+    def rules(self):
         """Layer widths of the nondefault rules."""
         found = {}
         if "NONDEFAULTRULES" not in self.sections:
@@ -239,7 +241,9 @@ class Net:
                 x = point[0] if values[0] == "*" else int(values[0])
                 y = point[1] if values[1] == "*" else int(values[1])
                 extension = int(values[2]) if len(values) == 3 else None
-                if point is not None and point[3] == "point":
+                if point is not None and point[3] == "rect":
+                    raise DefError(f"net {self.name}: a point after a RECT is not handled")
+                if point is not None:
                     found.append(self.wire(layer, (taper or widths)[layer], point, (x, y, extension)))
                 point = (x, y, extension, "point")
                 index = end + 1
@@ -264,7 +268,7 @@ class Net:
                 if layer not in routing or len(routing) != 2:
                     raise DefError(f"net {self.name}: via {token} does not land on {layer}")
                 layer = routing[1] if routing[0] == layer else routing[0]
-                point = point[:3] + ("via",)
+                point = point[:2] + (None, "via")
                 index += 1
         return found
 
@@ -323,7 +327,7 @@ def read_list(path):
 
 
 def routing_span(design, net):
-    """Line numbers of the net's routing, and the text that ends its last header line."""
+    """First and end line of the net's routing, or None."""
     lines = design.lines[net.first:net.end]
     routed = [number for number, line in enumerate(lines) if line.strip().startswith(ROUTING)]
     if not routed:
@@ -358,7 +362,7 @@ def scratch(args):
     for lef in args.tech_lef:
         technology.read_lef(lef, design.microns)
     design.vias(technology)
-    rules = design.rules(technology)
+    rules = design.rules()
 
     held = []
     routed = []

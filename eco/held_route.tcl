@@ -2,12 +2,19 @@
 # held_route.tcl    route listed nets around held special wiring
 # ============================================================================
 
+proc setting {name default} {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro [expr {[info exists ::env(HELD_MACROS)] ? $::env(HELD_MACROS) : "fakeram7_64x256"}] {
+foreach macro [setting HELD_MACROS fakeram7_64x256] {
   read_lef $lef_dir/$macro.lef
 }
 
@@ -40,9 +47,8 @@ if { $open == 0 } {
 }
 
 # Routing
-set bottom [expr {[info exists ::env(HELD_BOTTOM)] ? $::env(HELD_BOTTOM) : "M2"}]
-set top    [expr {[info exists ::env(HELD_TOP)] ? $::env(HELD_TOP) : "M6"}]
-set_routing_layers -signal $bottom-$top
+set_routing_layers -signal [setting HELD_BOTTOM M2]-[setting HELD_TOP M6]
+
 set start [clock milliseconds]
 global_route -verbose
 puts [format "held_route: global route %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
@@ -69,6 +75,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 puts "held_route: DRC markers $markers"
+
 set antennas [check_antennas]
 puts "held_route: nets over the antenna ratio $antennas"
 exit [expr {$markers > 0 || $antennas > 0 ? 1 : 0}]
