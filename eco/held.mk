@@ -13,6 +13,7 @@ HELD_WORK    ?= $(dir $(HELD_OUT))held_work
 HELD_ROUTER  ?= $(OPENROAD_EXE)
 HELD_THREADS ?= 4
 HELD_CORES   ?= 11-14
+HELD_RUN      = taskset -c $(HELD_CORES)
 HELD_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 HELD_MACROS  ?= fakeram7_64x256
 HELD_BOTTOM  ?= M2
@@ -48,28 +49,28 @@ held-route:
 	  { echo "held-route: set HELD_DEF, HELD_NETS and HELD_OUT"; exit 2; }
 	@test -n "$(HELD_ROUTER)" || { echo "held-route: no router, set HELD_ROUTER"; exit 2; }
 	@rm -rf $(HELD_WORK) && mkdir -p $(HELD_WORK)
-	$(call held_time,scratch) python3 eco/held_route.py scratch --patched $(HELD_DEF) --nets $(HELD_NETS) \
+	$(call held_time,scratch) $(HELD_RUN) python3 eco/held_route.py scratch --patched $(HELD_DEF) --nets $(HELD_NETS) \
 	  --tech-lef $(firstword $(HELD_LEFS)) --out $(HELD_WORK)/scratch.def
-	@$(call held_time,scratch-shapes) $(HELD_PYTHON) eco/layer_diff.py $(HELD_DEF) $(HELD_WORK)/scratch.def \
+	@$(call held_time,scratch-shapes) $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(HELD_DEF) $(HELD_WORK)/scratch.def \
 	  --lef $(HELD_LEFS) > $(HELD_WORK)/scratch_layers.txt 2> $(HELD_WORK)/scratch_layers.log || \
 	  { tail -3 $(HELD_WORK)/scratch_layers.txt $(HELD_WORK)/scratch_layers.log; \
 	    echo "held-route: the scratch DEF's shapes are not those of $(HELD_DEF)"; exit 1; }
 	@echo "held-route: scratch DEF's shapes equal the patched DEF's"
 	@cd $(HELD_WORK) && HELD_SCRATCH=scratch.def HELD_ROUTED=routed.def HELD_DRC=drc.rpt \
 	  HELD_MACROS="$(HELD_MACROS)" HELD_BOTTOM=$(HELD_BOTTOM) HELD_TOP=$(HELD_TOP) \
-	  $(call held_time,route) taskset -c $(HELD_CORES) $(HELD_ROUTER) -exit -no_init -threads $(HELD_THREADS) \
+	  $(call held_time,route) $(HELD_RUN) $(HELD_ROUTER) -exit -no_init -threads $(HELD_THREADS) \
 	  $(CURDIR)/eco/held_route.tcl > route.log 2>&1; status=$$?; \
 	  grep '^held_route:' route.log; test $$status -eq 0 || { tail -5 route.log; exit 1; }
-	$(call held_time,splice) python3 eco/held_route.py splice --patched $(HELD_DEF) --nets $(HELD_NETS) \
+	$(call held_time,splice) $(HELD_RUN) python3 eco/held_route.py splice --patched $(HELD_DEF) --nets $(HELD_NETS) \
 	  --routed $(HELD_WORK)/routed.def --tech-lef $(firstword $(HELD_LEFS)) --out $(HELD_OUT)
-	$(call held_time,check) python3 eco/held_route.py check --patched $(HELD_DEF) --nets $(HELD_NETS) \
+	$(call held_time,check) $(HELD_RUN) python3 eco/held_route.py check --patched $(HELD_DEF) --nets $(HELD_NETS) \
 	  --result $(HELD_OUT)
-	@$(call held_time,routed-shapes) $(HELD_PYTHON) eco/layer_diff.py $(HELD_WORK)/routed.def $(HELD_OUT) \
+	@$(call held_time,routed-shapes) $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(HELD_WORK)/routed.def $(HELD_OUT) \
 	  --lef $(HELD_LEFS) > $(HELD_WORK)/routed_layers.txt 2> $(HELD_WORK)/routed_layers.log || \
 	  { tail -3 $(HELD_WORK)/routed_layers.txt $(HELD_WORK)/routed_layers.log; \
 	    echo "held-route: $(HELD_OUT) does not hold the router's shapes"; exit 1; }
 	@echo "held-route: $(HELD_OUT) holds exactly the router's shapes"
-	@status=0; $(call held_time,changed-layers) $(HELD_PYTHON) eco/layer_diff.py $(HELD_DEF) $(HELD_OUT) \
+	@status=0; $(call held_time,changed-layers) $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(HELD_DEF) $(HELD_OUT) \
 	  --lef $(HELD_LEFS) > $(HELD_WORK)/changed_layers.txt 2> $(HELD_WORK)/changed_layers.log || status=$$?; \
 	  test $$status -le 1 || { tail -3 $(HELD_WORK)/changed_layers.log; exit 1; }; \
 	  tail -1 $(HELD_WORK)/changed_layers.txt
@@ -81,7 +82,7 @@ held-route:
 # Status 1 only says that layers differ; 2 is a failure to read.
 layer-diff:
 	@test -n "$(LAYER_A)" -a -n "$(LAYER_B)" || { echo "layer-diff: set LAYER_A and LAYER_B"; exit 2; }
-	@status=0; taskset -c $(HELD_CORES) $(HELD_PYTHON) eco/layer_diff.py $(LAYER_A) $(LAYER_B) \
+	@status=0; $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(LAYER_A) $(LAYER_B) \
 	  --lef $(LAYER_LEFS) || status=$$?; test $$status -le 1
 
 # ----------------------------------------------------------------------------
@@ -100,7 +101,7 @@ selftest-held-route:
 	  test $$status -eq 2 && grep -q 'net n3 has 2 pins and no routing' $(HELD_TEST)/route/bad.log || \
 	  { echo "selftest-held-route: an open net left off the list passed (status $$status)"; exit 1; }
 	@status=0; cd $(HELD_TEST)/route && HELD_SCRATCH=$(CURDIR)/$(HELD_CASE)/patched.def HELD_ROUTED=routed.def \
-	  HELD_DRC=drc.rpt taskset -c $(HELD_CORES) $(HELD_ROUTER) -exit -no_init -threads 1 \
+	  HELD_DRC=drc.rpt $(HELD_RUN) $(HELD_ROUTER) -exit -no_init -threads 1 \
 	  $(CURDIR)/eco/held_route.tcl > route.log 2>&1 || status=$$?; \
 	  test $$status -eq 2 && grep -q 'regular nets carry wiring' route.log || \
 	  { echo "selftest-held-route: the router took wired regular nets (status $$status)"; exit 1; }
@@ -126,7 +127,7 @@ selftest-layer-diff:
 	            "2 - base.gds $(HELD_TEST)/layers/truncated.gds"; do \
 	  set -- $$case; first=$(HELD_CASE)/$$3; \
 	  case $$3 in *.gds) first=$(HELD_TEST)/layers/$$3;; esac; \
-	  status=0; $(HELD_PYTHON) eco/layer_diff.py $$first $$4 --lef $(HELD_LEFS) \
+	  status=0; $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $$first $$4 --lef $(HELD_LEFS) \
 	    > $(HELD_TEST)/layers/out.txt 2>&1 || status=$$?; \
 	  if [ $$status -eq $$1 ] && { [ $$2 = - ] || grep -q "^differing layers: $$2$$" $(HELD_TEST)/layers/out.txt; }; then \
 	    passed=$$((passed + 1)); \
