@@ -16,7 +16,6 @@ except ImportError:
     sys.exit(2)
 
 PURPOSES = {"drawing": "", "pin": ".pin", "label": ".label", "net": ".net", "blockage": ".blockage"}
-DEF_SUFFIXES = ("", ".PIN", ".LABEL", ".VIA", ".OBS", ".BLK", ".FILL", ".LEFPIN", ".LEFOBS")
 
 
 class LayoutError(Exception):
@@ -118,11 +117,19 @@ def read_layout(path, lefs):
     return layout, is_def
 
 
+def lef_layers(paths):
+    names = set()
+    for path in paths:
+        with open(path) as handle:
+            names.update(re.findall(r"^\s*LAYER\s+(\S+)\s*$", handle.read(), re.MULTILINE))
+    return names
+
+
 def layer_key(layout, index, is_def, names, path):
     info = layout.get_info(index)
     if is_def:
-        if not info.name or not any(info.name.endswith(suffix) for suffix in DEF_SUFFIXES):
-            raise LayoutError(f"{path}: layer {info} has no LEF name")
+        if info.name.split(".")[0] not in names:
+            raise LayoutError(f"{path}: layer {info} is not a layer of the LEF files")
         return info.name
     key = (info.layer, info.datatype)
     if key not in names:
@@ -197,6 +204,8 @@ def main():
             raise LayoutError("one input is a DEF and the other a GDS")
         if first.top_cell().name != second.top_cell().name:
             raise LayoutError(f"top cells {first.top_cell().name} and {second.top_cell().name} differ")
+        if first_def:
+            names = lef_layers(args.lef)
         before = layers_by_key(first, first_def, names, args.first)
         after = layers_by_key(second, second_def, names, args.second)
     except (LayoutError, OSError, ElementTree.ParseError) as error:
