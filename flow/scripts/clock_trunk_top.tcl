@@ -147,10 +147,7 @@ set groups [dict create \
   ingest   {u_ingest.*} \
   query    {u_query.*} \
   datapath {u_gather.* u_out_buffer.*} \
-  control  {u_reg_bank.* u_core_reset.*} \
-  spare    {spare_*}]
-# Spare flip-flops sit in both fences and match no group above, so they get
-# a branch of their own, balanced with the others by cts_top.tcl.
+  control  {u_reg_bank.* u_core_reset.*}]
 
 # A group's clock gates get a branch of their own, beside that of its
 # ungated registers. The tree builder does not balance what lies behind a
@@ -197,6 +194,21 @@ dict for { name patterns } $groups {
   dict set group_root $name [group_branches clk_$name $pins]
   utl::report [format "clk group %s: %d registers, %d clock gates" $name \
                  [llength [register_pins $pins]] [llength [gate_pins $pins]]]
+}
+
+# Spare flip-flops
+# They match no group above and lie in both fences, so each fence's spares
+# get a branch of their own, balanced with the others by cts_top.tcl. One
+# branch over both fences had 62 ps of skew inside it.
+set fences [dict create]
+foreach pin [group_pins {spare_*} clk] {
+  set inst  [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+  set fence [expr { [$inst getGroup] eq "NULL" ? "core" : [[$inst getGroup] getName] }]
+  dict lappend fences $fence $pin
+}
+dict for { fence pins } $fences {
+  group_branches clk_spare_$fence $pins
+  utl::report [format "clk spare flip-flops in %s: %d" $fence [llength $pins]]
 }
 
 set left [group_pins * clk]
