@@ -15,6 +15,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include eco/eco.mk
 -include flow/spares.mk
+-include eco/held.mk
 include tests/mutants/mutants.mk
 
 # ----------------------------------------------------------------------------

@@ -269,10 +269,24 @@ $(ECO_LAYOUT)/spare_patch.txt: $(ECO_LAYOUT)/eco_patch.txt eco/spare_patch.py ec
 # place adds new cells as release 1.1 did.
 ECO_KIND ?= metal
 
+# The changed nets are routed with every other wire held (ECO_ROUTE held),
+# on M2 to ECO_HELD_TOP, so that the change reaches the fewest masks; with
+# ECO_ROUTE own the router works on the whole database.
+ECO_ROUTE    ?= held
+ECO_HELD_TOP ?= M4
+
 ifeq ($(ECO_KIND),metal)
-$(ECO_LAYOUT)/6_1_fill.odb: $(ECO_LAYOUT)/spare_patch.txt eco/eco_spares.tcl
+$(ECO_LAYOUT)/6_1_fill.odb: $(ECO_LAYOUT)/spare_patch.txt eco/eco_spares.tcl eco/held_db.tcl \
+    eco/held_route.py eco/held_route.tcl
 	$(call eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/eco_spares.tcl RUN_LOG_NAME_STEM=eco_spares \
-	  ECO_PATCH=$(CURDIR)/$(ECO_LAYOUT)/spare_patch.txt
+	  ECO_PATCH=$(CURDIR)/$(ECO_LAYOUT)/spare_patch.txt ECO_ROUTE=$(ECO_ROUTE)
+ifeq ($(ECO_ROUTE),held)
+	$(MAKE) --no-print-directory -f eco/held.mk held-route HELD_CORES=$(ECO_CORES) \
+	  HELD_DEF=$(ECO_LAYOUT)/6_0_patched.def HELD_NETS=$(ECO_LAYOUT)/eco_nets.txt \
+	  HELD_OUT=$(ECO_LAYOUT)/6_1_held.def HELD_TOP=$(ECO_HELD_TOP)
+	$(call eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/held_db.tcl RUN_LOG_NAME_STEM=held_db \
+	  HELD_RESULT=$(CURDIR)/$(ECO_LAYOUT)/6_1_held.def
+endif
 	test -f $@
 	cp $(ECO_LAYOUT)/6_0_base.sdc $(ECO_LAYOUT)/6_1_fill.sdc
 else

@@ -114,10 +114,12 @@ foreach entry $connects {
 # ----------------------------------------------------------------------------
 # Spares for the patch cells
 # ----------------------------------------------------------------------------
-# Cells of the list update go first and take the list field's spares; then
-# the rest, then the flip-flops. A cell goes to the free spare of its kind
-# nearest the mean of the placed pins that it will share nets with; cells
-# that see only unplaced ones wait for a later pass.
+# Cells of the list update go first and take the list field's spares, a
+# stronger or weaker one of the same kind where the field has run out;
+# then the flip-flops, beside the list cells that read them; then the rest.
+# A cell goes to the free spare of its kind nearest the mean of the placed
+# pins that it will share nets with; cells that see only unplaced ones wait
+# for a later pass.
 set given [dict create]
 set taken [dict create]
 proc eco_target { name } {
@@ -150,7 +152,7 @@ proc eco_target { name } {
 }
 
 set order {}
-foreach role {list other flop} {
+foreach role {list flop other} {
   foreach name [lsort [dict keys $cells]] {
     if { [dict get $roles $name] eq $role } {
       lappend order $name
@@ -168,24 +170,31 @@ for { set pass 0 } { $pass < 12 && [llength $pending] > 0 } { incr pass } {
     }
     lassign $target x y
     set kind [eco_kind [dict get $cells $name]]
-    if { ![dict exists $free $kind] } {
-      utl::error FLW 941 "No spare of kind $kind for $name"
-    }
+    regsub {x[0-9p]+$} $kind {} family
     set field [expr { [dict get $roles $name] eq "list" }]
     set best NULL
     set best_cost inf
-    foreach inst [dict get $free $kind] {
-      if { [dict exists $taken [$inst getName]] } {
+    foreach { other insts } $free {
+      regsub {x[0-9p]+$} $other {} other_family
+      if { $other_family ne $family } {
         continue
       }
-      lassign [eco_centre $inst] sx sy
-      set cost [expr { abs($sx - $x) + abs($sy - $y) }]
-      if { $field != [string match spare_lf_* [$inst getName]] } {
-        set cost [expr { $cost + 1.0e9 }]
-      }
-      if { $cost < $best_cost } {
-        set best $inst
-        set best_cost $cost
+      foreach inst $insts {
+        if { [dict exists $taken [$inst getName]] } {
+          continue
+        }
+        lassign [eco_centre $inst] sx sy
+        set cost [expr { abs($sx - $x) + abs($sy - $y) }]
+        if { $field != [string match spare_lf_* [$inst getName]] } {
+          set cost [expr { $cost + 1.0e9 }]
+        }
+        if { $other ne $kind } {
+          set cost [expr { $cost + 5.0e6 }]
+        }
+        if { $cost < $best_cost } {
+          set best $inst
+          set best_cost $cost
+        }
       }
     }
     if { $best eq "NULL" } {
@@ -194,7 +203,7 @@ for { set pass 0 } { $pass < 12 && [llength $pending] > 0 } { incr pass } {
     dict set given $name $best
     dict set taken [$best getName] $name
     utl::report [format "Spare %s for %s (%s), %.1f um from its target" [$best getName] $name \
-                   [dict get $roles $name] [expr { ($best_cost >= 1.0e9 ? $best_cost - 1.0e9 : $best_cost) / $dbu }]]
+                   [dict get $roles $name] [expr { fmod($best_cost, 5.0e6) / $dbu }]]
   }
   set pending $waiting
 }
@@ -287,6 +296,12 @@ foreach name [dict keys $touched] {
 }
 utl::report "Nets to route again: [dict size $touched]"
 write_def $::env(RESULTS_DIR)/6_0_patched.def
+
+# With ECO_ROUTE held, the nets are routed apart, every other wire held
+# as it stands (eco/held.mk); the router here would move neighbours too.
+if { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held" } {
+  exit
+}
 
 global_route -end_incremental
 set_propagated_clock [all_clocks]
