@@ -18,7 +18,10 @@ second review of the plan gave SR-1 to SR-3. A third review took the
 placed clock trunk, the top's supply and bump grid, and revision B, against
 the requirements and the figures of the built block, and gave CR-1 to CR-9.
 The review of the plan for release 1.1, which recovers power by clock gating
-of registers and memories, gave PR-1 to PR-3.
+of registers and memories, gave PR-1 to PR-3. The review of the plan for
+release 1.2, which adds spare cells and builds revision B in metal, gave
+four findings. They are listed as 1.2/SR-1 to 1.2/SR-4, apart from the
+second review's SR-1 to SR-3.
 
 The severity grades are defined in the following table.
 
@@ -289,3 +292,54 @@ are listed in the following table.
        at 52% from the gated netlist after recovery, and the top's placed
        trunk is rebuilt on that floorplan (section 7).
      - floorplan check on the routed layouts (runs 19 and 20)
+   * - 1.2/SR-1
+     - A margin compare from generic RVT spares cannot keep 200 ps on the
+       list update. The base kept 306.3 ps, and release 1.1's fresh SLVT
+       cells took 65.2 ps of it. RVT is about 1.55 times slower than SLVT
+       at SS along an eleven-level path, and one full adder a cluster
+       spreads the carry-save stage over most of the tracker.
+     - high
+     - The tracker holds a list field of SLVT spares beside the list
+       update, about 1.5 times each kind that revision B's list cone takes
+       when mapped onto the spare kinds, with stronger drives for its
+       fan-out. The base keeps the list update to 650 ps and the fan-out of
+       bin_qualifies to 300 ps at layout, since revision B's enable gate
+       enters there (section 13.2). Revision B was built from spares on the
+       first routed 1.2 base and the base changed twice before release.
+     - list update of revision B at SS: 267.4 ps in the metal-only layout
+       (run 22)
+   * - 1.2/SR-2
+     - The top's trunk script puts every register on clk into one of four
+       groups by name and stops on any other, and adding the spare
+       flip-flops to the ingest group would spread that leaf tree over the
+       fence.
+     - medium
+     - The top's spare flip-flops get a branch of their own in each fence,
+       balanced to the common arrival with the other branches (section
+       13.1).
+     - the project's clock-tree check at SS and FF on the top (run 22: a
+       single spare branch over both fences left a 106.9 ps window and a
+       74.4 ps port register offset; one branch a fence gives 51.9 ps and
+       22.0 ps)
+   * - 1.2/SR-3
+     - A dont_touch spare flip-flop stops the tree builder at every level.
+     - medium
+     - dont_touch is set on spare gates and ties only. Spare flip-flops are
+       left out of recovery at placement by name, and are held by
+       dont_touch once the tree is built (section 13.1).
+     - the tree stage of every level, and the spare report: every spare of
+       the placed layout in the final layout, in place (run 22)
+   * - 1.2/SR-4
+     - The kit has no multiplexer cell, and the scan flip-flop SDFHx1 has
+       only QN and no reset. A MARGIN bit made of a flip-flop and a hold
+       multiplexer is never cleared, so a netlist run from all ones keeps
+       MARGIN at 3 and equivalence fails under reset.
+     - medium
+     - AO22 and AOI22 take the multiplexer's role in the mix. Each MARGIN
+       bit is a spare flip-flop whose hold select and synchronous reset are
+       mapped from the RTL onto spare gates of the nearest clusters that
+       have them free, with an inverter on QN where Q is needed (sections
+       13.1 and 13.4).
+     - gate-level bench runs of revision B from random starts and all
+       ones, ``margin``, and equivalence of revision B's layout with its
+       RTL (run 22)

@@ -252,7 +252,38 @@ eco-srs_tracker eco-edinal_srs``; ``REVISION=B`` selects revision B's RTL
 and testbench for the bench and synthesis targets. With MARGIN at 0,
 revision B behaves as the base at every port in every cycle.
 
-10. Open Items
+10. Spare Cells and Metal-Only Changes
+======================================
+
+Every level carries spare cells in its base layers: clusters of 17 RVT
+cells (inverters and buffers in two drives, NAND2, NOR2, AOI22, OAI22,
+AO22, XOR2, XNOR2, a full adder, a majority gate, two scan flip-flops and a
+tie pair) at 2% of the level's logic cells, and in the tracker a list field
+of SLVT cells beside the list update. Their mix, cost and placement are
+given in section 13 of the Edinal-SRS Specification. A spare gate has its
+inputs on its cluster's TIELO and its output open. A spare flip-flop hangs
+on an ungated clock leaf, sits in a scan chain and has D tied low.
+
+A later change is made in the metal and via layers as follows. Its inputs
+are the routed base layout, the changed RTL as a patch of rtl/, and the
+synthesized netlist of that RTL. Revision B is built so by ``make
+eco-srs_tracker``, and a later change can use the same steps with its own
+patch.
+
+1. ``make eco-patch-srs_tracker`` finds the cells that the change needs,
+   from the new netlist against the base layout (eco/cone_patch.py).
+2. eco/spare_patch.py maps that logic onto the spare kinds, timed by the
+   base's arrival and required times at its ports (eco/patch_timing.tcl).
+3. eco/eco_spares.tcl gives each cell to the nearest free spare of its kind,
+   the list update first and from the list field, rewires the spares and
+   the base pins that move, and routes the nets whose pins changed. It
+   writes the map of patch cells to spares (spare_map.txt) and the list of
+   rerouted nets (eco_nets.txt).
+4. The sign-off configuration's frozen table keeps base layers, clock tree,
+   pins, pin order, outline and ports against the base's final layout, and
+   ``make spare-report`` shows the spares used and left free.
+
+11. Open Items
 ==============
 
 Release 1.1 is signed off: every level of both revisions gives SIGNOFF

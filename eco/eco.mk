@@ -429,3 +429,14 @@ picture-srs_tracker_rev_b:
 	  PICTURE_DEF=$(CURDIR)/$(ECO_LAYOUT)/final.def PICTURE_LAYERS="" \
 	  PICTURE_PNG=$(CURDIR)/runs/images/srs_tracker_rev_b_final.png \
 	  PICTURE_SIZE=$(FLOW_PICTURE_PX) PICTURE_BYTES=$(FLOW_PICTURE_BYTES)
+
+# Spares of revision B's tracker, used in red and free in blue
+SPARE_PICTURE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                     $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+
+.PHONY: picture-spares-srs_tracker_rev_b
+picture-spares-srs_tracker_rev_b:
+	mkdir -p runs/images
+	$(or $(PYTHON_EXE),python3) scripts/spare_picture.py --def $(ECO_LAYOUT)/final.def \
+	  --lef $(SPARE_PICTURE_LEFS) --used $(ECO_LAYOUT)/spare_map.txt \
+	  --png runs/images/srs_tracker_rev_b_spares.png --size $(FLOW_PICTURE_PX)
