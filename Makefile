@@ -151,7 +151,7 @@ ci_step = steps=$(CI_OUT)/steps; \
   flock $$steps/print.lock sh -c 'cat "$$1"; echo "ci: $$2 $$3"' ci $$steps/$(1).log $(1) "$$result"; \
   exit $$status
 
-.PHONY: ci $(CI_STEPS) ci-function ci-early $(CI_STEPS:%=ci-step-%)
+.PHONY: ci ci-steps $(CI_STEPS) ci-function ci-early $(CI_STEPS:%=ci-step-%)
 
 help::
 	@echo "ci                        every check that runs at each landing"
@@ -159,8 +159,7 @@ help::
 ci:
 	@rm -rf $(CI_OUT)/steps; mkdir -p $(CI_OUT)/steps
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(CI_LANES) SYNTH_CORES=$(CI_CORE_LIST) BENCH_CORES=$(CI_CORE_LIST) \
-	  $(CI_STEPS:%=ci-step-%); \
+	$(MAKE) --no-print-directory -j $(CI_LANES) SYNTH_CORES=$(CI_CORE_LIST) BENCH_CORES=$(CI_CORE_LIST) ci-steps; \
 	status=$$?; \
 	echo "ci: steps"; \
 	for step in $(CI_STEPS); do \
@@ -169,6 +168,8 @@ ci:
 	if test $$status -eq 0; then echo "ci: passed in $$(( $$(date +%s) - start )) s"; \
 	else echo "ci: failed after $$(( $$(date +%s) - start )) s"; fi; \
 	exit $$status
+
+ci-steps: $(CI_STEPS:%=ci-step-%)
 
 $(CI_STEPS:%=ci-step-%): ci-step-%:
 	@$(call ci_step,$*)
