@@ -16,18 +16,19 @@ side and drives the four bin streams. The precoder search lies farther away
 to the east and takes the channel stream.
 
 The physical figures are given in the following table. They come from the
-layouts of release 1.1 (partitions run 20, top run 21; records in runs/).
+layouts of release 1.2 (run 22; records in runs/).
 
 =========================  ==================================================
 Item                       Value
 =========================  ==================================================
-outline                    190.03 x 355.32 um, 67,520 um2
-partitions                 four srs_slice (179.98 x 60.75 um) and one
-                           srs_tracker (93.15 x 58.86 um), hard macros
+outline                    190.03 x 357.48 um, 67,930 um2
+partitions                 four srs_slice (179.98 x 61.29 um) and one
+                           srs_tracker (95.58 x 58.86 um), hard macros
 synthesized cells          99,996, with 1,563 clock gates
+spare cells                2,673 in the base layers (section 10)
 SRAM macros                16 fakeram_256x64 in the slices, 1 fakeram7_64x256
                            in the tracker, each behind its own clock gate
-partition utilization      slice 51.6%, tracker 52.2% routed
+partition utilization      slice 51.7%, tracker 51.8% routed, spares counted
 signal layers              M1 to M7 (partitions M1 to M6)
 supply layers              M1 to M9, pins on M9
 =========================  ==================================================
@@ -84,18 +85,19 @@ with no false path. In the shift mode both clocks run at 100 MHz.
 The block's own tree is a placed trunk with one arrival target for every
 branch, and each register group's clock gates take a branch of their own.
 The mean arrival at the port registers, read by the project's clock-window
-script on the routed levels (run 21), is given in the following table.
+script on the routed levels (run 22), is given in the following table.
 
 ==========  ===========  ===========
 Clock       SS           FF
 ==========  ===========  ===========
-clk         478.7 ps     267.7 ps
-axil_clk    483.8 ps     257.8 ps
+clk         485.2 ps     271.0 ps
+axil_clk    481.8 ps     257.1 ps
 ==========  ===========  ===========
 
-Over all 29,703 sinks at SS, the script reads the latest at 545.6 ps and
-one window of 45.6 ps; the port registers lie within 27.3 ps of their mean,
-28.2 ps at FF (run 21). The Liberty views carry the insertion, so the
+Over all 29,969 sinks at SS, spare flip-flops included, the script reads
+the latest at 553.9 ps and one window of 51.9 ps; the port registers lie
+within 22.0 ps of their mean, 16.3 ps at FF (run 22). The top's spare
+flip-flops hang on a branch of their own in each fence. The Liberty views carry the insertion, so the
 chip's tree balances against the views.
 
 The block holds 1,563 integrated clock gates (ICGx2_ASAP7_75t_R): 279 in
@@ -181,18 +183,18 @@ The power and drop figures are given in the following table, at TT on the
 workload of the testbench. The power rests on the SRAMs' typical-only
 views and is an estimate.
 
-=========================  ==================  ============================
-Item                       Release 1.1         Release 1.0
-=========================  ==================  ============================
-block total                85.5 mW (run 21)    139.2 mW (run 16)
-each slice                 18.9 mW             30.3 mW
-tracker                    4.96 mW             8.41 mW
-top's own cells            4.7 mW              9.7 mW
-drop in a slice            0.28%               0.74%
-drop in the tracker        0.20%               0.25%
-drop at the top            1.28% VDD,          1.90% VDD, 1.38% VSS
-                           0.88% VSS
-=========================  ==================  ============================
+=========================  ==================  ==================  ====================
+Item                       Release 1.2 (22)    Release 1.1 (21)    Release 1.0 (16)
+=========================  ==================  ==================  ====================
+block total                85.7 mW             85.5 mW             139.2 mW
+each slice                 19.0 mW             18.9 mW             30.3 mW
+tracker                    4.94 mW             4.96 mW             8.41 mW
+top's own cells            4.8 mW              4.7 mW              9.7 mW
+drop in a slice            0.41%               0.28%               0.74%
+drop in the tracker        0.12%               0.20%               0.25%
+drop at the top            @@topir@@           1.28% VDD,          1.90% VDD,
+                                               0.88% VSS           1.38% VSS
+=========================  ==================  ==================  ====================
 
 The specification allows 3% per rail inside the block, with the chip's
 grid to the bumps outside it. fakeram_256x64 counts 1.2 mW and
@@ -210,23 +212,24 @@ following table.
 =======  ======================================  ==========================
 Chain    Registers                               Length
 =======  ======================================  ==========================
-2k       slice k, first chain                    2,880 flip-flops
-2k+1     slice k, second chain                   2,881 flip-flops
-8, 9     tracker                                 979 each (981 and 979 in
-                                                 rev B)
-10       top, clk domain                         4,684 flip-flops
+2k       slice k, first chain                    2,905 flip-flops
+2k+1     slice k, second chain                   2,906 flip-flops
+8, 9     tracker                                 993 each, in both
+                                                 revisions
+10       top, clk domain                         4,722 flip-flops
 11       top, axil_clk domain                    90 flip-flops
 =======  ======================================  ==========================
 
 The project's scan check shifts a pattern through every chain of the
 routed netlists, 17,085 of whose flip-flops lie behind clock gates, and
-checks that every gate's test enable comes from scan_en (run 20).
+checks that every gate's test enable comes from scan_en (run 22). The
+spare flip-flops are in the chains, D tied low.
 
 9. Revisions
 ============
 
-Two revisions ship. They differ only in the tracker, as given in the
-following table.
+Two revisions ship. They share their base layers and differ only in the
+tracker's metal and via layers, as given in the following table.
 
 ===============  ==================================  ===================================
 Item             Base                                Revision B
@@ -234,16 +237,17 @@ Item             Base                                Revision B
 TRK_CTRL[5:4]    reserved, reads 0                   MARGIN: a new bin displaces the
                                                      weakest entry only above its power
                                                      plus 0, 1/8, 1/4 or 1/2 of it
-tracker layout   build/srs_tracker/layout            build/srs_tracker_rev_b/layout, an
-                                                     ECO of the base: 147 cells added,
-                                                     none moved, no clock gate added
+tracker layout   build/srs_tracker/layout            build/srs_tracker_rev_b/layout, the
+                                                     base's cells with 223 spares
+                                                     rewired; only M2 to M6 and V1 to
+                                                     V5 differ
 top layout       build/edinal_srs/layout             the base's, its GDS merged with
                                                      the revision B tracker
 top views        handoff/base                        handoff/rev_b
 pins, outline,   identical                           identical
 clock tree
-scan chains      8, 9: 979 each                      8: 981, 9: 979; two flops more
-                                                     on chain 8 keep its polarity
+scan chains      8, 9: 993 each                      the same; MARGIN is two spare
+                                                     flip-flops already in them
 ===============  ==================================  ===================================
 
 A revision is selected by the GDS and views that the chip takes. From the
@@ -276,28 +280,47 @@ patch.
    base's arrival and required times at its ports (eco/patch_timing.tcl).
 3. eco/eco_spares.tcl gives each cell to the nearest free spare of its kind,
    the list update first and from the list field, rewires the spares and
-   the base pins that move, and routes the nets whose pins changed. It
-   writes the map of patch cells to spares (spare_map.txt) and the list of
-   rerouted nets (eco_nets.txt).
-4. The sign-off configuration's frozen table keeps base layers, clock tree,
+   the base pins that move, and writes the patched DEF with the nets whose
+   pins changed left open, with the map of patch cells to spares
+   (spare_map.txt) and the list of those nets (eco_nets.txt).
+4. ``make held-route`` (eco/held_route.py, eco/held_route.tcl) routes only
+   those nets, on M2 to M4 by default (ECO_HELD_TOP), with every other
+   wire held as special wiring, and splices their wires back; every other
+   line of the DEF stays byte for byte. ``make layer-diff`` names the
+   layers whose shapes then differ.
+5. The sign-off configuration's frozen table keeps base layers, clock tree,
    pins, pin order, outline and ports against the base's final layout, and
    ``make spare-report`` shows the spares used and left free.
+
+The spares left free after revision B are given in the following table
+(run 22).
+
+===========  ======  ====  ===========================================
+Level        Spares  Used  Free
+===========  ======  ====  ===========================================
+srs_slice    425     0     425 in 25 clusters, 50 flip-flops
+srs_tracker  650     223   427, ties included: 219 in 14 clusters
+                           (26 flip-flops), 208 in the list field
+edinal_srs   323     0     323 in 19 clusters, 38 flip-flops
+===========  ======  ====  ===========================================
 
 11. Open Items
 ==============
 
-Release 1.1 is signed off: every level of both revisions gives SIGNOFF
-PASS at the release bars (partitions run 20, tops run 21), and the pending
-list holds no sign-off item. The items that are within the limits but worth knowing at
+@@openstatus@@ The items that are within the limits but worth knowing at
 integration are given in the following table.
 
 =========================  ==================================================
 Item                       State
 =========================  ==================================================
-top hold buffers           751, 732 of them the kit's delay cells, nearly
-                           one for each of the slices' bin inputs: the bin
-                           streams need their minimum delay of 0 ps at the
-                           port registers' mean arrival
+top hold buffers           971 against the 1,000 allowed, 894 of them the
+                           kit's delay cells, nearly one for each of the
+                           slices' bin inputs
+tracker hold               +2.7 ps in the base and +2.5 ps in revision B,
+                           the thinnest hold margin of the block
+metal-only change          every wire of a net whose pins change is drawn
+                           again, so the 18 such nets with M5 or M6 wires
+                           take those masks into the change
 power                      an estimate: the SRAMs have typical views only,
                            and the sign-off command adds 1.2 mW per gain
                            bank and 2.0 mW for the list memory

@@ -871,7 +871,7 @@ is balanced to the common arrival as the other branches are.
 The tracker also holds a list field, a block of SLVT spares placed at the
 centre of the list-update cone (the list registers and the logic behind
 their D pins). It is sized for the displacement margin of section 12:
-revision B's list cone mapped onto the spare kinds takes 211 cells, and
+revision B's list cone mapped onto the spare kinds takes 204 to 215 cells, and
 the field holds about 1.5 times each kind, with stronger drives for the
 fan-out of the insertion enables. The field is given in the following
 table.
@@ -925,8 +925,12 @@ base layout (eco/cone_patch.py). Its logic is then mapped onto the spare
 kinds alone, timed by the base's arrival and required times at its ports
 (eco/spare_patch.py, eco/patch_timing.tcl). Each mapped cell is given to
 the free spare of its kind nearest to the pins it will share nets with,
-the list cone first and from the list field, then the rest, then the
-flip-flops (eco/eco_spares.tcl). A flip-flop of the patch becomes a spare
-flip-flop, whose QN keeps its scan net and whose D leaves its tie. Only the
-wires of nets whose pins change are drawn again. No cell is added,
-removed, moved or resized.
+the list cone first and from the list field, then the flip-flops, then
+the rest (eco/eco_spares.tcl). Where the field has run out of a kind, a
+list cell takes a field spare of the same function in another drive. The
+patch reads ahead of a weak base inverter (INVxp33, INVxp67) and inverts
+in its own logic. A flip-flop of the patch becomes a spare flip-flop,
+whose QN keeps its scan net and whose D leaves its tie. Only the nets whose
+pins change are routed again, on M2 to M4, with every other wire held as
+it stands (eco/held_route.py). No cell is added, removed, moved or
+resized.
