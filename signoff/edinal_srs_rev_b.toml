@@ -14,15 +14,9 @@ synth = "build/edinal_srs/synth/edinal_srs.v"
 def   = "build/edinal_srs/layout/final.def"
 gds   = "build/edinal_srs_rev_b/layout/final.gds"
 
-# ----------------------------------------------------------------------------
-# Freeze
-# ----------------------------------------------------------------------------
-# The start is the base top's final layout, which the revision B top keeps
-# whole; only the tracker's GDS, whose base layers are the base's, differs.
-[frozen]
-start  = "build/edinal_srs_rev_b/layout/6_final.def"
-keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-reason = "revision B changes only the tracker's metal and via layers, so the top's own layout stays the base's"
+# The top's own layout is the base top's final DEF itself, so it has no
+# frozen table: the sign-off command refuses one whose start is the final
+# layout. Revision B's tracker holds its frozen table in its own run.
 
 # ----------------------------------------------------------------------------
 # Modes
