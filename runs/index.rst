@@ -59,4 +59,8 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 20   20-release-1-1             srs_tracker  route  +28.1     0         +9.8   0         0    1,879
 20   20-release-1-1             edinal_srs   route  +35.6     0         +8.1   0         1    3,440
 21   21-top-closure             edinal_srs   route  +30.9     0         +7.0   0         0    3,433
+22   22-release-1-2             srs_slice    route  +7.4      0         +8.6   0         0    3,983
+22   22-release-1-2             srs_tracker  route  +25.8     0         +2.7   0         0    1,938
+22   22-release-1-2             srs_tracker  eco    +25.6     0         +2.5   0         0    1,938
+22   22-release-1-2             edinal_srs   route  +37.4     0         +9.4   0         0    3,563
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======
