@@ -192,7 +192,7 @@ tracker                    4.94 mW             4.96 mW             8.41 mW
 top's own cells            4.8 mW              4.7 mW              9.7 mW
 drop in a slice            0.41%               0.28%               0.74%
 drop in the tracker        0.12%               0.20%               0.25%
-drop at the top            @@topir@@           1.28% VDD,          1.90% VDD,
+drop at the top            1.28%               1.28% VDD,          1.90% VDD,
                                                0.88% VSS           1.38% VSS
 =========================  ==================  ==================  ====================
 
@@ -307,7 +307,9 @@ edinal_srs   323     0     323 in 19 clusters, 38 flip-flops
 11. Open Items
 ==============
 
-@@openstatus@@ The items that are within the limits but worth knowing at
+Release 1.2 is signed off: every level of both revisions gives SIGNOFF
+PASS at the release bars (run 22), and the pending list holds no sign-off
+item. ``make signoff`` on a clean checkout of the release was not run. The items that are within the limits but worth knowing at
 integration are given in the following table.
 
 =========================  ==================================================

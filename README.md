@@ -7,136 +7,121 @@ eight taps shared by all ports, tracks that list between sounding
 occasions, and rebuilds the channel per subband for the precoder search.
 It is built in ASAP7 for a 1.0 GHz core clock as a top level with four
 antenna-slice partitions and one tracker partition and 17 SRAM macros, on
-a die of 190 x 355 um (release 1.1, run 21).
+a die of 190 x 357 um (release 1.2, run 22).
 
-<img src="runs/images/edinal_srs_final.png" width="220" alt="Routed top level of release 1.1: four slices, the tracker, the ingest and top-logic fences, M7 routes">
+<img src="runs/images/edinal_srs_final.png" width="220" alt="Routed top level of release 1.2: four slices, the tracker, the ingest and top-logic fences, M7 routes">
+<img src="runs/images/srs_tracker_rev_b_spares.png" width="360" alt="Revision B's tracker in release 1.2: spare cells used by revision B in red, free spares in blue, the list field above the middle">
 
-The picture is the routed top of release 1.1 (run 21). Two releases exist.
+The pictures are the routed top of release 1.2 and revision B's tracker
+with its spare cells, used in red and free in blue (run 22). Three
+releases exist.
 
 | Release | Commit | State | Rebuild |
 |---|---|---|---|
 | 1.0 | 667b58a | signed off: SIGNOFF PASS at the release bars on every level of both revisions (run 16, repeated in run 17) | `git checkout 667b58a`, then `make release` with an empty build folder |
 | 1.1 | cc322da | clock gating of registers and memories; signed off: SIGNOFF PASS at the release bars on every level of both revisions (partitions in run 20, tops in run 21) | `git checkout cc322da`, then `make release` with an empty build folder |
+| 1.2 | fdeff0c | spare cells in every level, revision B as a change of metal and via layers; signed off: SIGNOFF PASS at the release bars on every level of both revisions (run 22) | `git checkout fdeff0c`, then `make release` with an empty build folder |
 
-Release 1.1 meets its power target: the block draws 85.5 mW at the
-workload, against 139.2 mW in release 1.0 and 104 mW allowed. Every level
-of both revisions gives SIGNOFF PASS at the release bars; the pending list
-holds no sign-off item, only two of the project's own (section Status). Commit 608c338, named as the candidate
-before run 21, is not a release: its top failed one routing check.
+In release 1.2 both revisions share their base layers. Revision B's
+tracker is made from the base's spare cells, and its GDS differs from the
+base's only in M2 to M6 and V1 to V5; every base layer, V0 and M1 are the
+same (run 22). The block draws 85.7 mW at the workload, against 104 mW
+allowed.
 
 ## Targets and results
 
 Release 1.0's figures come from `make release` on a clean checkout of
-commit 667b58a (run 16) unless a run is named; release 1.1's from the
-partitions' layouts of run 20 and the tops' of run 21, built on a clean
-clone (the tops at commit 08025fa), and the sign-off runs on them. The
-release runs were made step by step on that clone, since the sign-off
-command refuses `--release` together with `--record`. `make signoff` on a
-second clean clone, of commit bd04602 with an empty build folder, then
-rebuilt every layout equal byte for byte to these and gave SIGNOFF PASS on
-all five levels in whole runs, each within 2% of the record (run 21); the
-project's own checks that end that target had not finished when the run
-was written up, and only the clock-tree and SLVT checks were run to the
-end on release 1.1's top. Timing is the sign-off command's, at SS, 0.63 V, 100 C (hold also
-at FF), with 5% OCV and 30 ps of setup uncertainty, on extracted parasitics.
-Power is the sign-off command's at TT on the testbench's workload, and
-rests on the SRAMs' typical-only views, so it is an estimate.
+commit 667b58a (run 16) unless a run is named, and release 1.1's from runs
+20 and 21 on a clean clone. Release 1.2's come from run 22, whose layouts
+were built in the working build folder from the committed files and signed
+off level by level; `make signoff` on a clean checkout of the release
+commit was not run (section Status). Timing is the sign-off command's, at
+SS, 0.63 V, 100 C (hold also at FF), with 5% OCV and 30 ps of setup
+uncertainty, on extracted parasitics. Power is the sign-off command's at
+TT on the testbench's workload, and rests on the SRAMs' typical-only
+views, so it is an estimate.
 
-| Target | Specification | Release 1.0 | Release 1.1 (partitions run 20, top run 21) |
+| Target | Specification | Release 1.0 | Release 1.1 (runs 20, 21) | Release 1.2 (run 22) |
+|---|---|---|---|---|
+| Power of the block | at most 104 mW | 139.2 mW (16) | 85.5 mW | 85.7 mW; spares about 0.23 mW of it (spare report) |
+| Core clock, setup | 1.0 GHz at SS | slice +2.7, tracker +11.9, top +98.6 ps (16) | slice +23.0, tracker +28.1, top +30.9 ps | slice +7.4, tracker +25.8, top +37.4 ps |
+| Hold at SS and FF | met | slice +8.9, tracker +6.9, top +3.3 ps (16) | slice +3.0, tracker +9.8, top +7.0 ps | slice +8.6, tracker +2.7, top +9.4 ps |
+| List-update slack | at least 200 ps at SS; 241 ps in the base | 272.9 ps (16) | 306.3 ps, 313.0 ps flat | 374.2 ps in the tracker at global routing, 377.9 ps flat |
+| Ingest rate | 1 bin per cycle | 1.000 | 1.000 | 1.000 cycles per bin |
+| Subband rate | 16 cycles per vector | 16.000 | 16.000 | 16.000 cycles |
+| Synthesized cells | about 122,000 | 117,582 (01) | 99,996 | 99,996, and 2,673 spare cells |
+| Partition utilization | 52% routed, within 1 point | slice 51.8%, tracker 51.8% (17) | slice 51.6%, tracker 52.2% | slice 51.7%, tracker 51.8%, spares counted |
+| Die area | 11,900 / 5,850 / 73,000 um2 | 11,420 / 5,613 / 69,572 um2 (10) | 10,934 / 5,483 / 67,520 um2 | 11,031 / 5,626 / 67,930 um2 |
+| Channels, outline | at most 12 um, about 2:1 | 10.8 um, 1.93 (09) | 10.8 um, 1.87 | 10.8 um, 1.88 |
+| SLVT share | at most 32% per level | block 5.3% (15) | top 0.0%, slice 5.9%, tracker 7.0%, block 5.0% | top 0.5%, slice 5.3%, tracker 13.4%, block 5.3% |
+| Clock insertion | at most 590 ps, one 100 ps window | 481.7 ps, window 47.1 ps (15) | 545.6 ps, window 45.6 ps | 553.9 ps, window 51.9 ps (own script, SS) |
+| Partition sinks | within 40 ps | 25.0 ps (15) | slice 31.7, tracker 15.3 ps | slice 28.4, tracker 22.0 ps (own script, SS) |
+| Port registers | within 30 ps of their mean (own script) | 18.5 ps (15) | 27.3 ps SS, 28.2 ps FF | 22.0 ps SS, 16.3 ps FF, spare flip-flops included |
+| Hold buffers in the top | at most 1,000 | 389 (15) | 751 | 971, 894 of them delay cells |
+| Static IR drop | 1% partition, 2% top, 3% in all | slice 0.74%, tracker 0.25%; top 1.90% (16, 15) | slice 0.28%, tracker 0.20%; top 1.28% VDD | slice 0.41%, tracker 0.12%; top 1.28% |
+| DRC, LVS | no error beyond a stock block | pass (16) | pass; top DRC on 144 of 720 windows | pass at every level; top DRC on 144 of 720 windows |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 / 16, tracker 27 / 17, top 28 / 20 (16) | slice 29 / 16, tracker 27 / 17 (28 with the SRAM clock check), rev. B 26 / 17, top 28 / 20 |
+| Spares | about 2% of placed cells a level | | | slice 425, tracker 238 and a list field of 412, top 323 (2.0%) |
+
+The block's power by group in releases 1.0 and 1.1 is given in run 21's
+record and in the integration notes; `make power-groups` gives it for any
+build.
+
+Revision B, the displacement margin in TRK_CTRL[5:4], is in release 1.2 a
+change of metal and via layers of the base tracker, made from its spare
+cells; the top keeps the base's layout, with its GDS merged with the
+revision B tracker. Its figures are given in the following table.
+
+| Target | Specification | Release 1.1 (tracker run 20, top run 21) | Release 1.2 (run 22) |
 |---|---|---|---|
-| Power of the block | at most 104 mW (release 1.1) | 139.2 mW (16) | 85.5 mW at the top with its partitions, 38.6% below 1.0 |
-| Core clock, setup | 1.0 GHz at SS | slice +2.7 ps, tracker +11.9 ps, top +98.6 ps (16) | slice +23.0 ps, tracker +28.1 ps, top +30.9 ps |
-| Hold at SS and FF | met | slice +8.9 ps, tracker +6.9 ps, top +3.3 ps (16) | slice +3.0 ps, tracker +9.8 ps, top +7.0 ps |
-| List-update slack | at least 200 ps at SS; 241 ps in the base | 272.9 ps (16) | 306.3 ps in the tracker, 313.0 ps in flat timing |
-| Ingest rate | 1 bin per cycle | 1.000 cycles per bin | 1.000 cycles per bin |
-| Subband rate | 16 cycles per vector | 16.000 cycles | 16.000 cycles |
-| Synthesized cells | about 122,000 | 117,582 (01) | 99,996 (19,703 per slice, 11,046 tracker, 10,138 top) |
-| Partition utilization | 52% routed, within 1 point | slice 51.8%, tracker 51.8% (17) | slice 51.6%, tracker 52.2% |
-| Die area | 11,900 / 5,850 / 73,000 um2 | 11,420 / 5,613 / 69,572 um2 (10) | 10,934 / 5,483 / 67,520 um2 |
-| Channels, outline | at most 12 um, about 2:1 | 10.8 um, 1.93 (09) | 10.8 um, 1.87 |
-| SLVT share | at most 32% per level | top 4.3%, slice 5.4%, tracker 7.1%, block 5.3% (15) | top 0.0%, slice 5.9%, tracker 7.0%, block 5.0% |
-| Clock insertion | at most 590 ps, one 100 ps window | latest sink 481.7 ps, window 47.1 ps (own script, 15) | latest sink 545.6 ps, window 45.6 ps (own script, SS) |
-| Partition sinks | within 40 ps | 25.0 ps (15) | slice 31.7 ps, tracker 15.3 ps (own script, SS) |
-| Port registers | within 30 ps of their mean (own script) | 18.5 ps (15) | 27.3 ps at SS, 28.2 ps at FF (own script) |
-| Hold buffers in the top | at most 1,000 | 389 (15) | 751 (708 at the tree, 43 at global routing), 732 of them delay cells |
-| Static IR drop | 1% partition, 2% top, 3% in all | slice 0.74%, tracker 0.25%; top 1.90% VDD (16, 15) | slice 0.28%, tracker 0.20%; top 1.28% VDD, 0.88% VSS; sum with a slice 1.56% VDD |
-| DRC, LVS | no error beyond a stock block | pass at every level (16) | pass at every level; the top's DRC on a sample of 144 of 720 windows |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 / 16, tracker 27 / 17, top 28 / 20 (16) | slice 29 / 16, tracker 27 / 17, top 28 / 20 |
-| Port traces | equal to release 1.0 in every bench run | | equal in all 13 runs against 667b58a |
-
-The block's power by group is given in the following table, in mW, for
-one slice, the tracker and the top's own cells (release 1.0 from run 18,
-release 1.1 from run 20 for the partitions and run 21 for the top, by
-`make power-groups`).
-
-| Level | Release | Total | SRAMs | Registers | Clock network | Combinational | Leakage |
-|---|---|---|---|---|---|---|---|
-| srs_slice | 1.0 | 30.28 | 16.15 | 8.03 | 2.98 | 3.11 | 0.53 |
-| srs_slice | 1.1 | 18.95 | 8.30 | 5.15 | 2.83 | 2.66 | 0.53 |
-| srs_tracker | 1.0 | 8.41 | 4.83 | 2.32 | 1.03 | 0.24 | 0.14 |
-| srs_tracker | 1.1 | 4.96 | 2.33 | 1.42 | 0.99 | 0.22 | 0.14 |
-| edinal_srs, own | 1.0 | 9.66 | 0 | 5.52 | 2.70 | 1.45 | 0.02 |
-| edinal_srs, own | 1.1 | 4.73 | 0 | 1.38 | 2.13 | 1.23 | 0.004 |
-
-Revision B, the displacement margin in TRK_CTRL[5:4], is an ECO of the
-routed base tracker; the top keeps the base's layout, with its GDS merged
-with the revision B tracker. Its figures are given in the following table.
-
-| Target | Specification | Release 1.0 | Release 1.1 (tracker run 20, top run 21) |
-|---|---|---|---|
-| Instances added or moved | at most 300, all in the tracker | 224 added, 0 moved, 2 removed (13) | 147 added, 0 moved, 2 removed |
-| Clock gates | none added | | 73 gates pair one to one with the base's; MARGIN on no gate |
-| Setup, hold | met at SS and FF | tracker +40.1 / +6.7 ps (16) | tracker +47.3 / +9.9 ps |
-| List-update slack | at least 200 ps at SS | 232.3 ps (13) | 241.1 ps |
-| Power | | 139.2 mW with the base's slices (16) | tracker 4.99 mW; block 85.5 mW |
-| Sign-off | SIGNOFF PASS at the release bars | pass, tracker and top (16) | tracker: SIGNOFF PASS, 30 checks (20); top: SIGNOFF PASS, 31 checks (21) |
+| Instances added or moved | at most 300, all in the tracker | 147 added, 0 moved, 2 removed | none added, moved, removed or resized; 223 spares used, 3 base pins moved |
+| Layers changed | as few as timing allows | every layer of the tracker | M2 to M6 and V1 to V5 |
+| Setup, hold | met at SS and FF | tracker +47.3 / +9.9 ps | tracker +25.6 / +2.5 ps |
+| List-update slack | at least 200 ps at SS | 241.1 ps | 267.4 ps |
+| Power | | tracker 4.99 mW | tracker 4.96 mW |
+| Sign-off | SIGNOFF PASS at the release bars | tracker 30 checks, top 31 checks | tracker 30 checks with the frozen base layers, top 31 checks |
 
 ## Status
 
-Release 1.1 gates the clock of every SRAM and of every register group
-with a load enable of four bits or more, with the kit's integrated clock
-gate (run 18 measured what that could reach, run 19 records the layouts
-and their misses, runs 20 and 21 the closing runs). The strongest-bin list, its
-decision registers and the slice's bin register stay ungated. Every port
-trace equals release 1.0's in all 13 bench runs (`make trace-compare
-TRACE_BASE=667b58a`), and each level's layout is proved equal to its RTL
-by the sign-off command.
+Release 1.2 carries spare cells in the base layers of every level: 2,673
+in clusters of 17 RVT cells at 2% of each level's logic cells, and in the
+tracker a list field of 412 SLVT cells beside the list update (section 13
+of the specification). Revision B's logic was mapped onto the spare kinds
+and given to the tracker's spares; no cell was added, removed, moved or
+resized, and only the wires of the 337 nets whose pins changed were drawn
+again, with every other wire held. The list update keeps 267.4 ps in
+revision B after the base was changed twice; the three tries are in run
+22's record. No RTL changed. The sign-off verdicts at the release bars are
+given in the following table (run 22).
 
-Run 20 rebuilt every layout of both revisions from a clone with an empty
-build folder; the layouts equal those of the working build byte for byte.
-The sign-off command refused `--release` together with `--record`, so the
-record was written by partial runs of its own and each level was then
-signed off whole at the release bars, one at a time. Run 21 laid the top
-out again on the same clone at commit 08025fa, with the top's M5 straps
-stopped short of the partitions' M5 pins and the kit's delay cells free
-for hold repair; the partitions' inputs had not changed, so their layouts
-and release runs stand. The results are given in the following table.
+| Level | Verdict at the release bars |
+|---|---|
+| srs_slice | SIGNOFF PASS, 29 checks |
+| srs_tracker | SIGNOFF PASS, 29 checks |
+| edinal_srs | SIGNOFF PASS, 31 checks, DRC and LVS included |
+| srs_tracker_rev_b | SIGNOFF PASS, 30 checks, frozen with base layers, clock tree, pins, pin order, outline and ports kept |
+| edinal_srs_rev_b | SIGNOFF PASS, 31 checks, DRC and LVS included; the base top's DEF with the revision B tracker's GDS |
 
-| Level | Verdict at the release bars | Run |
-|---|---|---|
-| srs_slice | SIGNOFF PASS, 29 checks | 20 |
-| srs_tracker | SIGNOFF PASS, 29 checks | 20 |
-| edinal_srs | SIGNOFF PASS, 31 checks, DRC and LVS included | 21 |
-| srs_tracker_rev_b | SIGNOFF PASS, 30 checks | 20 |
-| edinal_srs_rev_b | SIGNOFF PASS, 31 checks, DRC and LVS included | 21 |
+The project's own checks that end `make signoff` ran to the end on the
+1.2 layouts with no violation, which closes release 1.1's open row. CI
+runs its steps side by side and passed on a clean clone in 1,071 s, under
+its 20 minutes, pinned to 7 cores beside other runs. The tracker's
+survivor, the SRAM gate's test enable inverted, is now caught by a checker
+of each SRAM's clock edges against its accesses, run as an extra bench;
+the locked bench is unchanged.
 
-CI (`.ci/run` with HOME unset) passed on clean clones of commit 08025fa
-in 1,896 s and of commit bd04602 in 2,098 s, over its 20-minute aim; both
-ran beside sign-off runs (run 21).
+The pending list (signoff/pending) holds no sign-off item. It lists one
+item of the project's own: `make signoff` on a clean checkout of release
+1.2 was not run.
 
-The pending list (signoff/pending) holds no sign-off item. It lists two
-items of the project's own: the own checks that end `make signoff` did not
-finish on release 1.1's top (run 21), and CI takes longer than its
-20-minute aim (run 21). Run 20's open items were closed in run 21: the M5 spacing marker where the top's channel strap
-ended under a tracker pin, and 1,082 hold buffers in the top against the
-1,000 allowed, now 751.
-
-Weaknesses, listed: the tracker's survivors include the SRAM gate's test
-enable inverted, which only power shows and the locked bench cannot see;
-the SRAMs' views are typical only, so every power figure is an estimate;
-the recovery at placement took nothing, since synthesis leaves no
-oversized cell, and the threshold swaps after routing do the recovery;
-the sign-off command's DRC reads a sample of the top's windows.
+Weaknesses, listed: the metal-only change redraws every wire of a net
+whose pins change, so 18 nets with M5 or M6 wires in the base take those
+masks into it; each MARGIN bit's hold and reset gates came from the
+nearest clusters with free ones, about 20 um from its flip-flop; the
+tracker's hold slack is thin (+2.7 ps) and the top's hold buffers (971)
+are near their limit; the SRAMs' views are typical only, so every power
+figure is an estimate; the sign-off command's DRC reads a sample of the
+top's windows.
 
 ## Layout of the repository
 
@@ -186,9 +171,13 @@ and the gate report included. Outside CI:
 | `make trace-compare TRACE_BASE=REV` | port traces of an RTL change against those of REV |
 | `make trace-compare-rev_b` | port traces of revision B with MARGIN at 0 against the base |
 | `make revision-bench REVISION=B` | every bench run of revision B, with the margin run |
-| `make eco-srs_tracker eco-edinal_srs` | revision B of the tracker by ECO on the routed base, and the top's GDS and views with it |
+| `make eco-srs_tracker eco-edinal_srs` | revision B of the tracker from the base's spares, metal and vias only, and the top's GDS and views with it (`ECO_KIND=place` gives release 1.1's placement ECO) |
 | `make gate-report` | each level's clock gates: count, registers behind each, insertion that they add |
 | `make power-groups` | each level's sign-off power by group: SRAMs, registers, clock network, combinational |
+| `make spare-report` | each level's spare cells by kind, free and used, with their area, leakage and clock power |
+| `make held-route HELD_DEF= HELD_NETS= HELD_OUT=` | a patched DEF's open nets routed with every other wire held |
+| `make layer-diff LAYER_A= LAYER_B=` | the layers whose shapes differ between two GDS or DEF files |
+| `make picture-spares-srs_tracker_rev_b` | revision B's tracker with its used and free spares |
 
 Only a `SIGNOFF PASS` of the sign-off command at every level, with the
 project's own checks passing, signs the design off.
