@@ -121,7 +121,8 @@ nearest clusters with free ones, about 20 um from its flip-flop; the
 tracker's hold slack is thin (+2.7 ps) and the top's hold buffers (971)
 are near their limit; the SRAMs' views are typical only, so every power
 figure is an estimate; the sign-off command's DRC reads a sample of the
-top's windows.
+top's windows. The self-tests of the spare report, the held route and
+the layer diff were run by hand in run 22 and are not part of CI.
 
 ## Layout of the repository
 
