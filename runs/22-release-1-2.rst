@@ -225,8 +225,9 @@ tracker 13.4%), the four-state reset, the scan shift through every chain
 (channels 10.8 um, outline 1.88) and the list update. The top holds 971
 hold buffers, 894 of them delay cells, against the 1,000 allowed.
 
-CI, with its steps side by side in five lanes, passed on a clean clone in
-1,071 s, pinned to 7 cores while other runs took the rest.
+CI, with its steps side by side in five lanes, passed with HOME unset on a
+clean clone in 1,071 s, pinned to 7 cores while other runs took the rest,
+and on a clean clone of commit 0022715 in 595 s with the machine idle.
 
 4. Not Run or Open
 ==================

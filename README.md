@@ -104,8 +104,9 @@ given in the following table (run 22).
 
 The project's own checks that end `make signoff` ran to the end on the
 1.2 layouts with no violation, which closes release 1.1's open row. CI
-runs its steps side by side and passed on a clean clone in 1,071 s, under
-its 20 minutes, pinned to 7 cores beside other runs. The tracker's
+runs its steps side by side and passed with HOME unset on a clean clone of
+commit 0022715 in 595 s on an otherwise idle machine, and in 1,071 s
+pinned to 7 cores beside other runs. The tracker's
 survivor, the SRAM gate's test enable inverted, is now caught by a checker
 of each SRAM's clock edges against its accesses, run as an extra bench;
 the locked bench is unchanged.
