@@ -158,6 +158,14 @@ bench is unchanged.
 3. Results
 ==========
 
+The routed layouts of run 22 are drawn in runs/images/srs_slice_final.png,
+srs_tracker_final.png, edinal_srs_final.png and
+srs_tracker_rev_b_final.png; srs_tracker_rev_b_spares.png shows revision
+B's tracker with the spares that it uses in red and the free ones in blue
+(``make picture-spares-srs_tracker_rev_b``). The placed pictures were not
+drawn again and stand for run 21.
+
+
 Every level of both revisions was signed off at the release bars, one
 whole run at a time, after the figures were recorded in runs/signoff.csv by
 partial runs of their own (the sign-off command refuses ``--release``

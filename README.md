@@ -63,9 +63,20 @@ views, so it is an estimate.
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 / 16, tracker 27 / 17, top 28 / 20 (16) | slice 29 / 16, tracker 27 / 17 (28 with the SRAM clock check), rev. B 26 / 17, top 28 / 20 |
 | Spares | about 2% of placed cells a level | | | slice 425, tracker 238 and a list field of 412, top 323 (2.0%) |
 
-The block's power by group in releases 1.0 and 1.1 is given in run 21's
-record and in the integration notes; `make power-groups` gives it for any
-build.
+The block's power by group is given in the following table, in mW, for
+one slice, the tracker and the top's own cells (release 1.0 from run 18,
+release 1.1 from run 20 for the partitions and run 21 for the top, by
+`make power-groups`). It was not grouped again in run 22, whose totals are
+19.00 mW a slice, 4.94 mW for the tracker and 85.7 mW for the block.
+
+| Level | Release | Total | SRAMs | Registers | Clock network | Combinational | Leakage |
+|---|---|---|---|---|---|---|---|
+| srs_slice | 1.0 | 30.28 | 16.15 | 8.03 | 2.98 | 3.11 | 0.53 |
+| srs_slice | 1.1 | 18.95 | 8.30 | 5.15 | 2.83 | 2.66 | 0.53 |
+| srs_tracker | 1.0 | 8.41 | 4.83 | 2.32 | 1.03 | 0.24 | 0.14 |
+| srs_tracker | 1.1 | 4.96 | 2.33 | 1.42 | 0.99 | 0.22 | 0.14 |
+| edinal_srs, own | 1.0 | 9.66 | 0 | 5.52 | 2.70 | 1.45 | 0.02 |
+| edinal_srs, own | 1.1 | 4.73 | 0 | 1.38 | 2.13 | 1.23 | 0.004 |
 
 Revision B, the displacement margin in TRK_CTRL[5:4], is in release 1.2 a
 change of metal and via layers of the base tracker, made from its spare
