@@ -3,12 +3,25 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# One file serves both grades. The mode sets CLK_PERIOD_PS: 1000 in func
+# (1.0 GHz) and 909 in func_1100 (1.1 GHz); without it the file times func.
+# axil_clk is clk divided by two in both. The port budgets below are in ps
+# and the same in both grades (the Edinal-SRS Specification, section 9).
+set clk_period 1000
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+set axil_period [expr {2 * $clk_period}]
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 # axil_clk is divided outside the block from the source of clk and rises with
 # every other clk edge, so paths between the two are timed without exception.
-create_clock -name clk      -period 1000 [get_ports clk]
-create_clock -name axil_clk -period 2000 [get_ports axil_clk]
+create_clock -name clk      -period $clk_period [get_ports clk]
+create_clock -name axil_clk -period $axil_period [get_ports axil_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
@@ -123,6 +136,6 @@ set_output_delay {*}$outside -min 0   $axil_scan_output
 # rst_n and axil_rst_n are asynchronous and enter two-flop synchronizers.
 # Their wire to the first stage is bounded to one period of its clock, and
 # hold is not checked, since the synchronizer resolves a late or early edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports axil_rst_n]
+set_max_delay $clk_period  -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $axil_period -ignore_clock_latency -from [get_ports axil_rst_n]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

@@ -3,9 +3,29 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# One file serves both grades. The mode sets CLK_PERIOD_PS: 1000 in func
+# (1.0 GHz) and 909 in func_1100 (1.1 GHz); without it the file times func.
+# PORT_INPUT_MAX_PS and PORT_OUTPUT_MAX_PS are the partition budget of the
+# grade (the Edinal-SRS Specification, section 9), 700 and 800 ps in func.
+set clk_period 1000
+set input_max  700
+set output_max 800
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+if {[info exists ::env(PORT_INPUT_MAX_PS)]} {
+  set input_max $::env(PORT_INPUT_MAX_PS)
+}
+if {[info exists ::env(PORT_OUTPUT_MAX_PS)]} {
+  set output_max $::env(PORT_OUTPUT_MAX_PS)
+}
+
+# ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
@@ -51,7 +71,7 @@ set outside [at_mean_arrival clk]
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 
-set_input_delay  {*}$outside -max 700 $inputs
+set_input_delay  {*}$outside -max $input_max $inputs
 set_input_delay  {*}$outside -min 0   $inputs
-set_output_delay {*}$outside -max 800 $outputs
+set_output_delay {*}$outside -max $output_max $outputs
 set_output_delay {*}$outside -min 0   $outputs

@@ -17,6 +17,13 @@ gds   = "build/edinal_srs/layout/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/edinal_srs.func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+# The 1.1 GHz grade, from the same constraints with the grade's period
+[[mode]]
+name = "func_1100"
+sdc  = ["constraints/edinal_srs.func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
@@ -25,10 +32,10 @@ sdc  = ["constraints/edinal_srs.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
-# clocks, resets and scan ports in the functional mode
+# clocks, resets and scan ports in both functional modes
 [[timing.port]]
 name      = "*"
-modes     = ["func"]
+modes     = ["func", "func_1100"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -77,7 +84,7 @@ lib  = { slow = "build/srs_tracker/views/srs_tracker_slow.lib", typical = "build
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axil_rst_n"]
-modes  = ["func"]
+modes  = ["func", "func_1100"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
 
 

@@ -24,6 +24,13 @@ gds   = "build/edinal_srs_rev_b/layout/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/edinal_srs.func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+# The 1.1 GHz grade, from the same constraints with the grade's period
+[[mode]]
+name = "func_1100"
+sdc  = ["constraints/edinal_srs.func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
@@ -32,10 +39,10 @@ sdc  = ["constraints/edinal_srs.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
-# clocks, resets and scan ports in the functional mode
+# clocks, resets and scan ports in both functional modes
 [[timing.port]]
 name      = "*"
-modes     = ["func"]
+modes     = ["func", "func_1100"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -86,7 +93,7 @@ report = "build/eco_so/tracker_rev_b/report.json"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axil_rst_n"]
-modes  = ["func"]
+modes  = ["func", "func_1100"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
 
 

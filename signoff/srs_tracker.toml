@@ -15,6 +15,14 @@ gds   = "build/srs_tracker/layout/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/srs_tracker.func.sdc"]
+vars = { CLK_PERIOD_PS = "1000", PORT_INPUT_MAX_PS = "700", PORT_OUTPUT_MAX_PS = "800" }
+
+# The 1.1 GHz grade, from the same constraints with the grade's period and
+# partition budget (the Edinal-SRS Specification, section 9)
+[[mode]]
+name = "func_1100"
+sdc  = ["constraints/srs_tracker.func.sdc"]
+vars = { CLK_PERIOD_PS = "909", PORT_INPUT_MAX_PS = "609", PORT_OUTPUT_MAX_PS = "709" }
 
 [[mode]]
 name = "shift"
@@ -25,6 +33,14 @@ sdc  = ["constraints/srs_tracker.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Every port faces a register of another level: an output may use 200 ps
 # from the clock and an input must arrive 300 ps before the edge.
+[[timing.port]]
+name      = "*"
+modes     = ["func_1100"]
+input_ns  = [0.0, 0.609]
+output_ns = [0.0, 0.709]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.700]

@@ -35,6 +35,14 @@ max    = 300
 [[mode]]
 name = "func"
 sdc  = ["constraints/srs_tracker.func.sdc"]
+vars = { CLK_PERIOD_PS = "1000", PORT_INPUT_MAX_PS = "700", PORT_OUTPUT_MAX_PS = "800" }
+
+# The 1.1 GHz grade, from the same constraints with the grade's period and
+# partition budget (the Edinal-SRS Specification, section 9)
+[[mode]]
+name = "func_1100"
+sdc  = ["constraints/srs_tracker.func.sdc"]
+vars = { CLK_PERIOD_PS = "909", PORT_INPUT_MAX_PS = "609", PORT_OUTPUT_MAX_PS = "709" }
 
 [[mode]]
 name = "shift"
@@ -43,6 +51,14 @@ sdc  = ["constraints/srs_tracker.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Partition budget
 # ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+modes     = ["func_1100"]
+input_ns  = [0.0, 0.609]
+output_ns = [0.0, 0.709]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.700]
