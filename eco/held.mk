@@ -123,16 +123,21 @@ selftest-layer-diff:
 	            "1 M2 patched.def $(HELD_TEST)/layers/moved.def" \
 	            "2 - patched.def $(HELD_TEST)/layers/undefined.def" \
 	            "1 M4 base.gds $(HELD_TEST)/layers/altered.gds" \
-	            "2 - base.gds $(HELD_TEST)/layers/stray.gds" \
+	            "1 250/7 base.gds $(HELD_TEST)/layers/stray.gds" \
+	            "0 none macro.gds $(HELD_TEST)/layers/macro_split.gds 31/0" \
+	            "1 31/0 macro.gds $(HELD_TEST)/layers/macro_moved.gds" \
 	            "2 - base.gds $(HELD_TEST)/layers/truncated.gds"; do \
-	  set -- $$case; first=$(HELD_CASE)/$$3; \
+	  set -- $$case; first=$(HELD_CASE)/$$3; same=$$5; \
 	  case $$3 in *.gds) first=$(HELD_TEST)/layers/$$3;; esac; \
 	  status=0; $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $$first $$4 --lef $(HELD_LEFS) \
 	    > $(HELD_TEST)/layers/out.txt 2>&1 || status=$$?; \
-	  if [ $$status -eq $$1 ] && { [ $$2 = - ] || grep -q "^differing layers: $$2$$" $(HELD_TEST)/layers/out.txt; }; then \
+	  if [ $$status -eq $$1 ] && { [ $$2 = - ] || grep -q "^differing layers: $$2$$" $(HELD_TEST)/layers/out.txt; } && \
+	     { [ -z "$$same" ] || grep -Eq "^$$same +0\.000000 +0 +same$$" $(HELD_TEST)/layers/out.txt; }; then \
 	    passed=$$((passed + 1)); \
 	  else \
-	    failed=$$((failed + 1)); echo "selftest-layer-diff: $$4 gave status $$status, not $$1"; \
+	    failed=$$((failed + 1)); \
+	    echo "selftest-layer-diff: $$4 wants status $$1, differing layers $$2$${same:+, $$same same}; got status $$status"; \
+	    tail -2 $(HELD_TEST)/layers/out.txt; \
 	  fi; \
 	done; \
 	echo "selftest-layer-diff: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -131,10 +131,11 @@ def layer_key(layout, index, is_def, names, path):
         if info.name.split(".")[0] not in names:
             raise LayoutError(f"{path}: layer {info} is not a layer of the LEF files")
         return info.name
-    key = (info.layer, info.datatype)
-    if key not in names:
-        raise LayoutError(f"{path}: layer {info.layer}/{info.datatype} is not in the kit's layer table")
-    return f"{names[key]} ({info.layer}/{info.datatype})"
+    # A layer outside the kit's table, such as a macro's own, is compared
+    # all the same and named by its number and datatype alone.
+    number = f"{info.layer}/{info.datatype}"
+    name = names.get((info.layer, info.datatype))
+    return f"{name} ({number})" if name else number
 
 
 def layers_by_key(layout, is_def, names, path):

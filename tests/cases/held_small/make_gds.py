@@ -25,3 +25,9 @@ folder = sys.argv[1]
 write(folder, "base.gds", ())
 write(folder, "altered.gds", ((40, 0, (0, 800, 400, 896)),))
 write(folder, "stray.gds", ((250, 7, (0, 800, 400, 896)),))
+
+# 31/0 lies outside the kit's table. Drawn in two halves, the same area must
+# still compare equal to one box.
+write(folder, "macro.gds", ((31, 0, (0, 800, 400, 896)),))
+write(folder, "macro_split.gds", ((31, 0, (0, 800, 200, 896)), (31, 0, (200, 800, 400, 896))))
+write(folder, "macro_moved.gds", ((31, 0, (0, 900, 400, 996)),))
