@@ -32,6 +32,7 @@ flow_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(call flow_layout,$(1))/reports \
   OBJECTS_DIR=$(call flow_layout,$(1))/objects \
   SDC_FILE=$(abspath $(call flow_sdc,$(1))) \
+  $(call grade_vars,$(FLOW_GRADE)) \
   NUM_CORES=$(FLOW_CORES) \
   CTS_ARGS="$(CTS_ARGS_$(1))" \
   OPENROAD_EXE=$(OPENROAD_EXE)
@@ -54,7 +55,7 @@ flow_scripts       = $(if $(filter edinal_srs,$(1)),$(FLOW_SCRIPTS),\
 # run without the stock dependency checks, which would start synthesis anew.
 define flow_place_rule
 build/$(1)/layout/3_place.def: $(call flow_netlist,$(1)) $(call flow_sdc,$(1)) \
-    flow/$(1)/config.mk $(call flow_scripts,$(1)) $(2)
+    flow/$(1)/config.mk flow/grades.mk $(call flow_scripts,$(1)) $(2)
 	rm -rf build/$(1)/layout
 	mkdir -p build/$(1)/layout
 	cp $(call flow_netlist,$(1)) build/$(1)/layout/1_2_yosys.v

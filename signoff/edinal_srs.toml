@@ -51,6 +51,13 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload runs at the 1.1 GHz grade's period, which power is measured in.
+[power]
+workload = "test=workload +period_ns=0.909"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 # The memories sit inside the partitions, and their models serve the bench.

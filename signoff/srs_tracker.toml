@@ -69,6 +69,13 @@ defines  = ["SRS_TRACKER_BENCH"]
 plusargs = ["+test=empty_user", "+test=same_user"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload runs at the 1.1 GHz grade's period, which power is measured in.
+[power]
+workload = "test=workload +period_ns=0.909"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
