@@ -24,9 +24,9 @@ synth: $(LEVELS:%=synth-%)
 define synth_level
 synth-$(1): build/$(1)/synth/$(1).v
 
-build/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1).func.sdc $$(RTL_FILES)
+build/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1).func.sdc flow/grades.mk $$(RTL_FILES)
 	@mkdir -p $$(@D)
-	taskset -c $$(SYNTH_CORES) gatesyn tools/synth.tcl $(1) $$(SYNTH_THREADS) $$(SYNTH_EFFORT) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	env $$(call grade_vars,$$(FLOW_GRADE)) taskset -c $$(SYNTH_CORES) gatesyn tools/synth.tcl $(1) $$(SYNTH_THREADS) $$(SYNTH_EFFORT) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $$(@D)/synth.log >> $$(@D)/cells.txt
 	cat $$(@D)/cells.txt
 endef
