@@ -182,11 +182,33 @@ $(FLOW_LEVELS:%=hold-classes-%): hold-classes-%:
 # ----------------------------------------------------------------------------
 # List update slack of the tracker
 # ----------------------------------------------------------------------------
+# The routed tracker in each functional mode, read with the mode's own
+# constraints. The loop is held to LIST_BOUND_PS, 650 ps in the base
+# (800 ps in revision B), and every mode runs whatever the one before found.
+LIST_BOUND_PS ?= 650
+LIST_MODES    ?= $(GRADE_MODES)
+LIST_WORK     ?= build/list_slack
+LIST_STARTS   := u_list.list_* u_list.bin_power* u_list.bin_qualifies*
+LIST_ENDS     := u_list.list_* u_list.dec_*
+
 .PHONY: list-slack
 list-slack:
+	@mkdir -p $(LIST_WORK)
+	@worst=0; \
+	$(foreach mode,$(LIST_MODES),\
 	$(call flow_orfs,srs_tracker) run RUN_SCRIPT=$(CURDIR)/scripts/list_slack.tcl \
-	  RUN_LOG_NAME_STEM=list_slack LIST_STAGE=5_1_grt LIST_FROM='u_list.list_*/CLK' \
-	  LIST_RESERVE=200 | grep '^LIST'
+	  RUN_LOG_NAME_STEM=list_slack.$(mode) LOG_DIR=$(CURDIR)/$(LIST_WORK)/logs LIST_STAGE=5_1_grt \
+	  LIST_SDC=$(CURDIR)/constraints/srs_tracker.$(call grade_sdc,$(mode)).sdc LIST_MODE=$(mode) \
+	  LIST_PERIOD_PS=$(GRADE_PERIOD_$(mode)) LIST_BOUND_PS=$(LIST_BOUND_PS) \
+	  LIST_FROM='$(LIST_STARTS)' LIST_TO='$(LIST_ENDS)' $(call grade_vars,$(mode)) \
+	  > $(LIST_WORK)/list_slack.$(mode).log 2>&1; \
+	status=$$?; \
+	grep -h '^LIST\|^VIOLATION\|^list_slack' $(LIST_WORK)/list_slack.$(mode).log; \
+	grep -q '^list_slack: $(mode), ' $(LIST_WORK)/list_slack.$(mode).log || \
+	  { echo "list_slack $(mode): ended without its closing line, status $$status"; \
+	    tail -3 $(LIST_WORK)/list_slack.$(mode).log; status=2; }; \
+	test $$status -le $$worst || worst=$$status;) \
+	exit $$worst
 
 # ----------------------------------------------------------------------------
 # Pictures
