@@ -27,12 +27,15 @@ HELD_CASE    := tests/cases/held_small
 LAYER_A      ?=
 LAYER_B      ?=
 LAYER_LEFS   ?= $(HELD_LEFS)
+LAYER_WORK   ?= build/layer_diff
 
-.PHONY: held-route layer-diff selftest-held-route selftest-layer-diff
+.PHONY: held-route layer-diff layer-diff-tops layer-diff-trackers selftest-held-route selftest-layer-diff
 
 help::
 	@echo "held-route                route HELD_NETS of HELD_DEF, other wires held, to HELD_OUT"
 	@echo "layer-diff                layers whose shapes differ between LAYER_A and LAYER_B"
+	@echo "layer-diff-tops           the same for the base and revision B tops' GDS"
+	@echo "layer-diff-trackers       the same for the base and revision B trackers' GDS"
 	@echo "selftest-held-route       the held route refuses a net left open and a moved wire"
 	@echo "selftest-layer-diff       the layer diff names an altered layer, fails on bad input"
 
@@ -84,6 +87,20 @@ layer-diff:
 	@test -n "$(LAYER_A)" -a -n "$(LAYER_B)" || { echo "layer-diff: set LAYER_A and LAYER_B"; exit 2; }
 	@status=0; $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(LAYER_A) $(LAYER_B) \
 	  --lef $(LAYER_LEFS) || status=$$?; test $$status -le 1
+
+# Revision B against the base. The GDS files are read where they are and
+# never made from here, so that a missing one fails instead of starting a
+# layout run.
+LAYER_PAIR_tops     := build/edinal_srs/layout/final.gds build/edinal_srs_rev_b/layout/final.gds
+LAYER_PAIR_trackers := build/srs_tracker/layout/final.gds build/srs_tracker_rev_b/layout/final.gds
+
+layer-diff-tops layer-diff-trackers: layer-diff-%:
+	@mkdir -p $(LAYER_WORK)
+	@status=0; /usr/bin/time -q -o $(LAYER_WORK)/$*.time -f "layer-diff-$*: %e s wall, %U s user, peak %M kB" \
+	  $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(LAYER_PAIR_$*) \
+	  > $(LAYER_WORK)/$*.txt 2> $(LAYER_WORK)/$*.log || status=$$?; \
+	  cat $(LAYER_WORK)/$*.txt $(LAYER_WORK)/$*.log $(LAYER_WORK)/$*.time; \
+	  test $$status -le 1 || exit 2
 
 # ----------------------------------------------------------------------------
 # Self-tests
