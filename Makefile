@@ -233,11 +233,13 @@ ci-floorplan:
 
 # The project's own checks, each on its bad cases. selftest-gate-report
 # damages the same copy of the small netlist as self-clock-gate, so it runs
-# after the others.
+# after the others. The held route and the layer diff get the cores of CI
+# and one thread, since their own default cores may lie outside CI's.
 ci-selftests:
 	$(MAKE) --no-print-directory -j $(CI_CHECK_CORES) --output-sync=target selftest-trace selftest-checks \
 	  selftest-assertions check-tracker-shell selftest-tracker-shell check-view-corners-handoff \
-	  selftest-view-corners selftest-power-groups
+	  selftest-view-corners selftest-power-groups selftest-spare-report selftest-held-route selftest-layer-diff \
+	  HELD_CORES=$(CI_CORE_LIST) HELD_THREADS=1
 	$(MAKE) --no-print-directory selftest-gate-report
 
 # ----------------------------------------------------------------------------
