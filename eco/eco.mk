@@ -325,14 +325,32 @@ eco-views-srs_tracker: $(ECO_VIEW_FILES)
 
 eco-srs_tracker: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(ECO_VIEW_FILES)
 
-# Slack of both modes at both corners, and the list update
+# Slack of every mode at both corners, and the list update's loop in the
+# functional modes against revision B's bound, 800 ps. Each mode reads its
+# constraint file, with the list bounds of the base's layout settings set
+# back to sign-off's 800 ps, and runs whatever the one before found.
 .PHONY: eco-timing-srs_tracker
+eco-timing-srs_tracker: ECO_TIMING_WORK ?= $(ECO_LAYOUT)/timing
+eco-timing-srs_tracker: ECO_TIMING_MODES ?= $(GRADE_MODES) shift
+eco-timing-srs_tracker: ECO_LIST_BOUND_PS ?= 800
 eco-timing-srs_tracker: $(ECO_LAYOUT)/final.def
-	cp constraints/srs_tracker.shift.sdc $(ECO_LAYOUT)/eco_shift.sdc
-	$(foreach mode,func shift,$(call eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=eco_timing_$(mode) ECO_MODE=$(mode) \
-	  ECO_SDC=$(if $(filter func,$(mode)),6_final.sdc,eco_shift.sdc) &&) true
-	cat $(ECO_LAYOUT)/reports/eco_timing_func.txt $(ECO_LAYOUT)/reports/eco_timing_shift.txt
+	@mkdir -p $(ECO_TIMING_WORK)
+	@worst=0; \
+	$(foreach mode,$(ECO_TIMING_MODES),\
+	rm -f $(ECO_TIMING_WORK)/eco_timing_$(mode).txt; \
+	$(call eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$(mode) \
+	  REPORTS_DIR=$(CURDIR)/$(ECO_TIMING_WORK) LOG_DIR=$(CURDIR)/$(ECO_TIMING_WORK)/logs \
+	  ECO_MODE=$(mode) ECO_SDC=$(CURDIR)/constraints/srs_tracker.$(call grade_sdc,$(mode)).sdc \
+	  ECO_PERIOD_PS=$(GRADE_PERIOD_$(mode)) LIST_BOUND_PS=$(if $(filter $(mode),$(GRADE_MODES)),$(ECO_LIST_BOUND_PS)) \
+	  LIST_FROM='$(LIST_STARTS)' LIST_TO='$(LIST_ENDS)' LIST_LAYOUT_BOUND=800 LIST_TAIL_BOUND=800 \
+	  $(call grade_vars,$(mode)) > $(ECO_TIMING_WORK)/eco_timing_$(mode).log 2>&1; \
+	status=$$?; \
+	cat $(ECO_TIMING_WORK)/eco_timing_$(mode).txt 2>/dev/null; \
+	grep -q '^eco_timing: $(mode), ' $(ECO_TIMING_WORK)/eco_timing_$(mode).txt 2>/dev/null || \
+	  { echo "eco_timing $(mode): ended without its closing line, status $$status"; \
+	    tail -3 $(ECO_TIMING_WORK)/eco_timing_$(mode).log; status=2; }; \
+	test $$status -le $$worst || worst=$$status;) \
+	exit $$worst
 
 # ----------------------------------------------------------------------------
 # Sign-off of revision B
