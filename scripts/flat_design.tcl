@@ -6,7 +6,8 @@
 # the environment:
 #   FLAT_NETLISTS   netlists of the partitions, then the top's
 #   FLAT_TOP        top module
-#   FLAT_MODE       mode name, FLAT_SDC its constraints
+#   FLAT_MODE       mode name, FLAT_SDC its constraints, FLAT_PERIOD_PS
+#                   the period of clk in the mode
 #   FLAT_SLOW_LIBS  Liberty of the slow corner, FLAT_FAST_LIBS of the fast
 #   FLAT_SPEFS      INSTANCE=FILE for each partition copy, top=FILE for the
 #                   top; "none" times the netlists without parasitics
@@ -32,7 +33,7 @@ proc violation {text} {
   puts "VIOLATION $text"
 }
 
-foreach name {FLAT_NETLISTS FLAT_TOP FLAT_MODE FLAT_SDC FLAT_SLOW_LIBS
+foreach name {FLAT_NETLISTS FLAT_TOP FLAT_MODE FLAT_SDC FLAT_PERIOD_PS FLAT_SLOW_LIBS
               FLAT_FAST_LIBS FLAT_SPEFS FLAT_CLOCKS FLAT_LEVELS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
@@ -40,6 +41,7 @@ foreach name {FLAT_NETLISTS FLAT_TOP FLAT_MODE FLAT_SDC FLAT_SLOW_LIBS
 }
 
 set mode       $::env(FLAT_MODE)
+set period     $::env(FLAT_PERIOD_PS)
 set levels     $::env(FLAT_LEVELS)
 set corners    {slow fast}
 
@@ -149,7 +151,19 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-puts "$::check_name: mode $mode, clocks $::env(FLAT_CLOCKS),\
+# A functional constraint file without the grade's variables times func,
+# so a mode whose period it did not take is no run of that mode.
+set clock [get_clocks -quiet clk]
+if {![llength $clock]} {
+  stop "$::env(FLAT_SDC) defines no clock clk"
+}
+set clock_period [sta::time_sta_ui [[lindex $clock 0] period]]
+if {![string is double -strict $period] || abs($clock_period - $period) > 0.01} {
+  stop [format "clk has a period of %.1f ps in %s, the mode's is %s ps" \
+          $clock_period $::env(FLAT_SDC) $period]
+}
+
+puts "$::check_name: mode $mode, clk $period ps, clocks $::env(FLAT_CLOCKS),\
   parasitics [expr {[llength $parasitics] ? $parasitics : "none, pin loads only"}]"
 
 # ----------------------------------------------------------------------------

@@ -2,20 +2,26 @@
 # flat_timing.tcl    flat timing of the top with its partitions
 # ============================================================================
 
-# The design is read by flat_design.tcl, which lists its settings. Here,
-# in ps:
-#   FLAT_LIST_FROM    list-update registers
-#   FLAT_LIST_MARGIN  their least setup slack at the slow corner
-# Exit status: 0 when every slack is met, 1 on a violation, 2 when the run
-# cannot be made.
+# The design is read by flat_design.tcl, which lists its settings. The
+# list-update loop runs from the registers of FLAT_LIST_FROM to those of
+# FLAT_LIST_TO, and FLAT_LIST_BOUND holds its length in ps in a functional
+# mode; it is left empty in the others. Exit status: 0 when every slack and
+# the bound are met, 1 on a violation, 2 when the run cannot be made.
 
 set check_name flat_timing
 source [file join [file dirname [info script]] flat_design.tcl]
 
-foreach name {FLAT_LIST_FROM FLAT_LIST_MARGIN} {
+foreach name {FLAT_LIST_FROM FLAT_LIST_TO} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
+}
+set bound ""
+if {[info exists ::env(FLAT_LIST_BOUND)]} {
+  set bound $::env(FLAT_LIST_BOUND)
+}
+if {$bound ne "" && ![string is double -strict $bound]} {
+  stop "FLAT_LIST_BOUND is $bound"
 }
 
 # ----------------------------------------------------------------------------
@@ -151,26 +157,58 @@ foreach corner $corners {
 # ----------------------------------------------------------------------------
 # List-update loop
 # ----------------------------------------------------------------------------
-# The Edinal-SRS Specification, section 9: at least the margin of setup
-# slack at the slow corner, in the functional mode.
-set loop {}
-foreach cell [get_cells -quiet $::env(FLAT_LIST_FROM)] {
-  if {[lsearch -exact $registers $cell] >= 0} {
-    lappend loop $cell
+# The loop's length is the period less its setup slack at SS, the same in
+# every mode. Its paths are taken out of any exception to be timed against
+# the period, so this part runs last.
+proc loop_registers {patterns} {
+  set found {}
+  foreach cell [get_cells -quiet $patterns] {
+    if {[lsearch -exact $::registers $cell] >= 0} {
+      lappend found $cell
+    }
+  }
+  if {![llength $found]} {
+    stop "no register matches $patterns"
+  }
+  return $found
+}
+
+# The enable of a clock gate that the loop reaches ends the loop too.
+set loop_starts [loop_registers $::env(FLAT_LIST_FROM)]
+set loop_gates  [get_cells -hierarchical -quiet -filter "is_clock_gate == 1" *]
+set loop_ends   [concat [loop_registers $::env(FLAT_LIST_TO)] $loop_gates]
+unset_path_exceptions -from $loop_starts -to $loop_ends
+
+set loop_paths [find_timing_paths -scenes slow -path_delay max -from $loop_starts -to $loop_ends \
+                  -group_path_count 1000000 -endpoint_path_count 1]
+set path ""
+foreach found $loop_paths {
+  if {[$found is_path_delay]} {
+    stop "[get_full_name [$found pin]] is still held by a path delay"
+  }
+  if {$path eq "" || [$found slack] < [$path slack]} {
+    set path $found
   }
 }
-if {![llength $loop]} {
-  stop "no register matches $::env(FLAT_LIST_FROM)"
-}
-set path [worst_path slow max $loop $loop]
 if {$path eq ""} {
-  stop "no timed path from $::env(FLAT_LIST_FROM) to itself"
+  stop "no timed path from $::env(FLAT_LIST_FROM) to $::env(FLAT_LIST_TO)"
 }
-set margin $::env(FLAT_LIST_MARGIN)
-puts [format "LIST %-5s slow setup %8s ps  margin %s ps  %d registers  %s" \
-        $mode [ps [$path slack]] $margin [llength $loop] [path_ends $path]]
-if {$mode eq "func" && [ps [$path slack]] < $margin} {
-  violation "$mode list update [ps [$path slack]] ps, under $margin ps"
+if {[get_name [$path target_clk]] ne "clk"} {
+  stop "the list update ends on [get_name [$path target_clk]], not clk"
+}
+
+set slack [sta::time_sta_ui [$path slack]]
+set loop  [expr {$period - $slack}]
+if {$bound eq ""} {
+  set against "no bound in $mode"
+} else {
+  set against [format "slack %6.1f ps to the bound of %s ps," [expr {$bound - $loop}] $bound]
+}
+puts [format "LIST %-9s slow  loop %6.1f ps  %s %6.1f ps to the period of %s ps  %d starts, %d ends, %d clock gates  %s" \
+        $mode $loop $against $slack $period [llength $loop_starts] \
+        [expr {[llength $loop_ends] - [llength $loop_gates]}] [llength $loop_gates] [path_ends $path]]
+if {$bound ne "" && $loop > $bound} {
+  violation [format "%s list update %.1f ps, over its bound of %s ps" $mode $loop $bound]
 }
 
 puts "flat_timing: $mode, $violations violations"
