@@ -60,8 +60,11 @@ CHECK_MEMORY_LIBS := $(CHECK_KIT)/lib/NLDM/fakeram_256x64.lib $(CHECK_KIT)/lib/N
 CHECK_SLOW_LIBS  = $(call CHECK_CELL_LIBS,SS) $(CHECK_MEMORY_LIBS)
 CHECK_FAST_LIBS  = $(call CHECK_CELL_LIBS,FF) $(CHECK_MEMORY_LIBS)
 
-# Limits, in ps and percent (the Edinal-SRS Specification, sections 8 and 9)
-CHECK_LIST_MARGIN := 200
+# Limits, in ps and percent (the Edinal-SRS Specification, sections 8 and 9).
+# The list update's length is bounded in the functional modes: 650 ps in the
+# base and 800 ps in revision B, whose top is checked with
+# CHECK_LIST_BOUND=800.
+CHECK_LIST_BOUND  ?= 650
 CHECK_INSERTION   := 590
 CHECK_WINDOW      := 100
 CHECK_LEVEL_SKEW  := 40
@@ -73,70 +76,84 @@ CHECK_SKIP_PORTS  := clk axil_clk rst_n axil_rst_n scan_en
 CHECK_AGREE       := 10
 
 # One flat session: $(1) script, $(2) mode, $(3) netlists, $(4) top,
-# $(5) constraints, $(6) partition instances, $(7) parasitics, $(8) clocks
-check_flat = FLAT_NETLISTS="$(strip $(3))" FLAT_TOP=$(strip $(4)) FLAT_MODE=$(2) \
-  FLAT_SDC=$(strip $(5)) FLAT_SLOW_LIBS="$(CHECK_SLOW_LIBS)" FLAT_FAST_LIBS="$(CHECK_FAST_LIBS)" \
+# $(5) constraints, $(6) partition instances, $(7) parasitics, $(8) clocks.
+# The mode's variables and period come from the grade table, FLAT_PERIOD
+# overriding the period, and a % in FLAT_REFERENCE stands for the mode.
+check_flat = $(call grade_vars,$(2)) FLAT_NETLISTS="$(strip $(3))" FLAT_TOP=$(strip $(4)) \
+  FLAT_MODE=$(2) FLAT_SDC=$(strip $(5)) FLAT_PERIOD_PS=$(or $(FLAT_PERIOD),$(GRADE_PERIOD_$(2))) \
+  FLAT_SLOW_LIBS="$(CHECK_SLOW_LIBS)" FLAT_FAST_LIBS="$(CHECK_FAST_LIBS)" \
   FLAT_SPEFS="$(strip $(7))" FLAT_CLOCKS=$(strip $(8)) FLAT_LEVELS="$(strip $(6))" \
-  FLAT_LIST_FROM='$(FLAT_LIST_FROM)' FLAT_LIST_MARGIN=$(CHECK_LIST_MARGIN) \
+  FLAT_LIST_FROM='$(FLAT_LIST_FROM)' FLAT_LIST_TO='$(FLAT_LIST_TO)' \
+  FLAT_LIST_BOUND=$(if $(filter $(2),$(GRADE_MODES)),$(CHECK_LIST_BOUND)) \
   CLOCK_INSERTION=$(CHECK_INSERTION) CLOCK_WINDOW=$(CHECK_WINDOW) \
   CLOCK_LEVEL=$(CHECK_LEVEL_SKEW) CLOCK_PORTS=$(CHECK_PORT_SKEW) \
   CLOCK_SKIP_PORTS="$(CLOCK_SKIP)" \
-  FLAT_REFERENCE="$(FLAT_REFERENCE)" FLAT_AGREE=$(CHECK_AGREE) FLAT_REFERENCE_ONLY=$(FLAT_REFERENCE_ONLY) \
+  FLAT_REFERENCE="$(subst %,$(2),$(FLAT_REFERENCE))" FLAT_AGREE=$(CHECK_AGREE) \
+  FLAT_REFERENCE_ONLY=$(FLAT_REFERENCE_ONLY) \
   $(CHECK_STA) $(1)
 
 # Flat sessions one mode after the other, each run whatever the one before
 # it found. The worst status counts, and a log that lacks its closing line
 # counts as a run not made. $(1) script, $(2) modes, $(3) log prefix, then
-# $(4) to $(9) as $(3) to $(8) of check_flat, with % for the mode in $(6).
+# $(4) to $(9) as $(3) to $(8) of check_flat, with % in $(6) for the suffix
+# of the mode's constraint file.
 check_modes = ( worst=0; \
-  for mode in $(2); do \
-    $(call check_flat,$(1),$$mode,$(4),$(5),$(subst %,$$mode,$(6)),$(7),$(8),$(9)) > $(3).$$mode.log 2>&1; \
+  $(foreach mode,$(2),\
+    $(call check_flat,$(1),$(mode),$(4),$(5),$(subst %,$(call grade_sdc,$(mode)),$(6)),$(7),$(8),$(9)) \
+      > $(3).$(mode).log 2>&1; \
     status=$$?; \
-    grep -h '^PARASITICS\|^ARRIVALS\|^SLACK\|^CROSSING\|^LIST\|^CLOCK\|^GATES\|^LEVEL\|^PORTS\|^VIOLATION\|^flat_timing\|^clock_tree_check' $(3).$$mode.log; \
-    grep -q "^$(basename $(notdir $(1))): $$mode, " $(3).$$mode.log || \
-      { echo "$(basename $(notdir $(1))) $$mode: ended without its closing line, status $$status"; \
-        tail -3 $(3).$$mode.log; status=2; }; \
-    test $$status -le $$worst || worst=$$status; \
-  done; exit $$worst )
+    grep -h '^PARASITICS\|^ARRIVALS\|^SLACK\|^CROSSING\|^LIST\|^CLOCK\|^GATES\|^LEVEL\|^PORTS\|^VIOLATION\|^flat_timing\|^clock_tree_check' $(3).$(mode).log; \
+    grep -q "^$(basename $(notdir $(1))): $(mode), " $(3).$(mode).log || \
+      { echo "$(basename $(notdir $(1))) $(mode): ended without its closing line, status $$status"; \
+        tail -3 $(3).$(mode).log; status=2; }; \
+    test $$status -le $$worst || worst=$$status;) \
+  exit $$worst )
 
 # Sink arrivals of a sign-off run's timing logs in mode $(1)
 signoff_reference = slow=$(CHECK_SIGNOFF_RUN)/timing/$(1)/SS/sta.tsv \
                     fast=$(CHECK_SIGNOFF_RUN)/timing/$(1)/FF/sta.tsv
 
 .PHONY: check-flat-timing check-clock-tree check-slvt check-reset-x check-scan \
-  selftest-checks selftest-arrivals flat-timing-func flat-timing-shift check-netlists
+  selftest-checks selftest-grades selftest-list-slack selftest-eco-timing selftest-arrivals \
+  $(GRADE_MODES:%=flat-timing-%) flat-timing-shift check-netlists
 
 help::
-	@echo "check-flat-timing         flat timing of all levels, DR-4 and DR-11"
-	@echo "check-clock-tree          insertion and skew of every clock sink"
+	@echo "check-flat-timing         flat timing of all levels in every mode, DR-4 and DR-11"
+	@echo "flat-timing-MODE          the same in one mode: $(GRADE_MODES) shift"
+	@echo "check-clock-tree          insertion and skew of every clock sink, both grades"
 	@echo "check-slvt                SLVT share of each level and the block"
 	@echo "check-reset-x             control outputs defined after reset"
 	@echo "check-scan                scan chains traced and shifted"
 	@echo "selftest-checks           each check fails on its bad case"
+	@echo "selftest-grades           the flat checks fail on their bad cases in both grades"
+	@echo "selftest-list-slack       list-slack fails on a short bound, needs the routed layouts"
+	@echo "selftest-eco-timing       eco-timing fails on a short bound, needs revision B's layout"
 	@echo "selftest-arrivals         top's clock arrivals against a sign-off run"
 	@echo "  CHECK_STAGE=3_place     judge the placed layouts"
 	@echo "  CHECK_LAYOUTS=DIR       judge a copy of build's layouts and views"
 	@echo "  CHECK_SIGNOFF_RUN=DIR   sign-off run of the same layouts, --only clocks"
+	@echo "  CHECK_LIST_BOUND=800    revision B's bound of the list update"
 
 check-netlists: $(CHECK_NETLISTS)
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock tree
 # ----------------------------------------------------------------------------
-FLAT_LIST_FROM      := u_tracker/u_list.list_*
+FLAT_LIST_FROM      := u_tracker/u_list.list_* u_tracker/u_list.bin_power* u_tracker/u_list.bin_qualifies*
+FLAT_LIST_TO        := u_tracker/u_list.list_* u_tracker/u_list.dec_*
 CLOCK_SKIP          := $(CHECK_SKIP_PORTS)
 FLAT_REFERENCE      :=
 FLAT_REFERENCE_ONLY := 0
 CHECK_SIGNOFF_RUN   ?=
 
-# Both modes run, each at both corners, whatever the first one finds.
+# Every mode runs, each at both corners, whatever the ones before found.
 check-flat-timing: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECK_WORK)
-	@$(call check_modes,scripts/flat_timing.tcl,func shift,$(CHECK_WORK)/flat_timing,\
+	@$(call check_modes,scripts/flat_timing.tcl,$(GRADE_MODES) shift,$(CHECK_WORK)/flat_timing,\
 	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.%.sdc,$(CHECK_PARTS),\
 	  $(CHECK_SPEFS),$(CHECK_CLOCKS))
 
-flat-timing-func flat-timing-shift: flat-timing-%: $(CHECK_NETLISTS)
+$(GRADE_MODES:%=flat-timing-%) flat-timing-shift: flat-timing-%: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECK_WORK)
 	@$(call check_modes,scripts/flat_timing.tcl,$*,$(CHECK_WORK)/flat_timing,\
 	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.%.sdc,$(CHECK_PARTS),\
@@ -144,16 +161,16 @@ flat-timing-func flat-timing-shift: flat-timing-%: $(CHECK_NETLISTS)
 
 check-clock-tree: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECK_WORK)
-	@$(call check_modes,scripts/clock_tree_check.tcl,func,$(CHECK_WORK)/clock_tree,\
+	@$(call check_modes,scripts/clock_tree_check.tcl,$(GRADE_MODES),$(CHECK_WORK)/clock_tree,\
 	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.%.sdc,$(CHECK_PARTS),\
 	  $(CHECK_SPEFS),propagated)
 
 # Both flat scripts read the routed layouts as in their checks and hold the
 # arrivals at the top's registers to those that a sign-off run of the same
-# layouts logs, at SS and FF. The run is made by
+# layouts logs, at SS and FF, in both functional modes. The run is made by
 #   signoff run signoff/edinal_srs.toml --only clocks --out DIR
 # and its netlist must be the one written here from the top's DEF.
-selftest-arrivals: FLAT_REFERENCE = $(call signoff_reference,func)
+selftest-arrivals: FLAT_REFERENCE = $(call signoff_reference,%)
 selftest-arrivals: FLAT_REFERENCE_ONLY := 1
 selftest-arrivals: $(CHECK_NETLISTS)
 	@test -n "$(CHECK_SIGNOFF_RUN)" || { echo "$@: CHECK_SIGNOFF_RUN names no sign-off run"; exit 2; }
@@ -165,10 +182,10 @@ selftest-arrivals: $(CHECK_NETLISTS)
 	@cmp -s $(CHECK_WORK)/arrivals/$$(echo $(CHECK_SIGNOFF_RUN)/layout/final.v | tr / _) \
 	  $(CHECK_WORK)/arrivals/$$(echo $(call check_netlist,edinal_srs) | tr / _) || \
 	  { echo "$@: the sign-off run read another top than $(CHECK_LAYOUTS)/edinal_srs/layout/$(CHECK_STAGE).def"; exit 2; }
-	@$(call check_modes,scripts/clock_tree_check.tcl,func,$(CHECK_WORK)/arrivals/clock_tree,\
+	@$(call check_modes,scripts/clock_tree_check.tcl,$(GRADE_MODES),$(CHECK_WORK)/arrivals/clock_tree,\
 	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.%.sdc,$(CHECK_PARTS),\
 	  $(CHECK_SPEFS),propagated)
-	@$(call check_modes,scripts/flat_timing.tcl,func,$(CHECK_WORK)/arrivals/flat_timing,\
+	@$(call check_modes,scripts/flat_timing.tcl,$(GRADE_MODES),$(CHECK_WORK)/arrivals/flat_timing,\
 	  $(CHECK_NETLISTS),edinal_srs,constraints/edinal_srs.%.sdc,$(CHECK_PARTS),\
 	  $(CHECK_SPEFS),propagated)
 
@@ -348,7 +365,10 @@ self-clock-arrivals:
 	@$(call self_expect_fail,$@,$(call self_flat,scripts/clock_tree_check.tcl,$(SELF_SPEFS)),\
 	  ^VIOLATION func fast arrival clk top_q/CLK)
 
+# The small design's constraints keep their own 60 ps in every mode.
 $(SELF_FLAT_CASES): FLAT_LIST_FROM := u_b/list_*
+$(SELF_FLAT_CASES): FLAT_LIST_TO := u_b/list_*
+$(SELF_FLAT_CASES): FLAT_PERIOD := 60
 $(SELF_FLAT_CASES): CLOCK_SKIP := clk
 
 self-slvt:
@@ -399,3 +419,82 @@ self-scan-gate-shift: self-scan-whole self-scan-gate
 	@$(call self_expect_fail,$@,$(CHECK_SIMULATOR) -f $(CHECK_MODELS)/models.f \
 	  $(SELF_WORK)/scan/scan_gate_closed.v $(SELF_WORK)/scan/scan_small_scan_tb.sv \
 	  --top tb --seed $(CHECK_SEED) $(CHECK_GATE_SIM),^FAULT chain 1)
+
+# ----------------------------------------------------------------------------
+# Bad cases in both grades
+# ----------------------------------------------------------------------------
+# The small design with constraints that take the grade's period, on the
+# libraries of its own cells only. Its loop, bounded at 100 ps, must fail
+# in both functional modes at one length, and its clock window in both.
+# Its own 60 ps constraints must be refused in func_1100.
+SELF_GRADE_SDC   := tests/checks/list_small.sdc
+SELF_GRADE_CASES := self-list-bound self-clock-grades self-flat-period
+self_grade_libs   = $(filter %_SEQ_SLVT_$(1)_nldm_220123.lib %_SIMPLE_SLVT_$(1)_nldm_211120.lib.gz \
+                      %_INVBUF_RVT_$(1)_nldm_220122.lib.gz %_INVBUF_SLVT_$(1)_nldm_220122.lib.gz,\
+                      $(call CHECK_CELL_LIBS,$(1)))
+
+.PHONY: $(SELF_GRADE_CASES)
+selftest-grades: $(SELF_GRADE_CASES)
+
+$(SELF_GRADE_CASES): FLAT_LIST_FROM := u_b/list_*
+$(SELF_GRADE_CASES): FLAT_LIST_TO := u_b/list_*
+$(SELF_GRADE_CASES): CLOCK_SKIP := clk
+$(SELF_GRADE_CASES): CHECK_LIST_BOUND := 100
+$(SELF_GRADE_CASES): CHECK_SLOW_LIBS = $(call self_grade_libs,SS)
+$(SELF_GRADE_CASES): CHECK_FAST_LIBS = $(call self_grade_libs,FF)
+
+self-list-bound:
+	@$(call self_expect_fail,$@,$(call check_modes,scripts/flat_timing.tcl,$(GRADE_MODES),$(SELF_WORK)/grades,\
+	  $(SELF_NETLISTS),flat_small,$(SELF_GRADE_SDC),u_a u_b,$(SELF_SPEFS),propagated),\
+	  ^VIOLATION func_1100 list update)
+	@grep -q '^VIOLATION func list update' $(SELF_WORK)/$@.log || \
+	  { echo "$@: func did not fail"; exit 1; }
+	@grep -q '^LIST func_1100 .* to the period of $(GRADE_PERIOD_func_1100) ps ' $(SELF_WORK)/$@.log || \
+	  { echo "$@: func_1100 was not timed at $(GRADE_PERIOD_func_1100) ps"; exit 1; }
+	@test $$(grep '^LIST ' $(SELF_WORK)/$@.log | awk '{ print $$5 }' | sort -u | wc -l) -eq 1 || \
+	  { echo "$@: the loop's length differs between the modes"; exit 1; }
+
+self-clock-grades:
+	@$(call self_expect_fail,$@,$(call check_modes,scripts/clock_tree_check.tcl,$(GRADE_MODES),$(SELF_WORK)/grades,\
+	  $(SELF_NETLISTS),flat_small,$(SELF_GRADE_SDC),u_a u_b,$(SELF_SPEFS),propagated),\
+	  ^clock_tree_check: func_1100$(comma) [1-9][0-9]* violations)
+	@grep -q '^clock_tree_check: func$(comma) [1-9][0-9]* violations' $(SELF_WORK)/$@.log || \
+	  { echo "$@: func did not fail"; exit 1; }
+	@grep -q '^clock_tree_check: mode func_1100$(comma) clk $(GRADE_PERIOD_func_1100) ps' $(SELF_WORK)/$@.log || \
+	  { echo "$@: func_1100 was not read at $(GRADE_PERIOD_func_1100) ps"; exit 1; }
+
+self-flat-period:
+	@mkdir -p $(SELF_WORK)
+	@$(call check_flat,scripts/flat_timing.tcl,func_1100,$(SELF_NETLISTS),flat_small,\
+	  $(SELF_FLAT)/flat_small.sdc,u_a u_b,$(SELF_SPEFS),propagated) > $(SELF_WORK)/$@.log 2>&1; \
+	  status=$$?; \
+	  test $$status -eq 2 || { echo "$@: status $$status$(comma) not 2"; tail -5 $(SELF_WORK)/$@.log; exit 1; }; \
+	  grep -m 1 "^flat_timing: clk has a period of 60.0 ps in .*$(comma) the mode's is $(GRADE_PERIOD_func_1100) ps" \
+	    $(SELF_WORK)/$@.log || { echo "$@: refused without naming the period"; exit 1; }; \
+	  echo "$@: refused$(comma) as it should"
+
+# ----------------------------------------------------------------------------
+# Bad cases on the routed layouts
+# ----------------------------------------------------------------------------
+# The loops of the routed base tracker and of revision B against a bound of
+# 300 ps, far below either, in func_1100 alone. Each reads the layouts in
+# build, rebuilds none of them, and fails only with its closing line and
+# the mode's list violation: make itself gives a failed run status 2.
+# $(1) case, $(2) command, $(3) start of the script's closing line
+self_expect_violation = mkdir -p $(SELF_WORK); \
+  $(2) > $(SELF_WORK)/$(1).log 2>&1; status=$$?; \
+  if test $$status -eq 0; then echo "$(1): passed, but it holds faults"; exit 1; fi; \
+  grep -q '^$(3), [1-9][0-9]* violations' $(SELF_WORK)/$(1).log || \
+    { echo "$(1): could not run (status $$status)"; tail -5 $(SELF_WORK)/$(1).log; exit 1; }; \
+  grep -m 1 '^VIOLATION func_1100 list update' $(SELF_WORK)/$(1).log || \
+    { echo "$(1): failed without a list violation in func_1100"; exit 1; }; \
+  echo "$(1): failed, as it should"
+
+selftest-list-slack:
+	@$(call self_expect_violation,$@,$(MAKE) --no-print-directory list-slack LIST_MODES=func_1100 \
+	  LIST_BOUND_PS=300 LIST_WORK=$(SELF_WORK)/list_slack,list_slack: func_1100)
+
+selftest-eco-timing:
+	@$(call self_expect_violation,$@,$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/final.def \
+	  eco-timing-srs_tracker ECO_TIMING_MODES=func_1100 ECO_LIST_BOUND_PS=300 \
+	  ECO_TIMING_WORK=$(SELF_WORK)/eco_timing,eco_timing: func_1100)
