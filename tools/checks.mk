@@ -444,7 +444,7 @@ $(SELF_GRADE_CASES): CHECK_SLOW_LIBS = $(call self_grade_libs,SS)
 $(SELF_GRADE_CASES): CHECK_FAST_LIBS = $(call self_grade_libs,FF)
 
 self-list-bound:
-	@$(call self_expect_fail,$@,$(call check_modes,scripts/flat_timing.tcl,$(GRADE_MODES),$(SELF_WORK)/grades,\
+	@$(call self_expect_fail,$@,$(call check_modes,scripts/flat_timing.tcl,$(GRADE_MODES),$(SELF_WORK)/list_bound,\
 	  $(SELF_NETLISTS),flat_small,$(SELF_GRADE_SDC),u_a u_b,$(SELF_SPEFS),propagated),\
 	  ^VIOLATION func_1100 list update)
 	@grep -q '^VIOLATION func list update' $(SELF_WORK)/$@.log || \
@@ -455,7 +455,7 @@ self-list-bound:
 	  { echo "$@: the loop's length differs between the modes"; exit 1; }
 
 self-clock-grades:
-	@$(call self_expect_fail,$@,$(call check_modes,scripts/clock_tree_check.tcl,$(GRADE_MODES),$(SELF_WORK)/grades,\
+	@$(call self_expect_fail,$@,$(call check_modes,scripts/clock_tree_check.tcl,$(GRADE_MODES),$(SELF_WORK)/clock_grades,\
 	  $(SELF_NETLISTS),flat_small,$(SELF_GRADE_SDC),u_a u_b,$(SELF_SPEFS),propagated),\
 	  ^clock_tree_check: func_1100$(comma) [1-9][0-9]* violations)
 	@grep -q '^clock_tree_check: func$(comma) [1-9][0-9]* violations' $(SELF_WORK)/$@.log || \
