@@ -236,7 +236,7 @@ ci-floorplan:
 # after the others. The held route and the layer diff get the cores of CI
 # and one thread, since their own default cores may lie outside CI's.
 ci-selftests:
-	$(MAKE) --no-print-directory -j $(CI_CHECK_CORES) --output-sync=target selftest-trace selftest-checks \
+	$(MAKE) --no-print-directory -j $(CI_CHECK_CORES) --output-sync=target selftest-trace selftest-checks selftest-grades \
 	  selftest-assertions check-tracker-shell selftest-tracker-shell check-view-corners-handoff \
 	  selftest-view-corners selftest-power-groups selftest-spare-report selftest-held-route selftest-layer-diff \
 	  HELD_CORES=$(CI_CORE_LIST) HELD_THREADS=1
