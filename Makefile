@@ -10,8 +10,8 @@ help::
 	@echo "check-LEVEL               sign-off lock, design and bench checks"
 	@echo "early-LEVEL               sign-off constraint checks before routing"
 
-include tools/tools.mk
 include flow/grades.mk
+include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
 -include eco/eco.mk

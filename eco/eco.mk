@@ -105,6 +105,7 @@ revision-synth: $(REVISION_DEPS)
 ifeq ($(REVISION),B)
 	@ln -sfn $(CURDIR)/tools $(REV_B_WORK)/tools
 	@ln -sfn $(CURDIR)/constraints $(REV_B_WORK)/constraints
+	@ln -sfn $(CURDIR)/flow $(REV_B_WORK)/flow
 	@ln -sfn . $(REV_B_WORK)/build
 	SYNTH_GATE_EXCEPTIONS='$(REV_B_GATE_EXCEPTIONS)' \
 	  $(MAKE) --no-print-directory -C $(REV_B_WORK) -f $(CURDIR)/tools/tools.mk \
@@ -210,6 +211,7 @@ eco_orfs = taskset -c $(ECO_CORES) $(MAKE) --no-print-directory -j1 -f $(FLOW_HO
   REPORTS_DIR=$(CURDIR)/$(ECO_LAYOUT)/reports \
   OBJECTS_DIR=$(CURDIR)/$(ECO_LAYOUT)/objects \
   SDC_FILE=$(CURDIR)/constraints/srs_tracker.func.sdc \
+  $(call grade_vars,$(FLOW_GRADE)) \
   NUM_CORES=4 \
   OPENROAD_EXE=$(OPENROAD_EXE)
 
@@ -385,6 +387,7 @@ rev_b_top_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(CURDIR)/$(REV_B_TOP)/reports \
   OBJECTS_DIR=$(CURDIR)/$(REV_B_TOP)/objects \
   SDC_FILE=$(CURDIR)/constraints/edinal_srs.func.sdc \
+  $(call grade_vars,$(FLOW_GRADE)) \
   ADDITIONAL_GDS="$(CURDIR)/build/srs_slice/layout/final.gds $(CURDIR)/$(ECO_LAYOUT)/final.gds" \
   NUM_CORES=4 \
   OPENROAD_EXE=$(OPENROAD_EXE)
