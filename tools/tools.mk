@@ -7,6 +7,12 @@ SYNTH_CORES    ?= 0-3
 SYNTH_EFFORT   ?= medium
 EQCHECK_WALL_S ?= 3600
 
+# The grade that synthesis maps for; a run from another folder (revision
+# B's) links flow/ there.
+ifndef GRADE_MODES
+include flow/grades.mk
+endif
+
 RTL_FILES      := $(wildcard rtl/*.sv)
 PARTITIONS     := srs_slice srs_tracker
 
