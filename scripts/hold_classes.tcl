@@ -64,3 +64,78 @@ dict for { key value } $masters {
 dict for { key value } $sinks {
   puts [format "HOLD chain ends at %-28s %5d" $key $value]
 }
+
+# Hold cells by the start and end of their chain, each bus as one
+proc cell_group { name } {
+  if { [string match u_* $name] } {
+    return [regsub {[.\[].*} $name {}]
+  }
+  return "top logic"
+}
+
+# Back through hold cells and buffers to the port or cell that starts a chain
+proc chain_start { inst } {
+  while { [string match hold* [$inst getName]]
+          || [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+    set driver NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+        break
+      }
+    }
+    set bterms [$net getBTerms]
+    if { [llength $bterms] } {
+      regsub {\[.*} [[lindex $bterms 0] getName] {} port
+      return "port $port"
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "NULL" } {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+  }
+  return "[cell_group [$inst getName]]/[regsub {\[.*} [[$driver getMTerm] getName] {}]"
+}
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match hold* [$inst getName]] } {
+    continue
+  }
+  set start [chain_start $inst]
+  set ends {}
+  set front [list $inst]
+  while { [llength $front] } {
+    set next {}
+    foreach cell $front {
+      set net [[$cell getFirstOutput] getNet]
+      foreach bterm [$net getBTerms] {
+        lappend ends "port [regsub {\[.*} [$bterm getName] {}]"
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        if { [string match hold* [$load getName]] } {
+          lappend next $load
+        } else {
+          lappend ends "[cell_group [$load getName]]/[regsub {\[.*} [[$iterm getMTerm] getName] {}]"
+        }
+      }
+    }
+    set front $next
+  }
+  dict incr pairs "$start -> [lindex [lsort -unique $ends] 0]"
+}
+set ranked {}
+dict for { key value } $pairs {
+  lappend ranked [list $key $value]
+}
+foreach pair [lsort -index 1 -integer -decreasing $ranked] {
+  puts [format "HOLD class %-60s %5d" [lindex $pair 0] [lindex $pair 1]]
+}
