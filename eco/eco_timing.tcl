@@ -104,9 +104,13 @@ if {$bound ne ""} {
   set paths [find_timing_paths -path_delay max -scenes slow -from $starts -to $ends \
                -group_path_count 1000000 -endpoint_path_count 1]
   set worst ""
+  set reached 0
   foreach path $paths {
     if {[$path is_path_delay]} {
       stop "[get_full_name [$path pin]] is still held by a path delay"
+    }
+    if {[get_property [[$path pin] instance] is_clock_gate]} {
+      incr reached
     }
     if {$worst eq "" || [$path slack] < [$worst slack]} {
       set worst $path
@@ -121,8 +125,8 @@ if {$bound ne ""} {
 
   set slack [sta::time_sta_ui [$worst slack]]
   set loop  [expr {$period - $slack}]
-  report_line [format "LIST %-9s slow  loop %6.1f ps  slack %6.1f ps to the bound of %s ps, %6.1f ps to the period of %s ps  %s -> %s" \
-                 $mode $loop [expr {$bound - $loop}] $bound $slack $period \
+  report_line [format "LIST %-9s slow  loop %6.1f ps  slack %6.1f ps to the bound of %s ps, %6.1f ps to the period of %s ps  %d of %d clock gates reached  %s -> %s" \
+                 $mode $loop [expr {$bound - $loop}] $bound $slack $period $reached [llength $gates] \
                  [get_full_name [[[$worst path] start_path] pin]] [get_full_name [$worst pin]]]
   if {$loop > $bound} {
     incr violations

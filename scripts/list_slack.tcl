@@ -72,9 +72,13 @@ if {![llength $paths]} {
   stop "no timed path from $::env(LIST_FROM) to $::env(LIST_TO)"
 }
 set worst ""
+set reached 0
 foreach path $paths {
   if {[$path is_path_delay]} {
     stop "[get_full_name [$path pin]] is still held by a path delay"
+  }
+  if {[get_property [[$path pin] instance] is_clock_gate]} {
+    incr reached
   }
   if {$worst eq "" || [$path slack] < [$worst slack]} {
     set worst $path
@@ -95,9 +99,9 @@ set violations 0
 set slack [sta::time_sta_ui [$worst slack]]
 set loop  [expr {$period - $slack}]
 set from  [get_full_name [[[$worst path] start_path] pin]]
-puts [format "LIST %-9s slow  loop %6.1f ps  slack %6.1f ps to the bound of %s ps, %6.1f ps to the period of %s ps  %d starts, %d ends, %d clock gates  %s -> %s" \
+puts [format "LIST %-9s slow  loop %6.1f ps  slack %6.1f ps to the bound of %s ps, %6.1f ps to the period of %s ps  %d starts, %d ends, %d of %d clock gates reached  %s -> %s" \
         $mode $loop [expr {$bound - $loop}] $bound $slack $period \
-        [llength $starts] [expr {[llength $ends] - [llength $gates]}] [llength $gates] \
+        [llength $starts] [expr {[llength $ends] - [llength $gates]}] $reached [llength $gates] \
         $from [get_full_name [$worst pin]]]
 if {$loop > $bound} {
   incr violations
