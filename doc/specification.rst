@@ -398,18 +398,22 @@ res_data and res_mag hold until the next res_valid.
 4.1 Clocks
 ----------
 
-The clocks are listed in the following table.
+The block is sold in two speed grades of one layout, 1.0 GHz and 1.1 GHz.
+The clocks of each grade are listed in the following table.
 
-==========  ========  =================================================
-Clock       Period    Source
-==========  ========  =================================================
-clk         1.0 ns    core clock, pin clk at the middle of the south edge
-axil_clk    2.0 ns    divided outside the block from the same source,
-                      rising on every other rising edge of clk
-==========  ========  =================================================
+==========  =========  =========  ==========================================
+Clock       1.0 GHz    1.1 GHz    Source
+==========  =========  =========  ==========================================
+clk         1000 ps    909 ps     core clock, pin clk at the middle of the
+                                  south edge
+axil_clk    2000 ps    1818 ps    divided outside the block from the same
+                                  source, rising on every other rising edge
+                                  of clk
+==========  =========  =========  ==========================================
 
-The two clocks are synchronous, so every path between them is timed at
-1 ns, with no exception. In the shift mode both clocks run at 100 MHz.
+The two clocks are synchronous, so every path between them is timed at one
+period of clk, with no exception. In the shift mode both clocks run at
+100 MHz.
 
 4.2 Resets
 ----------
@@ -448,7 +452,9 @@ axil_rst_n     4 axil_clk cycles         2 synchronizer stages and the
 4.3 Modes
 ---------
 
-The modes are func and shift. In shift both clocks run at 100 MHz, scan_en
+The modes are func (the 1.0 GHz grade), func_1100 (the 1.1 GHz grade) and
+shift. Both functional modes read the same constraints with the grade's
+period and partition budget (section 9). In shift both clocks run at 100 MHz, scan_en
 is high, and every integrated clock gate is held open by its test enable.
 Scan ports are declared in the RTL at every level, with outputs tied low
 until the chains are stitched. A partition has two chains (scan_in[1:0],
@@ -635,23 +641,40 @@ m_chn_*     500 ps        500 ps         clk
 s_axil_*    900 ps        900 ps         axil_clk
 ==========  ============  =============  =========
 
-A partition output may use 200 ps from its clock (output delay 800 ps) and a
-partition input 300 ps before setup (input delay 700 ps), both counted from
-the mean clock arrival at the partition's port registers. The top's route
-gets 350 ps, and 150 ps remain for uncertainty, skew between partitions and
-OCV.
+The port budgets are in ps and are the same in both grades, since the
+neighbouring blocks keep their own output and input times. The partitions'
+budgets are given in the following table. They count from the mean clock
+arrival at the partition's port registers. In both grades a partition
+output may use 200 ps from its clock and a partition input must arrive
+300 ps before the edge, so the 91 ps of the faster grade come out of the
+top's route. 150 ps remain in both for uncertainty, skew between partitions
+and OCV.
 
-The list-update path keeps at least 200 ps of setup slack at SS after
-routing, for the displacement margin planned as a later change. The slack
-is read at the list's flops and at the enable pin of any clock gate that
-the loop reaches.
+=========  ============  =============  ===========
+Mode       Input delay   Output delay   Top's route
+=========  ============  =============  ===========
+func       700 ps        800 ps         350 ps
+func_1100  609 ps        709 ps         259 ps
+=========  ============  =============  ===========
+
+The 259 ps follow from the flat paths of the release 1.2 layout timed at
+909 ps. Its worst route between partitions, from the tracker's mg_cand to
+slice 3, took 549 ps in a string of 14 small buffers that repair had left
+at 1.0 GHz, and its other routes between levels took under 250 ps. A
+layout built for 909 ps drives that route with fewer and larger buffers.
+
+The list update is bounded as a path, the same in every mode. It is at most
+650 ps in the base and at most 800 ps in revision B, which keeps 200 ps and
+350 ps against 1.0 GHz and 109 ps and 259 ps against 1.1 GHz. The base's
+bound leaves room for the cost of revision B's margin compare on fixed
+spares (107 ps in release 1.2). The layout also keeps bin_qualifies'
+fan-out to every tap within 300 ps. The slack is read at the list's flops
+and at the enable pin of any clock gate that the loop reaches.
 
 Power is recovered in two steps. At placement, cells on paths with slack
 are downsized and buffers that are no longer needed are removed. After
 routing, SLVT and LVT cells move to RVT where setup at SS allows. The list
-update's cells keep their synthesized size and threshold through both. The
-base keeps at least 241 ps of list-update slack, so that revision B, whose
-margin compare takes about 40 ps of it on a frozen placement, keeps 200 ps.
+update's cells keep their synthesized size and threshold through both.
 
 Static IR drop is within 3% per rail, shared as 1.0% inside a partition and
 2.0% in the top grid, with 1.2 mW for each fakeram_256x64 and 2.0 mW for the
@@ -659,7 +682,65 @@ fakeram7_64x256, read at TT on the testbench's workload. The top's supply
 pins are the pieces of its M9 straps under a bump grid of 38 um for each
 rail, VDD and VSS offset by half a pitch in both directions; the chip's
 bump pads are round, 19 um across, 26.9 um apart between rails. SLVT cells
-are at most 32% of the cells of each level.
+are at most 32% of the cells of each level, and LVT cells are not limited.
+
+Power is measured in func_1100, on the workload run at 909 ps, and the
+block stays at most 104 mW. The 1.0 GHz figure is given beside it.
+
+9.1 Closing the 1.1 GHz grade
+-----------------------------
+
+The release 1.2 layouts, timed at 909 ps, missed setup at SS in every
+level. Their worst paths by class are given in the following table
+(worst slack, failing ends, levels of logic and the share of RVT, LVT and
+SLVT cells on the worst path), with the figure that each class must gain
+and the means chosen for it.
+
+=======  ========================  ======  =====  ======  ========  =====  ===========================
+Level    Class                     Worst   Ends   Levels  R/L/SL %  Gain   Means
+=======  ========================  ======  =====  ======  ========  =====  ===========================
+slice    merge to candidates       -68.9   21     10      90/0/10   69     thresholds, repair at 909
+slice    multiply-accumulate       -63.4   120    21      24/38/38  64     synthesis and placement
+                                                                           at 909, then SLVT
+slice    ingest                    -57.0   39     18      39/56/6   57     thresholds, repair at 909
+slice    phase to MACs             -53.5   46     28      0/50/50   54     synthesis and placement
+                                                                           at 909, then SLVT
+tracker  merge                     -65.2   70     22      5/32/64   66     synthesis at 909, SLVT
+tracker  partial power to list     -51.9   1      22      14/5/82   52     synthesis at 909
+tracker  twiddle                   -36.5   10     18      100/0/0   37     thresholds
+top      bin tuser to ingest       -53.6   9      16      19/19/62  54     repair at 909 (about
+                                                                           150 ps of port buffers)
+top      m_chn_tready to gates     -43.9   15     8       12/75/12  44     repair at 909
+top      tracker to slices         -33.5   2      14      93/7/0    34     repair at 909 (14 buffers
+                                                                           in the route)
+top      channel outputs           -17.8   5      8       38/38/25  18     repair at 909
+=======  ========================  ======  =====  ======  ========  =====  ===========================
+
+The slice's port paths kept their slack at 909 ps (sb_valid +7.4 ps,
+bin_tvalid +17.4 ps), since the partition keeps its own 300 ps for inputs
+in both grades. The means are used in the order thresholds, then placement
+and repair at the grade's period, then RTL. Every class above is a path
+whose cells the layout can change, so the plan holds no RTL change unless
+a layout built for 909 ps still misses. The layout is therefore built with
+synthesis, placement, the tree's repair and routing all at 909 ps, and the
+1.0 GHz grade is then met with at least the same slack, since its port
+budgets inside each level are those of the faster grade or looser.
+
+Hold gets worse as thresholds fall. Flip-flops that launch between levels
+and the top's channel buffers stay RVT where their hold at FF is within
+10 ps. The top's hold cells of release 1.2 are given by the start and end
+of their chain in the following table (971 cells, make hold-classes).
+
+=========================================  =====
+Chain                                      Cells
+=========================================  =====
+slices' res_data and res_mag to u_gather   357
+s_binK_tdata to slice K's bin_tdata        315
+scan paths between the top's registers     159
+other s_bin* inputs to the top's logic     57
+s_qry_tdata to u_query                     54
+other                                      29
+=========================================  =====
 
 10. Throughput
 ==============
