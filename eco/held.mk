@@ -36,7 +36,7 @@ help::
 	@echo "layer-diff                layers whose shapes differ between LAYER_A and LAYER_B"
 	@echo "layer-diff-tops           the same for the base and revision B tops' GDS"
 	@echo "layer-diff-trackers       the same for the base and revision B trackers' GDS"
-	@echo "selftest-held-route       the held route refuses a net left open and a moved wire"
+	@echo "selftest-held-route       the held route's refusals, trim of dangling wire, rings and kept wire"
 	@echo "selftest-layer-diff       the layer diff names an altered layer, fails on bad input"
 
 # $(1) step name, written with its wall time to the work folder's times.txt
@@ -45,38 +45,55 @@ held_time = /usr/bin/time -q -a -o $(abspath $(HELD_WORK))/times.txt -f "$(1) %e
 # ----------------------------------------------------------------------------
 # Held route
 # ----------------------------------------------------------------------------
-# The scratch DEF must hold exactly the shapes of the patched one before the
-# router sees it, and the router's own DEF exactly those of the result.
+# The changed nets keep the base wiring that still joins their pins, so the
+# ECO reads the base DEF too. It lies beside the patched one in the ECO's
+# layout folder.
+HELD_BASE ?= $(dir $(HELD_DEF))6_0_base.def
+HELD_LEF_ARGS = --tech-lef $(firstword $(HELD_LEFS)) --cell-lef $(wordlist 2,99,$(HELD_LEFS))
+
+# The scratch DEF must hold exactly the shapes of the patched one with the
+# kept base wiring before the router sees it, and the router's DEF, its
+# rings opened, exactly those of the result.
 held-route:
 	@test -n "$(HELD_DEF)" -a -n "$(HELD_NETS)" -a -n "$(HELD_OUT)" || \
 	  { echo "held-route: set HELD_DEF, HELD_NETS and HELD_OUT"; exit 2; }
+	@test -f "$(HELD_BASE)" || { echo "held-route: no base DEF $(HELD_BASE), set HELD_BASE"; exit 2; }
 	@test -n "$(HELD_ROUTER)" || { echo "held-route: no router, set HELD_ROUTER"; exit 2; }
 	@rm -rf $(HELD_WORK) && mkdir -p $(HELD_WORK)
-	$(call held_time,scratch) $(HELD_RUN) python3 eco/held_route.py scratch --patched $(HELD_DEF) --nets $(HELD_NETS) \
-	  --tech-lef $(firstword $(HELD_LEFS)) --out $(HELD_WORK)/scratch.def
-	@$(call held_time,scratch-shapes) $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(HELD_DEF) $(HELD_WORK)/scratch.def \
+	$(call held_time,scratch) $(HELD_RUN) python3 eco/held_route.py scratch --patched $(HELD_DEF) --base $(HELD_BASE) \
+	  --nets $(HELD_NETS) $(HELD_LEF_ARGS) --top $(HELD_TOP) \
+	  --out $(HELD_WORK)/scratch.def --kept $(HELD_WORK)/kept.txt --kept-def $(HELD_WORK)/kept.def
+	@$(call held_time,scratch-shapes) $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(HELD_WORK)/kept.def $(HELD_WORK)/scratch.def \
 	  --lef $(HELD_LEFS) > $(HELD_WORK)/scratch_layers.txt 2> $(HELD_WORK)/scratch_layers.log || \
 	  { tail -3 $(HELD_WORK)/scratch_layers.txt $(HELD_WORK)/scratch_layers.log; \
-	    echo "held-route: the scratch DEF's shapes are not those of $(HELD_DEF)"; exit 1; }
-	@echo "held-route: scratch DEF's shapes equal the patched DEF's"
-	@cd $(HELD_WORK) && HELD_SCRATCH=scratch.def HELD_ROUTED=routed.def HELD_DRC=drc.rpt \
+	    echo "held-route: the scratch DEF's shapes are not those of $(HELD_DEF) with the kept wiring"; exit 1; }
+	@echo "held-route: scratch DEF's shapes equal the patched DEF's with the kept wiring"
+	@cd $(HELD_WORK) && HELD_SCRATCH=scratch.def HELD_ROUTED=routed.def HELD_DRC=drc.rpt HELD_RELEASED=released.txt \
 	  HELD_MACROS="$(HELD_MACROS)" HELD_BOTTOM=$(HELD_BOTTOM) HELD_TOP=$(HELD_TOP) \
 	  $(call held_time,route) $(HELD_RUN) $(HELD_ROUTER) -exit -no_init -threads $(HELD_THREADS) \
 	  $(CURDIR)/eco/held_route.tcl > route.log 2>&1; status=$$?; \
 	  grep '^held_route:' route.log; test $$status -eq 0 || { tail -5 route.log; exit 1; }
+	$(call held_time,rings) $(HELD_RUN) python3 eco/held_route.py rings --routed $(HELD_WORK)/routed.def --nets $(HELD_NETS) \
+	  $(HELD_LEF_ARGS) --out $(HELD_WORK)/opened.def
+	@cd $(HELD_WORK) && HELD_VERIFY=opened.def HELD_DRC=opened_drc.rpt HELD_MACROS="$(HELD_MACROS)" \
+	  $(call held_time,verify) $(HELD_RUN) $(HELD_ROUTER) -exit -no_init -threads $(HELD_THREADS) \
+	  $(CURDIR)/eco/held_route.tcl > verify.log 2>&1; status=$$?; \
+	  grep '^held_route:' verify.log; test $$status -eq 0 || { grep -m 10 '^Open\|^DeadEnd\|^Loop' verify.log; \
+	    tail -3 verify.log; exit 1; }
 	$(call held_time,splice) $(HELD_RUN) python3 eco/held_route.py splice --patched $(HELD_DEF) --nets $(HELD_NETS) \
-	  --routed $(HELD_WORK)/routed.def --tech-lef $(firstword $(HELD_LEFS)) --out $(HELD_OUT)
-	$(call held_time,check) $(HELD_RUN) python3 eco/held_route.py check --patched $(HELD_DEF) --nets $(HELD_NETS) \
-	  --result $(HELD_OUT)
-	@$(call held_time,routed-shapes) $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(HELD_WORK)/routed.def $(HELD_OUT) \
+	  --kept $(HELD_WORK)/kept.txt --released $(HELD_WORK)/released.txt --routed $(HELD_WORK)/opened.def \
+	  --tech-lef $(firstword $(HELD_LEFS)) --top $(HELD_TOP) --out $(HELD_OUT)
+	$(call held_time,check) $(HELD_RUN) python3 eco/held_route.py check --patched $(HELD_DEF) --base $(HELD_BASE) \
+	  --nets $(HELD_NETS) --kept $(HELD_WORK)/kept.txt --released $(HELD_WORK)/released.txt --result $(HELD_OUT)
+	@$(call held_time,routed-shapes) $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(HELD_WORK)/opened.def $(HELD_OUT) \
 	  --lef $(HELD_LEFS) > $(HELD_WORK)/routed_layers.txt 2> $(HELD_WORK)/routed_layers.log || \
 	  { tail -3 $(HELD_WORK)/routed_layers.txt $(HELD_WORK)/routed_layers.log; \
-	    echo "held-route: $(HELD_OUT) does not hold the router's shapes"; exit 1; }
-	@echo "held-route: $(HELD_OUT) holds exactly the router's shapes"
-	@status=0; $(call held_time,changed-layers) $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(HELD_DEF) $(HELD_OUT) \
+	    echo "held-route: $(HELD_OUT) does not hold the shapes of the router's DEF with its rings opened"; exit 1; }
+	@echo "held-route: $(HELD_OUT) holds exactly the shapes of the router's DEF with its rings opened"
+	@status=0; $(call held_time,changed-layers) $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(HELD_BASE) $(HELD_OUT) \
 	  --lef $(HELD_LEFS) > $(HELD_WORK)/changed_layers.txt 2> $(HELD_WORK)/changed_layers.log || status=$$?; \
 	  test $$status -le 1 || { tail -3 $(HELD_WORK)/changed_layers.log; exit 1; }; \
-	  tail -1 $(HELD_WORK)/changed_layers.txt
+	  echo "held-route: against the base, $$(tail -1 $(HELD_WORK)/changed_layers.txt)"
 	@cat $(HELD_WORK)/times.txt
 
 # ----------------------------------------------------------------------------
@@ -107,27 +124,55 @@ layer-diff-tops layer-diff-trackers: layer-diff-%:
 # ----------------------------------------------------------------------------
 HELD_TEST ?= build/held_selftest
 
+selftest-held-route: HELD_ROUTE_TEST = $(HELD_TEST)/route
 selftest-held-route:
-	@rm -rf $(HELD_TEST)/route && mkdir -p $(HELD_TEST)/route
-	@python3 eco/held_route.py scratch --patched $(HELD_CASE)/patched.def --nets $(HELD_CASE)/nets_open.txt \
-	  --tech-lef $(firstword $(HELD_LEFS)) --out $(HELD_TEST)/route/good.def > /dev/null || \
+	@rm -rf $(HELD_ROUTE_TEST) && mkdir -p $(HELD_ROUTE_TEST) && : > $(HELD_ROUTE_TEST)/none.txt
+	@python3 eco/held_route.py scratch --patched $(HELD_CASE)/patched.def --base $(HELD_CASE)/patched.def \
+	  --nets $(HELD_CASE)/nets_open.txt $(HELD_LEF_ARGS) --top M4 --out $(HELD_ROUTE_TEST)/good.def \
+	  --kept $(HELD_ROUTE_TEST)/good_kept.txt --kept-def $(HELD_ROUTE_TEST)/good_kept.def > /dev/null || \
 	  { echo "selftest-held-route: the good case failed"; exit 1; }
-	@status=0; python3 eco/held_route.py scratch --patched $(HELD_CASE)/patched.def \
-	  --nets $(HELD_CASE)/nets_short.txt --tech-lef $(firstword $(HELD_LEFS)) \
-	  --out $(HELD_TEST)/route/bad.def 2> $(HELD_TEST)/route/bad.log || status=$$?; \
-	  test $$status -eq 2 && grep -q 'net n3 has 2 pins and no routing' $(HELD_TEST)/route/bad.log || \
+	@status=0; python3 eco/held_route.py scratch --patched $(HELD_CASE)/patched.def --base $(HELD_CASE)/patched.def \
+	  --nets $(HELD_CASE)/nets_short.txt $(HELD_LEF_ARGS) --top M4 --out $(HELD_ROUTE_TEST)/bad.def \
+	  --kept $(HELD_ROUTE_TEST)/bad_kept.txt --kept-def $(HELD_ROUTE_TEST)/bad_kept.def \
+	  2> $(HELD_ROUTE_TEST)/bad.log || status=$$?; \
+	  test $$status -eq 2 && grep -q 'net n3 has 2 pins and no routing' $(HELD_ROUTE_TEST)/bad.log || \
 	  { echo "selftest-held-route: an open net left off the list passed (status $$status)"; exit 1; }
-	@status=0; cd $(HELD_TEST)/route && HELD_SCRATCH=$(CURDIR)/$(HELD_CASE)/patched.def HELD_ROUTED=routed.def \
+	@status=0; cd $(HELD_ROUTE_TEST) && HELD_SCRATCH=$(CURDIR)/$(HELD_CASE)/patched.def HELD_ROUTED=routed.def \
 	  HELD_DRC=drc.rpt $(HELD_RUN) $(HELD_ROUTER) -exit -no_init -threads 1 \
 	  $(CURDIR)/eco/held_route.tcl > route.log 2>&1 || status=$$?; \
 	  test $$status -eq 2 && grep -q 'regular nets carry wiring' route.log || \
 	  { echo "selftest-held-route: the router took wired regular nets (status $$status)"; exit 1; }
-	@sed 's/( 2187 \* )/( 2223 * )/' $(HELD_CASE)/patched.def > $(HELD_TEST)/route/moved.def
-	@status=0; python3 eco/held_route.py check --patched $(HELD_CASE)/patched.def --nets $(HELD_CASE)/nets_open.txt \
-	  --result $(HELD_TEST)/route/moved.def > $(HELD_TEST)/route/moved.log || status=$$?; \
-	  test $$status -eq 1 && grep -q 'FAULT lines outside the routed nets differ' $(HELD_TEST)/route/moved.log || \
+	@sed 's/( 2187 \* )/( 2223 * )/' $(HELD_CASE)/patched.def > $(HELD_ROUTE_TEST)/moved.def
+	@status=0; python3 eco/held_route.py check --patched $(HELD_CASE)/patched.def --base $(HELD_CASE)/patched.def \
+	  --nets $(HELD_CASE)/nets_open.txt --kept $(HELD_ROUTE_TEST)/good_kept.txt --released $(HELD_ROUTE_TEST)/none.txt \
+	  --result $(HELD_ROUTE_TEST)/moved.def > $(HELD_ROUTE_TEST)/moved.log || status=$$?; \
+	  test $$status -eq 1 && grep -q 'FAULT lines outside the routed nets differ' $(HELD_ROUTE_TEST)/moved.log || \
 	  { echo "selftest-held-route: a moved held wire passed the check (status $$status)"; exit 1; }
-	@echo "selftest-held-route: 4 passed, 0 failed"
+	@python3 eco/held_route.py scratch --patched $(HELD_CASE)/trim_patched.def --base $(HELD_CASE)/trim_base.def \
+	  --nets $(HELD_CASE)/trim_nets.txt $(HELD_LEF_ARGS) --top M4 --out $(HELD_ROUTE_TEST)/trim.def \
+	  --kept $(HELD_ROUTE_TEST)/trim_kept.txt --kept-def $(HELD_ROUTE_TEST)/trim_kept.def > $(HELD_ROUTE_TEST)/trim.log && \
+	  grep -q 'net n1 keeps 3 of 10 paths, 1 on a moved pin, 6 dangling' $(HELD_ROUTE_TEST)/trim.log && \
+	  ! grep -q '( 1863 1269 ) ( 2187 \* )' $(HELD_ROUTE_TEST)/trim.def || \
+	  { echo "selftest-held-route: a segment left dangling by a moved pin was kept"; exit 1; }
+	@python3 eco/held_route.py rings --routed $(HELD_CASE)/trim_routed.def --nets $(HELD_CASE)/trim_nets.txt \
+	  $(HELD_LEF_ARGS) --out $(HELD_ROUTE_TEST)/opened.def > $(HELD_ROUTE_TEST)/rings.log && \
+	  grep -q 'net n2: 7 new paths dropped' $(HELD_ROUTE_TEST)/rings.log && \
+	  ! grep -q '( 1755 1053 ) ( 2727 \* )' $(HELD_ROUTE_TEST)/opened.def || \
+	  { echo "selftest-held-route: a ring through kept wiring was left closed"; exit 1; }
+	@python3 eco/held_route.py splice --patched $(HELD_CASE)/trim_patched.def --nets $(HELD_CASE)/trim_nets.txt \
+	  --kept $(HELD_ROUTE_TEST)/trim_kept.txt --released $(HELD_ROUTE_TEST)/none.txt --routed $(HELD_ROUTE_TEST)/opened.def \
+	  --tech-lef $(firstword $(HELD_LEFS)) --top M4 --out $(HELD_ROUTE_TEST)/result.def > /dev/null && \
+	  python3 eco/held_route.py check --patched $(HELD_CASE)/trim_patched.def --base $(HELD_CASE)/trim_base.def \
+	  --nets $(HELD_CASE)/trim_nets.txt --kept $(HELD_ROUTE_TEST)/trim_kept.txt --released $(HELD_ROUTE_TEST)/none.txt \
+	  --result $(HELD_ROUTE_TEST)/result.def > $(HELD_ROUTE_TEST)/result.log || \
+	  { echo "selftest-held-route: the trim case's splice failed the check"; exit 1; }
+	@sed 's/( 1215 1215 ) ( 1647 \* )/( 1215 1215 ) ( 1629 * )/' $(HELD_ROUTE_TEST)/result.def > $(HELD_ROUTE_TEST)/altered.def
+	@status=0; python3 eco/held_route.py check --patched $(HELD_CASE)/trim_patched.def --base $(HELD_CASE)/trim_base.def \
+	  --nets $(HELD_CASE)/trim_nets.txt --kept $(HELD_ROUTE_TEST)/trim_kept.txt --released $(HELD_ROUTE_TEST)/none.txt \
+	  --result $(HELD_ROUTE_TEST)/altered.def > $(HELD_ROUTE_TEST)/altered.log || status=$$?; \
+	  test $$status -eq 1 && grep -q 'FAULT net n1: 1 kept segments changed or missing' $(HELD_ROUTE_TEST)/altered.log || \
+	  { echo "selftest-held-route: an altered kept segment passed the check (status $$status)"; exit 1; }
+	@echo "selftest-held-route: 8 passed, 0 failed"
 
 selftest-layer-diff:
 	@rm -rf $(HELD_TEST)/layers && mkdir -p $(HELD_TEST)/layers
