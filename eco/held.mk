@@ -36,7 +36,7 @@ help::
 	@echo "layer-diff                layers whose shapes differ between LAYER_A and LAYER_B"
 	@echo "layer-diff-tops           the same for the base and revision B tops' GDS"
 	@echo "layer-diff-trackers       the same for the base and revision B trackers' GDS"
-	@echo "selftest-held-route       the held route's refusals, trim of dangling wire, rings and kept wire"
+	@echo "selftest-held-route       the held route's refusals, trim, rings, kept wire and wiring check"
 	@echo "selftest-layer-diff       the layer diff names an altered layer, fails on bad input"
 
 # $(1) step name, written with its wall time to the work folder's times.txt
@@ -53,7 +53,8 @@ HELD_LEF_ARGS = --tech-lef $(firstword $(HELD_LEFS)) --cell-lef $(wordlist 2,99,
 
 # The scratch DEF must hold exactly the shapes of the patched one with the
 # kept base wiring before the router sees it, and the router's DEF, its
-# rings opened, exactly those of the result.
+# rings opened, exactly those of the result. The result itself is checked
+# for opens, dead ends and rings, and against the rules.
 held-route:
 	@test -n "$(HELD_DEF)" -a -n "$(HELD_NETS)" -a -n "$(HELD_OUT)" || \
 	  { echo "held-route: set HELD_DEF, HELD_NETS and HELD_OUT"; exit 2; }
@@ -75,16 +76,17 @@ held-route:
 	  grep '^held_route:' route.log; test $$status -eq 0 || { tail -5 route.log; exit 1; }
 	$(call held_time,rings) $(HELD_RUN) python3 eco/held_route.py rings --routed $(HELD_WORK)/routed.def --nets $(HELD_NETS) \
 	  $(HELD_LEF_ARGS) --out $(HELD_WORK)/opened.def
-	@cd $(HELD_WORK) && HELD_VERIFY=opened.def HELD_DRC=opened_drc.rpt HELD_MACROS="$(HELD_MACROS)" \
-	  $(call held_time,verify) $(HELD_RUN) $(HELD_ROUTER) -exit -no_init -threads $(HELD_THREADS) \
-	  $(CURDIR)/eco/held_route.tcl > verify.log 2>&1; status=$$?; \
-	  grep '^held_route:' verify.log; test $$status -eq 0 || { grep -m 10 '^Open\|^DeadEnd\|^Loop' verify.log; \
-	    tail -3 verify.log; exit 1; }
 	$(call held_time,splice) $(HELD_RUN) python3 eco/held_route.py splice --patched $(HELD_DEF) --nets $(HELD_NETS) \
 	  --kept $(HELD_WORK)/kept.txt --released $(HELD_WORK)/released.txt --routed $(HELD_WORK)/opened.def \
 	  --tech-lef $(firstword $(HELD_LEFS)) --top $(HELD_TOP) --out $(HELD_OUT)
 	$(call held_time,check) $(HELD_RUN) python3 eco/held_route.py check --patched $(HELD_DEF) --base $(HELD_BASE) \
 	  --nets $(HELD_NETS) --kept $(HELD_WORK)/kept.txt --released $(HELD_WORK)/released.txt --result $(HELD_OUT)
+	$(call held_time,wiring) $(HELD_RUN) python3 eco/held_route.py wiring --design $(HELD_OUT) --nets $(HELD_NETS) \
+	  $(HELD_LEF_ARGS)
+	@cd $(HELD_WORK) && HELD_VERIFY=$(abspath $(HELD_OUT)) HELD_DRC=result_drc.rpt HELD_MACROS="$(HELD_MACROS)" \
+	  $(call held_time,rule-check) $(HELD_RUN) $(HELD_ROUTER) -exit -no_init -threads $(HELD_THREADS) \
+	  $(CURDIR)/eco/held_route.tcl > result_check.log 2>&1; status=$$?; \
+	  grep '^held_route:' result_check.log; test $$status -eq 0 || { tail -3 result_check.log; exit 1; }
 	@$(call held_time,routed-shapes) $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(HELD_WORK)/opened.def $(HELD_OUT) \
 	  --lef $(HELD_LEFS) > $(HELD_WORK)/routed_layers.txt 2> $(HELD_WORK)/routed_layers.log || \
 	  { tail -3 $(HELD_WORK)/routed_layers.txt $(HELD_WORK)/routed_layers.log; \
@@ -172,7 +174,18 @@ selftest-held-route:
 	  --result $(HELD_ROUTE_TEST)/altered.def > $(HELD_ROUTE_TEST)/altered.log || status=$$?; \
 	  test $$status -eq 1 && grep -q 'FAULT net n1: 1 kept segments changed or missing' $(HELD_ROUTE_TEST)/altered.log || \
 	  { echo "selftest-held-route: an altered kept segment passed the check (status $$status)"; exit 1; }
-	@echo "selftest-held-route: 8 passed, 0 failed"
+	@python3 eco/held_route.py wiring --design $(HELD_ROUTE_TEST)/result.def --nets $(HELD_CASE)/trim_nets.txt \
+	  $(HELD_LEF_ARGS) > $(HELD_ROUTE_TEST)/wiring_good.log || \
+	  { echo "selftest-held-route: the trim case's result failed the wiring check"; exit 1; }
+	@for case in "ring trim_routed.def $(HELD_CASE)/trim_routed.def" "open trim_kept.def $(HELD_ROUTE_TEST)/trim_kept.def" \
+	             "dead-end altered.def $(HELD_ROUTE_TEST)/altered.def"; do \
+	  set -- $$case; status=0; \
+	  python3 eco/held_route.py wiring --design $$3 --nets $(HELD_CASE)/trim_nets.txt $(HELD_LEF_ARGS) \
+	    > $(HELD_ROUTE_TEST)/wiring_$$1.log || status=$$?; \
+	  test $$status -eq 1 && grep -q "FAULT net n[0-9]: $$(echo $$1 | tr - ' ')" $(HELD_ROUTE_TEST)/wiring_$$1.log || \
+	    { echo "selftest-held-route: the wiring check passed $$2 (status $$status)"; exit 1; }; \
+	done
+	@echo "selftest-held-route: 10 passed, 0 failed"
 
 selftest-layer-diff:
 	@rm -rf $(HELD_TEST)/layers && mkdir -p $(HELD_TEST)/layers
