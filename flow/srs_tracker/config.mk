@@ -81,6 +81,10 @@ export LIST_LAYOUT_BOUND       = 650
 # Revision B's margin compare enters the list update at bin_qualifies,
 # whose fan-out to every tap then ends each list path (run 22).
 export LIST_TAIL_BOUND         = 300
+# The last entry's power (bits 147 to 167) feeds revision B's margin
+# compare, so its flip-flops are placed with the drive of that load.
+export LIST_TAP_MASTER         = SDFHx3_ASAP7_75t_R
+export LIST_TAP_BITS           = 147 167
 export RECOVER_PLACE_SHARE     = 100
 
 # ----------------------------------------------------------------------------
