@@ -41,7 +41,11 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written with TIMING_VIEWS set, because a driver on the
+# clock port would add its delay to every arc of the view.
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # bin streams
 set bin_inputs  [get_ports {s_bin*_tdata* s_bin*_tuser* s_bin*_tlast s_bin*_tvalid}]

@@ -111,7 +111,8 @@ $(eval $(call flow_route_rule,edinal_srs,\
 # Partition views
 # ----------------------------------------------------------------------------
 # From the routed layout, one corner a session, so that each view keeps its
-# own clock-to-output. The platform names its corners WC, TC and BC.
+# own clock-to-output. The platform names its corners WC, TC and BC. The
+# top also gets views of the 1.0 GHz grade (edinal_srs_1000_CORNER.lib).
 FLOW_VIEW_CORNERS := slow:WC typical:TC fast:BC
 
 # The top's view of a corner times its partitions by their views of the
@@ -120,7 +121,10 @@ flow_view_libs = $(if $(filter $(FLOW_PARTITIONS),$(1)),,ADDITIONAL_LIBS="$(fore
   $(CURDIR)/$(call flow_views,$(part))/$(part)_$(2).lib)")
 
 flow_view_files = $(call flow_views,$(1))/$(1).lef \
-  $(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_views,$(1))/$(1)_$(firstword $(subst :, ,$(corner))).lib)
+  $(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_views,$(1))/$(1)_$(firstword $(subst :, ,$(corner))).lib) \
+  $(if $(filter edinal_srs,$(1)),$(foreach corner,$(FLOW_VIEW_CORNERS),\
+    $(call flow_views,$(1))/$(1)_1000_$(firstword $(subst :, ,$(corner))).lib))
+
 
 define flow_views_rule
 $(call flow_view_files,$(1)) &: build/$(1)/layout/final.def flow/scripts/write_views.tcl
@@ -132,6 +136,13 @@ $(call flow_view_files,$(1)) &: build/$(1)/layout/final.def flow/scripts/write_v
 	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) \
 	  $(call flow_view_libs,$(1),$(firstword $(subst :, ,$(corner)))) \
 	  VIEW_DIR=$(CURDIR)/$(call flow_views,$(1)))
+	$(if $(filter edinal_srs,$(1)),$(foreach corner,$(FLOW_VIEW_CORNERS),
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_1000_$(firstword $(subst :, ,$(corner))) \
+	  CORNERS= CORNER=$(lastword $(subst :, ,$(corner))) \
+	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) VIEW_GRADE=1000 \
+	  $(call flow_view_libs,$(1),$(firstword $(subst :, ,$(corner)))) \
+	  VIEW_DIR=$(CURDIR)/$(call flow_views,$(1)) $(call grade_vars,func)))
 
 .PHONY: views-$(1)
 views-$(1): $(call flow_view_files,$(1))
