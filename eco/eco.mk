@@ -400,7 +400,8 @@ $(REV_B_TOP)/final.gds: build/edinal_srs/layout/final.def $(ECO_LAYOUT)/final.gd
 	cp $(REV_B_TOP)/6_final.gds $@
 
 REV_B_TOP_VIEW_FILES = $(REV_B_TOP_VIEWS)/edinal_srs.lef \
-  $(foreach corner,$(FLOW_VIEW_CORNERS),$(REV_B_TOP_VIEWS)/edinal_srs_$(firstword $(subst :, ,$(corner))).lib)
+  $(foreach corner,$(FLOW_VIEW_CORNERS),$(REV_B_TOP_VIEWS)/edinal_srs_$(firstword $(subst :, ,$(corner))).lib \
+    $(REV_B_TOP_VIEWS)/edinal_srs_1000_$(firstword $(subst :, ,$(corner))).lib)
 
 define rev_b_top_views_rule
 $(REV_B_TOP_VIEW_FILES) &: $(REV_B_TOP)/final.gds flow/scripts/write_views.tcl
@@ -412,6 +413,13 @@ $(REV_B_TOP_VIEW_FILES) &: $(REV_B_TOP)/final.gds flow/scripts/write_views.tcl
 	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) \
 	  ADDITIONAL_LIBS="$(call REV_B_TOP_LIBS,$(firstword $(subst :, ,$(corner))))" \
 	  VIEW_DIR=$(CURDIR)/$(REV_B_TOP_VIEWS))
+	$(foreach corner,$(FLOW_VIEW_CORNERS),
+	$(call rev_b_top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_1000_$(firstword $(subst :, ,$(corner))) \
+	  CORNERS= CORNER=$(lastword $(subst :, ,$(corner))) \
+	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) VIEW_GRADE=1000 \
+	  ADDITIONAL_LIBS="$(call REV_B_TOP_LIBS,$(firstword $(subst :, ,$(corner))))" \
+	  VIEW_DIR=$(CURDIR)/$(REV_B_TOP_VIEWS) $(call grade_vars,func))
 endef
 
 $(eval $(rev_b_top_views_rule))
