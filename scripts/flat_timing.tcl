@@ -182,9 +182,13 @@ unset_path_exceptions -from $loop_starts -to $loop_ends
 set loop_paths [find_timing_paths -scenes slow -path_delay max -from $loop_starts -to $loop_ends \
                   -group_path_count 1000000 -endpoint_path_count 1]
 set path ""
+set reached 0
 foreach found $loop_paths {
   if {[$found is_path_delay]} {
     stop "[get_full_name [$found pin]] is still held by a path delay"
+  }
+  if {[get_property [[$found pin] instance] is_clock_gate]} {
+    incr reached
   }
   if {$path eq "" || [$found slack] < [$path slack]} {
     set path $found
@@ -204,9 +208,9 @@ if {$bound eq ""} {
 } else {
   set against [format "slack %6.1f ps to the bound of %s ps," [expr {$bound - $loop}] $bound]
 }
-puts [format "LIST %-9s slow  loop %6.1f ps  %s %6.1f ps to the period of %s ps  %d starts, %d ends, %d clock gates  %s" \
+puts [format "LIST %-9s slow  loop %6.1f ps  %s %6.1f ps to the period of %s ps  %d starts, %d ends, %d of %d clock gates reached  %s" \
         $mode $loop $against $slack $period [llength $loop_starts] \
-        [expr {[llength $loop_ends] - [llength $loop_gates]}] [llength $loop_gates] [path_ends $path]]
+        [expr {[llength $loop_ends] - [llength $loop_gates]}] $reached [llength $loop_gates] [path_ends $path]]
 if {$bound ne "" && $loop > $bound} {
   violation [format "%s list update %.1f ps, over its bound of %s ps" $mode $loop $bound]
 }
