@@ -276,6 +276,10 @@ ECO_KIND ?= metal
 # ECO_ROUTE own the router works on the whole database.
 ECO_ROUTE    ?= held
 ECO_HELD_TOP ?= M4
+# Keeping the base wiring of every changed net shut three spare pins off
+# from the router on the 1.3 base (DRT-0073), so only the nets with wiring
+# above ECO_HELD_TOP keep theirs, and the masks above it stay the base's.
+ECO_HELD_KEEP ?= above
 
 ifeq ($(ECO_KIND),metal)
 $(ECO_LAYOUT)/6_1_fill.odb: $(ECO_LAYOUT)/spare_patch.txt eco/eco_spares.tcl eco/held_db.tcl \
@@ -285,7 +289,8 @@ $(ECO_LAYOUT)/6_1_fill.odb: $(ECO_LAYOUT)/spare_patch.txt eco/eco_spares.tcl eco
 ifeq ($(ECO_ROUTE),held)
 	$(MAKE) --no-print-directory -f eco/held.mk held-route HELD_CORES=$(ECO_CORES) \
 	  HELD_DEF=$(ECO_LAYOUT)/6_0_patched.def HELD_NETS=$(ECO_LAYOUT)/eco_nets.txt \
-	  HELD_OUT=$(ECO_LAYOUT)/6_1_held.def HELD_TOP=$(ECO_HELD_TOP)
+	  HELD_OUT=$(ECO_LAYOUT)/6_1_held.def HELD_TOP=$(ECO_HELD_TOP) HELD_KEEP=$(ECO_HELD_KEEP) \
+	  HELD_BASE=$(ECO_LAYOUT)/6_0_base.def
 	$(call eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/held_db.tcl RUN_LOG_NAME_STEM=held_db \
 	  HELD_RESULT=$(CURDIR)/$(ECO_LAYOUT)/6_1_held.def
 endif

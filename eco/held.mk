@@ -49,6 +49,9 @@ held_time = /usr/bin/time -q -a -o $(abspath $(HELD_WORK))/times.txt -f "$(1) %e
 # ECO reads the base DEF too. It lies beside the patched one in the ECO's
 # layout folder.
 HELD_BASE ?= $(dir $(HELD_DEF))6_0_base.def
+# all: every changed net keeps its base wiring that still joins its pins;
+# above: only the nets with base wiring above HELD_TOP, the rest routed whole
+HELD_KEEP ?= all
 HELD_LEF_ARGS = --tech-lef $(firstword $(HELD_LEFS)) --cell-lef $(wordlist 2,99,$(HELD_LEFS))
 
 # The scratch DEF must hold exactly the shapes of the patched one with the
@@ -63,7 +66,8 @@ held-route:
 	@rm -rf $(HELD_WORK) && mkdir -p $(HELD_WORK)
 	$(call held_time,scratch) $(HELD_RUN) python3 eco/held_route.py scratch --patched $(HELD_DEF) --base $(HELD_BASE) \
 	  --nets $(HELD_NETS) $(HELD_LEF_ARGS) --top $(HELD_TOP) \
-	  --out $(HELD_WORK)/scratch.def --kept $(HELD_WORK)/kept.txt --kept-def $(HELD_WORK)/kept.def
+	  --out $(HELD_WORK)/scratch.def --kept $(HELD_WORK)/kept.txt --kept-def $(HELD_WORK)/kept.def \
+	  --keep $(HELD_KEEP)
 	@$(call held_time,scratch-shapes) $(HELD_RUN) $(HELD_PYTHON) eco/layer_diff.py --threads $(HELD_THREADS) $(HELD_WORK)/kept.def $(HELD_WORK)/scratch.def \
 	  --lef $(HELD_LEFS) > $(HELD_WORK)/scratch_layers.txt 2> $(HELD_WORK)/scratch_layers.log || \
 	  { tail -3 $(HELD_WORK)/scratch_layers.txt $(HELD_WORK)/scratch_layers.log; \
