@@ -73,11 +73,16 @@ held-route:
 	  { tail -3 $(HELD_WORK)/scratch_layers.txt $(HELD_WORK)/scratch_layers.log; \
 	    echo "held-route: the scratch DEF's shapes are not those of $(HELD_DEF) with the kept wiring"; exit 1; }
 	@echo "held-route: scratch DEF's shapes equal the patched DEF's with the kept wiring"
-	@cd $(HELD_WORK) && HELD_SCRATCH=scratch.def HELD_ROUTED=routed.def HELD_DRC=drc.rpt HELD_RELEASED=released.txt \
-	  HELD_MACROS="$(HELD_MACROS)" HELD_BOTTOM=$(HELD_BOTTOM) HELD_TOP=$(HELD_TOP) \
+	@cd $(HELD_WORK) && shut=""; for attempt in 1 2 3 4; do \
+	  HELD_SCRATCH=scratch.def HELD_ROUTED=routed.def HELD_DRC=drc.rpt HELD_RELEASED=released.txt \
+	  HELD_MACROS="$(HELD_MACROS)" HELD_BOTTOM=$(HELD_BOTTOM) HELD_TOP=$(HELD_TOP) HELD_SHUT_PINS="$$shut" \
 	  $(call held_time,route) $(HELD_RUN) $(HELD_ROUTER) -exit -no_init -threads $(HELD_THREADS) \
 	  $(CURDIR)/eco/held_route.tcl > route.log 2>&1; status=$$?; \
-	  grep '^held_route:' route.log; test $$status -eq 0 || { tail -5 route.log; exit 1; }
+	  pins=$$(sed -n 's/.*ERROR DRT-0073\] No access point for \([^ ]*\) .*/\1/p' route.log); \
+	  test $$status -ne 0 -a -n "$$pins" || break; \
+	  echo "held-route: try $$attempt left $$pins shut in by kept wiring"; shut="$$shut $$pins"; \
+	done; \
+	grep '^held_route:' route.log; test $$status -eq 0 || { tail -5 route.log; exit 1; }
 	$(call held_time,rings) $(HELD_RUN) python3 eco/held_route.py rings --routed $(HELD_WORK)/routed.def --nets $(HELD_NETS) \
 	  $(HELD_LEF_ARGS) --out $(HELD_WORK)/opened.def
 	$(call held_time,splice) $(HELD_RUN) python3 eco/held_route.py splice --patched $(HELD_DEF) --nets $(HELD_NETS) \

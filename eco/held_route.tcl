@@ -154,6 +154,35 @@ set start [clock milliseconds]
 global_route -verbose
 puts [format "held_route: global route %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
+# Pins that an earlier try of the router found shut in by kept wiring
+# (HELD_SHUT_PINS, INSTANCE/PIN each) have the kept wiring around them taken
+# out before the route, and their nets are routed whole.
+set dbu [$block getDbUnitsPerMicron]
+set released {}
+set shut_boxes {}
+set pin_halo [expr { round([setting HELD_SHUT_HALO 1.0] * $dbu) }]
+foreach pin [setting HELD_SHUT_PINS ""] {
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" || [$inst findITerm $term_name] eq "NULL" } {
+    puts "held_route: ERROR no pin $pin"
+    exit 2
+  }
+  set box [[$inst findITerm $term_name] getBBox]
+  lappend shut_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if { [llength $shut_boxes] > 0 } {
+  foreach name $kept {
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" && [near_markers $wire $shut_boxes $pin_halo] } {
+      odb::dbWire_destroy $wire
+      lappend released $name
+    }
+  }
+  puts "held_route: [llength $released] nets released around [llength $shut_boxes] shut pins: [join $released]"
+  global_route
+}
+
 set drc_file $::env(HELD_DRC)
 file delete -force $drc_file
 set start [clock milliseconds]
@@ -165,10 +194,8 @@ puts [format "held_route: detailed route %.1f s" [expr {([clock milliseconds] - 
 # that the router cannot clear. The kept wiring of each net beside a marker
 # is then taken out and the net is routed again whole, nets whose kept
 # wiring stays on the routed layers first.
-set dbu [$block getDbUnitsPerMicron]
 set halo [expr { round([setting HELD_RELEASE_HALO 0.2] * $dbu) }]
 set low [lmap name $kept { if { $name in $high } continue; set name }]
-set released {}
 for { set round 1 } { $round <= [setting HELD_RELEASE_ROUNDS 3] } { incr round } {
   set boxes [marker_boxes $drc_file $dbu]
   if { [llength $boxes] == 0 } {
