@@ -238,7 +238,7 @@ ci-floorplan:
 ci-selftests:
 	$(MAKE) --no-print-directory -j $(CI_CHECK_CORES) --output-sync=target selftest-trace selftest-checks selftest-grades \
 	  selftest-assertions check-tracker-shell selftest-tracker-shell check-view-corners-handoff \
-	  selftest-view-corners selftest-power-groups selftest-spare-report selftest-held-route selftest-layer-diff \
+	  selftest-view-corners selftest-power-groups selftest-launch-vt selftest-spare-report selftest-held-route selftest-layer-diff \
 	  HELD_CORES=$(CI_CORE_LIST) HELD_THREADS=1
 	$(MAKE) --no-print-directory selftest-gate-report
 
@@ -249,7 +249,26 @@ ci-selftests:
 
 .PHONY: checks
 checks: check-flat-timing check-clock-tree check-slvt check-reset-x check-scan \
-  check-view-corners
+  check-view-corners check-launch-vt
+
+# ----------------------------------------------------------------------------
+# Threshold of the flip-flops that launch between levels
+# ----------------------------------------------------------------------------
+# They stay RVT for hold at FF. The bad case has an SLVT flip-flop that
+# drives a port through a buffer.
+.PHONY: check-launch-vt selftest-launch-vt
+
+help::
+	@echo "check-launch-vt           no LVT or SLVT flip-flop launches to a port or partition"
+
+check-launch-vt:
+	python3 scripts/launch_vt.py $(foreach level,srs_slice srs_tracker edinal_srs srs_tracker_rev_b,\
+	  build/$(level)/layout/final.def)
+
+selftest-launch-vt:
+	@status=0; python3 scripts/launch_vt.py tests/cases/launch_vt_bad/small.def > /dev/null || status=$$?; \
+	  test $$status -eq 1 || { echo "launch_vt_bad: status $$status, not 1"; exit 1; }; \
+	  echo "launch_vt_bad: failed, as it should"
 
 # ----------------------------------------------------------------------------
 # Clock gates by level
