@@ -193,9 +193,9 @@ $(FLOW_LEVELS:%=hold-classes-%): hold-classes-%:
 # ----------------------------------------------------------------------------
 # List update slack of the tracker
 # ----------------------------------------------------------------------------
-# The routed tracker in each functional mode, read with the mode's own
-# constraints. The loop is held to LIST_BOUND_PS, 650 ps in the base
-# (800 ps in revision B), and every mode runs whatever the one before found.
+# The routed base tracker in each functional mode, read with the mode's own
+# constraints. Its loop is held to LIST_BOUND_PS, the base's 650 ps, and
+# every mode runs whatever the one before found.
 LIST_BOUND_PS ?= 650
 LIST_MODES    ?= $(GRADE_MODES)
 LIST_WORK     ?= build/list_slack
