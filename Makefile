@@ -11,6 +11,7 @@ help::
 	@echo "early-LEVEL               sign-off constraint checks before routing"
 
 include flow/grades.mk
+-include flow/power.mk
 include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
