@@ -31,46 +31,46 @@ edinal_srs_rev_b,timed_endpoints,23626
 edinal_srs_rev_b,wire_length_um,313557
 srs_slice,bench_bin_cycles,1
 srs_slice,bench_subband_cycles,16
-srs_slice,cell_area_um2,3982.64
-srs_slice,core_area_um2,10514.6
-srs_slice,die_area_um2,11031.1
+srs_slice,cell_area_um2,4021.66
+srs_slice,core_area_um2,10610.6
+srs_slice,die_area_um2,11128.3
 srs_slice,excepted_endpoints,0
 srs_slice,exceptions,2
-srs_slice,hold_slack_ns,0.008597
+srs_slice,hold_slack_ns,0.009693
 srs_slice,period_ns,1
-srs_slice,power_mw,19.0012
-srs_slice,setup_slack_ns,0.007409
-srs_slice,synth_cells,19703
-srs_slice,timed_endpoints,25052
-srs_slice,wire_length_um,175253
+srs_slice,power_mw,20.5795
+srs_slice,setup_slack_ns,0.012365
+srs_slice,synth_cells,20189
+srs_slice,timed_endpoints,37584
+srs_slice,wire_length_um,172843
 srs_tracker,bench_bin_cycles,1
 srs_tracker,bench_subband_cycles,16
-srs_tracker,cell_area_um2,1937.78
-srs_tracker,core_area_um2,5296.91
-srs_tracker,die_area_um2,5625.84
-srs_tracker,excepted_endpoints,666
+srs_tracker,cell_area_um2,1935.01
+srs_tracker,core_area_um2,5309.16
+srs_tracker,die_area_um2,5638.55
+srs_tracker,excepted_endpoints,1320
 srs_tracker,exceptions,4
-srs_tracker,hold_slack_ns,0.002678
+srs_tracker,hold_slack_ns,0.007117
 srs_tracker,max_delays_ns,0.8
 srs_tracker,period_ns,1
-srs_tracker,power_mw,4.93816
-srs_tracker,setup_slack_ns,0.025799
-srs_tracker,synth_cells,11046
-srs_tracker,timed_endpoints,9080
-srs_tracker,wire_length_um,83386.8
+srs_tracker,power_mw,5.20828
+srs_tracker,setup_slack_ns,0.029597
+srs_tracker,synth_cells,11187
+srs_tracker,timed_endpoints,13620
+srs_tracker,wire_length_um,85308.4
 srs_tracker_rev_b,bench_bin_cycles,1
 srs_tracker_rev_b,bench_subband_cycles,16
-srs_tracker_rev_b,cell_area_um2,1937.78
-srs_tracker_rev_b,core_area_um2,5296.91
-srs_tracker_rev_b,die_area_um2,5625.84
+srs_tracker_rev_b,cell_area_um2,1935.01
+srs_tracker_rev_b,core_area_um2,5309.16
+srs_tracker_rev_b,die_area_um2,5638.55
 srs_tracker_rev_b,eco_cells,0
-srs_tracker_rev_b,excepted_endpoints,667
+srs_tracker_rev_b,excepted_endpoints,1322
 srs_tracker_rev_b,exceptions,4
-srs_tracker_rev_b,hold_slack_ns,0.002452
+srs_tracker_rev_b,hold_slack_ns,0.007153
 srs_tracker_rev_b,max_delays_ns,0.8
 srs_tracker_rev_b,period_ns,1
-srs_tracker_rev_b,power_mw,4.95754
-srs_tracker_rev_b,setup_slack_ns,0.025634
-srs_tracker_rev_b,synth_cells,11235
-srs_tracker_rev_b,timed_endpoints,9084
-srs_tracker_rev_b,wire_length_um,85605.2
+srs_tracker_rev_b,power_mw,5.22825
+srs_tracker_rev_b,setup_slack_ns,0.029209
+srs_tracker_rev_b,synth_cells,11575
+srs_tracker_rev_b,timed_endpoints,13626
+srs_tracker_rev_b,wire_length_um,87483.3
