@@ -323,7 +323,7 @@ selftest-power-groups:
 # case is a fast view that is the slow one renamed.
 VIEW_SETS    = $(foreach level,$(CHECK_LEVELS),$(CHECK_LAYOUTS)/$(level)/views/$(level)) \
                $(CHECK_LAYOUTS)/srs_tracker_rev_b/views/srs_tracker $(CHECK_LAYOUTS)/edinal_srs_rev_b/views/edinal_srs
-VIEW_HANDOFF = handoff/base/edinal_srs handoff/rev_b/edinal_srs
+VIEW_HANDOFF = $(foreach folder,base rev_b,handoff/$(folder)/edinal_srs handoff/$(folder)/edinal_srs_1000)
 VIEW_WORK   := build/work_checks/view_corners
 
 .PHONY: check-view-corners check-view-corners-handoff selftest-view-corners
