@@ -21,7 +21,8 @@ The review of the plan for release 1.1, which recovers power by clock gating
 of registers and memories, gave PR-1 to PR-3. The review of the plan for
 release 1.2, which adds spare cells and builds revision B in metal, gave
 four findings. They are listed as 1.2/SR-1 to 1.2/SR-4, apart from the
-second review's SR-1 to SR-3.
+second review's SR-1 to SR-3. The review of the plan for release 1.3, a
+1.1 GHz speed grade of the same layout, gave SG-1 to SG-3.
 
 The severity grades are defined in the following table.
 
@@ -343,3 +344,40 @@ are listed in the following table.
      - gate-level bench runs of revision B from random starts and all
        ones, ``margin``, and equivalence of revision B's layout with its
        RTL (run 22)
+   * - SG-1
+     - A base held to 759 ps on the list update leaves revision B past its
+       800 ps bound: revision B from fixed spares cost 107 ps on the loop
+       in release 1.2, and spares cannot be resized.
+     - high
+     - The base keeps the list update at most 650 ps and bin_qualifies'
+       fan-out within the layout's 300 ps, in every mode (section 9). The
+       last list entry, which the margin compare reads, is placed with
+       the drive of that load (section 13.2).
+     - list update of the base and of revision B on their final layouts in
+       func and func_1100 (``make list-slack``, ``make
+       eco-timing-srs_tracker``, run 23)
+   * - SG-2
+     - At 909 ps the 200 ps list reserve is silently unmet. The list-slack
+       script added 1,000 ps less the bound whatever the period, and the
+       flat and ECO timing scripts timed the loop only in a mode named
+       func.
+     - high
+     - The reserve is stated as path bounds valid in every mode, 800 ps in
+       revision B and 650 ps in the base. The scripts that time the loop
+       take the mode's period from the grade table and run in both
+       functional modes, and every entry that named only func gained
+       func_1100 (sections 4.3 and 9).
+     - the list-slack, flat-timing and ECO-timing scripts in func_1100,
+       each seen to fail on a loop past its bound (``make
+       selftest-grades``, ``selftest-list-slack``, ``selftest-eco-timing``)
+   * - SG-3
+     - The top's hold cells come from the bin ports and the slices'
+       results, not from the ingest branch, so clocking the ingest later
+       would not remove them, and lower thresholds shorten clock-to-output
+       at FF.
+     - medium
+     - The clock step is dropped. Hold cells are sorted by the start and
+       end of their chain at FF before any threshold swap (section 9.1),
+       and the flip-flops that launch between levels stay RVT.
+     - the hold-class report of the top on the 1.2 and 1.3 layouts, with
+       the count at most 1,000 (``make hold-classes-edinal_srs``, run 23)

@@ -50,13 +50,17 @@ layout         GDS       the routed block, partitions and cells merged
 abstract       LEF       outline, pins and routing blockages
 timing         Liberty   SS (0.63 V, 100 C), TT and FF, each written in a
                          session of its own corner, partitions by their views
-                         of the same corner
+                         of the same corner; the top's for each grade,
+                         edinal_srs_CORNER.lib (1.1 GHz) and
+                         edinal_srs_1000_CORNER.lib (1.0 GHz)
 netlist        Verilog   gate-level netlist of the routed block
 parasitics     SPEF      extracted, one file per corner; the kit has one set
                          of extraction rules, so the three agree
-constraints    SDC       func and shift modes
+constraints    SDC       func and shift; func at 909 ps with CLK_PERIOD_PS=909
 =============  ========  =======================================================
 
+The two grades' timing views differ only in their library names, since a
+timing model holds the block's arcs, which do not depend on the period.
 The top's LEF and Liberty of each revision are also committed, in handoff/,
 and the sign-off command holds them to the rebuilt ones. In every level's
 views each clock-to-output and clock-tree arc falls from SS to TT to FF,
@@ -68,19 +72,24 @@ an estimate.
 3. Clocks
 =========
 
-The clocks are listed in the following table.
+The block is signed off in two speed grades of one layout, at the same
+corner, voltage, OCV and uncertainty. The clocks of each grade are listed
+in the following table.
 
-==========  ========  ===============================================
-Clock       Period    Source
-==========  ========  ===============================================
-clk         1.0 ns    core clock, pin at the middle of the south edge
-axil_clk    2.0 ns    divided outside the block from the source of clk
-==========  ========  ===============================================
+==========  =========  =========  ===============================================
+Clock       1.0 GHz    1.1 GHz    Source
+==========  =========  =========  ===============================================
+clk         1000 ps    909 ps     core clock, pin at the middle of the south edge
+axil_clk    2000 ps    1818 ps    divided outside the block from the source of clk
+==========  =========  =========  ===============================================
 
-axil_clk rises on every other rising edge of clk and must be delivered with
-that phase, so that each of its rising edges coincides with a rising edge of
-clk at the pins. The block times every path between the two clocks at 1 ns,
-with no false path. In the shift mode both clocks run at 100 MHz.
+The grades are the modes func and func_1100 of the constraints, which read
+one file with the grade's period (CLK_PERIOD_PS, 1000 or 909; without it
+the file times the 1.0 GHz grade). axil_clk rises on every other rising
+edge of clk and must be delivered with that phase, so that each of its
+rising edges coincides with a rising edge of clk at the pins. The block
+times every path between the two clocks at one period of clk, with no
+false path. In the shift mode both clocks run at 100 MHz.
 
 The block's own tree is a placed trunk with one arrival target for every
 branch, and each register group's clock gates take a branch of their own.
@@ -134,8 +143,11 @@ from the pin to the first synchronizer stage, and hold is not checked.
 ===============
 
 Delays are given against the named clock at the block's pins, from the
-mean arrival at the port registers. The budgets and the registers behind
-each port are given in the following table.
+mean arrival at the port registers. The budgets are in ps and are the same
+in both speed grades, so a neighbouring block that meets them at 1.0 GHz
+meets them at 1.1 GHz, while its own paths lose 91 ps of each clk period
+(182 ps of each axil_clk period). The budgets and the registers behind each
+port are given in the following table.
 
 ==========  ========  ===========  ============  ======  ==================================
 Interface   Clock     Input delay  Output delay  Load    Registers behind the port

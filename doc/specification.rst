@@ -974,6 +974,12 @@ registers to 300 ps, because revision B's enable gate enters the list
 update at bin_qualifies (section 12.5). Sign-off still reads 800 ps for
 the list update.
 
+The margin compare reads the power of the list's last entry (list_power
+bits 147 to 167). Those 21 flip-flops are placed on SDFHx3 in the base,
+since revision B adds its load to their outputs and cannot resize them.
+On x1 flip-flops that load cost revision B's list update 172 ps of
+clock-to-output in release 1.3's first layout.
+
 13.3 Cost
 ---------
 
