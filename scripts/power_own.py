@@ -12,8 +12,6 @@ from pathlib import Path
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|\S")
 CONSTANT = re.compile(r"^\d+'[bBoOdDhH]")
 DECLARATION = {"input", "output", "inout", "wire"}
-GROUPS = ["memories", "registers", "clock network", "combinational"]
-PARTS = ["internal", "switching", "leakage"]
 
 
 class InputError(Exception):

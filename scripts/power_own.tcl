@@ -143,7 +143,7 @@ proc load_count {name} {
 }
 
 # A pin whose net holds some other pin, of a cell or a port
-proc driven {name} {
+proc connected {name} {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} {
     return [expr {[sta::find_port $name] ne "NULL"}]
@@ -216,7 +216,7 @@ foreach line [split $text \n] {
     continue
   } elseif {[regexp {^ (\S+)$} $line -> name]} {
     incr listed
-    if {[load_count $name] || [driven $name]} {
+    if {[connected $name]} {
       lappend bare $name
     } else {
       incr unconnected
@@ -298,7 +298,11 @@ foreach owner $owners {
 }
 
 set milliwatts_of_macro [dict create]
-foreach entry $::env(POWER_MACRO_MW) {
+set allowance_entries {}
+if {[info exists ::env(POWER_MACRO_MW)]} {
+  set allowance_entries $::env(POWER_MACRO_MW)
+}
+foreach entry $allowance_entries {
   if {[scan $entry {%[^=]=%f} macro milliwatts] != 2} {
     stop "memory allowance $entry is not CELL=MW"
   }
