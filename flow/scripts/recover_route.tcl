@@ -110,3 +110,44 @@ foreach floor { 200 120 80 50 } {
 }
 utl::report [format "Cells swapped to RVT: %d; worst setup slack %.1f ps, worst hold slack %.1f ps" \
                $swapped [worst_slack -max] [worst_slack -min]]
+
+# Slew limits
+# Repair leaves the scan enable's tree, which the functional modes hold
+# constant, and the swaps above can slow its drivers past the slew limit.
+# The driver of each pin over its limit takes its SLVT twin, which has the
+# same footprint and pins, so no wire changes.
+proc slew_violators { report } {
+  report_check_types -max_slew -violators > $report
+  set pins {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if { [regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+set slew_report $::env(REPORTS_DIR)/5_2_slew.rpt
+set faster {}
+foreach name [slew_violators $slew_report] {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" || [get_property $pin direction] ne "output" } {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+  }
+  foreach driver $pin {
+    set cell [get_property $driver instance]
+    set master [get_property $cell ref_name]
+    if { [regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base] } {
+      set twin [[ord::get_db] findMaster "${base}_ASAP7_75t_SL"]
+      if { $twin ne "NULL" && [lsearch -exact $faster [get_full_name $cell]] < 0 } {
+        replace_cell $cell [$twin getName]
+        lappend faster [get_full_name $cell]
+      }
+    }
+  }
+}
+set left [llength [slew_violators $slew_report]]
+utl::report "Slew drivers to SLVT: [llength $faster] ([join $faster]); pins still over their limit: $left"
