@@ -129,7 +129,12 @@ proc slew_violators { report } {
   return [lsort -unique $pins]
 }
 
+# The layout's extraction read the slice's worst such pin 25 ps under the
+# sign-off command's, so the limit is tightened to SLEW_ROUTE_LIMIT here.
 set slew_report $::env(REPORTS_DIR)/5_2_slew.rpt
+if { [info exists ::env(SLEW_ROUTE_LIMIT)] } {
+  set_max_transition $::env(SLEW_ROUTE_LIMIT) [current_design]
+}
 set faster {}
 foreach name [slew_violators $slew_report] {
   set pin [get_pins -quiet $name]

@@ -96,3 +96,6 @@ export SKIP_REPORT_METRICS     = 1
 # 25 ps of setup slack at SS; sign-off's extraction reads a few ps apart.
 export PRE_FILLCELL_TCL        = $(FLOW_SCRIPTS)/recover_route.tcl
 export RECOVER_ROUTE_MARGIN    = 25
+# Slew is held to 270 ps against the kit's 320 after the swaps, since the
+# layout's extraction reads slews up to 25 ps under sign-off's.
+export SLEW_ROUTE_LIMIT        = 270
