@@ -135,6 +135,12 @@ set slew_report $::env(REPORTS_DIR)/5_2_slew.rpt
 if { [info exists ::env(SLEW_ROUTE_LIMIT)] } {
   set_max_transition $::env(SLEW_ROUTE_LIMIT) [current_design]
 }
+# The timer carries no slew on a net held constant, so the scan enable is
+# let free while the slews are read, and held again after.
+set held_ports [get_ports -quiet scan_en]
+foreach port $held_ports {
+  unset_case_analysis $port
+}
 set faster {}
 foreach name [slew_violators $slew_report] {
   set pin [get_pins -quiet $name]
@@ -155,4 +161,7 @@ foreach name [slew_violators $slew_report] {
   }
 }
 set left [llength [slew_violators $slew_report]]
+foreach port $held_ports {
+  set_case_analysis 0 $port
+}
 utl::report "Slew drivers to SLVT: [llength $faster] ([join $faster]); pins still over their limit: $left"
