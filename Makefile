@@ -280,6 +280,8 @@ help::
 	@echo "gate-report               clock gates by level: fan-out, insertion they add"
 
 # The bad case puts u_b's registers behind a gate that no clock reaches.
+# The small design's own constraints run its clock at 60 ps.
+selftest-gate-report: FLAT_PERIOD := 60
 selftest-gate-report:
 	@mkdir -p $(SELF_WORK)
 	@$(call self_damage,clock_gate_unclocked.sed,$(SELF_WORK)/flat_small.v)
