@@ -94,20 +94,21 @@ false path. In the shift mode both clocks run at 100 MHz.
 The block's own tree is a placed trunk with one arrival target for every
 branch, and each register group's clock gates take a branch of their own.
 The mean arrival at the port registers, read by the project's clock-window
-script on the routed levels (run 22), is given in the following table.
+script on the routed levels (run 23), is given in the following table. The
+tree is the same in both grades.
 
 ==========  ===========  ===========
 Clock       SS           FF
 ==========  ===========  ===========
-clk         485.2 ps     271.0 ps
-axil_clk    481.8 ps     257.1 ps
+clk         474.0 ps     266.0 ps
+axil_clk    470.9 ps     253.9 ps
 ==========  ===========  ===========
 
-Over all 29,969 sinks at SS, spare flip-flops included, the script reads
-the latest at 553.9 ps and one window of 51.9 ps; the port registers lie
-within 22.0 ps of their mean, 16.3 ps at FF (run 22). The top's spare
-flip-flops hang on a branch of their own in each fence. The Liberty views carry the insertion, so the
-chip's tree balances against the views.
+Over all 29,977 sinks at SS, spare flip-flops included, the script reads
+the latest at 537.7 ps and one window of 45.3 ps; the port registers lie
+within 22.9 ps of their mean, 24.3 ps at FF (run 23). The top's spare
+flip-flops hang on a branch of their own in each fence. The Liberty views
+carry the insertion, so the chip's tree balances against the views.
 
 The block holds 1,563 integrated clock gates (ICGx2_ASAP7_75t_R): 279 in
 each slice, 4 of them for the SRAMs, 73 in the tracker, 1 for its SRAM,
@@ -192,21 +193,25 @@ each rail, 279 pin shapes for each. M9 carries a VDD and VSS pair every
 M6 to M9 feed each partition's M6 rails every 3 um.
 
 The power and drop figures are given in the following table, at TT on the
-workload of the testbench. The power rests on the SRAMs' typical-only
-views and is an estimate.
+workload of the testbench, which runs at the grade's period. The sign-off
+command measures power in the 1.1 GHz grade; the 1.0 GHz figures are the
+project's own run of the same workload at 1000 ps (``make power-own
+POWER_MODE=func``), which agreed with the sign-off command within 0.2% on
+release 1.2's layouts at both periods. The power rests on the SRAMs'
+typical-only views and is an estimate.
 
-=========================  ==================  ==================  ====================
-Item                       Release 1.2 (22)    Release 1.1 (21)    Release 1.0 (16)
-=========================  ==================  ==================  ====================
-block total                85.7 mW             85.5 mW             139.2 mW
-each slice                 19.0 mW             18.9 mW             30.3 mW
-tracker                    4.94 mW             4.96 mW             8.41 mW
-top's own cells            4.8 mW              4.7 mW              9.7 mW
-drop in a slice            0.41%               0.28%               0.74%
-drop in the tracker        0.12%               0.20%               0.25%
-drop at the top            1.28%               1.28% VDD,          1.90% VDD,
-                                               0.88% VSS           1.38% VSS
-=========================  ==================  ==================  ====================
+=========================  ==================  ==================  ==================  ==================
+Item                       1.3, 1.1 GHz (23)   1.3, 1.0 GHz (23)   Release 1.2 (22)    Release 1.0 (16)
+=========================  ==================  ==================  ==================  ==================
+block total                92.7 mW             86.44 mW          85.7 mW             139.2 mW
+each slice                 20.58 mW            19.18 mW          19.0 mW             30.3 mW
+tracker                    5.21 mW             4.93 mW          4.94 mW             8.41 mW
+top's own cells            5.18 mW             4.78 mW          4.8 mW              9.7 mW
+drop in a slice            0.31%               -                   0.41%               0.74%
+drop in the tracker        0.11%               -                   0.12%               0.25%
+drop at the top            1.40%               -                   1.28%               1.90% VDD,
+                                                                                       1.38% VSS
+=========================  ==================  ==================  ==================  ==================
 
 The specification allows 3% per rail inside the block, with the chip's
 grid to the bumps outside it. fakeram_256x64 counts 1.2 mW and
@@ -250,9 +255,9 @@ TRK_CTRL[5:4]    reserved, reads 0                   MARGIN: a new bin displaces
                                                      weakest entry only above its power
                                                      plus 0, 1/8, 1/4 or 1/2 of it
 tracker layout   build/srs_tracker/layout            build/srs_tracker_rev_b/layout, the
-                                                     base's cells with 223 spares
-                                                     rewired; only M2 to M6 and V1 to
-                                                     V5 differ
+                                                     base's cells with 238 spares
+                                                     rewired; only M2 to M5 and V1 to
+                                                     V4 differ
 top layout       build/edinal_srs/layout             the base's, its GDS merged with
                                                      the revision B tracker
 top views        handoff/base                        handoff/rev_b
@@ -305,39 +310,43 @@ patch.
    ``make spare-report`` shows the spares used and left free.
 
 The spares left free after revision B are given in the following table
-(run 22).
+(run 23).
 
 ===========  ======  ====  ===========================================
 Level        Spares  Used  Free
 ===========  ======  ====  ===========================================
 srs_slice    425     0     425 in 25 clusters, 50 flip-flops
-srs_tracker  650     223   427, ties included: 219 in 14 clusters
-                           (26 flip-flops), 208 in the list field
+srs_tracker  650     238   412, ties included: 215 in 14 clusters
+                           (26 flip-flops), 197 in the list field
 edinal_srs   323     0     323 in 19 clusters, 38 flip-flops
 ===========  ======  ====  ===========================================
 
 11. Open Items
 ==============
 
-Release 1.2 is signed off: every level of both revisions gives SIGNOFF
-PASS at the release bars (run 22), and the pending list holds no sign-off
-item. ``make signoff`` on a clean checkout of the release was not run. The items that are within the limits but worth knowing at
-integration are given in the following table.
+Release 1.3 is built and every level of both revisions is signed off at
+the release bars in func, func_1100 and shift (run 23), on layouts built in
+the working build folder from the committed files. ``make signoff`` on a
+clean checkout, which the release needs, was not run yet. The items that
+are within the limits but worth knowing at integration are given in the
+following table.
 
 =========================  ==================================================
 Item                       State
 =========================  ==================================================
-top hold buffers           971 against the 1,000 allowed, 894 of them the
-                           kit's delay cells, nearly one for each of the
-                           slices' bin inputs
-tracker hold               +2.7 ps in the base and +2.5 ps in revision B,
-                           the thinnest hold margin of the block
-metal-only change          every wire of a net whose pins change is drawn
-                           again, so the 18 such nets with M5 or M6 wires
-                           take those masks into the change
+partition port paths       the partitions' worst setup paths are their port
+                           paths at the partition budget, +12.4 ps in a
+                           slice in both grades
+tracker hold               +7.1 ps at FF in the base and +7.2 ps in revision
+                           B, the thinnest hold margin of the block
+metal-only change          revision B's changed nets keep their base wiring
+                           only where it reaches above M4; two tie nets of
+                           the list field lose M5 wires and V4 vias, so M5
+                           and V4 differ between the revisions
 power                      an estimate: the SRAMs have typical views only,
                            and the sign-off command adds 1.2 mW per gain
-                           bank and 2.0 mW for the list memory
+                           bank and 2.0 mW for the list memory; the 1.0 GHz
+                           figure is the project's own run
 DRC sample                 the sign-off command's deck reads a sample of the
                            top's windows
 =========================  ==================================================

@@ -1019,5 +1019,8 @@ patch reads ahead of a weak base inverter (INVxp33, INVxp67) and inverts
 in its own logic. A flip-flop of the patch becomes a spare flip-flop,
 whose QN keeps its scan net and whose D leaves its tie. Only the nets whose
 pins change are routed again, on M2 to M4, with every other wire held as
-it stands (eco/held_route.py). No cell is added, removed, moved or
-resized.
+it stands (eco/held_route.py). A changed net whose base wiring reaches
+above M4 keeps that wiring where it still joins its pins, and only its new
+connections are routed, so the change does not reach M6. A pin that the
+kept wiring shuts in has the kept wiring around it released and routed
+again. No cell is added, removed, moved or resized.

@@ -10,7 +10,8 @@ Each run that decided something has a record beside this table. Timing is
 at SS with 5% OCV and 30 ps of setup uncertainty. Area is the standard-cell
 area in um2 without macros or partitions. A dash means that the stage was not reached or the figure was not read.
 Hold is the worst of SS and FF; overflow is global-route overflow, and DRC
-the router's violations.
+the router's violations. From run 23 on, WNS is that of the 1.1 GHz grade
+(909 ps), the worse of the two.
 
 The runs are listed in the following table.
 
@@ -63,4 +64,8 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 22   22-release-1-2             srs_tracker  route  +25.8     0         +2.7   0         0    1,938
 22   22-release-1-2             srs_tracker  eco    +25.6     0         +2.5   0         0    1,938
 22   22-release-1-2             edinal_srs   route  +37.4     0         +9.4   0         0    3,563
+23   23-speed-grade             srs_slice    route  +12.4     0         +9.7   0         0    4,022
+23   23-speed-grade             srs_tracker  route  +29.6     0         +7.1   0         0    1,935
+23   23-speed-grade             srs_tracker  eco    +29.2     0         +7.2   0         0    1,935
+23   23-speed-grade             edinal_srs   route  +15.7     0         +8.1   0         0    3,472
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======
