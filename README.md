@@ -45,25 +45,25 @@ uncertainty, on extracted parasitics. Power is the sign-off command's at
 TT on the testbench's workload, and rests on the SRAMs' typical-only
 views, so it is an estimate.
 
-| Target | Specification | Release 1.0 | Release 1.1 (runs 20, 21) | Release 1.2 (run 22) |Release 1.3 (run 23), 1.0 and 1.1 GHz |
+| Target | Specification | Release 1.0 | Release 1.1 (runs 20, 21) | Release 1.2 (run 22) | Release 1.3 (run 23), 1.0 and 1.1 GHz |
 |---|---|---|---|---|---|
-| Power of the block | at most 104 mW | 139.2 mW (16) | 85.5 mW | 85.7 mW; spares about 0.23 mW of it (spare report) |92.7 mW at 1.1 GHz (sign-off); 86.4 mW at 1.0 GHz (own run) |
-| Core clock, setup | 1.0 GHz at SS | slice +2.7, tracker +11.9, top +98.6 ps (16) | slice +23.0, tracker +28.1, top +30.9 ps | slice +7.4, tracker +25.8, top +37.4 ps |1.1 GHz: slice +12.4, tracker +29.6, top +15.7 ps; 1.0 GHz: slice +12.4, tracker +29.6, top +106.7 ps; flat +13.1 / +104.1 ps |
-| Hold at SS and FF | met | slice +8.9, tracker +6.9, top +3.3 ps (16) | slice +3.0, tracker +9.8, top +7.0 ps | slice +8.6, tracker +2.7, top +9.4 ps |slice +9.7, tracker +7.1, top +8.1 ps in both grades; flat +8.5 ps |
-| List-update slack | at least 200 ps at SS; 241 ps in the base | 272.9 ps (16) | 306.3 ps, 313.0 ps flat | 374.2 ps in the tracker at global routing, 377.9 ps flat |loop 599.2 ps in the tracker at global routing, 594.2 ps flat, against 650 ps; 309.8 / 400.8 ps to the period |
-| Ingest rate | 1 bin per cycle | 1.000 | 1.000 | 1.000 cycles per bin |1.000 cycles per bin |
-| Subband rate | 16 cycles per vector | 16.000 | 16.000 | 16.000 cycles |16.000 cycles |
-| Synthesized cells | about 122,000 | 117,582 (01) | 99,996 | 99,996, and 2,673 spare cells |102,039 (synthesis at 909 ps), and the spare cells |
-| Partition utilization | 52% routed, within 1 point | slice 51.8%, tracker 51.8% (17) | slice 51.6%, tracker 52.2% | slice 51.7%, tracker 51.8%, spares counted |slice 51.5%, tracker 51.6%, spares counted |
-| Die area | 11,900 / 5,850 / 73,000 um2 | 11,420 / 5,613 / 69,572 um2 (10) | 10,934 / 5,483 / 67,520 um2 | 11,031 / 5,626 / 67,930 um2 |11,128 / 5,639 / 68,341 um2 |
-| Channels, outline | at most 12 um, about 2:1 | 10.8 um, 1.93 (09) | 10.8 um, 1.87 | 10.8 um, 1.88 |10.8 um, 1.89 |
-| SLVT share | at most 32% per level | block 5.3% (15) | top 0.0%, slice 5.9%, tracker 7.0%, block 5.0% | top 0.5%, slice 5.3%, tracker 13.4%, block 5.3% |top 0.4%, slice 6.1%, tracker 13.5%, block 5.9%; LVT top 0.4%, slice 5.4%, tracker 7.3%, block 4.8% |
-| Clock insertion | at most 590 ps, one 100 ps window | 481.7 ps, window 47.1 ps (15) | 545.6 ps, window 45.6 ps | 553.9 ps, window 51.9 ps (own script, SS) |537.7 ps, window 45.3 ps (own script, SS, both grades) |
-| Partition sinks | within 40 ps | 25.0 ps (15) | slice 31.7, tracker 15.3 ps | slice 28.4, tracker 22.0 ps (own script, SS) |slice 23.6, tracker 21.2 ps (own script, SS) |
-| Port registers | within 30 ps of their mean (own script) | 18.5 ps (15) | 27.3 ps SS, 28.2 ps FF | 22.0 ps SS, 16.3 ps FF, spare flip-flops included |22.9 ps SS, 24.3 ps FF |
-| Hold buffers in the top | at most 1,000 | 389 (15) | 751 | 971, 894 of them delay cells |733, 633 of them delay cells; 398 from the bin ports into the slices |
-| Static IR drop | 1% partition, 2% top, 3% in all | slice 0.74%, tracker 0.25%; top 1.90% (16, 15) | slice 0.28%, tracker 0.20%; top 1.28% VDD | slice 0.41%, tracker 0.12%; top 1.28% |slice 0.31%, tracker 0.11%; top 1.40% |
-| DRC, LVS | no error beyond a stock block | pass (16) | pass; top DRC on 144 of 720 windows | pass at every level; top DRC on 144 of 720 windows |pass at every level; top DRC on 144 of 720 windows |
+| Power of the block | at most 104 mW | 139.2 mW (16) | 85.5 mW | 85.7 mW; spares about 0.23 mW of it (spare report) | 92.7 mW at 1.1 GHz (sign-off); 86.4 mW at 1.0 GHz (own run) |
+| Core clock, setup | 1.0 GHz at SS | slice +2.7, tracker +11.9, top +98.6 ps (16) | slice +23.0, tracker +28.1, top +30.9 ps | slice +7.4, tracker +25.8, top +37.4 ps | 1.1 GHz: slice +12.4, tracker +29.6, top +15.7 ps; 1.0 GHz: slice +12.4, tracker +29.6, top +106.7 ps; flat +13.1 / +104.1 ps |
+| Hold at SS and FF | met | slice +8.9, tracker +6.9, top +3.3 ps (16) | slice +3.0, tracker +9.8, top +7.0 ps | slice +8.6, tracker +2.7, top +9.4 ps | slice +9.7, tracker +7.1, top +8.1 ps in both grades; flat +8.5 ps |
+| List-update slack | at least 200 ps at SS; 241 ps in the base | 272.9 ps (16) | 306.3 ps, 313.0 ps flat | 374.2 ps in the tracker at global routing, 377.9 ps flat | loop 599.2 ps in the tracker at global routing, 594.2 ps flat, against 650 ps; 309.8 / 400.8 ps to the period |
+| Ingest rate | 1 bin per cycle | 1.000 | 1.000 | 1.000 cycles per bin | 1.000 cycles per bin |
+| Subband rate | 16 cycles per vector | 16.000 | 16.000 | 16.000 cycles | 16.000 cycles |
+| Synthesized cells | about 122,000 | 117,582 (01) | 99,996 | 99,996, and 2,673 spare cells | 102,039 (synthesis at 909 ps), and the spare cells |
+| Partition utilization | 52% routed, within 1 point | slice 51.8%, tracker 51.8% (17) | slice 51.6%, tracker 52.2% | slice 51.7%, tracker 51.8%, spares counted | slice 51.5%, tracker 51.6%, spares counted |
+| Die area | 11,900 / 5,850 / 73,000 um2 | 11,420 / 5,613 / 69,572 um2 (10) | 10,934 / 5,483 / 67,520 um2 | 11,031 / 5,626 / 67,930 um2 | 11,128 / 5,639 / 68,341 um2 |
+| Channels, outline | at most 12 um, about 2:1 | 10.8 um, 1.93 (09) | 10.8 um, 1.87 | 10.8 um, 1.88 | 10.8 um, 1.89 |
+| SLVT share | at most 32% per level | block 5.3% (15) | top 0.0%, slice 5.9%, tracker 7.0%, block 5.0% | top 0.5%, slice 5.3%, tracker 13.4%, block 5.3% | top 0.4%, slice 6.1%, tracker 13.5%, block 5.9%; LVT top 0.4%, slice 5.4%, tracker 7.3%, block 4.8% |
+| Clock insertion | at most 590 ps, one 100 ps window | 481.7 ps, window 47.1 ps (15) | 545.6 ps, window 45.6 ps | 553.9 ps, window 51.9 ps (own script, SS) | 537.7 ps, window 45.3 ps (own script, SS, both grades) |
+| Partition sinks | within 40 ps | 25.0 ps (15) | slice 31.7, tracker 15.3 ps | slice 28.4, tracker 22.0 ps (own script, SS) | slice 23.6, tracker 21.2 ps (own script, SS) |
+| Port registers | within 30 ps of their mean (own script) | 18.5 ps (15) | 27.3 ps SS, 28.2 ps FF | 22.0 ps SS, 16.3 ps FF, spare flip-flops included | 22.9 ps SS, 24.3 ps FF |
+| Hold buffers in the top | at most 1,000 | 389 (15) | 751 | 971, 894 of them delay cells | 733, 633 of them delay cells; 398 from the bin ports into the slices |
+| Static IR drop | 1% partition, 2% top, 3% in all | slice 0.74%, tracker 0.25%; top 1.90% (16, 15) | slice 0.28%, tracker 0.20%; top 1.28% VDD | slice 0.41%, tracker 0.12%; top 1.28% | slice 0.31%, tracker 0.11%; top 1.40% |
+| DRC, LVS | no error beyond a stock block | pass (16) | pass; top DRC on 144 of 720 windows | pass at every level; top DRC on 144 of 720 windows | pass at every level; top DRC on 144 of 720 windows |
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 / 16, tracker 27 / 17, top 28 / 20 (16) | slice 29 / 16, tracker 27 / 17, top 28 / 20 | slice 29 / 16, tracker 27 / 17 (28 with the SRAM clock check), rev. B 26 / 17, top 28 / 20 | slice 28 / 16, tracker 27 / 17, rev. B 26 / 17, top 28 / 20 |
 | Spares | about 2% of placed cells a level | | | slice 425, tracker 238 and a list field of 412, top 323 (2.0%) | slice 425, tracker 238 and a list field of 412, top 323 |
 
