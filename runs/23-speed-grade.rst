@@ -255,6 +255,16 @@ tracker's list update read 599.2 ps at global routing in both modes
    ok    outline: 190.0 x 359.6 um, 1.89 times as tall as wide, plan 1.6 to 2.4
    LIST func_1100 slow  loop  599.2 ps  slack   50.8 ps to the bound of 650 ps,  309.8 ps to the period of 909 ps
 
+The partitions' minimum input delay of 0 ps was read against the flat
+hold paths. 694 of a slice's 1,560 hold cells sit behind its input ports
+(``make hold-classes-srs_slice HOLD_STAGE=6_final``), and with them the
+flat hold slack at FF on the paths into the slices is at least 62.2 ps
+from the tracker and 128.4 ps from the top's registers, but 25.0 ps from
+the top's bin inputs, whose own minimum is 0 ps and which reach the
+slices' bin registers through the top's wires alone. The budget was left
+at 0 ps, since a later minimum would free only the paths from registers,
+and a hold margin traded for cells is not needed at 733 of 1,000.
+
 The top's hold cells fell from 971 to 733, 633 of them delay cells. By the
 start and end of their chains at FF they are 398 from s_binK_tdata into
 the slices' bin registers, 166 on scan paths, 76 from the other bin
