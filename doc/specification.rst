@@ -724,7 +724,8 @@ whose cells the layout can change, so the plan holds no RTL change unless
 a layout built for 909 ps still misses. The layout is therefore built with
 synthesis, placement, the tree's repair and routing all at 909 ps, and the
 1.0 GHz grade is then met with at least the same slack, since its port
-budgets inside each level are those of the faster grade or looser.
+budgets inside each level are those of the faster grade or looser. Built
+so, every level met both grades at its first layout, with no RTL change.
 
 Hold gets worse as thresholds fall. Flip-flops that launch between levels
 and the top's channel buffers stay RVT where their hold at FF is within
