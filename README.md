@@ -187,8 +187,10 @@ placement with the placed-design checks, the equivalence check of its
 netlist, the sign-off command's early checks of every level, the floorplan
 check, the port assertions' self-test, the check of the tracker bench's
 generated shell against its script, the corner check of the committed top
-views, and the bad cases of the project's own checks, the power grouping
-and the gate report included. Outside CI:
+views, and the bad cases of the project's own checks in both grades, the
+power grouping, the own power run, the spare report, the held route, the
+layer diff, the launch threshold check and the gate report included.
+Outside CI:
 
 | Command | Result |
 |---|---|
