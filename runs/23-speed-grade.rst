@@ -199,7 +199,7 @@ srs_slice           SIGNOFF PASS                                    28
 srs_tracker         SIGNOFF PASS                                    28
 edinal_srs          SIGNOFF PASS, DRC and LVS included              30
 srs_tracker_rev_b   SIGNOFF PASS, frozen with base layers kept      29
-edinal_srs_rev_b    not finished yet                                -
+edinal_srs_rev_b    SIGNOFF PASS, DRC and LVS included              30
 ==================  ==============================================  =========
 
 .. code-block:: text
@@ -284,6 +284,11 @@ tracker and 4.78 mW for the top's own cells. The own run at 909 ps read
 
    srs_slice         9.909      3.943      0.532      3.395      4.800      5.250      2.961      2.778      0.000     19.184
    edinal_srs        2.864      1.908      0.005      0.000      0.000      1.430      2.108      1.240     81.665     86.443
+
+CI passed with HOME unset on a clean clone of commit c03016a in 1,025 s,
+pinned to 7 cores beside other runs. Its first run on this change failed
+in the gate report's bad case, which the new grade check refused for its
+60 ps clock; that case now states its own period.
 
 5. Not run, and weaknesses
 ==========================

@@ -104,7 +104,7 @@ revision B tracker. Its figures are given in the following table.
 | Setup, hold | met at SS and FF | tracker +47.3 / +9.9 ps | tracker +25.6 / +2.5 ps | tracker +29.2 / +7.2 ps in both grades |
 | List-update slack | at least 200 ps at SS | 241.1 ps | 267.4 ps | loop 719.0 ps against 800 ps: 281.0 ps to 1.0 GHz, 190.0 ps to 1.1 GHz |
 | Power | | tracker 4.99 mW | tracker 4.96 mW | tracker 5.23 mW, block 92.73 mW at 1.1 GHz |
-| Sign-off | SIGNOFF PASS at the release bars | tracker 30 checks, top 31 checks | tracker 30 checks with the frozen base layers, top 31 checks | tracker 29 checks; top's whole run not finished yet |
+| Sign-off | SIGNOFF PASS at the release bars | tracker 30 checks, top 31 checks | tracker 30 checks with the frozen base layers, top 31 checks | tracker 29 checks; top 30 checks |
 
 ## Status
 
@@ -130,12 +130,12 @@ the release bars are given in the following table (run 23).
 | srs_tracker | SIGNOFF PASS, 28 checks |
 | edinal_srs | SIGNOFF PASS, 30 checks, DRC and LVS included |
 | srs_tracker_rev_b | SIGNOFF PASS, 29 checks, frozen with base layers, clock tree, pins, pin order, outline and ports kept; none added, moved, removed or resized |
-| edinal_srs_rev_b | whole run at the release bars not finished yet; its partial record run passed 8 checks |
+| edinal_srs_rev_b | SIGNOFF PASS, 30 checks, DRC and LVS included; the base top's DEF with the revision B tracker's GDS |
 
 Release 1.3 is not released yet: `make signoff` on a clean checkout of the
 release commit, which the release needs, was not run (pending row
 clean_rebuild). CI passed with HOME unset on a clean clone of commit
-871ec9c in 978 s, pinned to 7 cores beside other runs.
+c03016a in 1,025 s, pinned to 7 cores beside other runs.
 
 The pending list (signoff/pending) holds no sign-off item. It lists one
 item of the project's own: the clean rebuild.
