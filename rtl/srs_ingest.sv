@@ -115,19 +115,27 @@ module srs_ingest
   end
 
   // --------------------------------------------------------------------------
-  // Realignment by window number
+  // Realignment by drained beats and window number
   // --------------------------------------------------------------------------
-  logic [NUM_SLICES-1:0]      valid_q;
-  logic [NUM_SLICES-1:0]      transfer_q;
-  logic [NUM_SLICES-1:0][1:0] window_q;
-  logic [NUM_SLICES-1:0]      drain;
-  logic [NUM_SLICES-1:0]      hold;
-  logic [NUM_SLICES-1:0]      presented;
-  logic                       realign;
-  logic                       has_three;
-  logic [NUM_SLICES-1:0][2:0] rank;
-  logic [2:0]                 latest;
-  logic [NUM_SLICES-1:0]      behind;
+  localparam int DRAINED_W = 10;
+  localparam int OFFSET_W  = DRAINED_W - 5;
+
+  localparam logic signed [OFFSET_W:0] ONE_WINDOW = 1;
+
+  logic [NUM_SLICES-1:0]                valid_q;
+  logic [NUM_SLICES-1:0]                transfer_q;
+  logic [NUM_SLICES-1:0][1:0]           window_q;
+  logic [NUM_SLICES-1:0][DRAINED_W-1:0] drained;
+  logic [NUM_SLICES-1:0]                drain;
+  logic [NUM_SLICES-1:0]                hold;
+  logic [NUM_SLICES-1:0]                presented;
+  logic                                 realign;
+  logic signed [DRAINED_W:0]            beat_offset [NUM_SLICES];
+  logic signed [OFFSET_W-1:0]           window_offset [NUM_SLICES];
+  logic signed [OFFSET_W:0]             offset [NUM_SLICES];
+  logic [1:0]                           residue [NUM_SLICES];
+  logic signed [OFFSET_W:0]             latest;
+  logic [NUM_SLICES-1:0]                behind;
 
   always_ff @(posedge clk) begin
     valid_q    <= bin_tvalid;
@@ -137,29 +145,51 @@ module srs_ingest
     end
   end
 
+  // Beats taken by each stream from the edge that took the errored beats
+  // on, counted a cycle late from the registered transfers. The count
+  // saturates, which bounds the skew that it can show.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drained <= '0;
+    end else begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        if (check_error) begin
+          drained[k] <= DRAINED_W'(transfer_q[k]);
+        end else if (!run && transfer_q[k] && !(&drained[k])) begin
+          drained[k] <= drained[k] + 1'b1;
+        end
+      end
+    end
+  end
+
   // A beat registered without a transfer is still on the port.
   assign hold      = ~drain & {NUM_SLICES{!run}};
   assign presented = valid_q & ~transfer_q;
   assign realign   = (&hold) && (&presented);
 
-  // 0 ranks as 4 when 3 is present
+  // Each stream's position against stream 0, in windows: the drained beats
+  // rounded to whole windows, moved by one window where the window numbers
+  // differ from that by one. A difference of two is left to the beats.
   always_comb begin
-    has_three = 1'b0;
     for (int k = 0; k < NUM_SLICES; k++) begin
-      has_three = has_three || (window_q[k] == 2'd3);
-    end
-    latest = '0;
-    for (int k = 0; k < NUM_SLICES; k++) begin
-      rank[k] = {1'b0, window_q[k]};
-      if (has_three && (window_q[k] == 2'd0)) begin
-        rank[k] = 3'd4;
-      end
-      if (rank[k] > latest) begin
-        latest = rank[k];
+      beat_offset[k]   = $signed({1'b0, drained[k]}) - $signed({1'b0, drained[0]});
+      window_offset[k] = OFFSET_W'((beat_offset[k] + 64) >>> 7);
+      residue[k]       = window_q[k] - window_q[0] - 2'(window_offset[k]);
+      offset[k]        = (OFFSET_W + 1)'(window_offset[k]);
+      if (residue[k] == 2'd1) begin
+        offset[k] = offset[k] + ONE_WINDOW;
+      end else if (residue[k] == 2'd3) begin
+        offset[k] = offset[k] - ONE_WINDOW;
       end
     end
+    latest = offset[0];
+    for (int k = 1; k < NUM_SLICES; k++) begin
+      if (offset[k] > latest) begin
+        latest = offset[k];
+      end
+    end
     for (int k = 0; k < NUM_SLICES; k++) begin
-      behind[k] = rank[k] != latest;
+      behind[k] = offset[k] != latest;
     end
   end
 
