@@ -113,8 +113,10 @@ set_output_delay {*}$outside -min 0   $axil_scan_output
 # Reset pins
 # ----------------------------------------------------------------------------
 # rst_n and axil_rst_n are asynchronous and enter two-flop synchronizers.
-# Their wire to the first stage is bounded to one period of its clock, and
-# hold is not checked, since the synchronizer resolves a late or early edge.
+# Their wire to the first stage is bounded to one functional period of the
+# domain (1,000 ps for clk, 2,000 ps for axil_clk), not to the shift clocks,
+# and hold is not checked, since the synchronizer resolves a late or early
+# edge.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports axil_rst_n]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

@@ -75,8 +75,8 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/report_place.tcl
 # paths have slack; the list update is left out. At a share of 50 the
 # repair on the slice was taken back whole, since it saved no area.
 export POST_RESIZE_TCL         = $(FLOW_SCRIPTS)/recover_place.tcl
-# The list update is repaired to 750 ps, 50 ps inside the sign-off bound:
-# at 800 the gated base kept 238.7 ps against the period, 241 needed.
+# The list update is repaired to 650 ps, the base's bound, which leaves
+# revision B's margin compare room within its own bound of 800 ps.
 export LIST_LAYOUT_BOUND       = 650
 # Revision B's margin compare enters the list update at bin_qualifies,
 # whose fan-out to every tap then ends each list path (run 22).
