@@ -118,14 +118,28 @@ class BinError:
     tuser:   int        # tuser of bin 0, or of the errored beats at bin 0
 
 
-def window_rank(number, numbers):
-    if number == 0 and 3 in numbers:
-        return 4
-    return number
+DRAINED_MAX = 1023
+
+
+def window_offsets(drained, numbers):
+    """Each stream's position against stream 0, in windows.
+
+    The drained beats are rounded to whole windows. A window number one off
+    from that moves the stream by one window, a number two off is left to
+    the beats.
+    """
+    offsets = []
+    for count, number in zip(drained, numbers):
+        beats   = (count - drained[0] + NUM_BINS // 2) // NUM_BINS
+        residue = (number - numbers[0] - beats) % 4
+        offsets.append(beats + {1: 1, 3: -1}.get(residue, 0))
+    return offsets
 
 
 class Ingest:
     """Four lockstep streams; each entry of a stream is a Beat or None (idle cycle)."""
+
+    drained_max = DRAINED_MAX
 
     def __init__(self):
         self.queues      = [deque() for _ in range(NUM_SLICES)]
@@ -136,7 +150,8 @@ class Ingest:
         self.bins        = []
         self.windows     = []
         self.errors      = []
-        self.realigns    = []   # per compare with unequal numbers: streams behind
+        self.drained     = [0] * NUM_SLICES
+        self.realigns    = []   # per compare that drains again: streams behind
 
     @property
     def tready(self):
@@ -193,6 +208,9 @@ class Ingest:
             self.states = [HOLD if e is not None and e.tlast else DRAIN for e in entries]
             self.bin    = 0
             self.bins   = []
+
+            # beats drained are counted from this edge on, its own transfers included
+            self.drained = [int(e is not None) for e in entries]
             return
 
         if self.bin == 0:
@@ -215,7 +233,10 @@ class Ingest:
                 # drain: take and discard through the next tlast
                 while self.states[k] == DRAIN and queue:
                     entry = queue.popleft()
-                    if entry is not None and entry.tlast:
+                    if entry is None:
+                        continue
+                    self.drained[k] = min(self.drained[k] + 1, self.drained_max)
+                    if entry.tlast:
                         self.states[k] = HOLD
                 # hold: tready low, the head of the queue is presented, not taken
                 while self.states[k] == HOLD and queue and queue[0] is None:
@@ -224,12 +245,12 @@ class Ingest:
             if not all(s == HOLD and q for s, q in zip(self.states, self.queues)):
                 return False
 
-            # window-number compare
-            numbers = [queue[0].number for queue in self.queues]
-            ranks   = [self.rank(n, numbers) for n in numbers]
-            behind  = [k for k, r in enumerate(ranks) if r < max(ranks)]
+            # compare by drained beats and window number
+            numbers = [queue[0].number & 3 for queue in self.queues]
+            offsets = self.offsets(self.drained, numbers)
+            behind  = [k for k, offset in enumerate(offsets) if offset < max(offsets)]
             if not behind:
-                # restart: the presented beats are bin 0
+                # restart: the presented beats are bin 0, whatever their numbers
                 self.mode   = RUN
                 self.states = [RUN] * NUM_SLICES
                 return True
@@ -241,8 +262,8 @@ class Ingest:
             self.states[k] = DRAIN
 
     @staticmethod
-    def rank(number, numbers):
-        return window_rank(number, numbers)
+    def offsets(drained, numbers):
+        return window_offsets(drained, numbers)
 
 
 # =============================================================================

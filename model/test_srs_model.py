@@ -624,10 +624,17 @@ def test_query_of_unseen_user():
 # =============================================================================
 
 
+def offsets_without_wrap(drained, numbers):
+    offsets = []
+    for count, number in zip(drained, numbers):
+        beats   = (count - drained[0] + 64) // 128
+        residue = number - numbers[0] - beats
+        offsets.append(beats + {1: 1, 3: -1}.get(residue, 0))
+    return offsets
+
+
 class IngestNoWrap(sm.Ingest):
-    @staticmethod
-    def rank(number, numbers):
-        return number
+    offsets = staticmethod(offsets_without_wrap)
 
 
 class IngestNoE5(sm.Ingest):
@@ -637,8 +644,60 @@ class IngestNoE5(sm.Ingest):
 
 class IngestResumeAtOnce(sm.Ingest):
     @staticmethod
-    def rank(number, numbers):
-        return 0
+    def offsets(drained, numbers):
+        return [0] * sm.NUM_SLICES
+
+
+class IngestWindowRank(sm.Ingest):
+    """Window numbers alone, 0 ranking above 3, as before the drained beats were counted."""
+
+    @staticmethod
+    def offsets(drained, numbers):
+        return [4 if n == 0 and 3 in numbers else n for n in numbers]
+
+
+class IngestBeatsOnly(sm.Ingest):
+    @staticmethod
+    def offsets(drained, numbers):
+        return [(count - drained[0] + 64) // 128 for count in drained]
+
+
+class IngestTiesToNumbers(sm.Ingest):
+    """A number two windows off the beats moves the stream by two windows."""
+
+    @staticmethod
+    def offsets(drained, numbers):
+        offsets = sm.window_offsets(drained, numbers)
+        for k, (count, number) in enumerate(zip(drained, numbers)):
+            beats = (count - drained[0] + 64) // 128
+            if (number - numbers[0] - beats) % 4 == 2:
+                offsets[k] = beats + 2
+        return offsets
+
+
+class IngestNoSaturation(sm.Ingest):
+    drained_max = 1 << 30
+
+
+class IngestCountsFromDrain(sm.Ingest):
+    """The transfers at the error edge are not counted."""
+
+    def _take(self, entries):
+        errors = len(self.errors)
+        super()._take(entries)
+        if len(self.errors) > errors:
+            self.drained = [0] * sm.NUM_SLICES
+
+
+class IngestKeepsCount(sm.Ingest):
+    """The count runs on across error edges."""
+
+    def _take(self, entries):
+        errors  = len(self.errors)
+        drained = list(self.drained)
+        super()._take(entries)
+        if len(self.errors) > errors:
+            self.drained = [old + new for old, new in zip(drained, self.drained)]
 
 
 class IngestTakesOneMore(sm.Ingest):
@@ -735,6 +794,12 @@ def ingest_scenarios():
     del w[0][1][60]
     scenarios["lost beat"] = (join(*w), [2], [("E3", "E4")])
 
+    # stream 2 a window ahead from the start, numbers 3 and 0 at the compare
+    w = windows_of([(1, 2), (2, 3), (3, 0), (4, 1)])
+    streams = join(*w)
+    streams[2] = join(*w[1:])[2]
+    scenarios["window ahead wrap"] = (streams, [3, 4], [("E2",)])
+
     # start in the middle of a window, as after reset
     w = windows_of([(1, 0), (2, 1)])
     scenarios["mid-window"] = (join([s[40:] for s in w[0]], w[1]), [2], [("E4",)])
@@ -752,7 +817,7 @@ def check_ingest(ingest_cls):
 
 
 INGEST_MUTANTS = [IngestNoWrap, IngestNoE5, IngestResumeAtOnce, IngestTakesOneMore,
-                  IngestDrainsAll]
+                  IngestDrainsAll, IngestBeatsOnly]
 
 
 @pytest.mark.parametrize("mutant", [None] + INGEST_MUTANTS)
@@ -874,6 +939,166 @@ def test_ingest_holds_across_calls(mutant):
     else:
         with pytest.raises(AssertionError):
             check_holds_across_calls(mutant)
+
+
+def check_drained_count(ingest_cls):
+    # stream 2 idle at the error edge, so its count starts at 0
+    w = windows_of([(1, 0), (2, 1), (3, 2)])
+    w[0][2].insert(30, None)
+    ingest = ingest_cls()
+    ingest.feed([stream[:31] for stream in w[0]])
+    assert ingest.drained == [1, 1, 0, 1]
+    ingest.feed([stream[31:] for stream in w[0]])
+    assert ingest.drained == [98] * 4
+    windows, _ = ingest.feed(w[1])
+    assert [x.user for x in windows] == [2]
+
+    # a new error edge starts the count again
+    edit(w[2], 0, 9, tlast=True)
+    ingest.feed([stream[:10] for stream in w[2]])
+    assert ingest.drained == [1] * 4
+
+    # saturation after 1023 beats
+    for k in range(1, 4):
+        for b in range(10, 128):
+            edit(w[2], k, b, tlast=False)
+    ingest.feed([stream[10:] * 9 for stream in w[2]])
+    assert ingest.drained == [1, sm.DRAINED_MAX, sm.DRAINED_MAX, sm.DRAINED_MAX]
+
+
+@pytest.mark.parametrize("mutant", [None, IngestCountsFromDrain, IngestKeepsCount,
+                                    IngestNoSaturation])
+def test_ingest_drained_count(mutant):
+    if mutant is None:
+        check_drained_count(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check_drained_count(mutant)
+
+
+CASE_USERS = [(9,), (9, 20, 33)]
+
+
+def numbered_windows(users, first_number, count):
+    return windows_of([(users[i % len(users)], (first_number + i) % 4) for i in range(count)])
+
+
+def check_delivered(windows, expected):
+    assert [(x.user, x.number) for x in windows] == [(e[0][0].tuser & 0x3F, e[0][0].number)
+                                                      for e in expected]
+    for window, beats in zip(windows, expected):
+        assert rebuilt(window) == [[beat.tdata for beat in stream] for stream in beats]
+
+
+def check_two_lost_tlasts(ingest_cls, users):
+    # windows n-1 to n+8 numbered from 1, no tlast on s_bin1 in n and n+1
+    w = numbered_windows(users, 1, 10)
+    edit(w[1], 1, 127, tlast=False)
+    edit(w[2], 1, 127, tlast=False)
+    ingest = ingest_cls()
+    windows, errors = ingest.feed(join(*w[:4]))
+    assert [(e.classes, e.bin) for e in errors] == [(("E3", "E4"), 127)]
+    assert ingest.tready == [False] * 4
+    assert ingest.drained == [1, 257, 1, 1]
+    assert [list(ingest.queues[k])[:1] for k in (0, 2, 3)] == [[w[2][k][0]] for k in (0, 2, 3)]
+    assert not ingest.queues[1]
+
+    # stream 1 presents n+3; streams 0, 2 and 3 drain n+1 and n+2
+    later, errors = ingest.feed(join(*w[4:]))
+    assert errors == []
+    assert ingest.realigns == [(0, 2, 3), (0, 2, 3)]
+    assert ingest.mode == sm.RUN
+    check_delivered(windows + later, [w[0]] + w[4:])
+
+
+@pytest.mark.parametrize("users", CASE_USERS)
+@pytest.mark.parametrize("mutant", [None, IngestWindowRank, IngestResumeAtOnce])
+def test_ingest_two_lost_tlasts(mutant, users):
+    if mutant is None:
+        check_two_lost_tlasts(sm.Ingest, users)
+    else:
+        with pytest.raises(AssertionError):
+            check_two_lost_tlasts(mutant, users)
+
+
+def check_wrong_number_on_bin_0(ingest_cls, users):
+    # windows m-1 to m+6 numbered from 3, one user bit flipped in m
+    w = numbered_windows(users, 3, 8)
+    edit(w[1], 1, 40, tuser=w[1][1][40].tuser ^ 1)
+    edit(w[2], 3, 0, tuser=3 << 6 | w[2][3][0].tuser & 0x3F)
+    ingest = ingest_cls()
+    windows, errors = ingest.feed(join(*w[:2], [stream[:1] for stream in w[2]]))
+    assert [(e.classes, e.bin) for e in errors] == [(("E2", "E5"), 40), (("E2",), 0)]
+    assert ingest.realigns == []
+    assert ingest.states == [sm.DRAIN] * 4 and ingest.drained == [1] * 4
+
+    # all drain m+1 and restart on m+2
+    later, errors = ingest.feed(join([stream[1:] for stream in w[2]], *w[3:]))
+    assert errors == [] and ingest.realigns == []
+    assert ingest.mode == sm.RUN
+    check_delivered(windows + later, [w[0]] + w[3:])
+
+
+@pytest.mark.parametrize("users", CASE_USERS)
+@pytest.mark.parametrize("mutant", [None, IngestWindowRank, IngestTiesToNumbers])
+def test_ingest_wrong_number_on_bin_0(mutant, users):
+    if mutant is None:
+        check_wrong_number_on_bin_0(sm.Ingest, users)
+    else:
+        with pytest.raises(AssertionError):
+            check_wrong_number_on_bin_0(mutant, users)
+
+
+def check_two_windows_apart(ingest_cls):
+    # stream 3 starts two windows ahead, which the beats cannot show
+    w = numbered_windows(CASE_USERS[1], 0, 10)
+    streams = join(*w[:8])
+    streams[3] = join(*w[2:])[3]
+    ingest = ingest_cls()
+    windows, errors = ingest.feed(streams)
+    assert windows == [] and ingest.realigns == []
+    assert [(e.classes, e.bin) for e in errors] == [(("E2",), 0)] * 8
+
+
+@pytest.mark.parametrize("mutant", [None, IngestWindowRank])
+def test_ingest_limit_two_windows_apart(mutant):
+    if mutant is None:
+        check_two_windows_apart(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check_two_windows_apart(mutant)
+
+
+def lost_tlasts(ingest_cls, count):
+    w = numbered_windows(CASE_USERS[1], 1, 30)
+    for window in w[1:count + 1]:
+        edit(window, 1, 127, tlast=False)
+    ingest = ingest_cls()
+    windows, errors = ingest.feed(join(*w))
+    return w, ingest, windows, errors
+
+
+def check_drain_limit(ingest_cls):
+    # nine lost tlasts (1153 beats) are recovered with the window numbers
+    w, ingest, windows, errors = lost_tlasts(ingest_cls, 9)
+    assert len(errors) == 1 and len(ingest.realigns) == 9
+    check_delivered(windows, [w[0]] + w[11:])
+
+    # ten saturate the count, so the streams restart two windows apart
+    w, ingest, windows, errors = lost_tlasts(ingest_cls, 10)
+    assert len(ingest.realigns) == 8
+    check_delivered(windows, [w[0]])
+    assert [(e.classes, e.bin) for e in errors[1:]] == [(("E2",), 0)] * (len(errors) - 1)
+    assert len(errors) == 19
+
+
+@pytest.mark.parametrize("mutant", [None, IngestNoSaturation])
+def test_ingest_limit_drain_saturates(mutant):
+    if mutant is None:
+        check_drain_limit(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check_drain_limit(mutant)
 
 
 # =============================================================================
