@@ -65,7 +65,9 @@
       "+test=stall",
       "+test=regs",
       "+test=model",
-      "+test=empty_user"
+      "+test=empty_user",
+      "+test=realign",
+      "+test=bubble"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,7 @@ TB_CELLS   := sim/icg_cell.sv
 
 TB_RUNS    := test=workload test=errors test=errors,seed=2 test=reset test=same_user \
               test=back_to_back test=back_to_back,seed=2 test=smooth test=stall test=regs \
-              test=model test=empty_user test=merge_period
+              test=model test=empty_user test=merge_period test=realign test=bubble
 TB_SEEDS   := 1 2 3
 
 # A partition's netlist stands in for its RTL, which is left out by module.
