@@ -159,7 +159,8 @@ s_bin*      clk       400 ps       400 ps        5 fF    tdata: each slice's bin
 s_qry_*     clk       450 ps       450 ps        5 fF    the top's query registers
 m_chn_*     clk       500 ps       500 ps        10 fF   the top's output buffer
 s_axil_*    axil_clk  900 ps       900 ps        5 fF    the register slave
-scan_*      clk       500 ps       500 ps        5 fF    chain heads and tails
+scan_*      clk       500 ps       500 ps        5 fF    heads and tails of chains 0 to 10
+scan_*      axil_clk  900 ps       900 ps        5 fF    head and tail of chain 11
 ==========  ========  ===========  ============  ======  ==================================
 
 Inputs are driven by BUFx4_ASAP7_75t_R in the budgets. Every input has a
@@ -203,10 +204,10 @@ typical-only views and is an estimate.
 =========================  ==================  ==================  ==================  ==================
 Item                       1.3, 1.1 GHz (23)   1.3, 1.0 GHz (23)   Release 1.2 (22)    Release 1.0 (16)
 =========================  ==================  ==================  ==================  ==================
-block total                92.7 mW             86.44 mW          85.7 mW             139.2 mW
-each slice                 20.58 mW            19.18 mW          19.0 mW             30.3 mW
-tracker                    5.21 mW             4.93 mW          4.94 mW             8.41 mW
-top's own cells            5.18 mW             4.78 mW          4.8 mW              9.7 mW
+block total                92.7 mW             86.44 mW            85.7 mW             139.2 mW
+each slice                 20.58 mW            19.18 mW            19.0 mW             30.3 mW
+tracker                    5.21 mW             4.93 mW             4.94 mW             8.41 mW
+top's own cells            5.18 mW             4.78 mW             4.8 mW              9.7 mW
 drop in a slice            0.31%               -                   0.41%               0.74%
 drop in the tracker        0.11%               -                   0.12%               0.25%
 drop at the top            1.40%               -                   1.28%               1.90% VDD,

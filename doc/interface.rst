@@ -69,8 +69,8 @@ Bits      Name    Meaning
 31:27             reserved, ignored
 ========  ======  ==============================================
 
-The top holds up to four queries. s_qry_tready is low while its queue is
-full.
+The queue holds four queries, each until its last subband has started,
+and s_qry_tready is low while it holds four.
 
 2. Registers
 ============
@@ -133,7 +133,7 @@ a period after M                new state
 A user without a tracked list before its first merge gives zeros with
 exponent 0 in period M. A subband of another user is not affected by the
 merge. The period in which a given subband of a query is built depends on
-the query queue and on output stalls, and is not otherwise defined.
+the query queue and on output stalls (the specification, section 2.7).
 
 3.2 Register accesses around a reset
 ------------------------------------
@@ -154,9 +154,11 @@ not yet accepted                held off, because AWREADY, WREADY and
 
 The slave accepts a write when AWVALID and WVALID are both high while it
 is idle, raising AWREADY and WREADY together for one cycle, and accepts a
-read only when no write is waiting. An access to a register of the top is
-answered three axil_clk cycles after it is accepted, and an access to a
-tracker register four cycles after it.
+read only when no write is waiting. A write waits only while AWVALID and
+WVALID are both high. BVALID or RVALID rises at the third axil_clk edge
+after the edge that accepts the access, or the fourth for a tracker
+register. An unmapped address from 0x100 to 0x1FF is answered as a tracker
+register, and any other unmapped address as a register of the top.
 
 The rules at each reset are given in the following table. Edge 1 is the
 first edge of the domain's own clock that samples its reset pin low.
@@ -170,11 +172,20 @@ clk domain gate closes          An outstanding access is answered at the
                                 cycle before is undone by the reset.
 axil_clk domain gate closes     No new access starts in the clk domain.
                                 An access already started there takes
-                                effect, and its response is dropped.
+                                effect, and its response is dropped. A
+                                write accepted at edge 1 or 2 takes
+                                effect, and one accepted at edge 3 has
+                                none. Neither is answered.
 both gates open again           The request and acknowledge toggles are
-                                equal, so no access is replayed. The
-                                first access is accepted in the first
-                                cycle in which both gates are open.
+                                equal, so no access is replayed. After
+                                an axil_rst_n reset alone, AWREADY,
+                                WREADY and ARREADY can be high in the
+                                first cycle in which both gates are open.
+                                After a clk reset, they can first be high
+                                after the second axil_clk edge that
+                                follows the clk edge at which the clk
+                                gates open, so the first handshake comes
+                                5 or 6 clk cycles after that edge.
 ==============================  ==========================================
 
 3.3 Bin-stream errors
@@ -202,21 +213,26 @@ drain                           A stream whose errored beat had tlast
                                 other stream keeps tready high, discards
                                 beats through its next tlast, and then
                                 holds.
-HOLD, window numbers equal      When all four streams present a valid
+HOLD, offsets equal             When all four streams present a valid
                                 beat, all four tready outputs rise in the
-                                same cycle and RUN resumes with bin 0.
-HOLD, window numbers differ     When all four streams present a valid
-                                beat, each stream behind the latest window
-                                number drains one more window and returns
+                                same cycle and RUN resumes with bin 0,
+                                whatever the window numbers.
+HOLD, offsets differ            When all four streams present a valid
+                                beat, each stream behind the latest
+                                offset drains one more window and returns
                                 to HOLD.
+E1 to E5 and a STATUS write     When the error and a write of 1 to STATUS
+                                reach BIN_ERR in the same clk cycle,
+                                BIN_ERR stays set.
 no stream valid (bubble)        no change
 reset                           Ingest starts in RUN and the next beat
                                 taken is bin 0. A window in progress at
                                 the source ends in error.
 ==============================  ==========================================
 
-The latest window number is the largest of the four, where 0 counts as 4
-when 3 is also present.
+The offset of each stream from stream 0, in windows, is computed from its
+drained beats and window number (the specification, section 2.1). The
+latest is the largest of the four offsets.
 
 3.4 Query for a user without a tracked list
 -------------------------------------------
@@ -260,20 +276,22 @@ t_last + 139                Window n+2 writes the set of window n again,
 3.6 Register writes while a window or merge runs
 ------------------------------------------------
 
-A write of NOISE_FLOOR, SMOOTH or MAX_AGE takes effect for the first bin or
-merge that samples the register after the write reaches the tracker. When
-the write and the sample fall in the same cycle, the order is free and
-either value can be used. The sampling points are given in the following
-table.
+A write of NOISE_FLOOR, SMOOTH, MAX_AGE or TRK_CTRL.MERGE_EN takes effect
+for the first bin, merge or window that samples the register after the
+write reaches the tracker. When the write and the sample fall in the same
+cycle, the order is free and either value can be used. The sampling points
+are given in the following table.
 
-=============  ===========================  ==============================
-Register       Sampled                      Effect of a write
-=============  ===========================  ==============================
-NOISE_FLOOR    by each bin, at the compare  The bins of one window can be
-               of its power                 compared with both values.
-SMOOTH         by each merge                from the next merge
-MAX_AGE        by each merge                from the next merge
-=============  ===========================  ==============================
+=================  ===========================  ==============================
+Register           Sampled                      Effect of a write
+=================  ===========================  ==============================
+NOISE_FLOOR        by each bin, at the compare  The bins of one window can be
+                   of its power                 compared with both values.
+SMOOTH             by each merge                from the next merge
+MAX_AGE            by each merge                from the next merge
+TRK_CTRL.MERGE_EN  by each complete window, at  from the next complete window
+                   edge t_last + 6
+=================  ===========================  ==============================
 
 3.7 TRK_CTRL.CLEAR during a merge
 ---------------------------------
@@ -309,8 +327,7 @@ start of a subband              only with room for its four beats reserved
                                 in the twelve-beat output buffer
 subband already started         runs to its end
 bin ingest and merges           carry on at full rate
-queries                         Up to four wait in the queue, and
-                                s_qry_tready is low while it is full.
+queries                         wait in the queue (section 1)
 ==============================  ==========================================
 
 A stall therefore delays whole subbands. A delayed subband is built from
@@ -327,4 +344,5 @@ Case                            Outcome
 ==============================  ==========================================
 AR valid with AW and W          The write is served first, and the read
                                 returns the value after the write.
+AR valid with AW alone          The read is served first.
 ==============================  ==========================================

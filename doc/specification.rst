@@ -87,14 +87,40 @@ low from then on (HOLD). Every other stream keeps tready high, discards its
 beats up to and including the next one with tlast, and then holds. No beat
 that follows a stream's tlast is taken before the restart.
 
-When all four streams are in HOLD and all four present a valid beat, their
-window numbers are compared. If they are equal, all four tready outputs rise
-together and RUN resumes with bin 0. Otherwise each stream whose window
-number is behind the latest drains one more window and returns to HOLD. The
-latest is the largest of the four 2-bit numbers, where 0 counts as 4 when 3
-is also present. The window number lets ingest recover when a missing beat
-or tlast leaves the streams one or more windows apart, which tuser alone
-cannot show.
+Each stream k counts in D_k the beats that it transfers outside RUN from
+that edge on, the beat of that edge included. D_k saturates at 1023 and
+starts again at the next error.
+
+When all four streams are in HOLD and all four present a valid beat, the
+offset O_k of each stream from stream 0, in windows, is computed from D_k
+and the window number w_k of the beat that the stream presents:
+
+- B_k = floor((D_k - D_0 + 64) / 128), the drained beats rounded to whole
+  windows;
+- x_k = (w_k - w_0 - B_k) mod 4;
+- O_k = B_k + 1 when x_k is 1, B_k - 1 when x_k is 3, and B_k when x_k is 0
+  or 2.
+
+If all four offsets are equal, all four tready outputs rise together and
+RUN resumes with bin 0, whatever the window numbers. A beat whose window
+number then differs is an E2 like any other. Otherwise each stream whose
+offset is behind the latest (the largest) drains one more window, counting
+on into D_k, and returns to HOLD. The tready outputs that rise, all four or
+those of the streams behind, rise at the second edge after the first cycle
+in which all four streams present a valid beat.
+
+The drained beats show a skew made during the drain, such as a missing or
+early tlast. The window number lets ingest recover a skew of one window
+that the beats cannot show, such as streams one window apart before the
+error. Where the window numbers differ from the beats by two windows, the
+beats decide.
+
+Streams two windows apart, or a multiple of four windows, in a way that the
+drained beats do not show are not recovered (sources started two windows
+apart, for example). Ingest restarts, the window ends in E2, and this
+repeats until the sources realign or the block is reset. Recovery is
+ensured while no stream misses more than 63 beats since the error and no
+stream takes more than 1,023 beats outside RUN.
 
 After reset, ingest is in RUN and the next beat taken is bin 0. A window that
 was in progress at the source then ends in error and is recovered as above.
@@ -182,9 +208,9 @@ The merge computes the new list in three steps.
 2. A valid tracked tap without a match ages by one. When its new age
    exceeds MAX_AGE the tap is cleared, and otherwise it is kept with the new
    age.
-3. The unmatched valid candidates, strongest first, take the slots that are
-   now invalid, in increasing slot order. A loaded tap gets the candidate's
-   delay and power and age 0. Candidates left over are dropped.
+3. The unmatched valid candidates, in candidate list order, take the slots
+   that are now invalid, in increasing slot order. A loaded tap gets the
+   candidate's delay and power and age 0. Candidates left over are dropped.
 
 The tracker sends one operation per tap slot to all slices, as shown in the
 following table. A slot that ends invalid is cleared, so that a slice never
@@ -296,6 +322,10 @@ subbands hold reservations at once with back-to-back queries and the buffer
 has twelve beats. Once started, a subband runs to its end, so
 an output stall delays whole subbands and never splits one. Ingest and
 merges carry on at full rate during a stall.
+
+On an idle block, the first subband of a query taken at edge a is reserved
+in the first cycle with phase 7 that starts at or after edge a + 2, and is
+built in the period that follows.
 
 With m_chn_tready high and the output buffer empty, the four beats of the
 subband built in the period that starts in cycle T leave on m_chn in cycles
@@ -427,9 +457,10 @@ Counting from the first edge that samples the pin low (edge 1), the
 synchronizer output falls after edge 2, the port gates close at edge 3, and
 the registered fan-out resets the logic of every level at edge 5 (one stage
 in the top, then the partition's input register and one stage inside it).
-Every level leaves reset on the same edge, and the port gates open one edge
-after it. A transfer that completes before the gates close is taken, and is
-then lost to the reset.
+Counting from the first edge that samples the pin high (edge r1), every
+level leaves reset at edge r1 + 4 and the port gates open at edge r1 + 5,
+in each domain. A transfer that completes before the gates close is taken,
+and is then lost to the reset.
 
 Each domain sees the other's reset as a registered level. The AXI4-Lite
 slave completes every access that it has accepted. While the clk domain is
@@ -772,8 +803,9 @@ exceed that entry's power by a set fraction of it, so that a listed tap is
 not replaced by a bin of nearly the same power. Both revisions ship. The
 base revision is the frozen RTL of section 11, and revision B is built from
 it by a patch. With MARGIN at 0 and in the functional mode, revision B gives
-the same values at every port in every cycle as the base revision. In the
-shift mode the tracker's two chains each hold one flip-flop more.
+the same values at every port in every cycle as the base revision. The scan
+chains are the same in both revisions, since MARGIN takes two spare
+flip-flops already in the tracker's chains.
 
 12.1 Displacement rule
 ----------------------
