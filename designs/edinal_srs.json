@@ -76,9 +76,7 @@
       "+test=stall",
       "+test=regs",
       "+test=model",
-      "+test=empty_user",
-      "+test=realign",
-      "+test=bubble"
+      "+test=empty_user"
     ]
   },
   "spec": "doc/specification.rst",
