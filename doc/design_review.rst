@@ -160,10 +160,12 @@ are listed in the following table.
        window n+1, or a tlast is missing. After draining, the streams stay
        one window apart for good.
      - high
-     - tuser carries a 2-bit window number. In HOLD the streams compare
-       window numbers, and those behind drain one more window
-       (section 2.1).
-     - ``errors``, reference model tests
+     - tuser carries a 2-bit window number. In HOLD each stream's offset
+       is its beats drained since the error, in whole windows, corrected
+       by one window by the window number, and the streams behind drain
+       one more window (section 2.1).
+     - ``errors`` (two missing tlasts on one stream, a wrong window number
+       on the compared beat), reference model tests
    * - SR-2
      - An asynchronous reset gate changes valid and ready inside the setup
        window of the running neighbours. Neither timing nor zero-delay
