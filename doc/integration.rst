@@ -10,25 +10,26 @@ Edinal-SRS Chip Integration
 ========
 
 Edinal-SRS (cell edinal_srs) is a hard block that compresses and tracks the
-uplink SRS channel of one 100 MHz, 32-port carrier. It is built in ASAP7 for
-a 1.0 GHz core clock. The channel estimator is placed adjacent on its west
+uplink SRS channel of one 100 MHz, 32-port carrier. It is built in ASAP7 as
+one layout for a 909 ps core clock and sold in two speed grades, 1.0 GHz and
+1.1 GHz (section 3). The channel estimator is placed adjacent on its west
 side and drives the four bin streams. The precoder search lies farther away
 to the east and takes the channel stream.
 
 The physical figures are given in the following table. They come from the
-layouts of release 1.2 (run 22; records in runs/).
+layouts of release 1.4 (run 24; records in runs/).
 
 =========================  ==================================================
 Item                       Value
 =========================  ==================================================
-outline                    190.03 x 357.48 um, 67,930 um2
-partitions                 four srs_slice (179.98 x 61.29 um) and one
-                           srs_tracker (95.58 x 58.86 um), hard macros
-synthesized cells          99,996, with 1,563 clock gates
+outline                    190.03 x 359.64 um, 68,341 um2
+partitions                 four srs_slice (179.98 x 61.83 um) and one
+                           srs_tracker (95.80 x 58.86 um), hard macros
+synthesized cells          102,537, with 1,567 clock gates
 spare cells                2,673 in the base layers (section 10)
 SRAM macros                16 fakeram_256x64 in the slices, 1 fakeram7_64x256
                            in the tracker, each behind its own clock gate
-partition utilization      slice 51.7%, tracker 51.8% routed, spares counted
+partition utilization      slice 51.5%, tracker 51.6% routed, spares counted
 signal layers              M1 to M7 (partitions M1 to M6)
 supply layers              M1 to M9, pins on M9
 =========================  ==================================================
@@ -110,9 +111,9 @@ within 22.9 ps of their mean, 24.3 ps at FF (run 23). The top's spare
 flip-flops hang on a branch of their own in each fence. The Liberty views
 carry the insertion, so the chip's tree balances against the views.
 
-The block holds 1,563 integrated clock gates (ICGx2_ASAP7_75t_R): 279 in
+The block holds 1,567 integrated clock gates (ICGx2_ASAP7_75t_R): 279 in
 each slice, 4 of them for the SRAMs, 73 in the tracker, 1 for its SRAM,
-and 374 in the top. A gate clocks a median of 11 to 12 registers and adds
+and 378 in the top. A gate clocks a median of 11 to 12 registers and adds
 a median of 61 ps of insertion (gate and leaf tree), which the trees
 balance (``make gate-report``, run 20). Every gate's test enable is
 scan_en, so in the shift mode every gate is open. A gated register holds
@@ -202,12 +203,12 @@ release 1.2's layouts at both periods. The power rests on the SRAMs'
 typical-only views and is an estimate.
 
 =========================  ==================  ==================  ==================  ==================
-Item                       1.3, 1.1 GHz (23)   1.3, 1.0 GHz (23)   Release 1.2 (22)    Release 1.0 (16)
+Item                       1.4, 1.1 GHz (24)   1.4, 1.0 GHz (24)   Release 1.2 (22)    Release 1.0 (16)
 =========================  ==================  ==================  ==================  ==================
-block total                92.7 mW             86.44 mW            85.7 mW             139.2 mW
+block total                92.79 mW            86.52 mW            85.7 mW             139.2 mW
 each slice                 20.58 mW            19.18 mW            19.0 mW             30.3 mW
 tracker                    5.21 mW             4.93 mW             4.94 mW             8.41 mW
-top's own cells            5.18 mW             4.78 mW             4.8 mW              9.7 mW
+top's own cells            5.27 mW             4.85 mW             4.8 mW              9.7 mW
 drop in a slice            0.31%               -                   0.41%               0.74%
 drop in the tracker        0.11%               -                   0.12%               0.25%
 drop at the top            1.40%               -                   1.28%               1.90% VDD,

@@ -13,8 +13,10 @@ Edinal-SRS compresses and tracks the uplink SRS channel of one 100 MHz,
 32-port carrier. For each of 64 users it turns the delay-domain channel
 estimate into a list of at most eight taps shared by all 32 ports, tracks that
 list from one sounding occasion to the next, and rebuilds the channel per
-subband for the precoder search. The block is built in ASAP7 for a 1.0 GHz
-core clock, with about 122,000 placed cells and 17 SRAM macros.
+subband for the precoder search. The block is built in ASAP7 with about
+122,000 placed cells and 17 SRAM macros. One layout, built for a 909 ps
+core clock, is sold in two grades, 1.0 GHz (mode func) and 1.1 GHz (mode
+func_1100).
 
 The block has three levels. Their names are used unchanged in the RTL,
 constraints, sign-off configurations and documents.
