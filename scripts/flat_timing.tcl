@@ -154,6 +154,41 @@ foreach corner $corners {
   }
 }
 
+# Clock pairs
+# axil_clk must reach the pins with its edges on those of clk. A late
+# axil_clk takes from the hold of clk -> axil_clk and the setup of
+# axil_clk -> clk, an early one from the other two, so the smallest of
+# each pair over the corners is the offset that the block allows.
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+}
+if {"clk" in $clock_names && "axil_clk" in $clock_names} {
+  set late  ""
+  set early ""
+  foreach corner $corners {
+    foreach side {max min} {
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
+      foreach {from to} {clk axil_clk axil_clk clk} {
+        set path [worst_path $corner $side [get_clocks $from] [get_clocks $to]]
+        if {$path eq ""} {
+          stop "$mode $corner $check: no path from $from to $to"
+        }
+        set slack [sta::time_sta_ui [$path slack]]
+        puts [format "CROSSING %-5s %-4s %-5s %-9s -> %-9s %8s ps  %s" \
+                $mode $corner $check $from $to [ps [$path slack]] [path_ends $path]]
+        if {($from eq "clk") == ($side eq "min")} {
+          if {$late eq "" || $slack < $late} { set late $slack }
+        } else {
+          if {$early eq "" || $slack < $early} { set early $slack }
+        }
+      }
+    }
+  }
+  puts [format "CROSSING %-5s axil_clk against clk at the pins: %.1f ps early, %.1f ps late" \
+          $mode $early $late]
+}
+
 # ----------------------------------------------------------------------------
 # List-update loop
 # ----------------------------------------------------------------------------
