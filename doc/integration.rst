@@ -88,26 +88,33 @@ The grades are the modes func and func_1100 of the constraints, which read
 one file with the grade's period (CLK_PERIOD_PS, 1000 or 909; without it
 the file times the 1.0 GHz grade). axil_clk rises on every other rising
 edge of clk and must be delivered with that phase, so that each of its
-rising edges coincides with a rising edge of clk at the pins. The block
+rising edges coincides with a rising edge of clk at the pins. At the pins,
+axil_clk may arrive at most 22.2 ps before and 26.2 ps after the edge of
+clk, in both grades. These are the smallest hold slacks of the paths
+between the two clocks, at FF (setup at SS leaves 186.3 ps or more), from
+flat timing of release 1.4's layouts (run 24, ``make flat-timing-func
+flat-timing-func_1100``).
+The Liberty views have no arc that relates the two clocks, so the chip's
+timing does not check this offset. The block
 times every path between the two clocks at one period of clk, with no
 false path. In the shift mode both clocks run at 100 MHz.
 
 The block's own tree is a placed trunk with one arrival target for every
 branch, and each register group's clock gates take a branch of their own.
 The mean arrival at the port registers, read by the project's clock-window
-script on the routed levels (run 23), is given in the following table. The
+script on the routed levels (run 24), is given in the following table. The
 tree is the same in both grades.
 
 ==========  ===========  ===========
 Clock       SS           FF
 ==========  ===========  ===========
-clk         474.0 ps     266.0 ps
-axil_clk    470.9 ps     253.9 ps
+clk         468.6 ps     262.6 ps
+axil_clk    471.7 ps     253.5 ps
 ==========  ===========  ===========
 
-Over all 29,977 sinks at SS, spare flip-flops included, the script reads
-the latest at 537.7 ps and one window of 45.3 ps; the port registers lie
-within 22.9 ps of their mean, 24.3 ps at FF (run 23). The top's spare
+Over all 30,017 sinks at SS, spare flip-flops included, the script reads
+the latest at 531.5 ps and one window of 45.1 ps; the port registers lie
+within 22.5 ps of their mean, 23.5 ps at FF (run 24). The top's spare
 flip-flops hang on a branch of their own in each fence. The Liberty views
 carry the insertion, so the chip's tree balances against the views.
 
