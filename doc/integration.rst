@@ -333,12 +333,11 @@ edinal_srs   323     0     323 in 19 clusters, 38 flip-flops
 11. Open Items
 ==============
 
-Release 1.3 is built and every level of both revisions is signed off at
-the release bars in func, func_1100 and shift (run 23), on layouts built in
-the working build folder from the committed files. ``make signoff`` on a
-clean checkout, which the release needs, was not run yet. The items that
-are within the limits but worth knowing at integration are given in the
-following table.
+Release 1.4 is signed off: every level of both revisions gives SIGNOFF
+PASS at the release bars in func, func_1100 and shift, from ``make
+release`` on a clean checkout (run 24). The items that are within the
+limits but worth knowing at integration are given in the following
+table.
 
 =========================  ==================================================
 Item                       State
@@ -358,4 +357,9 @@ power                      an estimate: the SRAMs have typical views only,
                            figure is the project's own run
 DRC sample                 the sign-off command's deck reads a sample of the
                            top's windows
+output pins                246 m_chn pins lie 0.96 um further north than in
+                           the views of release 1.3's layout
+bin-stream skew            streams two windows apart in a way that their
+                           drained beats do not show are not realigned
+                           (specification, section 2.1)
 =========================  ==================================================

@@ -68,4 +68,8 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 23   23-speed-grade             srs_tracker  route  +29.6     0         +7.1   0         0    1,935
 23   23-speed-grade             srs_tracker  eco    +29.2     0         +7.2   0         0    1,935
 23   23-speed-grade             edinal_srs   route  +15.7     0         +8.1   0         0    3,472
+24   24-ingest-realign          srs_slice    route  +12.4     0         +9.7   0         0    4,022
+24   24-ingest-realign          srs_tracker  route  +29.6     0         +7.1   0         0    1,935
+24   24-ingest-realign          srs_tracker  eco    +29.2     0         +7.2   0         0    1,935
+24   24-ingest-realign          edinal_srs   route  +26.1     0         +7.6   0         0    3,486
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======
