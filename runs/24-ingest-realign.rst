@@ -88,6 +88,9 @@ commit.
 Only the top's RTL changed, so the partitions and revision B's tracker
 were built again from unchanged inputs, and the top of both revisions was
 laid out anew by the same scripts (a new run of the top, not an ECO).
+Revision B's tracker is still made by the ECO scripts in eco/ from the
+base's spares, and its top by the same merge, so no ECO script or patch
+fell out of use.
 
 The release commit, 2999444, was cloned into an empty folder with an
 empty build folder, and ``make release`` built every level to GDS, signed
