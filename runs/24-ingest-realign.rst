@@ -204,7 +204,10 @@ it in section 3.
    CROSSING func_1100 axil_clk against clk at the pins: 22.2 ps early, 26.2 ps late
 
 CI (``.ci/run``) passed with HOME unset on a clean clone of commit
-b576a71 in 2,606 s, beside the release run and other simulations.
+b576a71 in 2,606 s, beside the release run and other simulations, and on
+a clean clone of commit 368ea2d in 1,473 s on an idle machine, over its
+aim of 20 minutes. The longest step is the tracker's function step
+(1,473 s), whose mutants repeat the errors run, now 26,730 cycles.
 
 5. Not run, and weaknesses
 ==========================
@@ -226,4 +229,5 @@ bench does not hold those cases. The 246 m_chn pins of the top moved
 The port traces of errors and back_to_back were compared with the
 previous commit only up to the appended parts, and the traces of
 revision B were compared with MARGIN at 0 (``make trace-compare-rev_b``,
-0 ports differ). The top's DRC read 144 of 720 windows.
+0 ports differ). The top's DRC read 144 of 720 windows. CI took 1,473 s
+on an idle machine, over its aim of 20 minutes.

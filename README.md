@@ -151,9 +151,10 @@ the control outputs after reset, the launch threshold, the views'
 corners, the floorplan check and the tracker's list update (599.2 ps at
 global routing).
 
-CI passed with HOME unset on a clean clone of commit b576a71 in 2,606 s,
-beside the release run and other simulations; it took 595 s on an idle
-machine in run 22.
+CI passed with HOME unset on a clean clone of commit 368ea2d in 1,473 s
+on an idle machine, over its aim of 20 minutes: the tracker's function
+step (bench, coverage and mutants) takes 1,473 s, the errors run having
+grown by the ingest cases, against 595 s for the whole of CI in run 22.
 
 The pending list (signoff/pending) holds no sign-off item. It lists one
 item of the project's own: release 1.2 was declared without a clean
