@@ -142,7 +142,7 @@ the release bars, from `make release` on a clean checkout of commit
 | edinal_srs_rev_b | SIGNOFF PASS, 30 checks, DRC and LVS included; the base top's DEF with the revision B tracker's GDS |
 
 The project's own checks, run by `make release` on the same layouts,
-passed: flat timing in func, func_1100 and shift (setup +110.0 and
+passed (run 24): flat timing in func, func_1100 and shift (setup +110.0 and
 +19.0 ps at SS, hold +9.7 ps at FF, the list update's loop 594.2 ps), the
 clock check (one window of 45.1 ps ending at 531.5 ps over 30,017 sinks,
 partitions within 23.7 ps, port registers within 22.5 ps of their mean),
@@ -156,9 +156,9 @@ on an idle machine, over its aim of 20 minutes: the tracker's function
 step (bench, coverage and mutants) takes 1,473 s, the errors run having
 grown by the ingest cases, against 595 s for the whole of CI in run 22.
 
-The pending list (signoff/pending) holds no sign-off item. It lists one
-item of the project's own: release 1.2 was declared without a clean
-rebuild.
+The pending list (signoff/pending) holds no sign-off item. It lists two
+items of the project's own: release 1.2 was declared without a clean
+rebuild, and CI takes longer than its aim of 20 minutes (run 24).
 
 Weaknesses, listed: the new ingest rule does not recover streams that are
 two windows apart in a way the drained beats do not show, such as sources
