@@ -125,6 +125,7 @@ module srs_ingest
   logic [NUM_SLICES-1:0]                valid_q;
   logic [NUM_SLICES-1:0]                transfer_q;
   logic [NUM_SLICES-1:0][1:0]           window_q;
+  logic [NUM_SLICES-1:0][1:0]           last_number;
   logic [NUM_SLICES-1:0][DRAINED_W-1:0] drained;
   logic [NUM_SLICES-1:0]                drain;
   logic [NUM_SLICES-1:0]                hold;
@@ -196,20 +197,62 @@ module srs_ingest
   // --------------------------------------------------------------------------
   // Stream states
   // --------------------------------------------------------------------------
+  // A draining stream takes a beat, then keeps tready low for a cycle to
+  // read the window number of its next beat. A new number ends the drain
+  // before that beat, where the window's tlast was missing, so that no drain
+  // carries a stream past the end of its own window.
   logic                  run_next;
   logic [NUM_SLICES-1:0] drain_next;
+  logic [NUM_SLICES-1:0] look;
+  logic [NUM_SLICES-1:0] look_next;
+  logic [NUM_SLICES-1:0] number_known;
+  logic [NUM_SLICES-1:0] window_end;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      if (transfer[k]) begin
+        last_number[k] <= bin_tuser[k][TUSER_W-1 -: 2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      number_known <= '0;
+    end else begin
+      number_known <= number_known | transfer;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      window_end[k] = number_known[k] && (bin_tuser[k][TUSER_W-1 -: 2] != last_number[k]);
+    end
+  end
 
   always_comb begin
     run_next   = run;
-    drain_next = drain & ~last_transfer;
+    drain_next = drain;
+    look_next  = look;
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      if (drain[k] && look[k] && bin_tvalid[k]) begin
+        drain_next[k] = !window_end[k];
+        look_next[k]  = 1'b0;
+      end else if (drain[k] && !look[k] && transfer[k]) begin
+        drain_next[k] = !bin_tlast[k];
+        look_next[k]  = !bin_tlast[k];
+      end
+    end
     if (beat_error) begin
       run_next   = 1'b0;
       drain_next = ~last_transfer;
+      look_next  = ~last_transfer;
     end else if (realign) begin
       if (behind == '0) begin
         run_next = 1'b1;
       end else begin
         drain_next = behind;
+        look_next  = '0;
       end
     end
   end
@@ -218,11 +261,13 @@ module srs_ingest
     if (rst) begin
       run     <= 1'b1;
       drain   <= '0;
+      look    <= '0;
       ready_q <= '1;
     end else begin
       run     <= run_next;
       drain   <= drain_next;
-      ready_q <= {NUM_SLICES{run_next}} | drain_next;
+      look    <= look_next;
+      ready_q <= {NUM_SLICES{run_next}} | (drain_next & ~look_next);
     end
   end
 
