@@ -152,6 +152,18 @@ class Ingest:
         self.errors      = []
         self.drained     = [0] * NUM_SLICES
         self.realigns    = []   # per compare that drains again: streams behind
+        self.last_number = [None] * NUM_SLICES
+        self.looking     = [False] * NUM_SLICES
+
+    def reset(self):
+        """A clk reset: ingest restarts in RUN, the sources keep their beats."""
+        self.mode        = RUN
+        self.states      = [RUN] * NUM_SLICES
+        self.bin         = 0
+        self.bins        = []
+        self.drained     = [0] * NUM_SLICES
+        self.last_number = [None] * NUM_SLICES
+        self.looking     = [False] * NUM_SLICES
 
     @property
     def tready(self):
@@ -198,14 +210,18 @@ class Ingest:
     def _take(self, entries):
         if all(e is None for e in entries):
             return
+        for k, entry in enumerate(entries):
+            if entry is not None:
+                self.last_number[k] = entry.number & 3
 
         classes = self._classes(entries)
         if classes:
             tuser = self.first_tuser if self.bin else next(e for e in entries if e).tuser
             self.errors.append(BinError(classes, self.bin, tuser))
-            # from this edge: hold after a tlast at once, otherwise drain through the next tlast
-            self.mode   = DRAIN
-            self.states = [HOLD if e is not None and e.tlast else DRAIN for e in entries]
+            # from this edge: hold after a tlast at once, otherwise drain to the window's end
+            self.mode    = DRAIN
+            self.states  = [HOLD if e is not None and e.tlast else DRAIN for e in entries]
+            self.looking = [state == DRAIN for state in self.states]
             self.bin    = 0
             self.bins   = []
 
@@ -230,12 +246,20 @@ class Ingest:
     def _recover(self):
         while True:
             for k, queue in enumerate(self.queues):
-                # drain: take and discard through the next tlast
+                # drain: take and discard through the next tlast, or up to a
+                # beat of another window number, which is left presented
                 while self.states[k] == DRAIN and queue:
-                    entry = queue.popleft()
+                    entry = queue[0]
                     if entry is None:
+                        queue.popleft()
                         continue
-                    self.drained[k] = min(self.drained[k] + 1, self.drained_max)
+                    if self.window_ends(k, entry):
+                        self.states[k] = HOLD
+                        break
+                    queue.popleft()
+                    self.last_number[k] = entry.number & 3
+                    self.looking[k]     = True
+                    self.drained[k]     = min(self.drained[k] + 1, self.drained_max)
                     if entry.tlast:
                         self.states[k] = HOLD
                 # hold: tready low, the head of the queue is presented, not taken
@@ -259,7 +283,13 @@ class Ingest:
     def _realign(self, behind):
         self.realigns.append(tuple(behind))
         for k in behind:
-            self.states[k] = DRAIN
+            self.states[k]  = DRAIN
+            self.looking[k] = False
+
+    def window_ends(self, k, entry):
+        """The beat after a drained beat starts another window by its number."""
+        return (self.looking[k] and self.last_number[k] is not None
+                and entry.number & 3 != self.last_number[k])
 
     @staticmethod
     def offsets(drained, numbers):

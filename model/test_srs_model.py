@@ -720,6 +720,13 @@ class IngestDrainsAll(sm.Ingest):
         self.states = [sm.DRAIN if s == sm.HOLD else s for s in self.states]
 
 
+class IngestDrainsToTlast(sm.Ingest):
+    """A drain ends only on tlast, whatever the window numbers."""
+
+    def window_ends(self, k, entry):
+        return False
+
+
 class IngestCountsRealign(sm.Ingest):
     """A window drained while realigning counts as an error."""
 
@@ -779,15 +786,15 @@ def ingest_scenarios():
         edit(w[0], k, 64, tuser=9)
     scenarios["E5"] = (join(*w), [2], [("E5",)])
 
-    # lost tlast: stream 2 runs a window ahead, the others drain one more
+    # lost tlast: stream 2 holds where the number changes, the next window is taken
     w = windows_of([(1, 0), (2, 1), (3, 2), (4, 3)])
     edit(w[0], 2, 127, tlast=False)
-    scenarios["lost tlast"] = (join(*w), [3, 4], [("E3", "E4")])
+    scenarios["lost tlast"] = (join(*w), [2, 3, 4], [("E3", "E4")])
 
     # lost tlast across the wrap of the window number
     w = windows_of([(1, 2), (2, 3), (3, 0), (4, 1)])
     edit(w[0], 2, 127, tlast=False)
-    scenarios["lost tlast wrap"] = (join(*w), [3, 4], [("E3", "E4")])
+    scenarios["lost tlast wrap"] = (join(*w), [2, 3, 4], [("E3", "E4")])
 
     # lost beat: the streams stay on the same window number
     w = windows_of([(1, 0), (2, 1)])
@@ -817,7 +824,7 @@ def check_ingest(ingest_cls):
 
 
 INGEST_MUTANTS = [IngestNoWrap, IngestNoE5, IngestResumeAtOnce, IngestTakesOneMore,
-                  IngestDrainsAll, IngestBeatsOnly]
+                  IngestDrainsAll, IngestBeatsOnly, IngestDrainsToTlast]
 
 
 @pytest.mark.parametrize("mutant", [None] + INGEST_MUTANTS)
@@ -893,7 +900,7 @@ def test_ingest_hold_after_tlast(mutant):
 def check_counters(ingest_cls):
     model = sm.SrsModel()
     model.ingest = ingest_cls()
-    streams, _, _ = ingest_scenarios()["lost tlast"]
+    streams, _, _ = ingest_scenarios()["window ahead wrap"]
     model.feed(streams)
     assert model.ingest.realigns == [(0, 1, 3)]
     assert model.read_register(sm.REG_STATUS) == 1
@@ -996,23 +1003,21 @@ def check_two_lost_tlasts(ingest_cls, users):
     edit(w[1], 1, 127, tlast=False)
     edit(w[2], 1, 127, tlast=False)
     ingest = ingest_cls()
-    windows, errors = ingest.feed(join(*w[:4]))
+    windows, errors = ingest.feed(join(*w[:2]))
     assert [(e.classes, e.bin) for e in errors] == [(("E3", "E4"), 127)]
-    assert ingest.tready == [False] * 4
-    assert ingest.drained == [1, 257, 1, 1]
-    assert [list(ingest.queues[k])[:1] for k in (0, 2, 3)] == [[w[2][k][0]] for k in (0, 2, 3)]
-    assert not ingest.queues[1]
+    assert ingest.states == [sm.HOLD, sm.DRAIN, sm.HOLD, sm.HOLD]
+    assert ingest.drained == [1] * 4
 
-    # stream 1 presents n+3; streams 0, 2 and 3 drain n+1 and n+2
-    later, errors = ingest.feed(join(*w[4:]))
-    assert errors == []
-    assert ingest.realigns == [(0, 2, 3), (0, 2, 3)]
+    # every stream holds on bin 0 of n+1, so n+1 ends in error the same way
+    later, errors = ingest.feed(join(*w[2:]))
+    assert [(e.classes, e.bin) for e in errors] == [(("E3", "E4"), 127)]
+    assert ingest.realigns == []
     assert ingest.mode == sm.RUN
-    check_delivered(windows + later, [w[0]] + w[4:])
+    check_delivered(windows + later, [w[0]] + w[3:])
 
 
 @pytest.mark.parametrize("users", CASE_USERS)
-@pytest.mark.parametrize("mutant", [None, IngestWindowRank, IngestResumeAtOnce])
+@pytest.mark.parametrize("mutant", [None, IngestDrainsToTlast])
 def test_ingest_two_lost_tlasts(mutant, users):
     if mutant is None:
         check_two_lost_tlasts(sm.Ingest, users)
@@ -1032,9 +1037,10 @@ def check_wrong_number_on_bin_0(ingest_cls, users):
     assert ingest.realigns == []
     assert ingest.states == [sm.DRAIN] * 4 and ingest.drained == [1] * 4
 
-    # all drain m+1 and restart on m+2
+    # stream 3 holds on bin 1 of m+1, where the number returns to 1, and
+    # drains the rest of m+1 alone; all restart on m+2
     later, errors = ingest.feed(join([stream[1:] for stream in w[2]], *w[3:]))
-    assert errors == [] and ingest.realigns == []
+    assert errors == [] and ingest.realigns == [(3,)]
     assert ingest.mode == sm.RUN
     check_delivered(windows + later, [w[0]] + w[3:])
 
@@ -1078,27 +1084,72 @@ def lost_tlasts(ingest_cls, count):
     return w, ingest, windows, errors
 
 
-def check_drain_limit(ingest_cls):
-    # nine lost tlasts (1153 beats) are recovered with the window numbers
-    w, ingest, windows, errors = lost_tlasts(ingest_cls, 9)
-    assert len(errors) == 1 and len(ingest.realigns) == 9
-    check_delivered(windows, [w[0]] + w[11:])
-
-    # ten saturate the count, so the streams restart two windows apart
-    w, ingest, windows, errors = lost_tlasts(ingest_cls, 10)
-    assert len(ingest.realigns) == 8
-    check_delivered(windows, [w[0]])
-    assert [(e.classes, e.bin) for e in errors[1:]] == [(("E2",), 0)] * (len(errors) - 1)
-    assert len(errors) == 19
+def check_lost_tlasts(ingest_cls):
+    # each window without tlast on s_bin1 ends in error and no drain
+    # crosses into the next, so nine or ten in a row lose only themselves
+    for count in (9, 10):
+        w, ingest, windows, errors = lost_tlasts(ingest_cls, count)
+        assert [(e.classes, e.bin) for e in errors] == [(("E3", "E4"), 127)] * count
+        assert ingest.realigns == []
+        check_delivered(windows, [w[0]] + w[count + 1:])
 
 
-@pytest.mark.parametrize("mutant", [None, IngestNoSaturation])
-def test_ingest_limit_drain_saturates(mutant):
+@pytest.mark.parametrize("mutant", [None, IngestDrainsToTlast])
+def test_ingest_lost_tlasts(mutant):
     if mutant is None:
-        check_drain_limit(sm.Ingest)
+        check_lost_tlasts(sm.Ingest)
     else:
         with pytest.raises(AssertionError):
-            check_drain_limit(mutant)
+            check_lost_tlasts(mutant)
+
+
+def delivered_after_reset(ingest_cls, w, cut, pause=0):
+    """Sources offer cut beats each (stream 1 pause fewer), then a clk reset."""
+    streams = join(*w)
+    ingest  = ingest_cls()
+    offered = [cut - pause if k == 1 else cut for k in range(4)]
+    windows, _ = ingest.feed([stream[:n] for stream, n in zip(streams, offered)])
+    ingest.reset()
+    later, _ = ingest.feed([stream[n:] for stream, n in zip(streams, offered)])
+    return windows + later
+
+
+def check_sent(windows, w, first):
+    # every window taken is one that was sent, in order, and every window
+    # from first on is taken
+    sent  = {repr([[beat.tdata for beat in stream] for stream in window]): i for i, window in enumerate(w)}
+    index = [sent.get(repr(rebuilt(x))) for x in windows]
+    assert None not in index
+    assert index == sorted(set(index))
+    assert set(range(first, len(w))) <= set(index)
+
+
+def check_reset_in_recovery(ingest_cls, users):
+    # no tlast on s_bin1 in windows 3 to 5 (case A), and a clk reset after
+    # any number of beats from window 3 on
+    w = numbered_windows(users, 0, 14)
+    for window in w[3:6]:
+        edit(window, 1, 127, tlast=False)
+    for cut in range(3 * 128, 7 * 128, 11):
+        check_sent(delivered_after_reset(ingest_cls, w, cut), w, 8)
+
+    # no tlast in windows 3 and 4, and the source of s_bin1 paused
+    w = numbered_windows(users, 0, 14)
+    for window in w[3:5]:
+        edit(window, 1, 127, tlast=False)
+    for cut in range(4 * 128, 7 * 128, 13):
+        for pause in (40, 128, 200):
+            check_sent(delivered_after_reset(ingest_cls, w, cut, pause), w, 8)
+
+
+@pytest.mark.parametrize("users", CASE_USERS)
+@pytest.mark.parametrize("mutant", [None, IngestDrainsToTlast])
+def test_ingest_reset_in_recovery(mutant, users):
+    if mutant is None:
+        check_reset_in_recovery(sm.Ingest, users)
+    else:
+        with pytest.raises(AssertionError):
+            check_reset_in_recovery(mutant, users)
 
 
 # =============================================================================
