@@ -69,8 +69,8 @@ are listed in the following table.
        reading.
      - high
      - Each stream has its own tready. Error classes E1 to E5 are checked,
-       every stream drains through its own tlast, and the four restart
-       together. Only a complete window starts a merge or flips the
+       every stream drains to the end of its own window, and the four
+       restart together. Only a complete window starts a merge or flips the
        candidate parity (section 2.1).
      - ``errors``
    * - DR-3
@@ -160,12 +160,14 @@ are listed in the following table.
        window n+1, or a tlast is missing. After draining, the streams stay
        one window apart for good.
      - high
-     - tuser carries a 2-bit window number. In HOLD each stream's offset
-       is its beats drained since the error, in whole windows, corrected
-       by one window by the window number, and the streams behind drain
-       one more window (section 2.1).
-     - ``errors`` (two missing tlasts on one stream, a wrong window number
-       on the compared beat), reference model tests
+     - tuser carries a 2-bit window number. A drain ends at the end of
+       the stream's window, by tlast or by a change of window number. In
+       HOLD each stream's offset is its beats drained since the error, in
+       whole windows, corrected by one window by the window number, and
+       the streams behind drain one more window (section 2.1).
+     - ``errors`` (missing tlasts on one stream, a wrong window number on
+       the compared beat, a clk reset during a recovery), reference model
+       tests
    * - SR-2
      - An asynchronous reset gate changes valid and ready inside the setup
        window of the running neighbours. Neither timing nor zero-delay

@@ -359,7 +359,8 @@ DRC sample                 the sign-off command's deck reads a sample of the
                            top's windows
 output pins                246 m_chn pins lie 0.96 um further north than in
                            the views of release 1.3's layout
-bin-stream skew            streams two windows apart in a way that their
-                           drained beats do not show are not realigned
-                           (specification, section 2.1)
+bin-stream skew            sources two or more windows apart are not
+                           realigned, and a clk reset does not realign them;
+                           the outcome of each skew is given in the
+                           specification, section 2.1
 =========================  ==================================================

@@ -210,29 +210,36 @@ bins of an errored window       They are written to the candidate set of
                                 reads the other set and is not affected.
 drain                           A stream whose errored beat had tlast
                                 holds tready low at once (HOLD). Every
-                                other stream keeps tready high, discards
-                                beats through its next tlast, and then
-                                holds.
+                                other stream takes and discards at most
+                                one beat every second cycle, with tready
+                                low in the cycle that reads the next beat,
+                                and holds after a beat with tlast or
+                                before a beat of another window number.
 HOLD, offsets equal             When all four streams present a valid
                                 beat, all four tready outputs rise in the
                                 same cycle and RUN resumes with bin 0,
                                 whatever the window numbers.
 HOLD, offsets differ            When all four streams present a valid
                                 beat, each stream behind the latest
-                                offset drains one more window and returns
-                                to HOLD.
+                                offset drains one more window, taking its
+                                first beat without reading it, and
+                                returns to HOLD.
 E1 to E5 and a STATUS write     When the error and a write of 1 to STATUS
                                 reach BIN_ERR in the same clk cycle,
                                 BIN_ERR stays set.
 no stream valid (bubble)        no change
 reset                           Ingest starts in RUN and the next beat
                                 taken is bin 0. A window in progress at
-                                the source ends in error.
+                                the source ends in error. A reset during
+                                a recovery leaves the streams as far
+                                apart as their sources.
 ==============================  ==========================================
 
 The offset of each stream from stream 0, in windows, is computed from its
 drained beats and window number (the specification, section 2.1). The
-latest is the largest of the four offsets.
+latest is the largest of the four offsets. The source skews that are
+recovered, and the outcome of those that are not, are given in the same
+section.
 
 3.4 Query for a user without a tracked list
 -------------------------------------------

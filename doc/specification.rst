@@ -84,10 +84,17 @@ that edge. The window is in error when any of the following holds:
 
 An errored window is discarded. STATUS.BIN_ERR is set and ERROR_COUNT is
 incremented once for the window. From the edge that takes the errored beats,
-every stream drains. A stream whose beat at that edge had tlast holds tready
-low from then on (HOLD). Every other stream keeps tready high, discards its
-beats up to and including the next one with tlast, and then holds. No beat
-that follows a stream's tlast is taken before the restart.
+every stream drains to the end of its own window. A stream whose beat at
+that edge had tlast holds tready low from then on (HOLD). Every other stream
+takes and discards at most one beat every second cycle. Its tready is low in
+the cycle after the error edge and after each beat that it takes, while the
+beat on the port is read, and high in the next cycle if that beat belongs to
+the same window. The drain ends after a beat with tlast, or before a beat
+whose window number differs from that of the last beat that the stream
+transferred, which marks a window whose tlast is missing. That beat stays on
+the port and the stream holds. The number is not compared on a stream that
+has transferred no beat since the last clk reset. No beat that follows the
+end of a stream's window is taken before the restart.
 
 Each stream k counts in D_k the beats that it transfers outside RUN from
 that edge on, the beat of that edge included. D_k saturates at 1023 and
@@ -107,22 +114,37 @@ If all four offsets are equal, all four tready outputs rise together and
 RUN resumes with bin 0, whatever the window numbers. A beat whose window
 number then differs is an E2 like any other. Otherwise each stream whose
 offset is behind the latest (the largest) drains one more window, counting
-on into D_k, and returns to HOLD. The tready outputs that rise, all four or
-those of the streams behind, rise at the second edge after the first cycle
-in which all four streams present a valid beat.
+on into D_k, and returns to HOLD. Such a stream takes the first beat of
+that window without reading it first, and then drains as above. The tready
+outputs that rise, all four or those of the streams behind, rise at the
+second edge after the first cycle in which all four streams present a valid
+beat.
 
-The drained beats show a skew made during the drain, such as a missing or
-early tlast. The window number lets ingest recover a skew of one window
-that the beats cannot show, such as streams one window apart before the
-error. Where the window numbers differ from the beats by two windows, the
-beats decide.
+The drained beats show a skew of beats within a window, such as a lost,
+repeated or early beat. The window number lets ingest recover a skew of one
+window that the beats cannot show, such as sources one window apart. Where
+the window numbers differ from the beats by two windows, the beats decide.
+Because no drain passes the end of its stream's window, a missing tlast
+costs only its own window, and the drains never move one stream a whole
+window away from the others. A clk reset at any cycle of a recovery
+therefore leaves the streams no further apart than their sources, and the
+recovery after the reset is the one that the sources' skew alone would give.
 
-Streams two windows apart, or a multiple of four windows, in a way that the
-drained beats do not show are not recovered (sources started two windows
-apart, for example). Ingest restarts, the window ends in E2, and this
-repeats until the sources realign or the block is reset. Recovery is
-ensured while no stream misses more than 63 beats since the error and no
-stream takes more than 1,023 beats outside RUN.
+Recovery is ensured, with any number of windows without tlast and a clk
+reset at any cycle, while the sources are at most one window apart and no
+source has lost or repeated more than 63 beats of a window since the last
+complete window. A skew of sources that is not recovered has the following
+outcome, which no clk reset of the block ends.
+
+- Two windows apart: ingest restarts with the skew, since the drained beats
+  decide, and every window ends in an E2 on bin 0.
+- Three windows apart: the window number of the stream three ahead reads
+  as one window behind (and that of the stream three behind as one ahead),
+  so the streams drain one more window and restart four windows apart.
+- Four windows apart, or a multiple of four: neither the beats nor the
+  window numbers show the skew. A window is taken whole, with the bins of
+  source windows four apart, wherever the users of the four sources match,
+  which with one user is every window, and ends in an E2 where they differ.
 
 After reset, ingest is in RUN and the next beat taken is bin 0. A window that
 was in progress at the source then ends in error and is recovered as above.
