@@ -17,7 +17,7 @@ side and drives the four bin streams. The precoder search lies farther away
 to the east and takes the channel stream.
 
 The physical figures are given in the following table. They come from the
-layouts of release 1.4 (run 24; records in runs/).
+layouts of release 1.5 (run 25; records in runs/).
 
 =========================  ==================================================
 Item                       Value
@@ -25,7 +25,7 @@ Item                       Value
 outline                    190.03 x 359.64 um, 68,341 um2
 partitions                 four srs_slice (179.98 x 61.83 um) and one
                            srs_tracker (95.80 x 58.86 um), hard macros
-synthesized cells          102,537, with 1,567 clock gates
+synthesized cells          102,547, with 1,563 clock gates
 spare cells                2,673 in the base layers (section 10)
 SRAM macros                16 fakeram_256x64 in the slices, 1 fakeram7_64x256
                            in the tracker, each behind its own clock gate
@@ -89,11 +89,11 @@ one file with the grade's period (CLK_PERIOD_PS, 1000 or 909; without it
 the file times the 1.0 GHz grade). axil_clk rises on every other rising
 edge of clk and must be delivered with that phase, so that each of its
 rising edges coincides with a rising edge of clk at the pins. At the pins,
-axil_clk may arrive at most 22.2 ps before and 26.2 ps after the edge of
+axil_clk may arrive at most 20.1 ps before and 16.7 ps after the edge of
 clk, in both grades. These are the smallest hold slacks of the paths
-between the two clocks, at FF (setup at SS leaves 186.3 ps or more), from
-flat timing of release 1.4's layouts (run 24, ``make flat-timing-func
-flat-timing-func_1100``).
+between the two clocks, at FF (setup at SS leaves 64.1 ps or more in the
+1.1 GHz grade), from flat timing of release 1.5's layouts
+(run 25, ``make flat-timing-func flat-timing-func_1100``).
 The Liberty views have no arc that relates the two clocks, so the chip's
 timing does not check this offset. The block
 times every path between the two clocks at one period of clk, with no
@@ -102,25 +102,27 @@ false path. In the shift mode both clocks run at 100 MHz.
 The block's own tree is a placed trunk with one arrival target for every
 branch, and each register group's clock gates take a branch of their own.
 The mean arrival at the port registers, read by the project's clock-window
-script on the routed levels (run 24), is given in the following table. The
+script on the routed levels (run 25), is given in the following table. The
 tree is the same in both grades.
 
 ==========  ===========  ===========
 Clock       SS           FF
 ==========  ===========  ===========
-clk         468.6 ps     262.6 ps
-axil_clk    471.7 ps     253.5 ps
+clk         474.8 ps     265.4 ps
+axil_clk    497.6 ps     265.8 ps
 ==========  ===========  ===========
 
-Over all 30,017 sinks at SS, spare flip-flops included, the script reads
-the latest at 531.5 ps and one window of 45.1 ps; the port registers lie
-within 22.5 ps of their mean, 23.5 ps at FF (run 24). The top's spare
+Over all 30,033 sinks at SS, spare flip-flops included, the script reads
+the latest at 547.6 ps and one window of 50.1 ps. The port registers lie
+within 31.9 ps of their mean at SS, over the 30 ps allowed, and within
+22.3 ps at FF (run 25). The latest are twelve m_tdata registers of the
+output buffer, whose clock gate lies 25 to 39 um east of them (section 11). The top's spare
 flip-flops hang on a branch of their own in each fence. The Liberty views
 carry the insertion, so the chip's tree balances against the views.
 
 The block holds 1,567 integrated clock gates (ICGx2_ASAP7_75t_R): 279 in
 each slice, 4 of them for the SRAMs, 73 in the tracker, 1 for its SRAM,
-and 378 in the top. A gate clocks a median of 11 to 12 registers and adds
+and 374 in the top. A gate clocks a median of 11 to 12 registers and adds
 a median of 61 ps of insertion (gate and leaf tree), which the trees
 balance (``make gate-report``, run 20). Every gate's test enable is
 scan_en, so in the shift mode every gate is open. A gated register holds
@@ -210,12 +212,12 @@ release 1.2's layouts at both periods. The power rests on the SRAMs'
 typical-only views and is an estimate.
 
 =========================  ==================  ==================  ==================  ==================
-Item                       1.4, 1.1 GHz (24)   1.4, 1.0 GHz (24)   Release 1.2 (22)    Release 1.0 (16)
+Item                       1.5, 1.1 GHz (25)   1.5, 1.0 GHz (25)   Release 1.2 (22)    Release 1.0 (16)
 =========================  ==================  ==================  ==================  ==================
-block total                92.79 mW            86.52 mW            85.7 mW             139.2 mW
+block total                92.84 mW            86.56 mW            85.7 mW             139.2 mW
 each slice                 20.58 mW            19.18 mW            19.0 mW             30.3 mW
 tracker                    5.21 mW             4.93 mW             4.94 mW             8.41 mW
-top's own cells            5.27 mW             4.85 mW             4.8 mW              9.7 mW
+top's own cells            5.32 mW             4.90 mW             4.8 mW              9.7 mW
 drop in a slice            0.31%               -                   0.41%               0.74%
 drop in the tracker        0.11%               -                   0.12%               0.25%
 drop at the top            1.40%               -                   1.28%               1.90% VDD,
@@ -333,9 +335,13 @@ edinal_srs   323     0     323 in 19 clusters, 38 flip-flops
 11. Open Items
 ==============
 
-Release 1.4 is signed off: every level of both revisions gives SIGNOFF
-PASS at the release bars in func, func_1100 and shift, from ``make
-release`` on a clean checkout (run 24). The items that are within the
+Release 1.5 is not signed off. Every level of both revisions gives
+SIGNOFF PASS at the release bars in func, func_1100 and shift, on layouts
+built in the working build folder (run 25), but the top's port registers
+are clocked up to 31.9 ps from their mean at SS, against 30 ps allowed.
+The latest are twelve m_tdata registers of the output buffer, whose clock
+gate lies 25 to 39 um east of them; an ECO of the routed top is planned.
+Release 1.4 is the last signed-off release. The items that are within the
 limits but worth knowing at integration are given in the following
 table.
 
@@ -357,8 +363,9 @@ power                      an estimate: the SRAMs have typical views only,
                            figure is the project's own run
 DRC sample                 the sign-off command's deck reads a sample of the
                            top's windows
-output pins                246 m_chn pins lie 0.96 um further north than in
-                           the views of release 1.3's layout
+output pins                246 m_chn and s_qry pins on the east edge lie
+                           0.192 um further south than in the views of
+                           release 1.4's layout
 bin-stream skew            sources two or more windows apart are not
                            realigned, and a clk reset does not realign them;
                            the outcome of each skew is given in the
