@@ -72,4 +72,8 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 24   24-ingest-realign          srs_tracker  route  +29.6     0         +7.1   0         0    1,935
 24   24-ingest-realign          srs_tracker  eco    +29.2     0         +7.2   0         0    1,935
 24   24-ingest-realign          edinal_srs   route  +26.1     0         +7.6   0         0    3,486
+25   25-ingest-drain-end        srs_slice    route  +12.4     0         +9.7   0         0    4,022
+25   25-ingest-drain-end        srs_tracker  route  +29.6     0         +7.1   0         0    1,935
+25   25-ingest-drain-end        srs_tracker  eco    +29.2     0         +7.2   0         0    1,935
+25   25-ingest-drain-end        edinal_srs   route  +15.8     0         +10.0  0         0    3,534
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======
