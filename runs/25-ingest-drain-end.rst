@@ -223,8 +223,10 @@ registers or upsizes it, followed by sign-off of both tops again.
 ==========================
 
 ``make release`` on a clean checkout was not run: the layouts were built in
-the working build folder and each level signed off there. CI was not timed
-for this release. The ECO of the clock gate was not made. The half-rate
+the working build folder and each level signed off there. CI (``.ci/run``)
+passed with HOME unset on a clean clone of commit 8de3277 in 1,624 s on an
+idle machine, over its aim of 20 minutes; the tracker's function step took
+1,621 s. The ECO of the clock gate was not made. The half-rate
 drain changed the timing of test=regs, which has neither case; a full-rate
 rule that would have kept it was found in the abstract model only. The
 case of nine missing tlasts no longer saturates the drained count, and no

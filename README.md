@@ -162,9 +162,10 @@ Release 1.5 is therefore not signed off; the miss stands in
 signoff/pending, and an ECO of the routed top's clock gate is the next
 work. Release 1.4 stays the last signed-off release.
 
-CI passed with HOME unset on a clean clone of commit 368ea2d in 1,473 s
-on an idle machine, over its aim of 20 minutes (run 24); it was not timed
-again for release 1.5, whose errors run grew from 26,730 to 33,470 cycles.
+CI passed with HOME unset on a clean clone of commit 8de3277 in 1,624 s
+on an idle machine, over its aim of 20 minutes (run 25): the tracker's
+function step takes 1,621 s, the errors run having grown from 26,730 to
+33,470 cycles.
 
 The pending list (signoff/pending) holds no sign-off item. It lists three
 items of the project's own: the port registers' clock offset in the top,
