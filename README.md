@@ -167,9 +167,10 @@ on an idle machine, over its aim of 20 minutes (run 25): the tracker's
 function step takes 1,621 s, the errors run having grown from 26,730 to
 33,470 cycles.
 
-The pending list (signoff/pending) holds no sign-off item. It lists three
+The pending list (signoff/pending) holds no sign-off item. It lists four
 items of the project's own: the port registers' clock offset in the top,
-releases 1.2 and 1.5 declared without a clean rebuild, and CI's time.
+releases 1.2 and 1.5 declared without a clean rebuild, CI's time, and the
+changed timing of test=regs's port trace.
 
 Weaknesses, listed: the port traces of test=regs differ from those of
 release 1.4, although its one error has every tlast in place, because
