@@ -118,24 +118,21 @@ module srs_ingest
   // Realignment by drained beats and window number
   // --------------------------------------------------------------------------
   localparam int DRAINED_W = 10;
-  localparam int OFFSET_W  = DRAINED_W - 5;
 
-  localparam logic signed [OFFSET_W:0] ONE_WINDOW = 1;
+  localparam logic signed [DRAINED_W:0] HALF_WINDOW = 64;
 
   logic [NUM_SLICES-1:0]                valid_q;
   logic [NUM_SLICES-1:0]                transfer_q;
   logic [NUM_SLICES-1:0][1:0]           window_q;
-  logic [NUM_SLICES-1:0][1:0]           last_number;
   logic [NUM_SLICES-1:0][DRAINED_W-1:0] drained;
   logic [NUM_SLICES-1:0]                drain;
   logic [NUM_SLICES-1:0]                hold;
   logic [NUM_SLICES-1:0]                presented;
   logic                                 realign;
   logic signed [DRAINED_W:0]            beat_offset [NUM_SLICES];
-  logic signed [OFFSET_W-1:0]           window_offset [NUM_SLICES];
-  logic signed [OFFSET_W:0]             offset [NUM_SLICES];
   logic [1:0]                           residue [NUM_SLICES];
-  logic signed [OFFSET_W:0]             latest;
+  logic signed [2:0]                    offset [NUM_SLICES];
+  logic signed [2:0]                    latest;
   logic [NUM_SLICES-1:0]                behind;
 
   always_ff @(posedge clk) begin
@@ -147,8 +144,7 @@ module srs_ingest
   end
 
   // Beats taken by each stream from the edge that took the errored beats
-  // on, counted a cycle late from the registered transfers. The count
-  // saturates, which bounds the skew that it can show.
+  // on, counted a cycle late from the registered transfers
   always_ff @(posedge clk) begin
     if (rst) begin
       drained <= '0;
@@ -163,25 +159,25 @@ module srs_ingest
     end
   end
 
-  // A beat registered without a transfer is still on the port.
   assign hold      = ~drain & {NUM_SLICES{!run}};
   assign presented = valid_q & ~transfer_q;
   assign realign   = (&hold) && (&presented);
 
-  // Each stream's position against stream 0, in windows: the drained beats
-  // rounded to whole windows, moved by one window where the window numbers
-  // differ from that by one. A difference of two is left to the beats.
+  // Each stream's position against stream 0, in windows, from the window
+  // numbers. Numbers two apart are read as two windows ahead or behind when
+  // the drained beats differ by half a window or more that way, and as equal
+  // otherwise.
   always_comb begin
     for (int k = 0; k < NUM_SLICES; k++) begin
-      beat_offset[k]   = $signed({1'b0, drained[k]}) - $signed({1'b0, drained[0]});
-      window_offset[k] = OFFSET_W'((beat_offset[k] + 64) >>> 7);
-      residue[k]       = window_q[k] - window_q[0] - 2'(window_offset[k]);
-      offset[k]        = (OFFSET_W + 1)'(window_offset[k]);
-      if (residue[k] == 2'd1) begin
-        offset[k] = offset[k] + ONE_WINDOW;
-      end else if (residue[k] == 2'd3) begin
-        offset[k] = offset[k] - ONE_WINDOW;
-      end
+      beat_offset[k] = $signed({1'b0, drained[k]}) - $signed({1'b0, drained[0]});
+      residue[k]     = window_q[k] - window_q[0];
+      case (residue[k])
+        2'd1:    offset[k] = 3'sd1;
+        2'd3:    offset[k] = -3'sd1;
+        2'd2:    offset[k] = (beat_offset[k] >= HALF_WINDOW)  ? 3'sd2 :
+                             (beat_offset[k] <= -HALF_WINDOW) ? -3'sd2 : 3'sd0;
+        default: offset[k] = 3'sd0;
+      endcase
     end
     latest = offset[0];
     for (int k = 1; k < NUM_SLICES; k++) begin
@@ -195,23 +191,52 @@ module srs_ingest
   end
 
   // --------------------------------------------------------------------------
-  // Stream states
+  // Window end of a draining stream
   // --------------------------------------------------------------------------
-  // A draining stream takes a beat, then keeps tready low for a cycle to
-  // read the window number of its next beat. A new number ends the drain
-  // before that beat, where the window's tlast was missing, so that no drain
-  // carries a stream past the end of its own window.
-  logic                  run_next;
-  logic [NUM_SLICES-1:0] drain_next;
-  logic [NUM_SLICES-1:0] look;
-  logic [NUM_SLICES-1:0] look_next;
-  logic [NUM_SLICES-1:0] number_known;
-  logic [NUM_SLICES-1:0] window_end;
+  // The draining streams move together: every tready stays low in a look
+  // cycle until each draining stream presents a beat, and the streams that
+  // go on then take one beat each in the next cycle. A paused source
+  // therefore holds back every drain, and a clk reset finds each stream in
+  // its window or at its end.
+  //
+  // A drain ends before a beat of another window number that follows a beat
+  // with tlast, or after a beat of another number when the next beat
+  // carries that number too. One beat of a wrong number inside the window
+  // therefore never ends it, and a tlast inside the window is drained
+  // through.
+  logic [NUM_SLICES-1:0][1:0] number;
+  logic [NUM_SLICES-1:0][1:0] last_number;
+  logic [NUM_SLICES-1:0][1:0] drain_number;
+  logic [NUM_SLICES-1:0]      last_tlast;
+  logic [NUM_SLICES-1:0]      number_known;
+  logic [NUM_SLICES-1:0]      first;
+  logic [NUM_SLICES-1:0]      changed;
+  logic [NUM_SLICES-1:0]      one_in;
+  logic [NUM_SLICES-1:0]      confirmed;
+  logic [NUM_SLICES-1:0]      window_end;
+  logic [NUM_SLICES-1:0]      take_q;
+  logic [1:0]                 run_number;
+  logic                       look;
+  logic                       decide;
+
+  always_comb begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      number[k]     = bin_tuser[k][TUSER_W-1 -: 2];
+      confirmed[k]  = changed[k] && (number[k] == last_number[k]);
+      window_end[k] = !first[k] &&
+                      (confirmed[k] || (last_tlast[k] && (number[k] != drain_number[k])));
+    end
+  end
+
+  assign run_number = window_user[TUSER_W-1 -: 2];
+  assign look       = !run && (take_q == '0);
+  assign decide     = look && (|drain) && (&(bin_tvalid | ~drain));
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < NUM_SLICES; k++) begin
       if (transfer[k]) begin
-        last_number[k] <= bin_tuser[k][TUSER_W-1 -: 2];
+        last_number[k] <= number[k];
+        last_tlast[k]  <= bin_tlast[k];
       end
     end
   end
@@ -224,35 +249,83 @@ module srs_ingest
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < NUM_SLICES; k++) begin
-      window_end[k] = number_known[k] && (bin_tuser[k][TUSER_W-1 -: 2] != last_number[k]);
-    end
-  end
+  // --------------------------------------------------------------------------
+  // Stream states
+  // --------------------------------------------------------------------------
+  logic                  run_next;
+  logic [NUM_SLICES-1:0] drain_next;
+  logic [NUM_SLICES-1:0] take_next;
+  logic [NUM_SLICES-1:0] first_next;
+  logic [NUM_SLICES-1:0] changed_next;
+  logic [NUM_SLICES-1:0] one_in_next;
+  logic [NUM_SLICES-1:0][1:0] drain_number_next;
 
   always_comb begin
-    run_next   = run;
-    drain_next = drain;
-    look_next  = look;
+    run_next          = run;
+    drain_next        = drain;
+    take_next         = '0;
+    first_next        = first;
+    changed_next      = changed;
+    one_in_next       = one_in;
+    drain_number_next = drain_number;
+
+    // beats taken in a drain
     for (int k = 0; k < NUM_SLICES; k++) begin
-      if (drain[k] && look[k] && bin_tvalid[k]) begin
-        drain_next[k] = !window_end[k];
-        look_next[k]  = 1'b0;
-      end else if (drain[k] && !look[k] && transfer[k]) begin
-        drain_next[k] = !bin_tlast[k];
-        look_next[k]  = !bin_tlast[k];
+      if (!run && transfer[k]) begin
+        if (first[k]) begin
+          drain_number_next[k] = number[k];
+          changed_next[k]      = 1'b0;
+        end else begin
+          changed_next[k] = (number[k] != drain_number[k]) && !last_tlast[k];
+        end
+        first_next[k] = 1'b0;
       end
     end
+
+    // look
+    if (decide) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        if (drain[k]) begin
+          if (window_end[k]) begin
+            drain_next[k]  = 1'b0;
+            one_in_next[k] = confirmed[k];
+          end else begin
+            take_next[k] = 1'b1;
+          end
+          if (changed[k] && !confirmed[k]) begin
+            changed_next[k] = 1'b0;
+          end
+        end
+      end
+    end
+
     if (beat_error) begin
-      run_next   = 1'b0;
-      drain_next = ~last_transfer;
-      look_next  = ~last_transfer;
+      run_next    = 1'b0;
+      drain_next  = '1;
+      take_next   = '0;
+      one_in_next = '0;
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        first_next[k] = !transfer[k] && !number_known[k];
+        if (bin_index == '0) begin
+          drain_number_next[k] = transfer[k] ? number[k] : last_number[k];
+          changed_next[k]      = 1'b0;
+        end else begin
+          drain_number_next[k] = run_number;
+          changed_next[k]      = transfer[k] && (number[k] != run_number);
+        end
+      end
     end else if (realign) begin
-      if (behind == '0) begin
-        run_next = 1'b1;
-      end else begin
+      if (behind != '0) begin
         drain_next = behind;
-        look_next  = '0;
+      end else if (one_in != '0) begin
+        drain_next = '1;
+      end else begin
+        run_next = 1'b1;
+      end
+      if (!run_next) begin
+        take_next   = drain_next;
+        first_next  = drain_next;
+        one_in_next = one_in & ~drain_next;
       end
     end
   end
@@ -261,14 +334,24 @@ module srs_ingest
     if (rst) begin
       run     <= 1'b1;
       drain   <= '0;
-      look    <= '0;
+      take_q  <= '0;
+      first   <= '0;
+      changed <= '0;
+      one_in  <= '0;
       ready_q <= '1;
     end else begin
       run     <= run_next;
       drain   <= drain_next;
-      look    <= look_next;
-      ready_q <= {NUM_SLICES{run_next}} | (drain_next & ~look_next);
+      take_q  <= take_next;
+      first   <= first_next;
+      changed <= changed_next;
+      one_in  <= one_in_next;
+      ready_q <= {NUM_SLICES{run_next}} | take_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_number <= drain_number_next;
   end
 
   // --------------------------------------------------------------------------
