@@ -216,3 +216,28 @@ foreach inst [$block getInsts] {
 utl::report "Early clock gates given delay: $early"
 
 source $::env(FLOW_SCRIPTS)/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Hold between clk and axil_clk
+# ----------------------------------------------------------------------------
+# A path between the two clocks often holds a single gate, and the routed
+# leaves of the two trees can end 40 ps apart at the fast corner where the
+# placement estimate showed none. These paths get their hold repaired to
+# 20 ps more than the others, so that axil_clk keeps an offset of about
+# 20 ps either way at the pins (integration notes).
+set crossing_hold 30
+set_clock_uncertainty -hold $crossing_hold -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold $crossing_hold -from [get_clocks axil_clk] -to [get_clocks clk]
+estimate_parasitics -placement
+set delay_cells [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+detailed_placement
+estimate_parasitics -placement
+check_placement -verbose
+
+# The sign-off constraints hold these paths to the common 10 ps again.
+set_clock_uncertainty -hold 10 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 10 -from [get_clocks axil_clk] -to [get_clocks clk]
+report_worst_slack -min
