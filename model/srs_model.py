@@ -106,9 +106,14 @@ class Beat:
 
 @dataclass
 class Window:
-    user:    int
-    number:  int
-    samples: list       # [bin][port] -> (I, Q), 32 ports
+    user:   int
+    number: int
+    words:  list        # [bin][stream] -> tdata
+
+    @property
+    def samples(self):
+        """[bin][port] -> (I, Q), 32 ports."""
+        return [[s for word in words for s in unpack_ports(word)] for words in self.words]
 
 
 @dataclass
@@ -119,55 +124,63 @@ class BinError:
 
 
 DRAINED_MAX = 1023
+HALF_WINDOW = NUM_BINS // 2
 
 
 def window_offsets(drained, numbers):
     """Each stream's position against stream 0, in windows.
 
-    The drained beats are rounded to whole windows. A window number one off
-    from that moves the stream by one window, a number two off is left to
-    the beats.
+    The window numbers give the offset. Numbers two apart are read as two
+    windows ahead or behind when the drained beats differ by half a window
+    or more that way, and as equal otherwise.
     """
     offsets = []
     for count, number in zip(drained, numbers):
-        beats   = (count - drained[0] + NUM_BINS // 2) // NUM_BINS
-        residue = (number - numbers[0] - beats) % 4
-        offsets.append(beats + {1: 1, 3: -1}.get(residue, 0))
+        residue = (number - numbers[0]) % 4
+        beats   = count - drained[0]
+        if residue == 2:
+            offsets.append(2 if beats >= HALF_WINDOW else -2 if beats <= -HALF_WINDOW else 0)
+        else:
+            offsets.append({1: 1, 3: -1}.get(residue, 0))
     return offsets
 
 
 class Ingest:
-    """Four lockstep streams; each entry of a stream is a Beat or None (idle cycle)."""
+    """Four streams, each a list of entries that are a Beat or None (an idle cycle of its source).
+
+    Out of RUN the draining streams move in lockstep. A round looks at the
+    beat every draining stream presents and takes one beat from each stream
+    that goes on, so a round waits until every draining stream has a beat.
+    """
 
     drained_max = DRAINED_MAX
 
     def __init__(self):
         self.queues      = [deque() for _ in range(NUM_SLICES)]
-        self.mode        = RUN
-        self.states      = [RUN] * NUM_SLICES
-        self.bin         = 0
         self.first_tuser = 0
-        self.bins        = []
         self.windows     = []
         self.errors      = []
-        self.drained     = [0] * NUM_SLICES
-        self.realigns    = []   # per compare that drains again: streams behind
-        self.last_number = [None] * NUM_SLICES
-        self.looking     = [False] * NUM_SLICES
+        self.realigns    = []   # per compare that drains again: the streams sent
+        self.reset()
 
     def reset(self):
         """A clk reset: ingest restarts in RUN, the sources keep their beats."""
-        self.mode        = RUN
-        self.states      = [RUN] * NUM_SLICES
-        self.bin         = 0
-        self.bins        = []
-        self.drained     = [0] * NUM_SLICES
-        self.last_number = [None] * NUM_SLICES
-        self.looking     = [False] * NUM_SLICES
+        self.mode         = RUN
+        self.states       = [RUN] * NUM_SLICES
+        self.bin          = 0
+        self.bins         = []
+        self.drained      = [0] * NUM_SLICES
+        self.last_number  = [None] * NUM_SLICES
+        self.last_tlast   = [False] * NUM_SLICES
+        self.drain_number = [None] * NUM_SLICES
+        self.first        = [False] * NUM_SLICES
+        self.changed      = [False] * NUM_SLICES
+        self.one_in       = [False] * NUM_SLICES
 
     @property
     def tready(self):
-        return [state != HOLD for state in self.states]
+        """Between calls tready is high in RUN and low while ingest looks or holds."""
+        return [self.mode == RUN] * NUM_SLICES
 
     def feed(self, streams):
         """Consume the entries; streams that end early are idle while ingest runs."""
@@ -193,45 +206,38 @@ class Ingest:
 
     def _classes(self, entries):
         beats   = [e for e in entries if e is not None]
+        tusers  = {b.tuser for b in beats}
+        tlasts  = {b.tlast for b in beats}
         classes = []
         if len(beats) != NUM_SLICES:
             classes.append("E1")
-        if len({b.tuser for b in beats}) > 1:
+        if len(tusers) > 1:
             classes.append("E2")
-        if len({b.tlast for b in beats}) > 1:
+        if len(tlasts) > 1:
             classes.append("E3")
-        last_bin = self.bin == NUM_BINS - 1
-        if any(b.tlast != last_bin for b in beats):
+        if tlasts != {self.bin == NUM_BINS - 1}:
             classes.append("E4")
-        if self.bin > 0 and any(b.tuser != self.first_tuser for b in beats):
+        if self.bin > 0 and tusers != {self.first_tuser}:
             classes.append("E5")
         return tuple(classes)
 
     def _take(self, entries):
         if all(e is None for e in entries):
             return
-        for k, entry in enumerate(entries):
-            if entry is not None:
-                self.last_number[k] = entry.number & 3
 
         classes = self._classes(entries)
         if classes:
             tuser = self.first_tuser if self.bin else next(e for e in entries if e).tuser
             self.errors.append(BinError(classes, self.bin, tuser))
-            # from this edge: hold after a tlast at once, otherwise drain to the window's end
-            self.mode    = DRAIN
-            self.states  = [HOLD if e is not None and e.tlast else DRAIN for e in entries]
-            self.looking = [state == DRAIN for state in self.states]
-            self.bin    = 0
-            self.bins   = []
-
-            # beats drained are counted from this edge on, its own transfers included
-            self.drained = [int(e is not None) for e in entries]
+            self._error_edge(entries)
             return
 
+        # every stream took the same beat tuser and tlast
+        self.last_number = [entries[0].number & 3] * NUM_SLICES
+        self.last_tlast  = [entries[0].tlast] * NUM_SLICES
         if self.bin == 0:
             self.first_tuser = entries[0].tuser
-        self.bins.append([s for e in entries for s in unpack_ports(e.tdata)])
+        self.bins.append([e.tdata for e in entries])
         if self.bin == NUM_BINS - 1:
             self.windows.append(Window(self.first_tuser & 0x3F, self.first_tuser >> 6, self.bins))
             self.bin  = 0
@@ -239,40 +245,66 @@ class Ingest:
         else:
             self.bin += 1
 
+    def _took(self, entries):
+        for k, entry in enumerate(entries):
+            if entry is not None:
+                self.last_number[k] = entry.number & 3
+                self.last_tlast[k]  = entry.tlast
+
+    def _error_edge(self, entries):
+        # every stream drains from this edge, also one whose beat had tlast
+        self.mode   = DRAIN
+        self.states = [DRAIN] * NUM_SLICES
+        self.one_in = [False] * NUM_SLICES
+
+        # drain number: the window in progress, or at bin 0 the stream's own beat
+        window_number = self.first_tuser >> 6 & 3
+        for k, entry in enumerate(entries):
+            number = None if entry is None else entry.number & 3
+            if self.bin:
+                self.drain_number[k] = window_number
+                self.changed[k]      = number is not None and number != window_number
+            else:
+                self.drain_number[k] = self.last_number[k] if number is None else number
+                self.changed[k]      = False
+            self.first[k] = number is None and self.last_number[k] is None
+
+        self._took(entries)
+        self.bin  = 0
+        self.bins = []
+
+        # beats drained are counted from this edge on, its own transfers included
+        self.drained = [int(e is not None) for e in entries]
+
     # -------------------------------------------------------------------------
     # Drain, hold and realignment
     # -------------------------------------------------------------------------
 
     def _recover(self):
         while True:
-            for k, queue in enumerate(self.queues):
-                # drain: take and discard through the next tlast, or up to a
-                # beat of another window number, which is left presented
-                while self.states[k] == DRAIN and queue:
-                    entry = queue[0]
-                    if entry is None:
-                        queue.popleft()
-                        continue
-                    if self.window_ends(k, entry):
+            draining = [k for k, state in enumerate(self.states) if state == DRAIN]
+            if draining:
+                looking = self.round_streams(draining)
+                if not looking:
+                    return False
+                for k in looking:
+                    beat = self.queues[k][0]
+                    if not self.first[k] and self.window_ends(k, beat):
                         self.states[k] = HOLD
-                        break
-                    queue.popleft()
-                    self.last_number[k] = entry.number & 3
-                    self.looking[k]     = True
-                    self.drained[k]     = min(self.drained[k] + 1, self.drained_max)
-                    if entry.tlast:
-                        self.states[k] = HOLD
-                # hold: tready low, the head of the queue is presented, not taken
-                while self.states[k] == HOLD and queue and queue[0] is None:
-                    queue.popleft()
+                        self.one_in[k] = self.confirms(k, beat)
+                    else:
+                        self._drain(k)
+                continue
 
-            if not all(s == HOLD and q for s, q in zip(self.states, self.queues)):
+            # compare by window number, the drained beats deciding a difference of two
+            if not all(self._presents(k) for k in range(NUM_SLICES)):
                 return False
-
-            # compare by drained beats and window number
             numbers = [queue[0].number & 3 for queue in self.queues]
             offsets = self.offsets(self.drained, numbers)
             behind  = [k for k, offset in enumerate(offsets) if offset < max(offsets)]
+            if not behind and any(self.one_in):
+                # the window a stream ended one beat into is lost on every stream
+                behind = list(range(NUM_SLICES))
             if not behind:
                 # restart: the presented beats are bin 0, whatever their numbers
                 self.mode   = RUN
@@ -280,16 +312,46 @@ class Ingest:
                 return True
             self._realign(behind)
 
-    def _realign(self, behind):
-        self.realigns.append(tuple(behind))
-        for k in behind:
-            self.states[k]  = DRAIN
-            self.looking[k] = False
+    def _presents(self, k):
+        """Idle cycles at the head of a queue pass, and the beat after them is presented."""
+        queue = self.queues[k]
+        while queue and queue[0] is None:
+            queue.popleft()
+        return bool(queue)
 
-    def window_ends(self, k, entry):
-        """The beat after a drained beat starts another window by its number."""
-        return (self.looking[k] and self.last_number[k] is not None
-                and entry.number & 3 != self.last_number[k])
+    def round_streams(self, draining):
+        """The streams that look in this round: all draining ones, once each presents a beat."""
+        return draining if all(self._presents(k) for k in draining) else []
+
+    def _drain(self, k):
+        beat   = self.queues[k].popleft()
+        number = beat.number & 3
+        if self.first[k]:
+            self.drain_number[k] = number
+            self.changed[k]      = False
+            self.first[k]        = False
+        else:
+            self.changed[k] = number != self.drain_number[k] and not self.last_tlast[k]
+        self.last_number[k] = number
+        self.last_tlast[k]  = beat.tlast
+        self.drained[k]     = min(self.drained[k] + 1, self.drained_max)
+
+    def _realign(self, streams):
+        # the streams sent take their held beats first, with no reference yet
+        self.realigns.append(tuple(streams))
+        for k in streams:
+            self.states[k] = DRAIN
+            self.first[k]  = True
+            self.one_in[k] = False
+
+    def confirms(self, k, beat):
+        """The beat carries the new number of the last beat taken and so confirms a window start."""
+        return self.changed[k] and beat.number & 3 == self.last_number[k]
+
+    def window_ends(self, k, beat):
+        """The drain ends one beat in at a confirmed number, or before a new number after tlast."""
+        return self.confirms(k, beat) or (self.last_tlast[k]
+                                          and beat.number & 3 != self.drain_number[k])
 
     @staticmethod
     def offsets(drained, numbers):

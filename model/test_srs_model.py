@@ -3,7 +3,9 @@
 # =============================================================================
 
 import math
+import os
 import random
+from dataclasses import replace
 
 import pytest
 
@@ -627,9 +629,12 @@ def test_query_of_unseen_user():
 def offsets_without_wrap(drained, numbers):
     offsets = []
     for count, number in zip(drained, numbers):
-        beats   = (count - drained[0] + 64) // 128
-        residue = number - numbers[0] - beats
-        offsets.append(beats + {1: 1, 3: -1}.get(residue, 0))
+        residue = number - numbers[0]
+        beats   = count - drained[0]
+        if abs(residue) == 2:
+            offsets.append(2 if beats >= 64 else -2 if beats <= -64 else 0)
+        else:
+            offsets.append({1: 1, -1: -1}.get(residue, 0))
     return offsets
 
 
@@ -663,16 +668,21 @@ class IngestBeatsOnly(sm.Ingest):
 
 
 class IngestTiesToNumbers(sm.Ingest):
-    """A number two windows off the beats moves the stream by two windows."""
+    """A number two windows off moves the stream two windows ahead, whatever the beats."""
 
     @staticmethod
     def offsets(drained, numbers):
         offsets = sm.window_offsets(drained, numbers)
-        for k, (count, number) in enumerate(zip(drained, numbers)):
-            beats = (count - drained[0] + 64) // 128
-            if (number - numbers[0] - beats) % 4 == 2:
-                offsets[k] = beats + 2
-        return offsets
+        return [2 if (number - numbers[0]) % 4 == 2 else offset
+                for number, offset in zip(numbers, offsets)]
+
+
+class IngestNumbersOnly(sm.Ingest):
+    """Numbers two windows off read as equal, the drained beats ignored."""
+
+    @staticmethod
+    def offsets(drained, numbers):
+        return sm.window_offsets([0] * sm.NUM_SLICES, numbers)
 
 
 class IngestNoSaturation(sm.Ingest):
@@ -701,30 +711,122 @@ class IngestKeepsCount(sm.Ingest):
 
 
 class IngestTakesOneMore(sm.Ingest):
-    """tready of a stream with an errored tlast falls one edge late."""
+    """tready falls one edge late at the error edge, and the drain never sees the beat taken."""
 
-    def _take(self, entries):
-        errors = len(self.errors)
-        super()._take(entries)
-        if len(self.errors) > errors:
-            for state, queue in zip(self.states, self.queues):
-                if state == sm.HOLD and queue:
-                    queue.popleft()
+    def _error_edge(self, entries):
+        super()._error_edge(entries)
+        for queue in self.queues:
+            if queue and queue[0] is not None:
+                queue.popleft()
 
 
 class IngestDrainsAll(sm.Ingest):
     """Every stream drains through its next tlast, also after an errored tlast."""
 
-    def _take(self, entries):
-        super()._take(entries)
-        self.states = [sm.DRAIN if s == sm.HOLD else s for s in self.states]
+    def _error_edge(self, entries):
+        super()._error_edge(entries)
+        self.last_tlast = [False] * sm.NUM_SLICES
 
 
 class IngestDrainsToTlast(sm.Ingest):
     """A drain ends only on tlast, whatever the window numbers."""
 
-    def window_ends(self, k, entry):
+    def window_ends(self, k, beat):
+        return self.last_tlast[k]
+
+
+class IngestOwnPace(sm.Ingest):
+    """Each draining stream goes on as far as its own source has offered beats."""
+
+    def round_streams(self, draining):
+        return [k for k in draining if self._presents(k)]
+
+
+class IngestUnconfirmed(sm.Ingest):
+    """A drain ends before the first beat of another number, with no confirmation."""
+
+    def confirms(self, k, beat):
         return False
+
+    def window_ends(self, k, beat):
+        return beat.number & 3 != self.drain_number[k]
+
+
+class IngestTlastEnds(sm.Ingest):
+    """A drain ends after every tlast, also before a beat of the same number."""
+
+    def window_ends(self, k, beat):
+        return self.confirms(k, beat) or self.last_tlast[k]
+
+
+def offsets_release_15(drained, numbers):
+    offsets = []
+    for count, number in zip(drained, numbers):
+        beats   = (count - drained[0] + 64) // 128
+        residue = (number - numbers[0] - beats) % 4
+        offsets.append(beats + {1: 1, 3: -1}.get(residue, 0))
+    return offsets
+
+
+class IngestRelease15(sm.Ingest):
+    """Rule of release 1.5. A stream holds after an errored tlast, every drain goes at
+    its own pace to a tlast or a beat of another number, and the compare rounds the
+    drained beats to windows."""
+
+    offsets = staticmethod(offsets_release_15)
+
+    def reset(self):
+        super().reset()
+        self.looking = [False] * sm.NUM_SLICES
+
+    @property
+    def tready(self):
+        return [state != sm.HOLD for state in self.states]
+
+    def _error_edge(self, entries):
+        self._took(entries)
+        self.mode    = sm.DRAIN
+        self.states  = [sm.HOLD if e is not None and e.tlast else sm.DRAIN for e in entries]
+        self.looking = [state == sm.DRAIN for state in self.states]
+        self.bin     = 0
+        self.bins    = []
+        self.drained = [int(e is not None) for e in entries]
+
+    def _recover(self):
+        while True:
+            for k, queue in enumerate(self.queues):
+                while self.states[k] == sm.DRAIN and queue:
+                    entry = queue[0]
+                    if entry is None:
+                        queue.popleft()
+                        continue
+                    if (self.looking[k] and self.last_number[k] is not None
+                            and entry.number & 3 != self.last_number[k]):
+                        self.states[k] = sm.HOLD
+                        break
+                    queue.popleft()
+                    self.last_number[k] = entry.number & 3
+                    self.looking[k]     = True
+                    self.drained[k]     = min(self.drained[k] + 1, self.drained_max)
+                    if entry.tlast:
+                        self.states[k] = sm.HOLD
+                while self.states[k] == sm.HOLD and queue and queue[0] is None:
+                    queue.popleft()
+
+            if not all(s == sm.HOLD and q for s, q in zip(self.states, self.queues)):
+                return False
+
+            numbers = [queue[0].number & 3 for queue in self.queues]
+            offsets = self.offsets(self.drained, numbers)
+            behind  = [k for k, offset in enumerate(offsets) if offset < max(offsets)]
+            if not behind:
+                self.mode   = sm.RUN
+                self.states = [sm.RUN] * sm.NUM_SLICES
+                return True
+            self.realigns.append(tuple(behind))
+            for k in behind:
+                self.states[k]  = sm.DRAIN
+                self.looking[k] = False
 
 
 class IngestCountsRealign(sm.Ingest):
@@ -786,15 +888,22 @@ def ingest_scenarios():
         edit(w[0], k, 64, tuser=9)
     scenarios["E5"] = (join(*w), [2], [("E5",)])
 
-    # lost tlast: stream 2 holds where the number changes, the next window is taken
+    # lost tlast: stream 2 ends one beat into the next window, which is lost
+    # on every stream
     w = windows_of([(1, 0), (2, 1), (3, 2), (4, 3)])
     edit(w[0], 2, 127, tlast=False)
-    scenarios["lost tlast"] = (join(*w), [2, 3, 4], [("E3", "E4")])
+    scenarios["lost tlast"] = (join(*w), [3, 4], [("E3", "E4")])
 
     # lost tlast across the wrap of the window number
     w = windows_of([(1, 2), (2, 3), (3, 0), (4, 1)])
     edit(w[0], 2, 127, tlast=False)
-    scenarios["lost tlast wrap"] = (join(*w), [2, 3, 4], [("E3", "E4")])
+    scenarios["lost tlast wrap"] = (join(*w), [3, 4], [("E3", "E4")])
+
+    # three lost tlasts in a row: each drain ends one beat into the next window
+    w = windows_of([(1, 0), (2, 1), (3, 2), (4, 3), (5, 0), (6, 1)])
+    for window in w[:3]:
+        edit(window, 2, 127, tlast=False)
+    scenarios["three lost tlasts"] = (join(*w), [5, 6], [("E3", "E4")])
 
     # lost beat: the streams stay on the same window number
     w = windows_of([(1, 0), (2, 1)])
@@ -824,7 +933,8 @@ def check_ingest(ingest_cls):
 
 
 INGEST_MUTANTS = [IngestNoWrap, IngestNoE5, IngestResumeAtOnce, IngestTakesOneMore,
-                  IngestDrainsAll, IngestBeatsOnly, IngestDrainsToTlast]
+                  IngestDrainsAll, IngestBeatsOnly, IngestDrainsToTlast, IngestUnconfirmed,
+                  IngestRelease15]
 
 
 @pytest.mark.parametrize("mutant", [None] + INGEST_MUTANTS)
@@ -837,7 +947,8 @@ def test_ingest_errors_and_recovery(mutant):
 
 
 def rebuilt(window):
-    return [[sm.pack_ports(ports[8 * k:8 * k + 8]) for ports in window.samples] for k in range(4)]
+    samples = window.samples
+    return [[sm.pack_ports(ports[8 * k:8 * k + 8]) for ports in samples] for k in range(4)]
 
 
 def check_window_content(ingest_cls):
@@ -864,37 +975,43 @@ def test_ingest_window_content(mutant):
             check_window_content(mutant)
 
 
-def check_hold_after_tlast(ingest_cls):
+def check_drain_through_early_tlast(ingest_cls):
     # stream 1 ends early at bin 50; all streams offer bin 51 next
-    w = windows_of([(1, 0), (2, 1)])
+    w = windows_of([(1, 0), (2, 1), (3, 2), (4, 3)])
     edit(w[0], 1, 50, tlast=True)
     ingest = ingest_cls()
     _, errors = ingest.feed([stream[:52] for stream in w[0]])
     assert [e.classes for e in errors] == [("E3", "E4")]
     assert [(e.bin, e.tuser) for e in errors] == [(50, 1)]
-    assert ingest.tready == [True, False, True, True]
-    assert list(ingest.queues[1]) == [w[0][1][51]]
-    assert not any(ingest.queues[k] for k in (0, 2, 3))
+    assert ingest.states == [sm.DRAIN] * 4 and ingest.tready == [False] * 4
+    assert ingest.drained == [2] * 4
+    assert not any(ingest.queues)
 
-    # streams 0, 2 and 3 drain through bin 127, stream 1 presents bin 51
+    # bin 51 has the number of the drain, so stream 1 drains on with the others
     ingest.feed([stream[52:] for stream in w[0]])
-    assert ingest.tready == [False] * 4
-    assert list(ingest.queues[1])[:1] == [w[0][1][51]]
+    assert ingest.states == [sm.DRAIN] * 4 and ingest.drained == [78] * 4
 
-    # window numbers 0 and 1: stream 1 drains one more window, then all restart
+    # all end before bin 0 of the next window and restart together
     windows, errors = ingest.feed(w[1])
     assert [x.user for x in windows] == [2] and errors == []
-    assert ingest.realigns == [(1,)]
+    assert ingest.realigns == []
     assert ingest.tready == [True] * 4
 
+    # a tlast taken at the error edge ends the drain before a new number
+    edit(w[2], 3, 127, tuser=w[2][3][127].tuser ^ 1)
+    windows, errors = ingest.feed(join(w[2], w[3]))
+    assert [(e.classes, e.bin) for e in errors] == [(("E2", "E5"), 127)]
+    assert [x.user for x in windows] == [4] and ingest.realigns == []
 
-@pytest.mark.parametrize("mutant", [None, IngestTakesOneMore, IngestDrainsAll])
-def test_ingest_hold_after_tlast(mutant):
+
+@pytest.mark.parametrize("mutant", [None, IngestTakesOneMore, IngestDrainsAll, IngestTlastEnds,
+                                    IngestRelease15])
+def test_ingest_drain_through_early_tlast(mutant):
     if mutant is None:
-        check_hold_after_tlast(sm.Ingest)
+        check_drain_through_early_tlast(sm.Ingest)
     else:
         with pytest.raises(AssertionError):
-            check_hold_after_tlast(mutant)
+            check_drain_through_early_tlast(mutant)
 
 
 def check_counters(ingest_cls):
@@ -934,7 +1051,7 @@ def check_holds_across_calls(ingest_cls):
     ingest.feed(join(w[0]))
     assert ingest.mode == sm.DRAIN
     assert ingest.tready == [False] * 4
-    assert list(ingest.queues[0])[:1] == [w[0][0][21]]
+    assert ingest.drained == [108] * 4 and not any(ingest.queues)
     windows, _ = ingest.feed(join(w[1]))
     assert [x.user for x in windows] == [2]
 
@@ -955,8 +1072,10 @@ def check_drained_count(ingest_cls):
     ingest = ingest_cls()
     ingest.feed([stream[:31] for stream in w[0]])
     assert ingest.drained == [1, 1, 0, 1]
+    # the others take bin 127 and look for the next beat, so stream 2 waits
+    # in lockstep with bin 127 still to take
     ingest.feed([stream[31:] for stream in w[0]])
-    assert ingest.drained == [98] * 4
+    assert ingest.drained == [98, 98, 97, 98]
     windows, _ = ingest.feed(w[1])
     assert [x.user for x in windows] == [2]
 
@@ -965,16 +1084,17 @@ def check_drained_count(ingest_cls):
     ingest.feed([stream[:10] for stream in w[2]])
     assert ingest.drained == [1] * 4
 
-    # saturation after 1023 beats
+    # saturation after 1023 beats, stream 0 draining through its tlasts too
+    # because the number after each is that of the drain
     for k in range(1, 4):
         for b in range(10, 128):
             edit(w[2], k, b, tlast=False)
     ingest.feed([stream[10:] * 9 for stream in w[2]])
-    assert ingest.drained == [1, sm.DRAINED_MAX, sm.DRAINED_MAX, sm.DRAINED_MAX]
+    assert ingest.drained == [sm.DRAINED_MAX] * 4
 
 
 @pytest.mark.parametrize("mutant", [None, IngestCountsFromDrain, IngestKeepsCount,
-                                    IngestNoSaturation])
+                                    IngestNoSaturation, IngestOwnPace, IngestTlastEnds])
 def test_ingest_drained_count(mutant):
     if mutant is None:
         check_drained_count(sm.Ingest)
@@ -1005,19 +1125,20 @@ def check_two_lost_tlasts(ingest_cls, users):
     ingest = ingest_cls()
     windows, errors = ingest.feed(join(*w[:2]))
     assert [(e.classes, e.bin) for e in errors] == [(("E3", "E4"), 127)]
-    assert ingest.states == [sm.HOLD, sm.DRAIN, sm.HOLD, sm.HOLD]
+    assert ingest.states == [sm.DRAIN] * 4
     assert ingest.drained == [1] * 4
 
-    # every stream holds on bin 0 of n+1, so n+1 ends in error the same way
+    # s_bin1 ends one beat into n+1 and again one beat into n+2, so all four
+    # drain n+1 and n+2 and restart on n+3 with no further error
     later, errors = ingest.feed(join(*w[2:]))
-    assert [(e.classes, e.bin) for e in errors] == [(("E3", "E4"), 127)]
-    assert ingest.realigns == []
+    assert errors == []
+    assert ingest.realigns == [(0, 1, 2, 3)] * 2
     assert ingest.mode == sm.RUN
-    check_delivered(windows + later, [w[0]] + w[3:])
+    check_delivered(windows + later, [w[0]] + w[4:])
 
 
 @pytest.mark.parametrize("users", CASE_USERS)
-@pytest.mark.parametrize("mutant", [None, IngestDrainsToTlast])
+@pytest.mark.parametrize("mutant", [None, IngestDrainsToTlast, IngestUnconfirmed, IngestRelease15])
 def test_ingest_two_lost_tlasts(mutant, users):
     if mutant is None:
         check_two_lost_tlasts(sm.Ingest, users)
@@ -1037,8 +1158,10 @@ def check_wrong_number_on_bin_0(ingest_cls, users):
     assert ingest.realigns == []
     assert ingest.states == [sm.DRAIN] * 4 and ingest.drained == [1] * 4
 
-    # stream 3 holds on bin 1 of m+1, where the number returns to 1, and
-    # drains the rest of m+1 alone; all restart on m+2
+    # Stream 3 drains m+1 under the number 3 of its bin 0, so bin 1 reads as
+    # a new window that bin 2 confirms, and it ends one beat in. It is then a
+    # window behind the others and drains the rest of m+1 alone. All restart
+    # on m+2.
     later, errors = ingest.feed(join([stream[1:] for stream in w[2]], *w[3:]))
     assert errors == [] and ingest.realigns == [(3,)]
     assert ingest.mode == sm.RUN
@@ -1085,16 +1208,17 @@ def lost_tlasts(ingest_cls, count):
 
 
 def check_lost_tlasts(ingest_cls):
-    # each window without tlast on s_bin1 ends in error and no drain
-    # crosses into the next, so nine or ten in a row lose only themselves
+    # the drain of each window without tlast on s_bin1 ends one beat into the
+    # next window, which every stream then drains, so nine or ten in a row
+    # cost one error and one window more than themselves
     for count in (9, 10):
         w, ingest, windows, errors = lost_tlasts(ingest_cls, count)
-        assert [(e.classes, e.bin) for e in errors] == [(("E3", "E4"), 127)] * count
-        assert ingest.realigns == []
-        check_delivered(windows, [w[0]] + w[count + 1:])
+        assert [(e.classes, e.bin) for e in errors] == [(("E3", "E4"), 127)]
+        assert ingest.realigns == [(0, 1, 2, 3)] * count
+        check_delivered(windows, [w[0]] + w[count + 2:])
 
 
-@pytest.mark.parametrize("mutant", [None, IngestDrainsToTlast])
+@pytest.mark.parametrize("mutant", [None, IngestDrainsToTlast, IngestUnconfirmed, IngestRelease15])
 def test_ingest_lost_tlasts(mutant):
     if mutant is None:
         check_lost_tlasts(sm.Ingest)
@@ -1103,22 +1227,35 @@ def test_ingest_lost_tlasts(mutant):
             check_lost_tlasts(mutant)
 
 
-def delivered_after_reset(ingest_cls, w, cut, pause=0):
-    """Sources offer cut beats each (stream 1 pause fewer), then a clk reset."""
-    streams = join(*w)
-    ingest  = ingest_cls()
-    offered = [cut - pause if k == 1 else cut for k in range(4)]
+def taken_after_reset(ingest_cls, streams, offered):
+    """Each source offers its own number of entries, then a clk reset."""
+    ingest = ingest_cls()
     windows, _ = ingest.feed([stream[:n] for stream, n in zip(streams, offered)])
     ingest.reset()
     later, _ = ingest.feed([stream[n:] for stream, n in zip(streams, offered)])
     return windows + later
 
 
+def delivered_after_reset(ingest_cls, w, cut, pause=0):
+    """Sources offer cut beats each (stream 1 pause fewer), then a clk reset."""
+    offered = [cut - pause if k == 1 else cut for k in range(4)]
+    return taken_after_reset(ingest_cls, join(*w), offered)
+
+
+def window_key(words):
+    return tuple(tuple(bin_words) for bin_words in words)
+
+
+def sent_index(windows, w):
+    sent = {window_key(zip(*[[beat.tdata for beat in stream] for stream in window])): i
+            for i, window in enumerate(w)}
+    return [sent.get(window_key(x.words)) for x in windows]
+
+
 def check_sent(windows, w, first):
     # every window taken is one that was sent, in order, and every window
     # from first on is taken
-    sent  = {repr([[beat.tdata for beat in stream] for stream in window]): i for i, window in enumerate(w)}
-    index = [sent.get(repr(rebuilt(x))) for x in windows]
+    index = sent_index(windows, w)
     assert None not in index
     assert index == sorted(set(index))
     assert set(range(first, len(w))) <= set(index)
@@ -1150,6 +1287,269 @@ def test_ingest_reset_in_recovery(mutant, users):
     else:
         with pytest.raises(AssertionError):
             check_reset_in_recovery(mutant, users)
+
+
+# =============================================================================
+# Ingest: wrong number in an errored window, left-out window
+# =============================================================================
+
+def check_wrong_number_in_errored_window(ingest_cls):
+    # One user, and window n (w[2]) is numbered 2. A user bit is flipped at
+    # bin 18 on s_bin3 and bin 64 on s_bin1 carries number 0. Bin 65 does not
+    # confirm number 0, so s_bin1 drains on to its tlast with the others.
+    w = numbered_windows(CASE_USERS[0], 0, 14)
+    edit(w[2], 3, 18, tuser=w[2][3][18].tuser ^ 1)
+    edit(w[2], 1, 64, tuser=w[2][1][64].tuser & 0x3F)
+    ingest = ingest_cls()
+    windows, errors = ingest.feed(join(*w))
+    assert [(e.classes, e.bin) for e in errors] == [(("E2", "E5"), 18)]
+    assert ingest.realigns == [] and ingest.mode == sm.RUN
+    check_delivered(windows, w[:2] + w[3:])
+
+
+@pytest.mark.parametrize("mutant", [None, IngestRelease15, IngestUnconfirmed])
+def test_ingest_wrong_number_in_errored_window(mutant):
+    if mutant is None:
+        check_wrong_number_in_errored_window(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check_wrong_number_in_errored_window(mutant)
+
+
+def check_left_out_window_and_reset(ingest_cls):
+    # one user, back to back, and the source of s_bin2 leaves out window n
+    # (w[2], number 2), so bin 0 of n ends in E2 at edge t
+    w = numbered_windows(CASE_USERS[0], 0, 16)
+    streams = join(*w)
+    streams[2] = join(*w[:2], *w[3:])[2]
+
+    # The source of s_bin0 is idle for 150 cycles from t+1 and a clk reset
+    # comes at t+177. The drains wait for it in lockstep and take bins 1 to
+    # 13 at t+152 to t+176, half rate, so the reset finds every stream at bin
+    # 14. By then the other sources have offered 75 beats more.
+    start = 2 * sm.NUM_BINS
+    streams[0][start + 1:start + 1] = [None] * 150
+    offered = [start + 1 + 150 + 13] + [start + 14 + 75] * 3
+    ingest  = ingest_cls()
+    windows, errors = ingest.feed([stream[:n] for stream, n in zip(streams, offered)])
+    assert [(e.classes, e.bin) for e in errors] == [(("E2",), 0)]
+    assert ingest.mode == sm.DRAIN and ingest.drained == [14] * 4
+
+    # After the reset bin 14 of n is bin 0, with s_bin2 on n+1. The drains end
+    # on n+1 and n+2, numbers 3 and 0, so the other three drain n+1 and all
+    # restart on n+2.
+    ingest.reset()
+    later, errors = ingest.feed([stream[n:] for stream, n in zip(streams, offered)])
+    assert [(e.classes, e.bin) for e in errors] == [(("E2",), 0)]
+    assert ingest.realigns == [(0, 1, 3)] and ingest.mode == sm.RUN
+    check_delivered(windows + later, w[:2] + w[4:])
+
+
+@pytest.mark.parametrize("mutant", [None, IngestRelease15, IngestOwnPace])
+def test_ingest_left_out_window_and_reset(mutant):
+    if mutant is None:
+        check_left_out_window_and_reset(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check_left_out_window_and_reset(mutant)
+
+
+# =============================================================================
+# Ingest: clk reset at every cut of a recovery
+# =============================================================================
+
+SWEEP_WINDOWS = 11
+SWEEP_FAULT   = 1       # window with the fault, after one clean window
+SWEEP_AFTER   = 4       # windows sent after the recovery in the runs with a reset
+SWEEP_TAIL    = 2       # windows at the end that must be taken as sent
+
+# CI takes every third cut to keep the model suite under two minutes on one
+# core. SWEEP_STEP=1 in the environment runs every cut.
+SWEEP_STEP = int(os.environ.get("SWEEP_STEP", "3"))
+
+# A source idle inside the drain has offered fewer beats when the reset comes
+# (stream, beats fewer).
+SWEEP_PAUSES = [None, (0, 75), (2, 20)]
+
+
+def left_out(window):
+    window.clear()
+
+
+def sent_twice(window):
+    window.extend(list(window))
+
+
+def without_tlast(window):
+    window[-1] = replace(window[-1], tlast=False)
+
+
+def tlast_at(window, index):
+    window[index] = replace(window[index], tlast=True)
+
+
+def number_moved(window, index, step):
+    beat = window[index]
+    window[index] = replace(beat, tuser=(beat.number + step) % 4 << 6 | beat.tuser & 0x3F)
+
+
+def user_flipped(window, index):
+    window[index] = replace(window[index], tuser=window[index].tuser ^ 1)
+
+
+def beats_lost(window, index, count):
+    del window[index:index + count]
+
+
+def beats_repeated(window, index, count):
+    window[index + 1:index + 1] = [window[index]] * count
+
+
+def faulted_streams(w, faults):
+    """Each fault is (edit, stream, window, arguments) on the windows as sent."""
+    parts = [[list(window[k]) for window in w] for k in range(sm.NUM_SLICES)]
+    for edit_fn, k, g, *args in faults:
+        edit_fn(parts[k][g], *args)
+    return [sum(part, []) for part in parts]
+
+
+def sweep_faults():
+    g      = SWEEP_FAULT
+    faults = {
+        "left out":        [(left_out, 1, g)],
+        "sent twice":      [(sent_twice, 1, g)],
+        "E5 on all":       [(user_flipped, k, g, 50) for k in range(sm.NUM_SLICES)],
+    }
+    for count in (1, 2, 3):
+        faults[f"{count} lost tlasts"] = [(without_tlast, 1, g + i) for i in range(count)]
+    for index in (10, 60, 100):
+        faults[f"tlast at {index}"] = [(tlast_at, 1, g, index)]
+    for count in (1, 17, 63):
+        faults[f"{count} lost beats"]     = [(beats_lost, 1, g, 40, count)]
+        faults[f"{count} repeated beats"] = [(beats_repeated, 1, g, 40, count)]
+    for index in (0, 1, 40, 63, 64, 65, 127):
+        for step in (1, 2, 3):
+            faults[f"number +{step} at {index}"] = [(number_moved, 1, g, index, step)]
+            faults[f"user at 18, number +{step} at {index}"] = [(user_flipped, 3, g, 18),
+                                                                (number_moved, 1, g, index, step)]
+
+    # a source a window ahead and a fault on another stream
+    faults["left out, 2 lost tlasts"] = [(left_out, 2, g), (without_tlast, 1, g),
+                                         (without_tlast, 1, g + 1)]
+    faults["left out, 63 lost beats"] = [(left_out, 2, g), (beats_lost, 1, g, 40, 63)]
+    faults["left out, tlast at 10"]   = [(left_out, 2, g), (tlast_at, 1, g, 10)]
+    faults["left out, number +1 at 64"]  = [(left_out, 2, g), (number_moved, 1, g, 64, 1)]
+    faults["left out, number +2 at 100"] = [(left_out, 2, g), (number_moved, 1, g, 100, 2)]
+    return faults
+
+
+SWEEP_FAULTS = sweep_faults()
+
+
+def check_reset_sweep(ingest_cls, faults, pause, step=SWEEP_STEP):
+    # no window taken other than as sent, and the last windows taken, without
+    # a clk reset and with one after each cut up to the end of the recovery
+    w = numbered_windows(CASE_USERS[0], 0, SWEEP_WINDOWS)
+    windows, _ = ingest_cls().feed(faulted_streams(w, faults))
+    check_sent(windows, w, SWEEP_WINDOWS - SWEEP_TAIL)
+
+    # the recovery ends on the first window from which all are taken
+    index     = sent_index(windows, w)
+    recovered = next(g for g in range(SWEEP_WINDOWS) if set(range(g, SWEEP_WINDOWS)) <= set(index))
+    w         = w[:recovered + SWEEP_AFTER]
+    streams   = faulted_streams(w, faults)
+    start     = SWEEP_FAULT * sm.NUM_BINS - 10
+    for cut in range(start, recovered * sm.NUM_BINS + 10, step):
+        offered = [cut] * sm.NUM_SLICES
+        if pause is not None:
+            offered[pause[0]] -= pause[1]
+        check_sent(taken_after_reset(ingest_cls, streams, offered), w, len(w) - SWEEP_TAIL)
+
+
+@pytest.mark.parametrize("pause", SWEEP_PAUSES)
+@pytest.mark.parametrize("name", SWEEP_FAULTS)
+def test_ingest_reset_sweep(name, pause):
+    check_reset_sweep(sm.Ingest, SWEEP_FAULTS[name], pause)
+
+
+@pytest.mark.parametrize("mutant, name, pause", [
+    (IngestRelease15,   "left out, number +2 at 100",  None),
+    (IngestOwnPace,     "left out",                    (0, 75)),
+    (IngestUnconfirmed, "user at 18, number +2 at 64", None),
+    (IngestNumbersOnly, "number +1 at 0",              None),
+])
+def test_ingest_reset_sweep_rejects(mutant, name, pause):
+    with pytest.raises(AssertionError):
+        check_reset_sweep(mutant, SWEEP_FAULTS[name], pause)
+
+
+# =============================================================================
+# Ingest: limits of the rule
+# =============================================================================
+
+
+def stream_sources(windows, w):
+    """Per window taken, the window sent that each stream's bins come from, or None."""
+    sent = {(k, tuple(beat.tdata for beat in window[k])): g
+            for g, window in enumerate(w) for k in range(sm.NUM_SLICES)}
+    return [tuple(sent.get((k, tuple(words[k] for words in x.words))) for k in range(sm.NUM_SLICES))
+            for x in windows]
+
+
+def check_two_wrong_numbers(ingest_cls):
+    # Bins 40 and 41 of w[1] on s_bin1 carry the number of w[3], which reads
+    # as a window start confirmed one beat in. The next drain takes the held
+    # beat as its reference and ends one beat in again. With one user the
+    # streams restart four windows apart and every later window is taken
+    # with s_bin1 on a window sent four before.
+    w = numbered_windows(CASE_USERS[0], 0, 12)
+    for index in (40, 41):
+        number_moved(w[1][1], index, 2)
+    windows, errors = ingest_cls().feed(join(*w))
+    assert [(e.classes, e.bin) for e in errors] == [(("E2", "E5"), 40), (("E1",), 0)]
+    mixed = [(g + 4, g, g + 4, g + 4) for g in range(2, 8)]
+    assert stream_sources(windows, w) == [(0,) * 4] + mixed
+
+
+def check_wrong_number_after_stall(ingest_cls):
+    # The source of s_bin0 stalls before bin 127 of w[0] (E1) and a clk reset
+    # comes in the stall, the others 75 beats further. s_bin0 restarts a beat
+    # behind, and bin 0 of w[1] on s_bin0 carries the number of w[3], so it
+    # seems a window ahead. The same cascade as above follows.
+    w = numbered_windows(CASE_USERS[0], 0, 12)
+    number_moved(w[1][0], 0, 2)
+    windows = taken_after_reset(ingest_cls, join(*w), [127] + [202] * 3)
+    assert stream_sources(windows, w) == [(g, g + 4, g + 4, g + 4) for g in range(2, 8)]
+
+
+def check_two_numbers_then_reset(ingest_cls):
+    # Bins 40 and 41 of w[1] on s_bin0 carry the number of w[2]. s_bin0 ends
+    # one beat in at bin 41 and, draining again, at bin 43, while the others
+    # drain w[2]. A clk reset then finds s_bin0 a window and 85 beats behind.
+    # The next drains end on numbers two apart with 85 and 128 beats, less
+    # than half a window apart, so every later window ends in E2 at bin 0.
+    w = numbered_windows(CASE_USERS[0], 0, 12)
+    for index in (40, 41):
+        number_moved(w[1][0], index, 1)
+    ingest  = ingest_cls()
+    streams = join(*w)
+    windows, errors = ingest.feed([stream[:384] for stream in streams])
+    ingest.reset()
+    later, more = ingest.feed([stream[384:] for stream in streams])
+    assert stream_sources(windows + later, w) == [(0,) * 4]
+    assert [(e.classes, e.bin) for e in errors + more] == [(("E2", "E5"), 40)] + [(("E2",), 0)] * 9
+
+
+# the rule of release 1.5 recovers all three
+@pytest.mark.parametrize("check", [check_two_wrong_numbers, check_wrong_number_after_stall,
+                                   check_two_numbers_then_reset])
+@pytest.mark.parametrize("mutant", [None, IngestRelease15])
+def test_ingest_limit_wrong_numbers(mutant, check):
+    if mutant is None:
+        check(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check(mutant)
 
 
 # =============================================================================
