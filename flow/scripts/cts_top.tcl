@@ -241,3 +241,50 @@ check_placement -verbose
 set_clock_uncertainty -hold 10 -from [get_clocks clk] -to [get_clocks axil_clk]
 set_clock_uncertainty -hold 10 -from [get_clocks axil_clk] -to [get_clocks clk]
 report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Scan enable of the spare flip-flops
+# ----------------------------------------------------------------------------
+# The spare flip-flops join scan_en on the port's own net and are held from
+# the tree on. Repair buffers that net for the other flip-flops and can
+# leave the spares on the bare net, whose slew then reaches 1 ns. Each one
+# moves to the scan-enable net of the nearest other flip-flop, and the
+# buffer that drives that net is held as well.
+set scan_net [$block findNet scan_en]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SE]
+  if { $enable ne "NULL" && ![string match spare_* [$inst getName]] &&
+       [$enable getNet] ne "NULL" && [$enable getNet] ne $scan_net } {
+    lappend scan_flops $enable
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SE]
+  if { ![string match spare_* [$inst getName]] || $enable eq "NULL" || [$enable getNet] ne $scan_net } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best     NULL
+  set distance inf
+  foreach other $scan_flops {
+    lassign [[$other getInst] getLocation] ox oy
+    set d [expr { abs($ox - $x) + abs($oy - $y) }]
+    if { $d < $distance } {
+      set distance $d
+      set best     [$other getNet]
+    }
+  }
+  $inst setDoNotTouch 0
+  $enable disconnect
+  $enable connect $best
+  $inst setDoNotTouch 1
+  foreach pin [$best getITerms] {
+    if { [$pin isOutputSignal] } {
+      [$pin getInst] setDoNotTouch 1
+    }
+  }
+  incr moved
+}
+utl::report "Spare flip-flops moved off the scan_en port net: $moved"
