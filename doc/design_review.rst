@@ -160,14 +160,15 @@ are listed in the following table.
        window n+1, or a tlast is missing. After draining, the streams stay
        one window apart for good.
      - high
-     - tuser carries a 2-bit window number. A drain ends at the end of
-       the stream's window, by tlast or by a change of window number. In
-       HOLD each stream's offset is its beats drained since the error, in
-       whole windows, corrected by one window by the window number, and
-       the streams behind drain one more window (section 2.1).
-     - ``errors`` (missing tlasts on one stream, a wrong window number on
-       the compared beat, a clk reset during a recovery), reference model
-       tests
+     - tuser carries a 2-bit window number. The draining streams move
+       together, and a drain ends at the start of the next window, after
+       a tlast or where two beats confirm a new number. In HOLD each
+       stream's offset comes from its window number, the drained beats
+       deciding only a difference of two, and the streams behind drain
+       one more window (section 2.1).
+     - ``errors`` (missing tlasts, a wrong window number inside an errored
+       window and on a held beat, a source a window ahead, clk resets over
+       whole recoveries with a paused source), reference model tests
    * - SR-2
      - An asynchronous reset gate changes valid and ready inside the setup
        window of the running neighbours. Neither timing nor zero-delay

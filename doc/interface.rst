@@ -208,22 +208,27 @@ bins of an errored window       They are written to the candidate set of
                                 the current parity, which the next window
                                 overwrites. A merge of the previous window
                                 reads the other set and is not affected.
-drain                           A stream whose errored beat had tlast
-                                holds tready low at once (HOLD). Every
-                                other stream takes and discards at most
-                                one beat every second cycle, with tready
-                                low in the cycle that reads the next beat,
-                                and holds after a beat with tlast or
-                                before a beat of another window number.
-HOLD, offsets equal             When all four streams present a valid
-                                beat, all four tready outputs rise in the
-                                same cycle and RUN resumes with bin 0,
-                                whatever the window numbers.
-HOLD, offsets differ            When all four streams present a valid
-                                beat, each stream behind the latest
-                                offset drains one more window, taking its
-                                first beat without reading it, and
-                                returns to HOLD.
+drain                           From the error edge every stream drains
+                                to the start of the next window, one beat
+                                every second cycle and in step with the
+                                other draining streams. Every tready is
+                                low in a look cycle until each draining
+                                stream presents a beat. A drain ends
+                                before a beat of a new window number that
+                                follows a tlast, or one beat in where the
+                                first two beats of a new number follow no
+                                tlast.
+HOLD, offsets equal             In the cycle after the last drain ends,
+                                all four tready outputs rise at the next
+                                edge and RUN resumes with bin 0, whatever
+                                the window numbers. Where a stream holds
+                                one beat in, all four drain one more
+                                window instead.
+HOLD, offsets differ            In the cycle after the last drain ends,
+                                each stream behind the latest offset
+                                drains one more window, taking its held
+                                beat without reading it, and returns to
+                                HOLD.
 E1 to E5 and a STATUS write     When the error and a write of 1 to STATUS
                                 reach BIN_ERR in the same clk cycle,
                                 BIN_ERR stays set.
@@ -231,13 +236,14 @@ no stream valid (bubble)        no change
 reset                           Ingest starts in RUN and the next beat
                                 taken is bin 0. A window in progress at
                                 the source ends in error. A reset during
-                                a recovery leaves the streams as far
-                                apart as their sources.
+                                a recovery leaves each stream in its
+                                window or at its end.
 ==============================  ==========================================
 
 The offset of each stream from stream 0, in windows, is computed from its
-drained beats and window number (the specification, section 2.1). The
-latest is the largest of the four offsets. The source skews that are
+window number, and from its drained beats where the numbers are two apart
+(the specification, section 2.1). The latest is the largest of the four
+offsets. The source skews that are
 recovered, and the outcome of those that are not, are given in the same
 section.
 

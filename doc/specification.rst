@@ -83,68 +83,120 @@ that edge. The window is in error when any of the following holds:
 - tuser differs from that of bin 0 of the same window (E5).
 
 An errored window is discarded. STATUS.BIN_ERR is set and ERROR_COUNT is
-incremented once for the window. From the edge that takes the errored beats,
-every stream drains to the end of its own window. A stream whose beat at
-that edge had tlast holds tready low from then on (HOLD). Every other stream
-takes and discards at most one beat every second cycle. Its tready is low in
-the cycle after the error edge and after each beat that it takes, while the
-beat on the port is read, and high in the next cycle if that beat belongs to
-the same window. The drain ends after a beat with tlast, or before a beat
-whose window number differs from that of the last beat that the stream
-transferred, which marks a window whose tlast is missing. That beat stays on
-the port and the stream holds. The number is not compared on a stream that
-has transferred no beat since the last clk reset. No beat that follows the
-end of a stream's window is taken before the restart.
+incremented once for the window. The edge that takes the errored beats is
+the error edge. From it every stream drains: it takes and discards beats
+until it reaches the start of another window, and then holds (HOLD) with
+tready low and its next beat on the port.
 
-Each stream k counts in D_k the beats that it transfers outside RUN from
-that edge on, the beat of that edge included. D_k saturates at 1023 and
-starts again at the next error.
+The draining streams move together, one beat every second cycle. Every
+tready is low in a look cycle, which follows the error edge and every
+cycle that takes drained beats. A look cycle lasts until each draining
+stream presents a valid beat, so tready stays low while any of them has
+none. In that cycle each draining stream reads its beat and either ends
+its drain or takes the beat, and in the next cycle tready is high on
+exactly the streams that take. A source that pauses therefore holds back
+every drain, not only its own.
 
-When all four streams are in HOLD and all four present a valid beat, the
-offset O_k of each stream from stream 0, in windows, is computed from D_k
-and the window number w_k of the beat that the stream presents:
+Each stream keeps the window number of the window that it drains. This is
+the number of bin 0 of the errored window, or, where the error edge takes
+bin 0, the number of the stream's own beat at that edge (or of its last
+beat, if it took none there). A drain ends in a look cycle in one of two
+ways.
 
-- B_k = floor((D_k - D_0 + 64) / 128), the drained beats rounded to whole
-  windows;
-- x_k = (w_k - w_0 - B_k) mod 4;
-- O_k = B_k + 1 when x_k is 1, B_k - 1 when x_k is 3, and B_k when x_k is 0
-  or 2.
+- The last beat taken had tlast and the beat on the port carries another
+  window number. The stream holds on bin 0 of the next window.
+- The last beat taken carried a number other than the drained window's,
+  the beat before it had no tlast, and the beat on the port carries the
+  same new number. The tlast of the drained window was missing, and the
+  stream holds on bin 1 of the next window (one beat in).
 
-If all four offsets are equal, all four tready outputs rise together and
-RUN resumes with bin 0, whatever the window numbers. A beat whose window
-number then differs is an E2 like any other. Otherwise each stream whose
-offset is behind the latest (the largest) drains one more window, counting
-on into D_k, and returns to HOLD. Such a stream takes the first beat of
-that window without reading it first, and then drains as above. The tready
-outputs that rise, all four or those of the streams behind, rise at the
-second edge after the first cycle in which all four streams present a valid
-beat.
+A tlast followed by a beat of the same number, such as an early tlast or
+a window that the source sends twice, does not end a drain, and neither
+does one beat of a wrong number. A stream that has taken no beat since
+the last clk reset takes its first beat without reading it and drains
+the window of that beat.
 
-The drained beats show a skew of beats within a window, such as a lost,
-repeated or early beat. The window number lets ingest recover a skew of one
-window that the beats cannot show, such as sources one window apart. Where
-the window numbers differ from the beats by two windows, the beats decide.
-Because no drain passes the end of its stream's window, a missing tlast
-costs only its own window, and the drains never move one stream a whole
-window away from the others. A clk reset at any cycle of a recovery
-therefore leaves the streams no further apart than their sources, and the
-recovery after the reset is the one that the sources' skew alone would give.
+Each stream k counts in D_k the beats that it transfers from the error
+edge on, the beat of that edge included. D_k saturates at 1023 and starts
+again at the next error.
 
-Recovery is ensured, with any number of windows without tlast and a clk
-reset at any cycle, while the sources are at most one window apart and no
-source has lost or repeated more than 63 beats of a window since the last
-complete window. A skew of sources that is not recovered has the following
-outcome, which no clk reset of the block ends.
+In the cycle after the look cycle in which the last drain ends, all four
+streams hold and their offsets are compared. With w_k the window number
+of the beat that stream k presents, the offset O_k of stream k from
+stream 0, in windows, is as follows.
 
-- Two windows apart: ingest restarts with the skew, since the drained beats
-  decide, and every window ends in an E2 on bin 0.
+==================  =======================================================
+(w_k - w_0) mod 4   O_k
+==================  =======================================================
+0                   0
+1                   +1
+3                   -1
+2                   +2 when D_k - D_0 is at least 64, -2 when it is at most
+                    -64, and 0 otherwise
+==================  =======================================================
+
+Each stream whose offset is below the largest drains one more window and
+returns to HOLD. If the offsets are equal but a stream holds one beat in,
+all four drain one more window, because that stream has taken bin 0 of
+it. Otherwise RUN resumes with bin 0, whatever the window numbers, and a
+beat whose number then differs is an E2 like any other. A stream sent on
+to drain another window takes its held beat without reading it. The
+tready outputs that rise, those of the streams that drain again or all
+four, rise at the edge that ends the compare cycle. Since every drain
+ends in a look cycle, this is the second edge after the look cycle in
+which the last drain ended, for either way of ending.
+
+The window numbers recover a skew of one window either way, such as a
+source that leaves out or repeats a window. The drained beats are needed
+only after a clk reset. A reset leaves each stream inside its window or
+at its end, and after the reset each stream drains to the end of the
+window that it is then in, so a stream that was held at the start of a
+window drains that whole window. Where a source one window ahead has also
+lost beats, the streams then end two windows apart, and the stream that
+drained a whole window has at least 64 beats more than the one that only
+finished its own. Because the drains move together, no pause can stretch
+that difference.
+
+Recovery is ensured, with a source idle in any cycle outside RUN and one
+clk reset at any cycle of a recovery, for the following faults while the
+sources are at most one window apart and no source has lost or repeated
+more than 63 beats of a window since the last complete window:
+
+- each error class E1 to E5;
+- a wrong window number on one beat inside an errored window;
+- any number of windows without tlast.
+
+A wrong number on the bin 0 on which a stream holds is read as the number
+of that stream's next window. The recovery that follows realigns the
+streams, at the cost of one or two more windows, except in one case that
+was found: a source stalls on bin 127 of a window (an E1), a clk reset
+comes during the stall, and that stream's next bin 0 carries a number two
+from its own. The streams then restart four windows apart, with the
+outcome given below for that skew.
+
+A skew of sources that is not recovered has the following outcome, which
+no clk reset of the block ends.
+
+- Two windows apart: the offsets come out equal, ingest restarts with the
+  skew, and every window ends in an E2 on bin 0.
 - Three windows apart: the window number of the stream three ahead reads
-  as one window behind (and that of the stream three behind as one ahead),
-  so the streams drain one more window and restart four windows apart.
-- Four windows apart, or a multiple of four: neither the beats nor the
-  window numbers show the skew. A window is taken whole, with the bins of
-  source windows four apart, wherever the users of the four sources match,
-  which with one user is every window, and ends in an E2 where they differ.
+  as one window behind (and that of the stream three behind as one
+  ahead), so the streams drain one more window and restart four windows
+  apart.
+- Four windows apart, or a multiple of four: the window numbers do not
+  show the skew. A window is taken whole, with the bins of source windows
+  four apart, wherever the users of the four sources match, which with
+  one user is every window, and ends in an E2 where they differ.
+
+Two consecutive beats of the same wrong number inside a window read as
+the start of a window, like a missing tlast. With a number two from the
+window's, the streams restart four windows apart; with a number one from
+it, a clk reset after the second beat can leave them two windows apart. A
+second clk reset in the recovery that follows a first is not covered
+either. Where a stream then holds a bin 0 of a wrong number, or a source
+one window ahead meets a wrong number or 63 repeated beats on stream 0,
+two streams can end two windows apart, and every window then ends in an
+E2 on bin 0.
 
 After reset, ingest is in RUN and the next beat taken is bin 0. A window that
 was in progress at the source then ends in error and is recovered as above.
