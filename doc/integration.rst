@@ -17,7 +17,7 @@ side and drives the four bin streams. The precoder search lies farther away
 to the east and takes the channel stream.
 
 The physical figures are given in the following table. They come from the
-layouts of release 1.5 (run 25; records in runs/).
+layouts of release 1.6 (run 26; records in runs/).
 
 =========================  ==================================================
 Item                       Value
@@ -25,8 +25,8 @@ Item                       Value
 outline                    190.03 x 359.64 um, 68,341 um2
 partitions                 four srs_slice (179.98 x 61.83 um) and one
                            srs_tracker (95.80 x 58.86 um), hard macros
-synthesized cells          102,547, with 1,563 clock gates
-spare cells                2,673 in the base layers (section 10)
+synthesized cells          102,730, with 1,565 clock gates
+spare cells                2,690 in the base layers (section 10)
 SRAM macros                16 fakeram_256x64 in the slices, 1 fakeram7_64x256
                            in the tracker, each behind its own clock gate
 partition utilization      slice 51.5%, tracker 51.6% routed, spares counted
@@ -89,11 +89,13 @@ one file with the grade's period (CLK_PERIOD_PS, 1000 or 909; without it
 the file times the 1.0 GHz grade). axil_clk rises on every other rising
 edge of clk and must be delivered with that phase, so that each of its
 rising edges coincides with a rising edge of clk at the pins. At the pins,
-axil_clk may arrive at most 20.1 ps before and 16.7 ps after the edge of
+axil_clk may arrive at most 40.9 ps before and 24.4 ps after the edge of
 clk, in both grades. These are the smallest hold slacks of the paths
-between the two clocks, at FF (setup at SS leaves 64.1 ps or more in the
-1.1 GHz grade), from flat timing of release 1.5's layouts
-(run 25, ``make flat-timing-func flat-timing-func_1100``).
+between the two clocks, at FF (setup at SS leaves 126.3 ps or more in the
+1.1 GHz grade), from flat timing of release 1.6's layouts (run 26,
+``make flat-timing-func flat-timing-func_1100``). The layout repairs hold
+on these paths to 20 ps more than elsewhere. The late side is 1.8 ps
+narrower than release 1.4's 26.2 ps.
 The Liberty views have no arc that relates the two clocks, so the chip's
 timing does not check this offset. The block
 times every path between the two clocks at one period of clk, with no
@@ -102,27 +104,25 @@ false path. In the shift mode both clocks run at 100 MHz.
 The block's own tree is a placed trunk with one arrival target for every
 branch, and each register group's clock gates take a branch of their own.
 The mean arrival at the port registers, read by the project's clock-window
-script on the routed levels (run 25), is given in the following table. The
+script on the routed levels (run 26), is given in the following table. The
 tree is the same in both grades.
 
 ==========  ===========  ===========
 Clock       SS           FF
 ==========  ===========  ===========
-clk         474.8 ps     265.4 ps
-axil_clk    497.6 ps     265.8 ps
+clk         472.1 ps     265.1 ps
+axil_clk    499.5 ps     266.5 ps
 ==========  ===========  ===========
 
-Over all 30,033 sinks at SS, spare flip-flops included, the script reads
-the latest at 547.6 ps and one window of 50.1 ps. The port registers lie
-within 31.9 ps of their mean at SS, over the 30 ps allowed, and within
-22.3 ps at FF (run 25). The latest are twelve m_tdata registers of the
-output buffer, whose clock gate lies 25 to 39 um east of them (section 11). The top's spare
+Over all 30,059 sinks at SS, spare flip-flops included, the script reads
+the latest at 537.2 ps and one window of 47.3 ps. The port registers lie
+within 24.4 ps of their mean at SS and within 24.5 ps at FF (run 26). The top's spare
 flip-flops hang on a branch of their own in each fence. The Liberty views
 carry the insertion, so the chip's tree balances against the views.
 
-The block holds 1,567 integrated clock gates (ICGx2_ASAP7_75t_R): 279 in
+The block holds 1,565 integrated clock gates (ICGx2_ASAP7_75t_R): 279 in
 each slice, 4 of them for the SRAMs, 73 in the tracker, 1 for its SRAM,
-and 374 in the top. A gate clocks a median of 11 to 12 registers and adds
+and 376 in the top. A gate clocks a median of 11 to 12 registers and adds
 a median of 61 ps of insertion (gate and leaf tree), which the trees
 balance (``make gate-report``, run 20). Every gate's test enable is
 scan_en, so in the shift mode every gate is open. A gated register holds
@@ -329,7 +329,7 @@ Level        Spares  Used  Free
 srs_slice    425     0     425 in 25 clusters, 50 flip-flops
 srs_tracker  650     238   412, ties included: 215 in 14 clusters
                            (26 flip-flops), 197 in the list field
-edinal_srs   323     0     323 in 19 clusters, 38 flip-flops
+edinal_srs   340     0     340 in 20 clusters, 40 flip-flops
 ===========  ======  ====  ===========================================
 
 11. Open Items
@@ -368,6 +368,10 @@ output pins                246 m_chn and s_qry pins on the east edge lie
                            release 1.4's layout
 bin-stream skew            sources two or more windows apart are not
                            realigned, and a clk reset does not realign them;
-                           the outcome of each skew is given in the
-                           specification, section 2.1
+                           two consecutive beats of one wrong window
+                           number, a second clk reset within a recovery,
+                           and a wrong number on a held bin 0 after a stall
+                           and a clk reset can leave the streams two or
+                           four windows apart; the outcome of each is given
+                           in the specification, section 2.1
 =========================  ==================================================

@@ -76,4 +76,8 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 25   25-ingest-drain-end        srs_tracker  route  +29.6     0         +7.1   0         0    1,935
 25   25-ingest-drain-end        srs_tracker  eco    +29.2     0         +7.2   0         0    1,935
 25   25-ingest-drain-end        edinal_srs   route  +15.8     0         +10.0  0         0    3,534
+26   26-ingest-lockstep-drain   srs_slice    route  +12.4     0         +9.7   0         0    4,022
+26   26-ingest-lockstep-drain   srs_tracker  route  +29.6     0         +7.1   0         0    1,935
+26   26-ingest-lockstep-drain   srs_tracker  eco    +29.2     0         +7.2   0         0    1,935
+26   26-ingest-lockstep-drain   edinal_srs   route  +18.4     0         +5.7   0         0    3,282
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======
