@@ -298,7 +298,11 @@ tracker 5.23 mW, with setup +29.2 ps and hold +7.2 ps.
 ==========================
 
 ``make release`` on a clean checkout was not run: the layouts were built
-in the working build folder and each level signed off there. CI_RUN
+in the working build folder and each level signed off there. CI
+(``.ci/run``) passed with HOME unset on a clean clone of commit 68e9047
+in 2,028 s on an idle machine, over its aim of 20 minutes; the tracker's
+function step took 2,028 s (1,621 s in run 25), since the errors run grew
+from 33,470 to 133,588 cycles.
 
 The rule does not recover every combination of the listed faults. The
 reference model's tests record three outcomes, and the abstract model
