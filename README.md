@@ -177,9 +177,10 @@ on an idle machine, over its aim of 20 minutes (run 26): the tracker's
 function step takes 2,028 s, since the errors run has grown from 33,470
 to 133,588 cycles with the new cases and the reset sweep.
 
-The pending list (signoff/pending) holds no sign-off item. It lists two
+The pending list (signoff/pending) holds no sign-off item. It lists three
 items of the project's own: releases 1.2, 1.5 and 1.6 declared without a
-clean rebuild, and CI's time.
+clean rebuild, CI's time, and the three combinations of faults that the
+ingest does not recover.
 
 Weaknesses, listed: two consecutive beats of one wrong window number read
 as a window start, and with a number two from the window's they leave the
