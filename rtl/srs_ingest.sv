@@ -115,137 +115,134 @@ module srs_ingest
   end
 
   // --------------------------------------------------------------------------
-  // Realignment by drained beats and window number
+  // Stream framing
   // --------------------------------------------------------------------------
-  localparam int DRAINED_W = 10;
+  // Out of RUN each stream learns its position, the window number and bin of
+  // the beat that it presents next, from the beats that it takes. A window
+  // number counts once three beats in a row carry it, so one or two wrong
+  // numbers neither set it nor end it.
+  localparam int POSITION_W = BIN_W + 2;
 
-  localparam logic signed [DRAINED_W:0] HALF_WINDOW = 64;
+  logic [NUM_SLICES-1:0][1:0]            number;
+  logic [NUM_SLICES-1:0][1:0]            last_number;
+  logic [NUM_SLICES-1:0][1:0]            run_length;
+  logic [NUM_SLICES-1:0][5:0]            tlast_history;
+  logic [NUM_SLICES-1:0][2:0]            since_current;
+  logic [NUM_SLICES-1:0][1:0]            current_number;
+  logic [NUM_SLICES-1:0]                 current_known;
+  logic [NUM_SLICES-1:0][POSITION_W-1:0] position;
+  logic [NUM_SLICES-1:0]                 position_known;
 
-  logic [NUM_SLICES-1:0]                valid_q;
-  logic [NUM_SLICES-1:0]                transfer_q;
-  logic [NUM_SLICES-1:0][1:0]           window_q;
-  logic [NUM_SLICES-1:0][DRAINED_W-1:0] drained;
-  logic [NUM_SLICES-1:0]                drain;
-  logic [NUM_SLICES-1:0]                hold;
-  logic [NUM_SLICES-1:0]                presented;
-  logic                                 realign;
-  logic signed [DRAINED_W:0]            beat_offset [NUM_SLICES];
-  logic [1:0]                           residue [NUM_SLICES];
-  logic signed [2:0]                    offset [NUM_SLICES];
-  logic signed [2:0]                    latest;
-  logic [NUM_SLICES-1:0]                behind;
+  logic [NUM_SLICES-1:0][1:0]            run_length_next;
+  logic [NUM_SLICES-1:0][5:0]            tlast_history_next;
+  logic [NUM_SLICES-1:0][2:0]            since_current_next;
+  logic [NUM_SLICES-1:0][2:0]            window_bin;
+  logic [NUM_SLICES-1:0]                 confirmed;
+  logic [NUM_SLICES-1:0]                 window_start;
 
-  always_ff @(posedge clk) begin
-    valid_q    <= bin_tvalid;
-    transfer_q <= transfer;
-    for (int k = 0; k < NUM_SLICES; k++) begin
-      window_q[k] <= bin_tuser[k][TUSER_W-1 -: 2];
-    end
-  end
-
-  // Beats taken by each stream from the edge that took the errored beats
-  // on, counted a cycle late from the registered transfers
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      drained <= '0;
-    end else begin
-      for (int k = 0; k < NUM_SLICES; k++) begin
-        if (check_error) begin
-          drained[k] <= DRAINED_W'(transfer_q[k]);
-        end else if (!run && transfer_q[k] && !(&drained[k])) begin
-          drained[k] <= drained[k] + 1'b1;
-        end
-      end
-    end
-  end
-
-  assign hold      = ~drain & {NUM_SLICES{!run}};
-  assign presented = valid_q & ~transfer_q;
-  assign realign   = (&hold) && (&presented);
-
-  // Each stream's position against stream 0, in windows, from the window
-  // numbers. Numbers two apart are read as two windows ahead or behind when
-  // the drained beats differ by half a window or more that way, and as equal
-  // otherwise.
   always_comb begin
     for (int k = 0; k < NUM_SLICES; k++) begin
-      beat_offset[k] = $signed({1'b0, drained[k]}) - $signed({1'b0, drained[0]});
-      residue[k]     = window_q[k] - window_q[0];
-      case (residue[k])
-        2'd1:    offset[k] = 3'sd1;
-        2'd3:    offset[k] = -3'sd1;
-        2'd2:    offset[k] = (beat_offset[k] >= HALF_WINDOW)  ? 3'sd2 :
-                             (beat_offset[k] <= -HALF_WINDOW) ? -3'sd2 : 3'sd0;
-        default: offset[k] = 3'sd0;
-      endcase
+      number[k] = bin_tuser[k][TUSER_W-1 -: 2];
+
+      if ((run_length[k] != 2'd0) && (number[k] == last_number[k])) begin
+        run_length_next[k] = (run_length[k] == 2'd3) ? 2'd3 : run_length[k] + 2'd1;
+      end else begin
+        run_length_next[k] = 2'd1;
+      end
+
+      tlast_history_next[k] = {tlast_history[k][4:0], bin_tlast[k]};
+
+      if (number[k] == current_number[k]) begin
+        since_current_next[k] = 3'd0;
+      end else if (since_current[k] == 3'd7) begin
+        since_current_next[k] = 3'd7;
+      end else begin
+        since_current_next[k] = since_current[k] + 3'd1;
+      end
+
+      // Three beats of a new number: the window began after the nearest
+      // tlast three to five beats back, but not before the last beat of the
+      // old number, or else on the first of the three.
+      confirmed[k] = current_known[k] && (run_length_next[k] == 2'd3) &&
+                     (number[k] != current_number[k]);
+      if (tlast_history_next[k][3]) begin
+        window_bin[k] = 3'd3;
+      end else if (tlast_history_next[k][4] && (since_current_next[k] >= 3'd4)) begin
+        window_bin[k] = 3'd4;
+      end else if (tlast_history_next[k][5] && (since_current_next[k] >= 3'd5)) begin
+        window_bin[k] = 3'd5;
+      end else begin
+        window_bin[k] = 3'd3;
+      end
+
+      // tlast on the last beat taken and the next number on the port
+      window_start[k] = !position_known[k] && current_known[k] && tlast_history[k][0] &&
+                        (number[k] == current_number[k] + 2'd1);
     end
-    latest = offset[0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Recovery cycles
+  // --------------------------------------------------------------------------
+  // Until every position is known all four streams take a beat together,
+  // one every second cycle, so they keep their distance. The target is then
+  // the bin 0 at or after the stream furthest ahead, and the others drain
+  // to it. A clk reset clears the positions, but not the distance.
+  logic [NUM_SLICES-1:0]                 take_q;
+  logic                                  compare_q;
+  logic                                  align_q;
+  logic [1:0]                            lead_q;
+  logic                                  target_known;
+  logic [POSITION_W-1:0]                 target;
+  logic                                  look;
+  logic                                  all_known;
+  logic                                  all_start;
+  logic [NUM_SLICES-1:0]                 at_target;
+  logic signed [POSITION_W-1:0]          ahead [NUM_SLICES];
+  logic [1:0]                            lead;
+  logic signed [POSITION_W-1:0]          lead_ahead;
+  logic [POSITION_W-1:0]                 lead_position;
+  logic [POSITION_W-1:0]                 target_next;
+  logic [NUM_SLICES-1:0]                 align_take;
+
+  assign look      = !run && (take_q == '0) && !compare_q && !align_q;
+  assign all_known = &(position_known | window_start);
+
+  always_comb begin
+    all_start = (position[0][BIN_W-1:0] == '0);
     for (int k = 1; k < NUM_SLICES; k++) begin
-      if (offset[k] > latest) begin
-        latest = offset[k];
-      end
+      all_start = all_start && (position[k] == position[0]);
     end
     for (int k = 0; k < NUM_SLICES; k++) begin
-      behind[k] = offset[k] != latest;
+      at_target[k] = position[k] == target;
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Window end of a draining stream
-  // --------------------------------------------------------------------------
-  // The draining streams move together: every tready stays low in a look
-  // cycle until each draining stream presents a beat, and the streams that
-  // go on then take one beat each in the next cycle. A paused source
-  // therefore holds back every drain, and a clk reset finds each stream in
-  // its window or at its end.
-  //
-  // A drain ends before a beat of another window number that follows a beat
-  // with tlast, or after a beat of another number when the next beat
-  // carries that number too. One beat of a wrong number inside the window
-  // therefore never ends it, and a tlast inside the window is drained
-  // through.
-  logic [NUM_SLICES-1:0][1:0] number;
-  logic [NUM_SLICES-1:0][1:0] last_number;
-  logic [NUM_SLICES-1:0][1:0] drain_number;
-  logic [NUM_SLICES-1:0]      last_tlast;
-  logic [NUM_SLICES-1:0]      number_known;
-  logic [NUM_SLICES-1:0]      first;
-  logic [NUM_SLICES-1:0]      changed;
-  logic [NUM_SLICES-1:0]      one_in;
-  logic [NUM_SLICES-1:0]      confirmed;
-  logic [NUM_SLICES-1:0]      window_end;
-  logic [NUM_SLICES-1:0]      take_q;
-  logic [1:0]                 run_number;
-  logic                       look;
-  logic                       decide;
-
+  // Each position against stream 0, read within half of the 512-beat span
+  // of the window numbers
   always_comb begin
     for (int k = 0; k < NUM_SLICES; k++) begin
-      number[k]     = bin_tuser[k][TUSER_W-1 -: 2];
-      confirmed[k]  = changed[k] && (number[k] == last_number[k]);
-      window_end[k] = !first[k] &&
-                      (confirmed[k] || (last_tlast[k] && (number[k] != drain_number[k])));
+      ahead[k] = $signed(position[k] - position[0]);
     end
-  end
-
-  assign run_number = window_user[TUSER_W-1 -: 2];
-  assign look       = !run && (take_q == '0);
-  assign decide     = look && (|drain) && (&(bin_tvalid | ~drain));
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < NUM_SLICES; k++) begin
-      if (transfer[k]) begin
-        last_number[k] <= number[k];
-        last_tlast[k]  <= bin_tlast[k];
+    lead       = 2'd0;
+    lead_ahead = '0;
+    for (int k = 1; k < NUM_SLICES; k++) begin
+      if (ahead[k] > lead_ahead) begin
+        lead       = 2'(k);
+        lead_ahead = ahead[k];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      number_known <= '0;
+  always_comb begin
+    lead_position = position[lead_q];
+    if (lead_position[BIN_W-1:0] == '0) begin
+      target_next = lead_position;
     end else begin
-      number_known <= number_known | transfer;
+      target_next = {lead_position[POSITION_W-1 -: 2] + 2'd1, {BIN_W{1'b0}}};
+    end
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      align_take[k] = position[k] != target_next;
     end
   end
 
@@ -253,105 +250,126 @@ module srs_ingest
   // Stream states
   // --------------------------------------------------------------------------
   logic                  run_next;
-  logic [NUM_SLICES-1:0] drain_next;
   logic [NUM_SLICES-1:0] take_next;
-  logic [NUM_SLICES-1:0] first_next;
-  logic [NUM_SLICES-1:0] changed_next;
-  logic [NUM_SLICES-1:0] one_in_next;
-  logic [NUM_SLICES-1:0][1:0] drain_number_next;
+  logic                  compare_next;
+  logic                  align_next;
 
   always_comb begin
-    run_next          = run;
-    drain_next        = drain;
-    take_next         = '0;
-    first_next        = first;
-    changed_next      = changed;
-    one_in_next       = one_in;
-    drain_number_next = drain_number;
-
-    // beats taken in a drain
-    for (int k = 0; k < NUM_SLICES; k++) begin
-      if (!run && transfer[k]) begin
-        if (first[k]) begin
-          drain_number_next[k] = number[k];
-          changed_next[k]      = 1'b0;
-        end else begin
-          changed_next[k] = (number[k] != drain_number[k]) && !last_tlast[k];
-        end
-        first_next[k] = 1'b0;
-      end
-    end
-
-    // look
-    if (decide) begin
-      for (int k = 0; k < NUM_SLICES; k++) begin
-        if (drain[k]) begin
-          if (window_end[k]) begin
-            drain_next[k]  = 1'b0;
-            one_in_next[k] = confirmed[k];
-          end else begin
-            take_next[k] = 1'b1;
-          end
-          if (changed[k] && !confirmed[k]) begin
-            changed_next[k] = 1'b0;
-          end
-        end
-      end
-    end
+    run_next     = run;
+    take_next    = '0;
+    compare_next = 1'b0;
+    align_next   = 1'b0;
 
     if (beat_error) begin
-      run_next    = 1'b0;
-      drain_next  = '1;
-      take_next   = '0;
-      one_in_next = '0;
-      for (int k = 0; k < NUM_SLICES; k++) begin
-        first_next[k] = !transfer[k] && !number_known[k];
-        if (bin_index == '0) begin
-          drain_number_next[k] = transfer[k] ? number[k] : last_number[k];
-          changed_next[k]      = 1'b0;
+      run_next = 1'b0;
+    end else if (compare_q) begin
+      if (all_start) begin
+        run_next = 1'b1;
+      end else begin
+        align_next = 1'b1;
+      end
+    end else if (align_q) begin
+      take_next = align_take;
+    end else if (look && !target_known) begin
+      if (&bin_tvalid) begin
+        if (all_known) begin
+          compare_next = 1'b1;
         end else begin
-          drain_number_next[k] = run_number;
-          changed_next[k]      = transfer[k] && (number[k] != run_number);
+          take_next = '1;
         end
       end
-    end else if (realign) begin
-      if (behind != '0) begin
-        drain_next = behind;
-      end else if (one_in != '0) begin
-        drain_next = '1;
-      end else begin
+    end else if (look) begin
+      if (&at_target) begin
         run_next = 1'b1;
-      end
-      if (!run_next) begin
-        take_next   = drain_next;
-        first_next  = drain_next;
-        one_in_next = one_in & ~drain_next;
+      end else if (&(bin_tvalid | at_target)) begin
+        take_next = ~at_target;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      run     <= 1'b1;
-      drain   <= '0;
-      take_q  <= '0;
-      first   <= '0;
-      changed <= '0;
-      one_in  <= '0;
-      ready_q <= '1;
+      run          <= 1'b1;
+      take_q       <= '0;
+      compare_q    <= 1'b0;
+      align_q      <= 1'b0;
+      target_known <= 1'b0;
+      ready_q      <= '1;
     end else begin
-      run     <= run_next;
-      drain   <= drain_next;
-      take_q  <= take_next;
-      first   <= first_next;
-      changed <= changed_next;
-      one_in  <= one_in_next;
-      ready_q <= {NUM_SLICES{run_next}} | take_next;
+      run          <= run_next;
+      take_q       <= take_next;
+      compare_q    <= compare_next;
+      align_q      <= align_next;
+      ready_q      <= {NUM_SLICES{run_next}} | take_next;
+      if (beat_error || run_next) begin
+        target_known <= 1'b0;
+      end else if (align_q) begin
+        target_known <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    drain_number <= drain_number_next;
+    if (compare_q) begin
+      lead_q <= lead;
+    end
+    if (align_q) begin
+      target <= target_next;
+    end
+  end
+
+  // Framing registers, cleared at the error edge, where a stream's
+  // transferred beat is the first of its history
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_length     <= '0;
+      tlast_history  <= '0;
+      current_known  <= '0;
+      position_known <= '0;
+    end else begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        if (beat_error) begin
+          run_length[k]     <= transfer[k] ? 2'd1 : 2'd0;
+          tlast_history[k]  <= {5'd0, transfer[k] && bin_tlast[k]};
+          current_known[k]  <= 1'b0;
+          position_known[k] <= 1'b0;
+        end else if (!run && transfer[k]) begin
+          run_length[k]    <= run_length_next[k];
+          tlast_history[k] <= tlast_history_next[k];
+          if (!current_known[k] && (run_length_next[k] == 2'd3)) begin
+            current_known[k] <= 1'b1;
+          end
+          if (confirmed[k]) begin
+            position_known[k] <= 1'b1;
+          end
+        end else if (look && !target_known && (&bin_tvalid) && window_start[k]) begin
+          position_known[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      if (transfer[k]) begin
+        last_number[k] <= number[k];
+      end
+      if (!run && transfer[k]) begin
+        if (!current_known[k] && (run_length_next[k] == 2'd3)) begin
+          current_number[k] <= number[k];
+          since_current[k]  <= 3'd0;
+        end else begin
+          since_current[k] <= since_current_next[k];
+        end
+        if (position_known[k]) begin
+          position[k] <= position[k] + 1'b1;
+        end else if (confirmed[k]) begin
+          position[k] <= {number[k], BIN_W'(window_bin[k])};
+        end
+      end else if (look && !target_known && (&bin_tvalid) && window_start[k]) begin
+        position[k] <= {number[k], {BIN_W{1'b0}}};
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
