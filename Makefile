@@ -240,6 +240,7 @@ ci-selftests:
 	$(MAKE) --no-print-directory -j $(CI_CHECK_CORES) --output-sync=target selftest-trace selftest-checks selftest-grades \
 	  selftest-assertions check-tracker-shell selftest-tracker-shell check-view-corners-handoff \
 	  selftest-view-corners selftest-power-groups selftest-launch-vt selftest-power-own selftest-spare-report selftest-held-route selftest-layer-diff \
+	  ingest-sweep selftest-ingest-sweep \
 	  HELD_CORES=$(CI_CORE_LIST) HELD_THREADS=1
 	$(MAKE) --no-print-directory selftest-gate-report
 

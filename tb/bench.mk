@@ -59,6 +59,45 @@ bench: bench-simulator
 	done; test $$fails -eq 0
 
 # ----------------------------------------------------------------------------
+# Ingest sweep
+# ----------------------------------------------------------------------------
+# The ingest alone against random faults, source pauses and clk resets, in
+# four lanes of cases. No window may be taken with beats of different source
+# windows, and every window after the last fault or reset must be taken once
+# the first one is.
+SWEEP_WORK   := $(TB_WORK)/sweep
+SWEEP_FILES  := rtl/srs_pkg.sv rtl/srs_ingest.sv tb/srs_ingest_sweep_tb.sv
+SWEEP_LANES  := 1 5001 10001 15001
+SWEEP_CASES  := 5000
+
+# $(1) folder, $(2) ingest RTL
+sweep_lanes = for first in $(SWEEP_LANES); do \
+    $(BENCH_SIMULATOR) rtl/srs_pkg.sv $(2) tb/srs_ingest_sweep_tb.sv --top srs_ingest_sweep_tb \
+      +first=$$first +count=$(SWEEP_CASES) > $(1)/lane_$$first.log 2>&1 & \
+  done; wait
+
+.PHONY: ingest-sweep selftest-ingest-sweep
+help::
+	@echo "ingest-sweep              the ingest against random faults, pauses and resets"
+	@echo "selftest-ingest-sweep     the sweep fails on an ingest that confirms with two beats"
+
+ingest-sweep: bench-simulator
+	@rm -rf $(SWEEP_WORK); mkdir -p $(SWEEP_WORK)
+	@$(call sweep_lanes,$(SWEEP_WORK),rtl/srs_ingest.sv)
+	@grep -h '^SWEEP' $(SWEEP_WORK)/lane_*.log
+	@test $$(grep -l '^SWEEP PASS' $(SWEEP_WORK)/lane_*.log | wc -l) -eq $(words $(SWEEP_LANES))
+
+selftest-ingest-sweep: bench-simulator
+	@work=$(SWEEP_WORK)_selftest; rm -rf $$work; mkdir -p $$work; \
+	  sed 's/(run_length_next\[k\] == 2.d3) \&\&$$/(run_length_next[k] >= 2'"'"'d2) \&\&/' rtl/srs_ingest.sv > $$work/srs_ingest.sv; \
+	  if cmp -s rtl/srs_ingest.sv $$work/srs_ingest.sv; then echo "selftest-ingest-sweep: the damage did not apply"; exit 1; fi; \
+	  $(call sweep_lanes,$$work,$$work/srs_ingest.sv); \
+	  grep -h '^SWEEP cases' $$work/lane_*.log; \
+	  if test $$(grep -l '^SWEEP PASS' $$work/lane_*.log | wc -l) -eq $(words $(SWEEP_LANES)); then \
+	    echo "selftest-ingest-sweep: the sweep passed an ingest that confirms with two beats"; exit 1; fi; \
+	  echo "selftest-ingest-sweep: failed, as it should"
+
+# ----------------------------------------------------------------------------
 # The tracker's own bench
 # ----------------------------------------------------------------------------
 # The same bench with SRS_TRACKER_BENCH: the tracker is the design under
