@@ -160,15 +160,17 @@ are listed in the following table.
        window n+1, or a tlast is missing. After draining, the streams stay
        one window apart for good.
      - high
-     - tuser carries a 2-bit window number. The draining streams move
-       together, and a drain ends at the start of the next window, after
-       a tlast or where two beats confirm a new number. In HOLD each
-       stream's offset comes from its window number, the drained beats
-       deciding only a difference of two, and the streams behind drain
-       one more window (section 2.1).
-     - ``errors`` (missing tlasts, a wrong window number inside an errored
-       window and on a held beat, a source a window ahead, clk resets over
-       whole recoveries with a paused source), reference model tests
+     - tuser carries a 2-bit window number. From the error edge the four
+       streams take beats together until each has found its position from
+       three consecutive beats of a number and the nearest tlast, and then
+       drain to the bin 0 at or after the stream furthest ahead, read
+       within 256 beats. A clk reset clears the positions but cannot move
+       the streams apart (section 2.1).
+     - ``errors`` and ``realign`` (missing tlasts, wrong window numbers on
+       one and two beats and on bin 0, a source a window ahead, a stall on
+       bin 127, clk resets over whole recoveries, a second reset, a paused
+       source), ``make ingest-sweep`` (20,000 random cases), reference
+       model tests
    * - SR-2
      - An asynchronous reset gate changes valid and ready inside the setup
        window of the running neighbours. Neither timing nor zero-delay

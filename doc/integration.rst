@@ -366,12 +366,11 @@ DRC sample                 the sign-off command's deck reads a sample of the
 output pins                246 m_chn and s_qry pins on the east edge lie
                            0.192 um further south than in the views of
                            release 1.4's layout
-bin-stream skew            sources two or more windows apart are not
-                           realigned, and a clk reset does not realign them;
-                           two consecutive beats of one wrong window
-                           number, a second clk reset within a recovery,
-                           and a wrong number on a held bin 0 after a stall
-                           and a clk reset can leave the streams two or
-                           four windows apart; the outcome of each is given
-                           in the specification, section 2.1
+bin-stream skew            sources 256 beats or more apart (beyond a window
+                           left out or repeated and 63 lost or repeated
+                           beats a source) can be realigned a multiple of
+                           four windows apart, with windows then taken
+                           from different source windows; within that
+                           limit the streams realign after any faults and
+                           clk resets (specification, section 2.1)
 =========================  ==================================================

@@ -208,27 +208,25 @@ bins of an errored window       They are written to the candidate set of
                                 the current parity, which the next window
                                 overwrites. A merge of the previous window
                                 reads the other set and is not affected.
-drain                           From the error edge every stream drains
-                                to the start of the next window, one beat
-                                every second cycle and in step with the
-                                other draining streams. Every tready is
-                                low in a look cycle until each draining
-                                stream presents a beat. A drain ends
-                                before a beat of a new window number that
-                                follows a tlast, or one beat in where the
-                                first two beats of a new number follow no
-                                tlast.
-HOLD, offsets equal             In the cycle after the last drain ends,
-                                all four tready outputs rise at the next
-                                edge and RUN resumes with bin 0, whatever
-                                the window numbers. Where a stream holds
-                                one beat in, all four drain one more
-                                window instead.
-HOLD, offsets differ            In the cycle after the last drain ends,
-                                each stream behind the latest offset
-                                drains one more window, taking its held
-                                beat without reading it, and returns to
-                                HOLD.
+position search                 From the error edge all four streams
+                                take beats together, one every second
+                                cycle, until each has found its position
+                                (the window number and bin of its next
+                                beat). Every tready is low in a look cycle
+                                until all four present a beat.
+positions equal at bin 0        In the cycle after the look cycle in which
+                                the last position is found, all four
+                                tready outputs rise at the next edge and
+                                RUN resumes with bin 0.
+positions differ                The target is set in that cycle, and the
+                                streams that are not at the target rise
+                                at the edge that ends the next cycle.
+                                They drain to it in
+                                step, one beat every second cycle, and
+                                the streams at the target hold with tready
+                                low. When all four are at the target, all
+                                four tready outputs rise at the edge that
+                                ends the next look cycle.
 E1 to E5 and a STATUS write     When the error and a write of 1 to STATUS
                                 reach BIN_ERR in the same clk cycle,
                                 BIN_ERR stays set.
@@ -236,16 +234,14 @@ no stream valid (bubble)        no change
 reset                           Ingest starts in RUN and the next beat
                                 taken is bin 0. A window in progress at
                                 the source ends in error. A reset during
-                                a recovery leaves each stream in its
-                                window or at its end.
+                                a recovery clears the positions, and the
+                                next recovery finds them again.
 ==============================  ==========================================
 
-The offset of each stream from stream 0, in windows, is computed from its
-window number, and from its drained beats where the numbers are two apart
-(the specification, section 2.1). The latest is the largest of the four
-offsets. The source skews that are
-recovered, and the outcome of those that are not, are given in the same
-section.
+The target is the bin 0 at or after the stream furthest ahead, read from
+the four positions within half of the 512 beats that the window numbers
+span (the specification, section 2.1). The same section gives the faults
+that are recovered and the limits of source skew.
 
 3.4 Query for a user without a tracked list
 -------------------------------------------

@@ -84,119 +84,98 @@ that edge. The window is in error when any of the following holds:
 
 An errored window is discarded. STATUS.BIN_ERR is set and ERROR_COUNT is
 incremented once for the window. The edge that takes the errored beats is
-the error edge. From it every stream drains: it takes and discards beats
-until it reaches the start of another window, and then holds (HOLD) with
-tready low and its next beat on the port.
+the error edge, and from it the streams are realigned in two phases. In
+the first each stream finds its position, the window number and bin of the
+beat that it presents next, while all four take beats together, so that
+no stream moves away from another. In the second the streams drain to a
+common target, the bin 0 at or after the stream furthest ahead, and RUN
+resumes when all four are there.
 
-The draining streams move together, one beat every second cycle. Every
-tready is low in a look cycle, which follows the error edge and every
-cycle that takes drained beats. A look cycle lasts until each draining
-stream presents a valid beat, so tready stays low while any of them has
-none. In that cycle each draining stream reads its beat and either ends
-its drain or takes the beat, and in the next cycle tready is high on
-exactly the streams that take. A source that pauses therefore holds back
-every drain, not only its own.
+A stream finds its position from the beats that it takes from the error
+edge on, the beat of that edge included. A window number becomes the
+stream's current number once three consecutive beats carry it. With the
+current number c known, the position is found in one of two ways.
 
-Each stream keeps the window number of the window that it drains. This is
-the number of bin 0 of the errored window, or, where the error edge takes
-bin 0, the number of the stream's own beat at that edge (or of its last
-beat, if it took none there). A drain ends in a look cycle in one of two
-ways.
+- The last beat taken had tlast and the beat on the port carries number
+  c + 1 (mod 4). That beat is bin 0 of window c + 1.
+- A taken beat ends a run of three beats of a number v other than c. Of
+  the beats three, four and five back from it, those that lie after the
+  last beat of number c are searched for tlast. The window v started on
+  the beat after the nearest such tlast, or on the first beat of the run if
+  none has tlast, so the next beat is bin 3, 4 or 5 of window v.
 
-- The last beat taken had tlast and the beat on the port carries another
-  window number. The stream holds on bin 0 of the next window.
-- The last beat taken carried a number other than the drained window's,
-  the beat before it had no tlast, and the beat on the port carries the
-  same new number. The tlast of the drained window was missing, and the
-  stream holds on bin 1 of the next window (one beat in).
+A tlast followed by a beat of the current number, such as an early tlast
+or a window that the source sends twice, gives no position, and neither
+do one or two beats of a wrong number. Once found, a position advances by
+one with every beat taken, from bin 127 of window w to bin 0 of window
+w + 1.
 
-A tlast followed by a beat of the same number, such as an early tlast or
-a window that the source sends twice, does not end a drain, and neither
-does one beat of a wrong number. A stream that has taken no beat since
-the last clk reset takes its first beat without reading it and drains
-the window of that beat.
+The recovery runs in the cycles given in the following table. Every
+tready is low except in a take cycle, and a stream in a take cycle takes
+the beat that it presented in the look cycle before.
 
-Each stream k counts in D_k the beats that it transfers from the error
-edge on, the beat of that edge included. D_k saturates at 1023 and starts
-again at the next error.
+=============  ==========================================================
+Cycle          Function
+=============  ==========================================================
+look, first    Follows the error edge and every take cycle of the first
+phase          phase. It lasts until all four streams present a beat. If
+               every position is then known, the next cycle is the
+               compare cycle. Otherwise it is a take cycle for all four.
+compare        If the four positions are equal and at bin 0, all four
+               tready outputs rise at the edge that ends the cycle and
+               RUN resumes with bin 0. Otherwise the target is set and
+               the next cycle is the align cycle.
+align          The streams whose position differs from the target rise
+               at the edge that ends the cycle, for a take cycle.
+take           The streams that take have tready high and take one beat
+               each. The next cycle is a look cycle.
+look, second   If every position equals the target, all four tready
+phase          outputs rise at the edge that ends the cycle and RUN
+               resumes with bin 0. Otherwise it lasts until each stream
+               whose position differs from the target presents a beat,
+               and the next cycle is a take cycle for those streams.
+=============  ==========================================================
 
-In the cycle after the look cycle in which the last drain ends, all four
-streams hold and their offsets are compared. With w_k the window number
-of the beat that stream k presents, the offset O_k of stream k from
-stream 0, in windows, is as follows.
+The streams therefore drain one beat every second cycle, and a source that
+pauses holds back every stream that drains. The target is computed from
+the positions P_0 to P_3, each a 9-bit value of window number and bin. The
+offset of stream k is d_k = (P_k - P_0) mod 512, read as a signed value
+from -256 to 255. The lead is the stream with the largest offset, stream 0
+counting as 0, and the lower stream number on a tie. The target is the
+lead's position where its bin is 0, and bin 0 of the next window number
+otherwise.
 
-==================  =======================================================
-(w_k - w_0) mod 4   O_k
-==================  =======================================================
-0                   0
-1                   +1
-3                   -1
-2                   +2 when D_k - D_0 is at least 64, -2 when it is at most
-                    -64, and 0 otherwise
-==================  =======================================================
+A clk reset clears the positions but leaves the sources where they are.
+Since the streams take together until every position is known, and
+afterwards only the streams behind the target take, the distance between
+two streams never grows during a recovery, and a reset keeps it. The
+window numbers repeat every four windows (512 beats), so the target is
+right while the streams are less than 256 beats apart. A source that
+leaves out or repeats one window moves its stream 128 beats, and each
+source may lose or repeat up to 63 beats of a window since the last
+complete window, which gives at most 254 beats.
 
-Each stream whose offset is below the largest drains one more window and
-returns to HOLD. If the offsets are equal but a stream holds one beat in,
-all four drain one more window, because that stream has taken bin 0 of
-it. Otherwise RUN resumes with bin 0, whatever the window numbers, and a
-beat whose number then differs is an E2 like any other. A stream sent on
-to drain another window takes its held beat without reading it. The
-tready outputs that rise, those of the streams that drain again or all
-four, rise at the edge that ends the compare cycle. Since every drain
-ends in a look cycle, this is the second edge after the look cycle in
-which the last drain ended, for either way of ending.
+Recovery is ensured within those limits, with a source idle in any cycle
+outside RUN and any number of clk resets at any cycles of a recovery, for
+the following faults: each error class E1 to E5, wrong window numbers on
+one beat or on two consecutive beats (a bin 0 included), and any number of
+windows without tlast. Once the faults and resets end, the streams restart
+together, and no window is taken with bins of different source windows.
+Where a fault shifts a position, the streams restart up to a few beats or
+a window apart. Their tuser or tlast then differ within the first window,
+which ends in an error, and the next recovery realigns them. This happens
+where a tlast is missing and the new window's first beats carry a wrong
+number, and where bin 0 carries the number of the window before it, which
+reads as an early tlast. A recovery from a single error in aligned streams
+costs only the errored window when each stream takes three consecutive
+beats of the window's number before the window ends, which holds for an
+error on bin 123 or earlier. Otherwise at least one more window is
+drained.
 
-The window numbers recover a skew of one window either way, such as a
-source that leaves out or repeats a window. The drained beats are needed
-only after a clk reset. A reset leaves each stream inside its window or
-at its end, and after the reset each stream drains to the end of the
-window that it is then in, so a stream that was held at the start of a
-window drains that whole window. Where a source one window ahead has also
-lost beats, the streams then end two windows apart, and the stream that
-drained a whole window has at least 64 beats more than the one that only
-finished its own. Because the drains move together, no pause can stretch
-that difference.
-
-Recovery is ensured, with a source idle in any cycle outside RUN and one
-clk reset at any cycle of a recovery, for the following faults while the
-sources are at most one window apart and no source has lost or repeated
-more than 63 beats of a window since the last complete window:
-
-- each error class E1 to E5;
-- a wrong window number on one beat inside an errored window;
-- any number of windows without tlast.
-
-A wrong number on the bin 0 on which a stream holds is read as the number
-of that stream's next window. The recovery that follows realigns the
-streams, at the cost of one or two more windows, except in one case that
-was found: a source stalls on bin 127 of a window (an E1), a clk reset
-comes during the stall, and that stream's next bin 0 carries a number two
-from its own. The streams then restart four windows apart, with the
-outcome given below for that skew.
-
-A skew of sources that is not recovered has the following outcome, which
-no clk reset of the block ends.
-
-- Two windows apart: the offsets come out equal, ingest restarts with the
-  skew, and every window ends in an E2 on bin 0.
-- Three windows apart: the window number of the stream three ahead reads
-  as one window behind (and that of the stream three behind as one
-  ahead), so the streams drain one more window and restart four windows
-  apart.
-- Four windows apart, or a multiple of four: the window numbers do not
-  show the skew. A window is taken whole, with the bins of source windows
-  four apart, wherever the users of the four sources match, which with
-  one user is every window, and ends in an E2 where they differ.
-
-Two consecutive beats of the same wrong number inside a window read as
-the start of a window, like a missing tlast. With a number two from the
-window's, the streams restart four windows apart; with a number one from
-it, a clk reset after the second beat can leave them two windows apart. A
-second clk reset in the recovery that follows a first is not covered
-either. Where a stream then holds a bin 0 of a wrong number, or a source
-one window ahead meets a wrong number or 63 repeated beats on stream 0,
-two streams can end two windows apart, and every window then ends in an
-E2 on bin 0.
+A skew of sources beyond these limits can restart the streams a multiple
+of four windows apart. Their window numbers then agree, and a window is
+taken whole with bins of different source windows wherever the users of
+the four sources match.
 
 After reset, ingest is in RUN and the next beat taken is bin 0. A window that
 was in progress at the source then ends in error and is recovered as above.

@@ -199,8 +199,8 @@ module srs_ingest
   logic                                  all_start;
   logic [NUM_SLICES-1:0]                 at_target;
   logic signed [POSITION_W-1:0]          ahead [NUM_SLICES];
+  logic [NUM_SLICES-1:0][NUM_SLICES-1:0] beyond;
   logic [1:0]                            lead;
-  logic signed [POSITION_W-1:0]          lead_ahead;
   logic [POSITION_W-1:0]                 lead_position;
   logic [POSITION_W-1:0]                 target_next;
   logic [NUM_SLICES-1:0]                 align_take;
@@ -219,18 +219,25 @@ module srs_ingest
   end
 
   // Each position against stream 0, read within half of the 512-beat span
-  // of the window numbers
+  // of the window numbers. The lead is the stream furthest ahead, the lower
+  // number on a tie, and all comparisons run side by side.
   always_comb begin
     for (int k = 0; k < NUM_SLICES; k++) begin
       ahead[k] = $signed(position[k] - position[0]);
     end
-    lead       = 2'd0;
-    lead_ahead = '0;
-    for (int k = 1; k < NUM_SLICES; k++) begin
-      if (ahead[k] > lead_ahead) begin
-        lead       = 2'(k);
-        lead_ahead = ahead[k];
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        beyond[j][k] = ahead[j] > ahead[k];
       end
+    end
+    if (beyond[3][0] && beyond[3][1] && beyond[3][2]) begin
+      lead = 2'd3;
+    end else if (beyond[2][0] && beyond[2][1] && !beyond[3][2]) begin
+      lead = 2'd2;
+    end else if (beyond[1][0] && !beyond[2][1] && !beyond[3][1]) begin
+      lead = 2'd1;
+    end else begin
+      lead = 2'd0;
     end
   end
 
