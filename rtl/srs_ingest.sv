@@ -308,7 +308,7 @@ module srs_ingest
       compare_q    <= compare_next;
       align_q      <= align_next;
       ready_q      <= {NUM_SLICES{run_next}} | take_next;
-      if (beat_error || run_next) begin
+      if (run) begin
         target_known <= 1'b0;
       end else if (align_q) begin
         target_known <= 1'b1;
@@ -325,8 +325,24 @@ module srs_ingest
     end
   end
 
-  // Framing registers, cleared at the error edge, where a stream's
-  // transferred beat is the first of its history
+  // Framing registers. They are cleared in RUN, and the history starts in
+  // the cycle after the error edge from that edge's registered transfers,
+  // to keep the error check off their inputs.
+  logic [NUM_SLICES-1:0] transfer_q;
+  logic [NUM_SLICES-1:0] tlast_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transfer_q <= '0;
+    end else begin
+      transfer_q <= transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tlast_q <= bin_tlast;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       run_length     <= '0;
@@ -335,12 +351,13 @@ module srs_ingest
       position_known <= '0;
     end else begin
       for (int k = 0; k < NUM_SLICES; k++) begin
-        if (beat_error) begin
-          run_length[k]     <= transfer[k] ? 2'd1 : 2'd0;
-          tlast_history[k]  <= {5'd0, transfer[k] && bin_tlast[k]};
+        if (run) begin
           current_known[k]  <= 1'b0;
           position_known[k] <= 1'b0;
-        end else if (!run && transfer[k]) begin
+        end else if (check_error) begin
+          run_length[k]    <= transfer_q[k] ? 2'd1 : 2'd0;
+          tlast_history[k] <= {5'd0, transfer_q[k] && tlast_q[k]};
+        end else if (transfer[k]) begin
           run_length[k]    <= run_length_next[k];
           tlast_history[k] <= tlast_history_next[k];
           if (!current_known[k] && (run_length_next[k] == 2'd3)) begin
