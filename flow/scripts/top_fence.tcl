@@ -8,12 +8,14 @@ set plan  [top_plan]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Fence of a box in um
-proc top_fence { block name box } {
+# Fence of one or more boxes in um
+proc top_fence { block name boxes } {
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box { expr { round($value * $dbu) } }]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box { expr { round($value * $dbu) } }]
+  }
   return [odb::dbGroup_create $region $name]
 }
 
@@ -108,25 +110,30 @@ proc middle_row { box y0 y1 } {
 }
 
 # Ingest fence west of the tracker
+# It reaches into the west ends of the channels on either side, up to the
+# slices' halo: the strip beside the tracker alone holds the ingest at
+# about 90%, too full for detailed placement.
 set box   [middle_row [dict get $plan ingest] $row_y0 $row_y1]
-set group [top_fence $block top_ingest $box]
+lassign $box x0 y0 x1 y1
+set reach [expr { $::env(TOP_CHANNEL) - [lindex $::env(MACRO_PLACE_HALO) 1] }]
+set boxes [list [list $x0 [expr { $y0 - $reach }] $x1 $y0] $box [list $x0 $y1 $x1 [expr { $y1 + $reach }]]]
+set group [top_fence $block top_ingest $boxes]
 set area  0
 foreach inst [dict values $ingest] {
   $group addInst $inst
   set master [$inst getMaster]
   set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
 }
-lassign $box x0 y0 x1 y1
 utl::report [format "Ingest fence %.1f %.1f %.1f %.1f um holds %d cells, %.1f um2, %.0f%%" \
-               {*}$box [dict size $ingest] $area \
-               [expr { 100 * $area / (($x1 - $x0) * ($y1 - $y0)) }]]
+               $x0 [expr { $y0 - $reach }] $x1 [expr { $y1 + $reach }] [dict size $ingest] $area \
+               [expr { 100 * $area / (($x1 - $x0) * ($y1 - $y0 + 2 * $reach)) }]]
 
 # Fence east of the tracker
 # It holds every other cell of the netlist. Port buffers and the repeaters
 # of buses between partitions join no group, so the fences keep them out, in
 # the strips and channels; repair buffers on the top's own nets join it.
 set box   [middle_row [dict get $plan logic] $row_y0 $row_y1]
-set group [top_fence $block top_logic $box]
+set group [top_fence $block top_logic [list $box]]
 set fenced 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] && ![$inst isFixed] && ![dict exists $ingest [$inst getName]] } {
