@@ -226,7 +226,8 @@ positions differ                The target is set in that cycle, and the
                                 the streams at the target hold with tready
                                 low. When all four are at the target, all
                                 four tready outputs rise at the edge that
-                                ends the next look cycle.
+                                ends the next look cycle in which all four
+                                present a beat.
 E1 to E5 and a STATUS write     When the error and a write of 1 to STATUS
                                 reach BIN_ERR in the same clk cycle,
                                 BIN_ERR stays set.

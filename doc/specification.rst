@@ -129,8 +129,9 @@ align          The streams whose position differs from the target rise
                at the edge that ends the cycle, for a take cycle.
 take           The streams that take have tready high and take one beat
                each. The next cycle is a look cycle.
-look, second   If every position equals the target, all four tready
-phase          outputs rise at the edge that ends the cycle and RUN
+look, second   If every position equals the target, the cycle lasts
+phase          until all four streams present a beat, and then all four
+               tready outputs rise at the edge that ends it and RUN
                resumes with bin 0. Otherwise it lasts until each stream
                whose position differs from the target presents a beat,
                and the next cycle is a take cycle for those streams.

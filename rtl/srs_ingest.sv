@@ -286,9 +286,9 @@ module srs_ingest
         end
       end
     end else if (look) begin
-      if (&at_target) begin
+      if ((&at_target) && (&bin_tvalid)) begin
         run_next = 1'b1;
-      end else if (&(bin_tvalid | at_target)) begin
+      end else if (!(&at_target) && (&(bin_tvalid | at_target))) begin
         take_next = ~at_target;
       end
     end
