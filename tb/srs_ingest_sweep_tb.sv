@@ -71,6 +71,8 @@ module srs_ingest_sweep_tb;
   int    stall_window [STREAMS];
   int    stall_length [STREAMS];
   int    stall_until [STREAMS];
+  int    gap_until [STREAMS];
+  int    window_gap;
   int    reset_at [$];
   int    cycle;
   int    scenario;
@@ -184,7 +186,7 @@ module srs_ingest_sweep_tb;
   always @(negedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       bit paused;
-      paused = cycle < stall_until[s];
+      paused = cycle < stall_until[s] || cycle < gap_until[s];
       foreach (pause_from[s][k]) begin
         if (cycle >= pause_from[s][k] && cycle < pause_to[s][k]) paused = 1'b1;
       end
@@ -253,7 +255,10 @@ module srs_ingest_sweep_tb;
       for (int s = 0; s < STREAMS; s++) taken[s].delete();
     end
     for (int s = 0; s < STREAMS; s++) begin
-      if (tvalid[s] && tready[s]) presenting[s] <= 1'b0;
+      if (tvalid[s] && tready[s]) begin
+        presenting[s] <= 1'b0;
+        if (head[s].bin == NUM_BINS - 1) gap_until[s] <= cycle + 1 + window_gap;
+      end
     end
   end
 
@@ -346,6 +351,7 @@ module srs_ingest_sweep_tb;
       pause_to[k].delete();
       stall_length[k] = 0;
       stall_until[k]  = 0;
+      gap_until[k]    = 0;
       presenting[k]   = 1'b0;
       taken[k].delete();
     end
@@ -354,6 +360,14 @@ module srs_ingest_sweep_tb;
     event_window = 0;
     mixed        = 0;
 
+    // The sources pause alike after each window in one case of three, which
+    // is a bubble in RUN and a pause at a different time on each stream out
+    // of it.
+    window_gap = 0;
+    if ($urandom_range(0, 2) == 0) begin
+      window_gap = $urandom_range(1, 3);
+      faults = {faults, $sformatf(" gap(%0d)", window_gap)};
+    end
     add_faults();
     repeat ($urandom_range(0, 2)) begin
       s     = $urandom_range(0, STREAMS - 1);
