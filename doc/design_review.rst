@@ -22,7 +22,10 @@ of registers and memories, gave PR-1 to PR-3. The review of the plan for
 release 1.2, which adds spare cells and builds revision B in metal, gave
 four findings. They are listed as 1.2/SR-1 to 1.2/SR-4, apart from the
 second review's SR-1 to SR-3. The review of the plan for release 1.3, a
-1.1 GHz speed grade of the same layout, gave SG-1 to SG-3.
+1.1 GHz speed grade of the same layout, gave SG-1 to SG-3. The review of
+the ingest's recovery by stream positions in release 1.7 read only its
+rule in section 2.1, ran its own cycle model of that reading, and gave
+IR-1 to IR-6.
 
 The severity grades are defined in the following table.
 
@@ -388,3 +391,60 @@ are listed in the following table.
        and the flip-flops that launch between levels stay RVT.
      - the hold-class report of the top on the 1.2 and 1.3 layouts, with
        the count at most 1,000 (``make hold-classes-edinal_srs``, run 23)
+   * - IR-1
+     - An early or extra tlast followed by one beat of the next number
+       gives a position at a tlast up to 125 beats ahead of the stream.
+       With s_bin1 a window and 3 beats ahead, the compare read it 256
+       beats ahead, and the streams restarted four windows apart, taking
+       every window with bins of different source windows.
+     - high
+     - A position found at a tlast is unconfirmed until three beats of its
+       number give it again. Unconfirmed positions stand only when all four
+       agree at bin 0, and otherwise the compare drops them (section 2.1).
+     - ``realign`` case of an early tlast and number 0 after it, with the
+       sources 131 beats apart, which takes windows four apart on the
+       RTL before the fix; ``make ingest-sweep``
+   * - IR-2
+     - The 254 beats of source skew leave one beat for shifted positions
+       and E1 slips. A clk reset that ends while some sources present a
+       beat and others do not gives an E1 at the first edge of RUN, and
+       many such resets in one recovery move the streams apart without
+       bound.
+     - high
+     - None in the design. Holding tready low after a reset until all
+       four streams present a beat would change the port traces of every
+       run after its reset. Section 2.1 states the budget and the E1 of
+       such a reset, and the limit stays open in signoff/pending.
+     - none; the limit is stated in section 2.1 and the integration notes
+   * - IR-3
+     - A window left out or repeated by each of two sources, in opposite
+       directions, puts the streams 256 beats apart within the limits as
+       worded, and the windows are then taken four windows apart.
+     - medium
+     - The limit is one window left out or repeated over all four sources
+       (section 2.1).
+     - ``make ingest-sweep`` (one window fault a case)
+   * - IR-4
+     - An E1 always costs one more window, whatever its bin, against the
+       stated cost of an error on bin 123 or earlier.
+     - medium
+     - The cost of an E1, an error edge at a tlast and a source a window
+       apart is stated (section 2.1).
+     - ``errors`` error cases, whose expected windows follow it
+   * - IR-5
+     - "After the last beat of number c" leaves out the tlast of bin 127,
+       which carries number c, so a wrong number on bin 0 shifts the
+       position a beat where the RTL does not.
+     - medium
+     - The search covers the beats at or after the last beat of number c,
+       as built (section 2.1).
+     - ``realign`` cases of a position found from a tlast four and five
+       beats back
+   * - IR-6
+     - RUN resumed from the target without a beat on every port, so a
+       source idle in that cycle gave an E1 and two more windows lost.
+     - medium
+     - That look cycle lasts until all four streams present a beat
+       (section 2.1).
+     - ``realign`` case of bin 50 sent twice with two idle cycles after
+       each window; ``make ingest-sweep`` (pauses after each window)

@@ -366,11 +366,13 @@ DRC sample                 the sign-off command's deck reads a sample of the
 output pins                246 m_chn and s_qry pins on the east edge lie
                            0.192 um further south than in the views of
                            release 1.4's layout
-bin-stream skew            sources 256 beats or more apart (beyond a window
-                           left out or repeated and 63 lost or repeated
-                           beats a source) can be realigned a multiple of
-                           four windows apart, with windows then taken
-                           from different source windows; within that
-                           limit the streams realign after any faults and
+bin-stream skew            streams 256 beats or more apart can be realigned
+                           a multiple of four windows apart, with windows
+                           then taken from different source windows. The
+                           specification's limits (one window left out or
+                           repeated over all sources, 63 lost or repeated
+                           beats a source) give 254 beats and leave one
+                           beat for an E1 or a shifted position; within
+                           them the streams realign after any faults and
                            clk resets (specification, section 2.1)
 =========================  ==================================================

@@ -218,9 +218,14 @@ positions equal at bin 0        In the cycle after the look cycle in which
                                 the last position is found, all four
                                 tready outputs rise at the next edge and
                                 RUN resumes with bin 0.
-positions differ                The target is set in that cycle, and the
-                                streams that are not at the target rise
-                                at the edge that ends the next cycle.
+positions differ                Positions found at a tlast and not yet
+                                confirmed by three beats are dropped in
+                                that cycle, and the four streams take
+                                together until three beats give them.
+                                Otherwise the target is set in that
+                                cycle, and the streams that are not at
+                                the target rise at the edge that ends the
+                                next cycle.
                                 They drain to it in
                                 step, one beat every second cycle, and
                                 the streams at the target hold with tready

@@ -97,12 +97,14 @@ stream's current number once three consecutive beats carry it. With the
 current number c known, the position is found in one of two ways.
 
 - The last beat taken had tlast and the beat on the port carries number
-  c + 1 (mod 4). That beat is bin 0 of window c + 1.
+  c + 1 (mod 4). That beat is bin 0 of window c + 1. This position rests on
+  one beat's number and is unconfirmed until three beats of its number
+  give the position again in the second way, which then replaces it.
 - A taken beat ends a run of three beats of a number v other than c. Of
-  the beats three, four and five back from it, those that lie after the
-  last beat of number c are searched for tlast. The window v started on
-  the beat after the nearest such tlast, or on the first beat of the run if
-  none has tlast, so the next beat is bin 3, 4 or 5 of window v.
+  the beats three, four and five back from it, those that lie at or after
+  the last beat of number c are searched for tlast. The window v started
+  on the beat after the nearest such tlast, or on the first beat of the run
+  if none has tlast, so the next beat is bin 3, 4 or 5 of window v.
 
 A tlast followed by a beat of the current number, such as an early tlast
 or a window that the source sends twice, gives no position, and neither
@@ -112,7 +114,8 @@ w + 1.
 
 The recovery runs in the cycles given in the following table. Every
 tready is low except in a take cycle, and a stream in a take cycle takes
-the beat that it presented in the look cycle before.
+the beat that it presented in the look cycle before, which its source
+keeps on the port until it is taken, as AXI4-Stream requires.
 
 =============  ==========================================================
 Cycle          Function
@@ -123,8 +126,12 @@ phase          phase. It lasts until all four streams present a beat. If
                compare cycle. Otherwise it is a take cycle for all four.
 compare        If the four positions are equal and at bin 0, all four
                tready outputs rise at the edge that ends the cycle and
-               RUN resumes with bin 0. Otherwise the target is set and
-               the next cycle is the align cycle.
+               RUN resumes with bin 0. Otherwise, if a position is
+               unconfirmed, every unconfirmed position is dropped, no
+               position is found at a tlast for the rest of the
+               recovery, and the next cycle is a look cycle of the first
+               phase. Otherwise the target is set and the next cycle is
+               the align cycle.
 align          The streams whose position differs from the target rise
                at the edge that ends the cycle, for a take cycle.
 take           The streams that take have tready high and take one beat
@@ -147,31 +154,47 @@ lead's position where its bin is 0, and bin 0 of the next window number
 otherwise.
 
 A clk reset clears the positions but leaves the sources where they are.
-Since the streams take together until every position is known, and
-afterwards only the streams behind the target take, the distance between
-two streams never grows during a recovery, and a reset keeps it. The
-window numbers repeat every four windows (512 beats), so the target is
-right while the streams are less than 256 beats apart. A source that
-leaves out or repeats one window moves its stream 128 beats, and each
-source may lose or repeat up to 63 beats of a window since the last
-complete window, which gives at most 254 beats.
+The streams take together until every position is known, and afterwards
+only the streams behind the target take, so a recovery does not move two
+streams apart. An E1 does: the streams that transfer a beat at its error
+edge are a beat ahead of the others. A clk reset that ends while some
+sources present a beat and others do not gives such an E1 at the first
+edge of RUN.
 
-Recovery is ensured within those limits, with a source idle in any cycle
+The window numbers repeat every four windows (512 beats), so the target is
+right while the streams are less than 256 beats apart, each counted at the
+position that it found. A source that leaves out or repeats one window
+moves its stream 128 beats, and each source may lose or repeat up to 63
+beats of a window since the last complete window. With at most one window
+left out or repeated over all four sources, the streams are at most 254
+beats apart, and one beat is left for an E1 or a shifted position.
+
+Recovery is ensured within that limit, with a source idle in any cycle
 outside RUN and any number of clk resets at any cycles of a recovery, for
 the following faults: each error class E1 to E5, wrong window numbers on
-one beat or on two consecutive beats (a bin 0 included), and any number of
-windows without tlast. Once the faults and resets end, the streams restart
-together, and no window is taken with bins of different source windows.
-Where a fault shifts a position, the streams restart up to a few beats or
-a window apart. Their tuser or tlast then differ within the first window,
-which ends in an error, and the next recovery realigns them. This happens
-where a tlast is missing and the new window's first beats carry a wrong
-number, and where bin 0 carries the number of the window before it, which
-reads as an early tlast. A recovery from a single error in aligned streams
-costs only the errored window when each stream takes three consecutive
-beats of the window's number before the window ends, which holds for an
-error on bin 123 or earlier. Otherwise at least one more window is
-drained.
+one beat or on two consecutive beats (a bin 0 included), early, extra and
+missing tlasts, and any number of windows without tlast. Once the faults
+and resets end, the streams restart together, and no window is taken with
+bins of different source windows. A position found at a tlast that an
+early or extra tlast and a wrong number after it make wrong is dropped
+unconfirmed, unless all four positions agree at bin 0; the streams then
+restart less than a window apart and differ in tuser at once. A fault can
+also shift a position found from three beats. Where bin 0 carries the
+number of the window before it, which reads as a tlast one beat early, the
+shift is one beat, and where a tlast is missing and the new window's first
+one or two beats carry a wrong number it is up to four beats. The streams
+then restart a few beats apart, their tuser or tlast differ within the
+first window, which ends in an error, and the next recovery realigns them.
+Such a shift, or a second E1, in streams that are already 254 beats apart
+can take them past the limit.
+
+A recovery from a single error in aligned streams costs only the errored
+window when each stream takes three consecutive beats of the window's
+number before the window ends, which holds for an error other than E1 on
+bin 123 or earlier. An error edge at a tlast, an E1 and a source a window
+ahead or behind each cost one window more: an E1 leaves the streams a beat
+apart, and positions found at a tlast that differ are dropped, so that the
+positions found three beats later put the target at the next window.
 
 A skew of sources beyond these limits can restart the streams a multiple
 of four windows apart. Their window numbers then agree, and a window is

@@ -132,6 +132,8 @@ module srs_ingest
   logic [NUM_SLICES-1:0]                 current_known;
   logic [NUM_SLICES-1:0][POSITION_W-1:0] position;
   logic [NUM_SLICES-1:0]                 position_known;
+  logic [NUM_SLICES-1:0]                 tlast_start;
+  logic                                  tlast_starts_off;
 
   logic [NUM_SLICES-1:0][1:0]            run_length_next;
   logic [NUM_SLICES-1:0][5:0]            tlast_history_next;
@@ -163,8 +165,8 @@ module srs_ingest
       // Three beats of a new number: the window began after the nearest
       // tlast three to five beats back, but not before the last beat of the
       // old number, or else on the first of the three.
-      confirmed[k] = current_known[k] && (run_length_next[k] == 2'd3) &&
-                     (number[k] != current_number[k]);
+      confirmed[k] = current_known[k] && (run_length[k] == 2'd2) &&
+                     (run_length_next[k] == 2'd3) && (number[k] != current_number[k]);
       if (tlast_history_next[k][3]) begin
         window_bin[k] = 3'd3;
       end else if (tlast_history_next[k][4] && (since_current_next[k] >= 3'd4)) begin
@@ -176,7 +178,8 @@ module srs_ingest
       end
 
       // tlast on the last beat taken and the next number on the port
-      window_start[k] = !position_known[k] && current_known[k] && tlast_history[k][0] &&
+      window_start[k] = !position_known[k] && !tlast_starts_off && current_known[k] &&
+                        tlast_history[k][0] &&
                         (number[k] == current_number[k] + 2'd1);
     end
   end
@@ -272,7 +275,7 @@ module srs_ingest
     end else if (compare_q) begin
       if (all_start) begin
         run_next = 1'b1;
-      end else begin
+      end else if (!(|(position_known & tlast_start))) begin
         align_next = 1'b1;
       end
     end else if (align_q) begin
@@ -343,17 +346,39 @@ module srs_ingest
     tlast_q <= bin_tlast;
   end
 
+  // A position found at a tlast rests on one beat's number until three beats
+  // of the new number give it again. Unconfirmed, it stands only if all four
+  // positions agree at bin 0; otherwise the compare drops it, and the
+  // streams find their positions from three beats.
+  logic drop;
+
+  assign drop = compare_q && !all_start && (|(position_known & tlast_start));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tlast_starts_off <= 1'b0;
+    end else if (run) begin
+      tlast_starts_off <= 1'b0;
+    end else if (drop) begin
+      tlast_starts_off <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       run_length     <= '0;
       tlast_history  <= '0;
       current_known  <= '0;
       position_known <= '0;
+      tlast_start    <= '0;
     end else begin
       for (int k = 0; k < NUM_SLICES; k++) begin
-        if (run) begin
-          current_known[k]  <= 1'b0;
+        if (run || (drop && tlast_start[k])) begin
           position_known[k] <= 1'b0;
+          tlast_start[k]    <= 1'b0;
+        end
+        if (run) begin
+          current_known[k] <= 1'b0;
         end else if (check_error) begin
           run_length[k]    <= transfer_q[k] ? 2'd1 : 2'd0;
           tlast_history[k] <= {5'd0, transfer_q[k] && tlast_q[k]};
@@ -363,11 +388,13 @@ module srs_ingest
           if (!current_known[k] && (run_length_next[k] == 2'd3)) begin
             current_known[k] <= 1'b1;
           end
-          if (confirmed[k]) begin
+          if (confirmed[k] && (!position_known[k] || tlast_start[k])) begin
             position_known[k] <= 1'b1;
+            tlast_start[k]    <= 1'b0;
           end
         end else if (look && !target_known && (&bin_tvalid) && window_start[k]) begin
           position_known[k] <= 1'b1;
+          tlast_start[k]    <= 1'b1;
         end
       end
     end
@@ -385,10 +412,10 @@ module srs_ingest
         end else begin
           since_current[k] <= since_current_next[k];
         end
-        if (position_known[k]) begin
-          position[k] <= position[k] + 1'b1;
-        end else if (confirmed[k]) begin
+        if (confirmed[k] && (!position_known[k] || tlast_start[k])) begin
           position[k] <= {number[k], BIN_W'(window_bin[k])};
+        end else if (position_known[k]) begin
+          position[k] <= position[k] + 1'b1;
         end
       end else if (look && !target_known && (&bin_tvalid) && window_start[k]) begin
         position[k] <= {number[k], {BIN_W{1'b0}}};

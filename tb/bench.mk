@@ -89,7 +89,7 @@ ingest-sweep: bench-simulator
 
 selftest-ingest-sweep: bench-simulator
 	@work=$(SWEEP_WORK)_selftest; rm -rf $$work; mkdir -p $$work; \
-	  sed 's/(run_length_next\[k\] == 2.d3) \&\&$$/(run_length_next[k] >= 2'"'"'d2) \&\&/' rtl/srs_ingest.sv > $$work/srs_ingest.sv; \
+	  sed -f tests/checks/sweep_two_beats.sed rtl/srs_ingest.sv > $$work/srs_ingest.sv; \
 	  if cmp -s rtl/srs_ingest.sv $$work/srs_ingest.sv; then echo "selftest-ingest-sweep: the damage did not apply"; exit 1; fi; \
 	  $(call sweep_lanes,$$work,$$work/srs_ingest.sv); \
 	  grep -h '^SWEEP cases' $$work/lane_*.log; \

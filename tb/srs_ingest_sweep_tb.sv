@@ -304,7 +304,7 @@ module srs_ingest_sweep_tb;
       s = $urandom_range(0, STREAMS - 1);
       w = FAULT_WINDOW + $urandom_range(0, FAULT_WINDOWS - 1);
       i = $urandom_range(0, NUM_BINS - 2);
-      case ($urandom_range(0, 10))
+      case ($urandom_range(0, 11))
         0: if (!window_used) begin
           leave_out_window(s, w);
           window_used = 1'b1;
@@ -334,7 +334,11 @@ module srs_ingest_sweep_tb;
         end
         8: move_tlast(s, w, i);
         9: wrong_user(s, w, i);
-        default: add_tlast(s, w, i);
+        10: add_tlast(s, w, i);
+        default: begin
+          move_tlast(s, w, i);
+          wrong_number(s, w, i + 1, (w + 1) % 4, 1);
+        end
       endcase
     end
   endtask
