@@ -392,7 +392,9 @@ module srs_ingest
             position_known[k] <= 1'b1;
             tlast_start[k]    <= 1'b0;
           end
-        end else if (look && !target_known && (&bin_tvalid) && window_start[k]) begin
+        // A beat stays on its port until taken, so it is read once its own
+        // stream presents it, which keeps the other ports off this enable.
+        end else if (look && !target_known && bin_tvalid[k] && window_start[k]) begin
           position_known[k] <= 1'b1;
           tlast_start[k]    <= 1'b1;
         end
@@ -417,7 +419,7 @@ module srs_ingest
         end else if (position_known[k]) begin
           position[k] <= position[k] + 1'b1;
         end
-      end else if (look && !target_known && (&bin_tvalid) && window_start[k]) begin
+      end else if (look && !target_known && bin_tvalid[k] && window_start[k]) begin
         position[k] <= {number[k], {BIN_W{1'b0}}};
       end
     end
