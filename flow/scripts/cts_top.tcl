@@ -68,9 +68,11 @@ foreach lib_file $::env(ADDITIONAL_LIBS) {
 
 # Delay buffers in front of pins, beside a place, until the arrival that the
 # script gives comes within the tolerance of the target
-# A buffer that leaves the arrival farther past the target than it was
-# short of it is taken out again: on the long branches to slices 1 and 2
-# one buffer added 33 ps and left them 21 ps late.
+# A buffer that leaves the arrival past the target by more than the
+# tolerance is taken out again: on the long branches to slices 1 and 2 one
+# buffer added 33 ps and left them 21 ps late, and with a buffer kept 8.8
+# ps past the target slice 2's port registers came 39.5 ps after the
+# others' mean once routed, against 30 ps allowed.
 proc delay_pin { pins location name measure } {
   set added 0
   while { 1 } {
@@ -82,7 +84,7 @@ proc delay_pin { pins location name measure } {
                   -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
     estimate_parasitics -placement
     set after [uplevel #0 $measure]
-    if { $after - $::target > $::target - $arrival } {
+    if { $after - $::target > $::tolerance } {
       remove_buffers [list [get_name $buffer]]
       estimate_parasitics -placement
       return [list $arrival $added]
