@@ -1,34 +1,34 @@
 name,figure,value
 edinal_srs,bench_bin_cycles,1
 edinal_srs,bench_subband_cycles,16
-edinal_srs,cell_area_um2,3282.24
+edinal_srs,cell_area_um2,3586.59
 edinal_srs,core_area_um2,67158.3
 edinal_srs,die_area_um2,68341
 edinal_srs,excepted_endpoints,12
 edinal_srs,exceptions,8
-edinal_srs,hold_slack_ns,0.005666
+edinal_srs,hold_slack_ns,0.008218
 edinal_srs,max_delays_ns,5.727
 edinal_srs,period_ns,1
 edinal_srs,power_mw,92.7106
-edinal_srs,setup_slack_ns,0.018449
-edinal_srs,synth_cells,10787
-edinal_srs,timed_endpoints,35931
-edinal_srs,wire_length_um,314801
+edinal_srs,setup_slack_ns,0.014528
+edinal_srs,synth_cells,10890
+edinal_srs,timed_endpoints,36117
+edinal_srs,wire_length_um,326457
 edinal_srs_rev_b,bench_bin_cycles,1
 edinal_srs_rev_b,bench_subband_cycles,16
-edinal_srs_rev_b,cell_area_um2,3282.24
+edinal_srs_rev_b,cell_area_um2,3586.59
 edinal_srs_rev_b,core_area_um2,67158.3
 edinal_srs_rev_b,die_area_um2,68341
 edinal_srs_rev_b,excepted_endpoints,12
 edinal_srs_rev_b,exceptions,8
-edinal_srs_rev_b,hold_slack_ns,0.005666
+edinal_srs_rev_b,hold_slack_ns,0.008218
 edinal_srs_rev_b,max_delays_ns,5.727
 edinal_srs_rev_b,period_ns,1
 edinal_srs_rev_b,power_mw,92.7306
-edinal_srs_rev_b,setup_slack_ns,0.018449
-edinal_srs_rev_b,synth_cells,10787
-edinal_srs_rev_b,timed_endpoints,35931
-edinal_srs_rev_b,wire_length_um,314801
+edinal_srs_rev_b,setup_slack_ns,0.014528
+edinal_srs_rev_b,synth_cells,10890
+edinal_srs_rev_b,timed_endpoints,36117
+edinal_srs_rev_b,wire_length_um,326457
 srs_slice,bench_bin_cycles,1
 srs_slice,bench_subband_cycles,16
 srs_slice,cell_area_um2,4021.66
