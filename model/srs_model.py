@@ -89,8 +89,10 @@ def unpack_ports(word, count=SLICE_PORTS):
 # =============================================================================
 
 RUN   = "run"
-DRAIN = "drain"
-HOLD  = "hold"
+FRAME = "frame"
+ALIGN = "align"
+
+POSITIONS = 4 * NUM_BINS
 
 
 @dataclass(frozen=True)
@@ -101,7 +103,7 @@ class Beat:
 
     @property
     def number(self):
-        return self.tuser >> 6
+        return self.tuser >> 6 & 3
 
 
 @dataclass
@@ -123,79 +125,81 @@ class BinError:
     tuser:   int        # tuser of bin 0, or of the errored beats at bin 0
 
 
-DRAINED_MAX = 1023
-HALF_WINDOW = NUM_BINS // 2
+def position(number, bin_index):
+    """9-bit position {window number, bin}."""
+    return (number & 3) * NUM_BINS + bin_index
 
 
-def window_offsets(drained, numbers):
-    """Each stream's position against stream 0, in windows.
-
-    The window numbers give the offset. Numbers two apart are read as two
-    windows ahead or behind when the drained beats differ by half a window
-    or more that way, and as equal otherwise.
-    """
-    offsets = []
-    for count, number in zip(drained, numbers):
-        residue = (number - numbers[0]) % 4
-        beats   = count - drained[0]
-        if residue == 2:
-            offsets.append(2 if beats >= HALF_WINDOW else -2 if beats <= -HALF_WINDOW else 0)
-        else:
-            offsets.append({1: 1, 3: -1}.get(residue, 0))
-    return offsets
+def target_position(positions):
+    """Bin 0 at or after the stream furthest ahead of stream 0, distances read in -256..255."""
+    ahead = (positions[0] + max(signed(p - positions[0], 9) for p in positions)) % POSITIONS
+    if ahead % NUM_BINS == 0:
+        return ahead
+    return position(ahead // NUM_BINS + 1, 0)
 
 
 class Ingest:
     """Four streams, each a list of entries that are a Beat or None (an idle cycle of its source).
 
-    Out of RUN the draining streams move in lockstep. A round looks at the
-    beat every draining stream presents and takes one beat from each stream
-    that goes on, so a round waits until every draining stream has a beat.
+    Out of RUN the ingest works in rounds of a look and a take. While some
+    position is unknown (FRAME) all four streams look and take together,
+    so a round waits until every stream presents a beat. Once the target
+    is set (ALIGN) only the streams short of it look and take.
     """
 
-    drained_max = DRAINED_MAX
+    run_beats  = 3          # beats of one number that set c or start a window
+    tlast_back = (3, 4, 5)  # where way (b) looks for a tlast, nearest first
 
     def __init__(self):
         self.queues      = [deque() for _ in range(NUM_SLICES)]
         self.first_tuser = 0
         self.windows     = []
         self.errors      = []
-        self.realigns    = []   # per compare that drains again: the streams sent
+        self.realigns    = []   # per target set: the streams that drain to it
+        self.targets     = []   # per target set: (positions, target)
+        self.resumes     = []   # per recovery ended: (error index, rounds taken)
+        self.drops       = []   # per compare that dropped positions found at a tlast
         self.reset()
 
     def reset(self):
         """A clk reset: ingest restarts in RUN, the sources keep their beats."""
-        self.mode         = RUN
-        self.states       = [RUN] * NUM_SLICES
-        self.bin          = 0
-        self.bins         = []
-        self.drained      = [0] * NUM_SLICES
-        self.last_number  = [None] * NUM_SLICES
-        self.last_tlast   = [False] * NUM_SLICES
-        self.drain_number = [None] * NUM_SLICES
-        self.first        = [False] * NUM_SLICES
-        self.changed      = [False] * NUM_SLICES
-        self.one_in       = [False] * NUM_SLICES
+        self.mode      = RUN
+        self.bin       = 0
+        self.bins      = []
+        self.rounds    = 0
+        self.history   = [[] for _ in range(NUM_SLICES)]
+        self.current   = [None] * NUM_SLICES
+        self.positions = [None] * NUM_SLICES
+        self.tentative = [False] * NUM_SLICES
+        self.tlast_off = False
+        self.target    = None
 
     @property
     def tready(self):
         """Between calls tready is high in RUN and low while ingest looks or holds."""
         return [self.mode == RUN] * NUM_SLICES
 
-    def feed(self, streams):
-        """Consume the entries; streams that end early are idle while ingest runs."""
+    def feed(self, streams, stop=None):
+        """Consume the entries; streams that end early are idle while ingest runs.
+
+        With stop = (error, rounds), feed stops once the recovery from that
+        error (an index into errors) has taken that many rounds, so that a
+        clk reset can be applied there. Round 0 is the error edge.
+        """
         for queue, entries in zip(self.queues, streams):
             queue.extend(entries)
         first_window = len(self.windows)
         first_error  = len(self.errors)
 
         while True:
+            if self.mode != RUN and stop == (len(self.errors) - 1, self.rounds):
+                break
             if self.mode == RUN:
                 if not any(self.queues):
                     break
                 entries = [queue.popleft() if queue else None for queue in self.queues]
                 self._take(entries)
-            elif not self._recover():
+            elif not self._recover_round():
                 break
 
         return self.windows[first_window:], self.errors[first_error:]
@@ -232,9 +236,6 @@ class Ingest:
             self._error_edge(entries)
             return
 
-        # every stream took the same beat tuser and tlast
-        self.last_number = [entries[0].number & 3] * NUM_SLICES
-        self.last_tlast  = [entries[0].tlast] * NUM_SLICES
         if self.bin == 0:
             self.first_tuser = entries[0].tuser
         self.bins.append([e.tdata for e in entries])
@@ -245,72 +246,22 @@ class Ingest:
         else:
             self.bin += 1
 
-    def _took(self, entries):
-        for k, entry in enumerate(entries):
-            if entry is not None:
-                self.last_number[k] = entry.number & 3
-                self.last_tlast[k]  = entry.tlast
-
     def _error_edge(self, entries):
-        # every stream drains from this edge, also one whose beat had tlast
-        self.mode   = DRAIN
-        self.states = [DRAIN] * NUM_SLICES
-        self.one_in = [False] * NUM_SLICES
-
-        # drain number: the window in progress, or at bin 0 the stream's own beat
-        window_number = self.first_tuser >> 6 & 3
-        for k, entry in enumerate(entries):
-            number = None if entry is None else entry.number & 3
-            if self.bin:
-                self.drain_number[k] = window_number
-                self.changed[k]      = number is not None and number != window_number
-            else:
-                self.drain_number[k] = self.last_number[k] if number is None else number
-                self.changed[k]      = False
-            self.first[k] = number is None and self.last_number[k] is None
-
-        self._took(entries)
-        self.bin  = 0
-        self.bins = []
-
-        # beats drained are counted from this edge on, its own transfers included
-        self.drained = [int(e is not None) for e in entries]
+        # the beats of the error edge open each stream's history
+        self.mode      = FRAME
+        self.rounds    = 0
+        self.history   = [[] if e is None else [e] for e in entries]
+        self.current   = [None] * NUM_SLICES
+        self.positions = [None] * NUM_SLICES
+        self.tentative = [False] * NUM_SLICES
+        self.tlast_off = False
+        self.target    = None
+        self.bin       = 0
+        self.bins      = []
 
     # -------------------------------------------------------------------------
-    # Drain, hold and realignment
+    # Recovery rounds
     # -------------------------------------------------------------------------
-
-    def _recover(self):
-        while True:
-            draining = [k for k, state in enumerate(self.states) if state == DRAIN]
-            if draining:
-                looking = self.round_streams(draining)
-                if not looking:
-                    return False
-                for k in looking:
-                    beat = self.queues[k][0]
-                    if not self.first[k] and self.window_ends(k, beat):
-                        self.states[k] = HOLD
-                        self.one_in[k] = self.confirms(k, beat)
-                    else:
-                        self._drain(k)
-                continue
-
-            # compare by window number, the drained beats deciding a difference of two
-            if not all(self._presents(k) for k in range(NUM_SLICES)):
-                return False
-            numbers = [queue[0].number & 3 for queue in self.queues]
-            offsets = self.offsets(self.drained, numbers)
-            behind  = [k for k, offset in enumerate(offsets) if offset < max(offsets)]
-            if not behind and any(self.one_in):
-                # the window a stream ended one beat into is lost on every stream
-                behind = list(range(NUM_SLICES))
-            if not behind:
-                # restart: the presented beats are bin 0, whatever their numbers
-                self.mode   = RUN
-                self.states = [RUN] * NUM_SLICES
-                return True
-            self._realign(behind)
 
     def _presents(self, k):
         """Idle cycles at the head of a queue pass, and the beat after them is presented."""
@@ -319,43 +270,118 @@ class Ingest:
             queue.popleft()
         return bool(queue)
 
-    def round_streams(self, draining):
-        """The streams that look in this round: all draining ones, once each presents a beat."""
-        return draining if all(self._presents(k) for k in draining) else []
+    def _recover_round(self):
+        """One look and, where streams go on, one take; False while the look waits."""
+        if self.mode == FRAME:
+            looking = self.look(range(NUM_SLICES))
+            if not looking:
+                return False
+            for k in looking:
+                beat = self.queues[k][0]
+                if self.positions[k] is None and self.starts_at_port(k, beat):
+                    self.positions[k] = position(beat.number, 0)
+                    self.tentative[k] = True
+            if None in self.positions:
+                self._take_round(looking)
+            else:
+                self._compare()
+            return True
 
-    def _drain(self, k):
-        beat   = self.queues[k].popleft()
-        number = beat.number & 3
-        if self.first[k]:
-            self.drain_number[k] = number
-            self.changed[k]      = False
-            self.first[k]        = False
-        else:
-            self.changed[k] = number != self.drain_number[k] and not self.last_tlast[k]
-        self.last_number[k] = number
-        self.last_tlast[k]  = beat.tlast
-        self.drained[k]     = min(self.drained[k] + 1, self.drained_max)
+        behind = [k for k in range(NUM_SLICES) if self.positions[k] != self.target]
+        if not behind:
+            # RUN resumes once all four present a beat
+            if not self.look(range(NUM_SLICES)):
+                return False
+            self._resume()
+            return True
+        looking = self.look(behind)
+        if not looking:
+            return False
+        self._take_round(looking)
+        return True
 
-    def _realign(self, streams):
-        # the streams sent take their held beats first, with no reference yet
-        self.realigns.append(tuple(streams))
+    def look(self, streams):
+        """The streams whose look completes: all of them, once each presents a beat."""
+        streams = list(streams)
+        return streams if all(self._presents(k) for k in streams) else []
+
+    def _take_round(self, streams):
+        self.rounds += 1
         for k in streams:
-            self.states[k] = DRAIN
-            self.first[k]  = True
-            self.one_in[k] = False
+            beat = self.queues[k].popleft()
+            if self.positions[k] is not None:
+                self.positions[k] = (self.positions[k] + 1) % POSITIONS
+            self._frame(k, beat)
 
-    def confirms(self, k, beat):
-        """The beat carries the new number of the last beat taken and so confirms a window start."""
-        return self.changed[k] and beat.number & 3 == self.last_number[k]
+    def _resume(self):
+        self.mode = RUN
+        self.resumes.append((len(self.errors) - 1, self.rounds))
 
-    def window_ends(self, k, beat):
-        """The drain ends one beat in at a confirmed number, or before a new number after tlast."""
-        return self.confirms(k, beat) or (self.last_tlast[k]
-                                          and beat.number & 3 != self.drain_number[k])
+    def _compare(self):
+        if len(set(self.positions)) == 1 and self.positions[0] % NUM_BINS == 0:
+            self._resume()
+            return
+        # unconfirmed positions found at a tlast are dropped
+        if any(self.tentative):
+            for k in range(NUM_SLICES):
+                if self.tentative[k]:
+                    self.positions[k] = None
+                    self.tentative[k] = False
+            self.tlast_off = True
+            self.drops.append(tuple(self.positions))
+            return
+        self.target = self.target_of(self.positions)
+        self.mode   = ALIGN
+        self.targets.append((tuple(self.positions), self.target))
+        self.realigns.append(tuple(k for k in range(NUM_SLICES)
+                                   if self.positions[k] != self.target))
 
     @staticmethod
-    def offsets(drained, numbers):
-        return window_offsets(drained, numbers)
+    def target_of(positions):
+        return target_position(positions)
+
+    # -------------------------------------------------------------------------
+    # Framing of one stream
+    # -------------------------------------------------------------------------
+
+    def run_length(self, k):
+        """Length of the run ending at the last beat, counted up to one past run_beats."""
+        history = self.history[k]
+        number  = history[-1].number
+        length  = 0
+        for beat in reversed(history):
+            if beat.number != number or length > self.run_beats:
+                break
+            length += 1
+        return length
+
+    def starts_at_port(self, k, beat):
+        """Way (a): the last beat taken had tlast and the beat presented carries c+1."""
+        history = self.history[k]
+        return (not self.tlast_off and self.current[k] is not None and bool(history)
+                and history[-1].tlast and beat.number == (self.current[k] + 1) % 4)
+
+    def _frame(self, k, beat):
+        """A beat taken: the history grows; a run of three on its third beat sets c or a position.
+
+        A known position stays, except one found at a tlast, which three beats
+        of a new number confirm and replace.
+        """
+        history = self.history[k]
+        history.append(beat)
+        if self.run_length(k) != self.run_beats:
+            return
+        if self.current[k] is None:
+            self.current[k] = beat.number
+        elif beat.number != self.current[k] and (self.positions[k] is None or self.tentative[k]):
+            self.positions[k] = position(beat.number, self.start_distance(k))
+            self.tentative[k] = False
+
+    def start_distance(self, k):
+        """Way (b): bin of the next beat, from the nearest tlast 3 to 5 beats back within s."""
+        history = self.history[k]
+        s = next(d for d in range(len(history)) if history[-1 - d].number == self.current[k])
+        return next((d for d in self.tlast_back if d <= s and history[-1 - d].tlast), 3)
 
 
 # =============================================================================

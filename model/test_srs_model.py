@@ -626,92 +626,13 @@ def test_query_of_unseen_user():
 # =============================================================================
 
 
-def offsets_without_wrap(drained, numbers):
-    offsets = []
-    for count, number in zip(drained, numbers):
-        residue = number - numbers[0]
-        beats   = count - drained[0]
-        if abs(residue) == 2:
-            offsets.append(2 if beats >= 64 else -2 if beats <= -64 else 0)
-        else:
-            offsets.append({1: 1, -1: -1}.get(residue, 0))
-    return offsets
-
-
-class IngestNoWrap(sm.Ingest):
-    offsets = staticmethod(offsets_without_wrap)
-
-
 class IngestNoE5(sm.Ingest):
     def _classes(self, entries):
         return tuple(c for c in super()._classes(entries) if c != "E5")
 
 
-class IngestResumeAtOnce(sm.Ingest):
-    @staticmethod
-    def offsets(drained, numbers):
-        return [0] * sm.NUM_SLICES
-
-
-class IngestWindowRank(sm.Ingest):
-    """Window numbers alone, 0 ranking above 3, as before the drained beats were counted."""
-
-    @staticmethod
-    def offsets(drained, numbers):
-        return [4 if n == 0 and 3 in numbers else n for n in numbers]
-
-
-class IngestBeatsOnly(sm.Ingest):
-    @staticmethod
-    def offsets(drained, numbers):
-        return [(count - drained[0] + 64) // 128 for count in drained]
-
-
-class IngestTiesToNumbers(sm.Ingest):
-    """A number two windows off moves the stream two windows ahead, whatever the beats."""
-
-    @staticmethod
-    def offsets(drained, numbers):
-        offsets = sm.window_offsets(drained, numbers)
-        return [2 if (number - numbers[0]) % 4 == 2 else offset
-                for number, offset in zip(numbers, offsets)]
-
-
-class IngestNumbersOnly(sm.Ingest):
-    """Numbers two windows off read as equal, the drained beats ignored."""
-
-    @staticmethod
-    def offsets(drained, numbers):
-        return sm.window_offsets([0] * sm.NUM_SLICES, numbers)
-
-
-class IngestNoSaturation(sm.Ingest):
-    drained_max = 1 << 30
-
-
-class IngestCountsFromDrain(sm.Ingest):
-    """The transfers at the error edge are not counted."""
-
-    def _take(self, entries):
-        errors = len(self.errors)
-        super()._take(entries)
-        if len(self.errors) > errors:
-            self.drained = [0] * sm.NUM_SLICES
-
-
-class IngestKeepsCount(sm.Ingest):
-    """The count runs on across error edges."""
-
-    def _take(self, entries):
-        errors  = len(self.errors)
-        drained = list(self.drained)
-        super()._take(entries)
-        if len(self.errors) > errors:
-            self.drained = [old + new for old, new in zip(drained, self.drained)]
-
-
 class IngestTakesOneMore(sm.Ingest):
-    """tready falls one edge late at the error edge, and the drain never sees the beat taken."""
+    """tready falls one edge late at the error edge, and the history never sees the beat taken."""
 
     def _error_edge(self, entries):
         super()._error_edge(entries)
@@ -720,121 +641,102 @@ class IngestTakesOneMore(sm.Ingest):
                 queue.popleft()
 
 
-class IngestDrainsAll(sm.Ingest):
-    """Every stream drains through its next tlast, also after an errored tlast."""
+class IngestHistoryFromDrain(sm.Ingest):
+    """The beats of the error edge are left out of the history."""
 
     def _error_edge(self, entries):
         super()._error_edge(entries)
-        self.last_tlast = [False] * sm.NUM_SLICES
+        self.history = [[] for _ in range(sm.NUM_SLICES)]
 
 
-class IngestDrainsToTlast(sm.Ingest):
-    """A drain ends only on tlast, whatever the window numbers."""
+class IngestResumeAtOnce(sm.Ingest):
+    """RUN resumes as soon as every position is known."""
 
-    def window_ends(self, k, beat):
-        return self.last_tlast[k]
+    def _compare(self):
+        self._resume()
+
+
+class IngestOneBeatRun(sm.Ingest):
+    run_beats = 1
+
+
+class IngestTwoBeatRun(sm.Ingest):
+    run_beats = 2
+
+
+class IngestNoSBound(sm.Ingest):
+    """A tlast 3 to 5 beats back counts also where it lies before the last beat of number c."""
+
+    def start_distance(self, k):
+        history = self.history[k]
+        return next((d for d in self.tlast_back if d < len(history) and history[-1 - d].tlast), 3)
+
+
+class IngestFarthestTlast(sm.Ingest):
+    tlast_back = (5, 4, 3)
+
+
+class IngestTlastOnly(sm.Ingest):
+    """Positions come from way (a) alone."""
+
+    def _frame(self, k, beat):
+        self.history[k].append(beat)
+        if self.current[k] is None and self.run_length(k) == self.run_beats:
+            self.current[k] = beat.number
+
+
+class IngestWayAPlusTwo(sm.Ingest):
+    """Way (a) also takes a beat of number c+2 for bin 0."""
+
+    def starts_at_port(self, k, beat):
+        history = self.history[k]
+        return (not self.tlast_off and self.current[k] is not None and bool(history)
+                and history[-1].tlast and (beat.number - self.current[k]) % 4 in (1, 2))
+
+
+class IngestHoldsWhenFramed(sm.Ingest):
+    """A stream that has its position holds while the others frame."""
+
+    def _take_round(self, streams):
+        if self.mode == sm.FRAME:
+            streams = [k for k in streams if self.positions[k] is None]
+        super()._take_round(streams)
 
 
 class IngestOwnPace(sm.Ingest):
-    """Each draining stream goes on as far as its own source has offered beats."""
+    """Each stream frames as far as its own source has offered beats."""
 
-    def round_streams(self, draining):
-        return [k for k in draining if self._presents(k)]
-
-
-class IngestUnconfirmed(sm.Ingest):
-    """A drain ends before the first beat of another number, with no confirmation."""
-
-    def confirms(self, k, beat):
-        return False
-
-    def window_ends(self, k, beat):
-        return beat.number & 3 != self.drain_number[k]
+    def look(self, streams):
+        return [k for k in streams if self._presents(k)]
 
 
-class IngestTlastEnds(sm.Ingest):
-    """A drain ends after every tlast, also before a beat of the same number."""
-
-    def window_ends(self, k, beat):
-        return self.confirms(k, beat) or self.last_tlast[k]
-
-
-def offsets_release_15(drained, numbers):
-    offsets = []
-    for count, number in zip(drained, numbers):
-        beats   = (count - drained[0] + 64) // 128
-        residue = (number - numbers[0] - beats) % 4
-        offsets.append(beats + {1: 1, 3: -1}.get(residue, 0))
-    return offsets
+class IngestNoRoundUp(sm.Ingest):
+    @staticmethod
+    def target_of(positions):
+        return (positions[0] + max(sm.signed(p - positions[0], 9) for p in positions)) % sm.POSITIONS
 
 
-class IngestRelease15(sm.Ingest):
-    """Rule of release 1.5. A stream holds after an errored tlast, every drain goes at
-    its own pace to a tlast or a beat of another number, and the compare rounds the
-    drained beats to windows."""
+class IngestStreamZeroTarget(sm.Ingest):
+    @staticmethod
+    def target_of(positions):
+        return sm.target_position(positions[:1])
 
-    offsets = staticmethod(offsets_release_15)
 
-    def reset(self):
-        super().reset()
-        self.looking = [False] * sm.NUM_SLICES
+class IngestNoWrap(sm.Ingest):
+    """The stream furthest ahead is the one with the largest position, read without the wrap."""
 
-    @property
-    def tready(self):
-        return [state != sm.HOLD for state in self.states]
-
-    def _error_edge(self, entries):
-        self._took(entries)
-        self.mode    = sm.DRAIN
-        self.states  = [sm.HOLD if e is not None and e.tlast else sm.DRAIN for e in entries]
-        self.looking = [state == sm.DRAIN for state in self.states]
-        self.bin     = 0
-        self.bins    = []
-        self.drained = [int(e is not None) for e in entries]
-
-    def _recover(self):
-        while True:
-            for k, queue in enumerate(self.queues):
-                while self.states[k] == sm.DRAIN and queue:
-                    entry = queue[0]
-                    if entry is None:
-                        queue.popleft()
-                        continue
-                    if (self.looking[k] and self.last_number[k] is not None
-                            and entry.number & 3 != self.last_number[k]):
-                        self.states[k] = sm.HOLD
-                        break
-                    queue.popleft()
-                    self.last_number[k] = entry.number & 3
-                    self.looking[k]     = True
-                    self.drained[k]     = min(self.drained[k] + 1, self.drained_max)
-                    if entry.tlast:
-                        self.states[k] = sm.HOLD
-                while self.states[k] == sm.HOLD and queue and queue[0] is None:
-                    queue.popleft()
-
-            if not all(s == sm.HOLD and q for s, q in zip(self.states, self.queues)):
-                return False
-
-            numbers = [queue[0].number & 3 for queue in self.queues]
-            offsets = self.offsets(self.drained, numbers)
-            behind  = [k for k, offset in enumerate(offsets) if offset < max(offsets)]
-            if not behind:
-                self.mode   = sm.RUN
-                self.states = [sm.RUN] * sm.NUM_SLICES
-                return True
-            self.realigns.append(tuple(behind))
-            for k in behind:
-                self.states[k]  = sm.DRAIN
-                self.looking[k] = False
+    @staticmethod
+    def target_of(positions):
+        return sm.target_position([max(positions)])
 
 
 class IngestCountsRealign(sm.Ingest):
-    """A window drained while realigning counts as an error."""
+    """A target set counts as an error."""
 
-    def _realign(self, behind):
-        super()._realign(behind)
-        self.errors.append(sm.BinError(("E3",), 0, 0))
+    def _compare(self):
+        super()._compare()
+        if self.mode == sm.ALIGN:
+            self.errors.append(sm.BinError(("E3",), 0, 0))
 
 
 def windows_of(users_numbers, seed=1):
@@ -857,10 +759,11 @@ def ingest_scenarios():
         stream.insert(40, None)
     scenarios["clean"] = (join(w[0], [[None] * 3] * 4, w[1]), [1, 2], [])
 
-    # E1: one stream idle while the others move
-    w = windows_of([(1, 0), (2, 1)])
+    # E1: one stream idle while the others move, so it frames a beat behind
+    # them and the next window is lost
+    w = windows_of([(1, 0), (2, 1), (3, 2)])
     w[0][2].insert(30, None)
-    scenarios["E1"] = (join(*w), [2], [("E1",)])
+    scenarios["E1"] = (join(*w), [3], [("E1",)])
 
     # E2: tuser differs on one stream
     w = windows_of([(1, 0), (2, 1)])
@@ -872,7 +775,8 @@ def ingest_scenarios():
     edit(w[0], 1, 50, tlast=True)
     scenarios["E3"] = (join(*w), [2], [("E3", "E4")])
 
-    # E4: all streams end early, then bin 127 without tlast
+    # E4: all streams end early, then bin 127 without tlast, which the
+    # framing drains
     w = windows_of([(1, 0), (2, 1), (3, 2)])
     for k in range(4):
         w[0][k] = w[0][k][:100]
@@ -880,7 +784,7 @@ def ingest_scenarios():
         w[1][k] += w[1][k][:2]
         edit(w[1], k, 127, tlast=False)
         edit(w[1], k, 129, tlast=True)
-    scenarios["E4"] = (join(*w), [3], [("E4",), ("E4",)])
+    scenarios["E4"] = (join(*w), [3], [("E4",)])
 
     # E5: tuser changes on all streams mid-window
     w = windows_of([(1, 0), (2, 1)])
@@ -888,8 +792,7 @@ def ingest_scenarios():
         edit(w[0], k, 64, tuser=9)
     scenarios["E5"] = (join(*w), [2], [("E5",)])
 
-    # lost tlast: stream 2 ends one beat into the next window, which is lost
-    # on every stream
+    # lost tlast: c comes from the next window, whose tlast ends the framing
     w = windows_of([(1, 0), (2, 1), (3, 2), (4, 3)])
     edit(w[0], 2, 127, tlast=False)
     scenarios["lost tlast"] = (join(*w), [3, 4], [("E3", "E4")])
@@ -899,26 +802,31 @@ def ingest_scenarios():
     edit(w[0], 2, 127, tlast=False)
     scenarios["lost tlast wrap"] = (join(*w), [3, 4], [("E3", "E4")])
 
-    # three lost tlasts in a row: each drain ends one beat into the next window
+    # three lost tlasts in a row: stream 2 finds bin 3 of the third window by
+    # its numbers, and all four drain to the end of it
     w = windows_of([(1, 0), (2, 1), (3, 2), (4, 3), (5, 0), (6, 1)])
     for window in w[:3]:
         edit(window, 2, 127, tlast=False)
-    scenarios["three lost tlasts"] = (join(*w), [5, 6], [("E3", "E4")])
+    scenarios["three lost tlasts"] = (join(*w), [4, 5, 6], [("E3", "E4")])
 
-    # lost beat: the streams stay on the same window number
-    w = windows_of([(1, 0), (2, 1)])
+    # lost beat: stream 1 ends a beat early and frames a beat ahead, so the
+    # next window is lost as well
+    w = windows_of([(1, 0), (2, 1), (3, 2), (4, 3), (5, 0)])
     del w[0][1][60]
-    scenarios["lost beat"] = (join(*w), [2], [("E3", "E4")])
+    scenarios["lost beat"] = (join(*w), [4, 5], [("E3", "E4")])
 
-    # stream 2 a window ahead from the start, numbers 3 and 0 at the compare
+    # stream 2 a window ahead from the start, across the wrap: the positions
+    # found at the tlast differ and are dropped, and those found three beats
+    # later put the target at window 4
     w = windows_of([(1, 2), (2, 3), (3, 0), (4, 1)])
     streams = join(*w)
     streams[2] = join(*w[1:])[2]
-    scenarios["window ahead wrap"] = (streams, [3, 4], [("E2",)])
+    scenarios["window ahead wrap"] = (streams, [4], [("E2",)])
 
-    # start in the middle of a window, as after reset
-    w = windows_of([(1, 0), (2, 1)])
-    scenarios["mid-window"] = (join([s[40:] for s in w[0]], w[1]), [2], [("E4",)])
+    # start in the middle of a window, as after reset: the error on its tlast
+    # leaves c unknown until the next window has begun
+    w = windows_of([(1, 0), (2, 1), (3, 2)])
+    scenarios["mid-window"] = (join([s[40:] for s in w[0]], w[1], w[2]), [3], [("E4",)])
 
     return scenarios
 
@@ -932,9 +840,9 @@ def check_ingest(ingest_cls):
         assert ingest.mode == sm.RUN, name
 
 
-INGEST_MUTANTS = [IngestNoWrap, IngestNoE5, IngestResumeAtOnce, IngestTakesOneMore,
-                  IngestDrainsAll, IngestBeatsOnly, IngestDrainsToTlast, IngestUnconfirmed,
-                  IngestRelease15]
+INGEST_MUTANTS = [IngestNoE5, IngestResumeAtOnce, IngestOneBeatRun, IngestTwoBeatRun,
+                  IngestTlastOnly, IngestHoldsWhenFramed, IngestNoRoundUp,
+                  IngestStreamZeroTarget, IngestNoWrap]
 
 
 @pytest.mark.parametrize("mutant", [None] + INGEST_MUTANTS)
@@ -958,15 +866,15 @@ def check_window_content(ingest_cls):
     assert rebuilt(windows[0]) == [[beat.tdata for beat in stream] for stream in streams]
     assert (windows[0].user, windows[0].number) == (12, 2)
 
-    # after a restart, bin 0 is the beats presented in HOLD
+    # after a restart, bin 0 is the beats presented at the target
     streams, _, _ = ingest_scenarios()["lost beat"]
     windows, _ = ingest_cls().feed(streams)
-    expected = windows_of([(1, 0), (2, 1)])[1]
-    assert len(windows) == 1
+    expected = windows_of([(1, 0), (2, 1), (3, 2), (4, 3), (5, 0)])[3]
+    assert len(windows) == 2
     assert rebuilt(windows[0]) == [[beat.tdata for beat in stream] for stream in expected]
 
 
-@pytest.mark.parametrize("mutant", [None, IngestTakesOneMore])
+@pytest.mark.parametrize("mutant", [None, IngestResumeAtOnce])
 def test_ingest_window_content(mutant):
     if mutant is None:
         check_window_content(sm.Ingest)
@@ -977,35 +885,37 @@ def test_ingest_window_content(mutant):
 
 def check_drain_through_early_tlast(ingest_cls):
     # stream 1 ends early at bin 50; all streams offer bin 51 next
-    w = windows_of([(1, 0), (2, 1), (3, 2), (4, 3)])
+    w = windows_of([(1, 0), (2, 1), (3, 2), (4, 3), (5, 0)])
     edit(w[0], 1, 50, tlast=True)
     ingest = ingest_cls()
     _, errors = ingest.feed([stream[:52] for stream in w[0]])
     assert [e.classes for e in errors] == [("E3", "E4")]
     assert [(e.bin, e.tuser) for e in errors] == [(50, 1)]
-    assert ingest.states == [sm.DRAIN] * 4 and ingest.tready == [False] * 4
-    assert ingest.drained == [2] * 4
+    assert ingest.mode == sm.FRAME and ingest.tready == [False] * 4
+    assert ingest.rounds == 1 and [len(h) for h in ingest.history] == [2] * 4
     assert not any(ingest.queues)
 
-    # bin 51 has the number of the drain, so stream 1 drains on with the others
+    # bin 51 has the number of the window, so the tlast gives no position
     ingest.feed([stream[52:] for stream in w[0]])
-    assert ingest.states == [sm.DRAIN] * 4 and ingest.drained == [78] * 4
+    assert ingest.rounds == 77 and ingest.current == [0] * 4
+    assert ingest.positions == [None] * 4
 
-    # all end before bin 0 of the next window and restart together
+    # all find bin 0 of the next window and restart together
     windows, errors = ingest.feed(w[1])
     assert [x.user for x in windows] == [2] and errors == []
-    assert ingest.realigns == []
+    assert ingest.targets == [] and ingest.resumes == [(0, 77)]
     assert ingest.tready == [True] * 4
 
-    # a tlast taken at the error edge ends the drain before a new number
+    # An error on bin 127 leaves c unknown until the next window has begun,
+    # so that window is lost as well.
     edit(w[2], 3, 127, tuser=w[2][3][127].tuser ^ 1)
-    windows, errors = ingest.feed(join(w[2], w[3]))
+    windows, errors = ingest.feed(join(w[2], w[3], w[4]))
     assert [(e.classes, e.bin) for e in errors] == [(("E2", "E5"), 127)]
-    assert [x.user for x in windows] == [4] and ingest.realigns == []
+    assert [x.user for x in windows] == [5] and ingest.targets == []
+    assert ingest.resumes[1:] == [(1, 128)]
 
 
-@pytest.mark.parametrize("mutant", [None, IngestTakesOneMore, IngestDrainsAll, IngestTlastEnds,
-                                    IngestRelease15])
+@pytest.mark.parametrize("mutant", [None, IngestTakesOneMore, IngestHistoryFromDrain])
 def test_ingest_drain_through_early_tlast(mutant):
     if mutant is None:
         check_drain_through_early_tlast(sm.Ingest)
@@ -1019,18 +929,20 @@ def check_counters(ingest_cls):
     model.ingest = ingest_cls()
     streams, _, _ = ingest_scenarios()["window ahead wrap"]
     model.feed(streams)
-    assert model.ingest.realigns == [(0, 1, 3)]
+    assert model.ingest.realigns == [(0, 1, 2, 3)]
     assert model.read_register(sm.REG_STATUS) == 1
     assert model.read_register(sm.REG_ERROR_COUNT) == 1
-    assert model.read_register(sm.REG_WINDOW_COUNT) == 2
+    assert model.read_register(sm.REG_WINDOW_COUNT) == 1
     model.write_register(sm.REG_STATUS, 0)
     assert model.read_register(sm.REG_STATUS) == 1
     model.write_register(sm.REG_STATUS, 1)
     assert model.read_register(sm.REG_STATUS) == 0
 
     # two errored windows count twice
-    streams, _, _ = ingest_scenarios()["E4"]
-    model.feed(streams)
+    w = windows_of([(1, 0), (2, 1), (3, 2), (4, 3)])
+    for window in (w[0], w[2]):
+        edit(window, 2, 5, tuser=window[2][5].tuser ^ 1)
+    model.feed(join(*w))
     assert model.read_register(sm.REG_ERROR_COUNT) == 3
     assert model.read_register(sm.REG_WINDOW_COUNT) == 3
 
@@ -1049,9 +961,10 @@ def check_holds_across_calls(ingest_cls):
     edit(w[0], 0, 20, tlast=True)
     ingest = ingest_cls()
     ingest.feed(join(w[0]))
-    assert ingest.mode == sm.DRAIN
+    assert ingest.mode == sm.FRAME
     assert ingest.tready == [False] * 4
-    assert ingest.drained == [108] * 4 and not any(ingest.queues)
+    assert ingest.rounds == 107 and not any(ingest.queues)
+    assert ingest.current == [0] * 4 and ingest.positions == [None] * 4
     windows, _ = ingest.feed(join(w[1]))
     assert [x.user for x in windows] == [2]
 
@@ -1065,43 +978,221 @@ def test_ingest_holds_across_calls(mutant):
             check_holds_across_calls(mutant)
 
 
-def check_drained_count(ingest_cls):
-    # stream 2 idle at the error edge, so its count starts at 0
-    w = windows_of([(1, 0), (2, 1), (3, 2)])
+def check_history(ingest_cls):
+    # stream 2 idle at the error edge, so its history starts empty
+    w = windows_of([(1, 0), (2, 1), (3, 2), (4, 3), (5, 0)])
     w[0][2].insert(30, None)
     ingest = ingest_cls()
     ingest.feed([stream[:31] for stream in w[0]])
-    assert ingest.drained == [1, 1, 0, 1]
-    # the others take bin 127 and look for the next beat, so stream 2 waits
-    # in lockstep with bin 127 still to take
+    assert [len(h) for h in ingest.history] == [1, 1, 0, 1]
+
+    # The look waits for stream 2, which then takes bin 30 while the others
+    # take bin 31. All four wait in lockstep with stream 2's bin 127 still
+    # to take.
     ingest.feed([stream[31:] for stream in w[0]])
-    assert ingest.drained == [98, 98, 97, 98]
+    assert ingest.rounds == 97 and [len(h) for h in ingest.history] == [98, 98, 97, 98]
+    assert ingest.current == [0] * 4 and ingest.positions == [None] * 4
+
+    # stream 2 finds bin 0 of the next window a round after the others; the
+    # compare drops these positions, and three beats later they come again
     windows, _ = ingest.feed(w[1])
-    assert [x.user for x in windows] == [2]
+    assert windows == [] and ingest.targets == [((132, 132, 131, 132), 256)]
+    windows, _ = ingest.feed(join(w[2], w[3]))
+    assert [x.user for x in windows] == [3, 4]
 
-    # a new error edge starts the count again
-    edit(w[2], 0, 9, tlast=True)
-    ingest.feed([stream[:10] for stream in w[2]])
-    assert ingest.drained == [1] * 4
+    # a new error edge starts the history again
+    edit(w[4], 0, 9, tlast=True)
+    ingest.feed([stream[:10] for stream in w[4]])
+    assert [len(h) for h in ingest.history] == [1] * 4 and ingest.current == [None] * 4
 
-    # saturation after 1023 beats, stream 0 draining through its tlasts too
-    # because the number after each is that of the drain
+    # A tlast followed by a beat of number c gives no position, however
+    # often. Stream 0 keeps its tlast on bin 127 and the window is sent nine
+    # times.
     for k in range(1, 4):
         for b in range(10, 128):
-            edit(w[2], k, b, tlast=False)
-    ingest.feed([stream[10:] * 9 for stream in w[2]])
-    assert ingest.drained == [sm.DRAINED_MAX] * 4
+            edit(w[4], k, b, tlast=False)
+    ingest.feed([stream[10:] * 9 for stream in w[4]])
+    assert ingest.rounds == 9 * 118
+    assert ingest.current == [0] * 4 and ingest.positions == [None] * 4
 
 
-@pytest.mark.parametrize("mutant", [None, IngestCountsFromDrain, IngestKeepsCount,
-                                    IngestNoSaturation, IngestOwnPace, IngestTlastEnds])
-def test_ingest_drained_count(mutant):
+@pytest.mark.parametrize("mutant", [None, IngestHistoryFromDrain, IngestOwnPace,
+                                    IngestHoldsWhenFramed])
+def test_ingest_history(mutant):
     if mutant is None:
-        check_drained_count(sm.Ingest)
+        check_history(sm.Ingest)
     else:
         with pytest.raises(AssertionError):
-            check_drained_count(mutant)
+            check_history(mutant)
 
+
+# =============================================================================
+# Ingest: framing and target
+# =============================================================================
+
+TARGETS = [
+    # positions of streams 0 to 3, target
+    ((0, 0, 0, 0),          0),
+    ((5, 5, 5, 5),          128),
+    ((127, 128, 127, 127),  128),
+    ((130, 0, 0, 0),        256),
+    ((0, 130, 0, 0),        256),
+    ((384, 384, 0, 384),    0),
+    ((500, 10, 500, 500),   128),
+    ((10, 500, 10, 10),     128),
+    ((511, 511, 511, 511),  0),
+    ((0, 255, 0, 0),        256),
+    ((0, 256, 0, 0),        0),
+    ((256, 0, 256, 256),    256),
+    ((100, 300, 200, 50),   384),
+    ((450, 100, 300, 500),  128),
+]
+
+
+def check_target(ingest_cls):
+    for positions, target in TARGETS:
+        assert ingest_cls.target_of(positions) == target, positions
+
+
+@pytest.mark.parametrize("mutant", [None, IngestNoRoundUp, IngestStreamZeroTarget, IngestNoWrap])
+def test_ingest_target(mutant):
+    if mutant is None:
+        check_target(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check_target(mutant)
+
+
+def spec_beats(spec):
+    """Beats of user 9 from tokens such as "1*20" (20 beats of number 1) or "1t" (one with tlast)."""
+    beats = []
+    for token in spec.split():
+        head, _, count = token.partition("*")
+        number, tlast = int(head[0]), head.endswith("t")
+        beats += [sm.Beat(len(beats) + n, number << 6 | 9, tlast) for n in range(int(count or 1))]
+    return beats
+
+
+def framed(ingest_cls, spec):
+    """s_bin1 presents the beats of spec from an error edge on bin 0 of a window of
+    number 1. Its c and position once all of them are taken."""
+    w = numbered_windows(CASE_USERS[0], 0, 2)
+    edit(w[1], 3, 0, tuser=w[1][3][0].tuser ^ 1)
+    streams = join(*w)
+    beats   = spec_beats(spec) if isinstance(spec, str) else spec
+    streams[1] = streams[1][:sm.NUM_BINS] + beats
+    ingest = ingest_cls()
+    ingest.feed(streams, stop=(0, len(beats) - 1))
+    assert ingest.rounds == len(beats) - 1
+    position = ingest.positions[1]
+    return ingest.current[1], None if position is None else divmod(position, sm.NUM_BINS)
+
+
+FRAMING_CASES = {
+    # way (a), then a position that counts beats
+    "bin 0 after tlast":        ("1*20 1t 2",         1, (2, 1)),
+    "counted on":               ("1*20 1t 2*4",       1, (2, 4)),
+    "across the wrap":          ("3*20 3t 0*5",       3, (0, 5)),
+    "c+2 after tlast":          ("1*20 1t 3",         1, None),
+    "c+1 without tlast":        ("1*20 1 2",          1, None),
+
+    # way (b), the tlast 3, 4 or 5 beats back
+    "tlast 3 back":             ("1*20 1t 3*3",       1, (3, 3)),
+    "tlast 4 back":             ("1*20 1t 0 2*3",     1, (2, 4)),
+    "tlast 5 back":             ("1*20 1t 0*2 2*3",   1, (2, 5)),
+    "no tlast":                 ("1*20 1 2*3",        1, (2, 3)),
+    "nearest tlast":            ("1*20 1t 0t 3*3",    1, (3, 3)),
+    "tlast 4 back, s 3":        ("1*20 1t 1 2*3",     1, (2, 3)),
+    "tlast 5 back, s 4":        ("1*20 1t 1 0 2*3",   1, (2, 3)),
+
+    # runs of three
+    "tlast, same number":       ("1*20 1t 1*3",       1, None),
+    "two wrong beats":          ("1*20 2*2 1*5",      1, None),
+    "two and two wrong beats":  ("1*20 2*2 1 2*2 1",  1, None),
+    "third beat confirms":      ("1*20 2*3",          1, (2, 3)),
+    "first run sets c":         ("1*2 2*3",           2, None),
+    "c from the edge":          ("1*3 2*3",           1, (2, 3)),
+}
+
+
+def check_framing(ingest_cls, names):
+    for name in names:
+        spec, current, position = FRAMING_CASES[name]
+        assert framed(ingest_cls, spec) == (current, position), name
+
+
+@pytest.mark.parametrize("mutant, names", [
+    (None,                   list(FRAMING_CASES)),
+    (IngestWayAPlusTwo,      ["c+2 after tlast"]),
+    (IngestTlastOnly,        ["tlast 4 back"]),
+    (IngestOneBeatRun,       ["two wrong beats"]),
+    (IngestTwoBeatRun,       ["two wrong beats"]),
+    (IngestTwoBeatRun,       ["first run sets c"]),
+    (IngestNoSBound,         ["tlast 4 back, s 3"]),
+    (IngestNoSBound,         ["tlast 5 back, s 4"]),
+    (IngestFarthestTlast,    ["nearest tlast"]),
+    (IngestHistoryFromDrain, ["c from the edge"]),
+])
+def test_ingest_framing(mutant, names):
+    if mutant is None:
+        check_framing(sm.Ingest, names)
+    else:
+        with pytest.raises(AssertionError):
+            check_framing(mutant, names)
+
+
+TLAST_DISTANCES = {
+    # beats after the tlast, position once they are taken, beats taken until it is known
+    ("a", 3): ("2*3",       (2, 3), 1),
+    ("a", 4): ("2*4",       (2, 4), 1),
+    ("a", 5): ("2*5",       (2, 5), 1),
+    ("b", 3): ("3*3",       (3, 3), 3),
+    ("b", 4): ("0 2*3",     (2, 4), 4),
+    ("b", 5): ("0*2 2*3",   (2, 5), 5),
+}
+
+
+@pytest.mark.parametrize("way, distance", list(TLAST_DISTANCES))
+def test_ingest_tlast_distance(way, distance):
+    # Way (a) reads bin 0 at the tlast. Where bin 0 carries a wrong number, or
+    # the number of the window after next, way (b) finds the bin once three
+    # beats of the new number are taken.
+    tail, position, found = TLAST_DISTANCES[way, distance]
+    beats = spec_beats("1*20 1t " + tail)
+    assert framed(sm.Ingest, beats) == (1, position)
+    assert framed(sm.Ingest, beats[:21 + found])[1] is not None
+    assert framed(sm.Ingest, beats[:20 + found])[1] is None
+
+
+def check_framing_in_lockstep(ingest_cls):
+    # s_bin1 has lost bins 40 to 59 of w[1]. It ends w[1] 20 beats early (E3
+    # and E4 on bin 107) with c unknown, so the others find bin 0 of w[2]
+    # first and go on taking while it frames. The source of s_bin0 is idle
+    # for 60 cycles inside w[2], which holds back every stream, so the
+    # distance stays 20 beats.
+    w = numbered_windows(CASE_USERS[0], 0, 6)
+    beats_lost(w[1][1], 40, 20)
+    w[2][0][64:64] = [None] * 60
+    ingest = ingest_cls()
+    windows, errors = ingest.feed(join(*w))
+    assert [(e.classes, e.bin) for e in errors] == [(("E3", "E4"), 107)]
+    assert ingest.targets == [((367, 387, 367, 367), 0)]
+    assert ingest.realigns == [(0, 1, 2, 3)] and ingest.resumes == [(0, 276)]
+    check_delivered(windows, [w[0]] + w[4:])
+
+
+@pytest.mark.parametrize("mutant", [None, IngestHoldsWhenFramed, IngestResumeAtOnce])
+def test_ingest_framing_in_lockstep(mutant):
+    if mutant is None:
+        check_framing_in_lockstep(sm.Ingest)
+    else:
+        with pytest.raises(AssertionError):
+            check_framing_in_lockstep(mutant)
+
+
+# =============================================================================
+# Ingest: recoveries
+# =============================================================================
 
 CASE_USERS = [(9,), (9, 20, 33)]
 
@@ -1125,20 +1216,20 @@ def check_two_lost_tlasts(ingest_cls, users):
     ingest = ingest_cls()
     windows, errors = ingest.feed(join(*w[:2]))
     assert [(e.classes, e.bin) for e in errors] == [(("E3", "E4"), 127)]
-    assert ingest.states == [sm.DRAIN] * 4
-    assert ingest.drained == [1] * 4
+    assert ingest.mode == sm.FRAME and [len(h) for h in ingest.history] == [1] * 4
 
-    # s_bin1 ends one beat into n+1 and again one beat into n+2, so all four
-    # drain n+1 and n+2 and restart on n+3 with no further error
+    # c is found in n+1. s_bin1 has no tlast there either and finds bin 3 of
+    # n+2 by its numbers, where the others are by then, so all four drain to
+    # n+3 and restart on it with no further error.
     later, errors = ingest.feed(join(*w[2:]))
     assert errors == []
-    assert ingest.realigns == [(0, 1, 2, 3)] * 2
+    assert ingest.targets == [((3, 3, 3, 3), 128)] and ingest.realigns == [(0, 1, 2, 3)]
     assert ingest.mode == sm.RUN
     check_delivered(windows + later, [w[0]] + w[4:])
 
 
 @pytest.mark.parametrize("users", CASE_USERS)
-@pytest.mark.parametrize("mutant", [None, IngestDrainsToTlast, IngestUnconfirmed, IngestRelease15])
+@pytest.mark.parametrize("mutant", [None, IngestTlastOnly, IngestTwoBeatRun])
 def test_ingest_two_lost_tlasts(mutant, users):
     if mutant is None:
         check_two_lost_tlasts(sm.Ingest, users)
@@ -1154,22 +1245,19 @@ def check_wrong_number_on_bin_0(ingest_cls, users):
     edit(w[2], 3, 0, tuser=3 << 6 | w[2][3][0].tuser & 0x3F)
     ingest = ingest_cls()
     windows, errors = ingest.feed(join(*w[:2], [stream[:1] for stream in w[2]]))
-    assert [(e.classes, e.bin) for e in errors] == [(("E2", "E5"), 40), (("E2",), 0)]
-    assert ingest.realigns == []
-    assert ingest.states == [sm.DRAIN] * 4 and ingest.drained == [1] * 4
+    assert [(e.classes, e.bin) for e in errors] == [(("E2", "E5"), 40)]
+    assert ingest.positions == [129, 129, 129, None]
 
-    # Stream 3 drains m+1 under the number 3 of its bin 0, so bin 1 reads as
-    # a new window that bin 2 confirms, and it ends one beat in. It is then a
-    # window behind the others and drains the rest of m+1 alone. All restart
-    # on m+2.
+    # Stream 3 finds bin 4 of m+1 by its numbers, where the others are by
+    # then, so all four drain m+1 and restart on m+2.
     later, errors = ingest.feed(join([stream[1:] for stream in w[2]], *w[3:]))
-    assert errors == [] and ingest.realigns == [(3,)]
+    assert errors == [] and ingest.targets == [((132,) * 4, 256)]
     assert ingest.mode == sm.RUN
     check_delivered(windows + later, [w[0]] + w[3:])
 
 
 @pytest.mark.parametrize("users", CASE_USERS)
-@pytest.mark.parametrize("mutant", [None, IngestWindowRank, IngestTiesToNumbers])
+@pytest.mark.parametrize("mutant", [None, IngestTlastOnly, IngestNoRoundUp])
 def test_ingest_wrong_number_on_bin_0(mutant, users):
     if mutant is None:
         check_wrong_number_on_bin_0(sm.Ingest, users)
@@ -1179,17 +1267,20 @@ def test_ingest_wrong_number_on_bin_0(mutant, users):
 
 
 def check_two_windows_apart(ingest_cls):
-    # stream 3 starts two windows ahead, which the beats cannot show
+    # Stream 3 starts two windows (256 beats) ahead, just outside the limit.
+    # Its distance reads as -256, so the target is stream 0's bin 0 and
+    # stream 3 drains two windows more, to restart four windows ahead. With
+    # three users every window then ends in E2 on bin 0.
     w = numbered_windows(CASE_USERS[1], 0, 10)
     streams = join(*w[:8])
     streams[3] = join(*w[2:])[3]
     ingest = ingest_cls()
     windows, errors = ingest.feed(streams)
-    assert windows == [] and ingest.realigns == []
-    assert [(e.classes, e.bin) for e in errors] == [(("E2",), 0)] * 8
+    assert windows == [] and ingest.targets[0] == ((131, 131, 131, 387), 256)
+    assert [(e.classes, e.bin) for e in errors] == [(("E2",), 0)] * 5
 
 
-@pytest.mark.parametrize("mutant", [None, IngestWindowRank])
+@pytest.mark.parametrize("mutant", [None, IngestNoWrap])
 def test_ingest_limit_two_windows_apart(mutant):
     if mutant is None:
         check_two_windows_apart(sm.Ingest)
@@ -1208,17 +1299,18 @@ def lost_tlasts(ingest_cls, count):
 
 
 def check_lost_tlasts(ingest_cls):
-    # the drain of each window without tlast on s_bin1 ends one beat into the
-    # next window, which every stream then drains, so nine or ten in a row
-    # cost one error and one window more than themselves
-    for count in (9, 10):
+    # An error on bin 127 leaves c unknown until the next window has begun.
+    # Where that window has no tlast on s_bin1 either, s_bin1 finds bin 3 of
+    # the one after it by its numbers and all four restart on the third. A
+    # row of windows without tlast thus costs an error for every three.
+    for count, error_count, first in ((9, 3, 10), (10, 4, 12)):
         w, ingest, windows, errors = lost_tlasts(ingest_cls, count)
-        assert [(e.classes, e.bin) for e in errors] == [(("E3", "E4"), 127)]
-        assert ingest.realigns == [(0, 1, 2, 3)] * count
-        check_delivered(windows, [w[0]] + w[count + 2:])
+        assert [(e.classes, e.bin) for e in errors] == [(("E3", "E4"), 127)] * error_count
+        assert ingest.realigns == [(0, 1, 2, 3)] * 3
+        check_delivered(windows, [w[0]] + w[first:])
 
 
-@pytest.mark.parametrize("mutant", [None, IngestDrainsToTlast, IngestUnconfirmed, IngestRelease15])
+@pytest.mark.parametrize("mutant", [None, IngestTlastOnly, IngestTwoBeatRun])
 def test_ingest_lost_tlasts(mutant):
     if mutant is None:
         check_lost_tlasts(sm.Ingest)
@@ -1270,17 +1362,19 @@ def check_reset_in_recovery(ingest_cls, users):
     for cut in range(3 * 128, 7 * 128, 11):
         check_sent(delivered_after_reset(ingest_cls, w, cut), w, 8)
 
-    # no tlast in windows 3 and 4, and the source of s_bin1 paused
+    # No tlast in windows 3 and 4, and the source of s_bin1 paused. Where
+    # the pause ends in an E1 inside window 6, the streams restart a beat
+    # apart after the reset and window 8 is lost as well.
     w = numbered_windows(users, 0, 14)
     for window in w[3:5]:
         edit(window, 1, 127, tlast=False)
     for cut in range(4 * 128, 7 * 128, 13):
         for pause in (40, 128, 200):
-            check_sent(delivered_after_reset(ingest_cls, w, cut, pause), w, 8)
+            check_sent(delivered_after_reset(ingest_cls, w, cut, pause), w, 9)
 
 
 @pytest.mark.parametrize("users", CASE_USERS)
-@pytest.mark.parametrize("mutant", [None, IngestDrainsToTlast])
+@pytest.mark.parametrize("mutant", [None, IngestTlastOnly])
 def test_ingest_reset_in_recovery(mutant, users):
     if mutant is None:
         check_reset_in_recovery(sm.Ingest, users)
@@ -1295,19 +1389,19 @@ def test_ingest_reset_in_recovery(mutant, users):
 
 def check_wrong_number_in_errored_window(ingest_cls):
     # One user, and window n (w[2]) is numbered 2. A user bit is flipped at
-    # bin 18 on s_bin3 and bin 64 on s_bin1 carries number 0. Bin 65 does not
-    # confirm number 0, so s_bin1 drains on to its tlast with the others.
+    # bin 18 on s_bin3 and bin 64 on s_bin1 carries number 0. One beat is no
+    # run of three, so s_bin1 frames with the others and all restart on n+1.
     w = numbered_windows(CASE_USERS[0], 0, 14)
     edit(w[2], 3, 18, tuser=w[2][3][18].tuser ^ 1)
     edit(w[2], 1, 64, tuser=w[2][1][64].tuser & 0x3F)
     ingest = ingest_cls()
     windows, errors = ingest.feed(join(*w))
     assert [(e.classes, e.bin) for e in errors] == [(("E2", "E5"), 18)]
-    assert ingest.realigns == [] and ingest.mode == sm.RUN
+    assert ingest.targets == [] and ingest.mode == sm.RUN
     check_delivered(windows, w[:2] + w[3:])
 
 
-@pytest.mark.parametrize("mutant", [None, IngestRelease15, IngestUnconfirmed])
+@pytest.mark.parametrize("mutant", [None, IngestOneBeatRun])
 def test_ingest_wrong_number_in_errored_window(mutant):
     if mutant is None:
         check_wrong_number_in_errored_window(sm.Ingest)
@@ -1324,28 +1418,31 @@ def check_left_out_window_and_reset(ingest_cls):
     streams[2] = join(*w[:2], *w[3:])[2]
 
     # The source of s_bin0 is idle for 150 cycles from t+1 and a clk reset
-    # comes at t+177. The drains wait for it in lockstep and take bins 1 to
-    # 13 at t+152 to t+176, half rate, so the reset finds every stream at bin
-    # 14. By then the other sources have offered 75 beats more.
+    # comes at t+177. The framing waits for it in lockstep and takes bins 1
+    # to 13 at t+152 to t+176, half rate, so the reset finds every stream at
+    # bin 14. By then the other sources have offered 75 beats more.
     start = 2 * sm.NUM_BINS
     streams[0][start + 1:start + 1] = [None] * 150
     offered = [start + 1 + 150 + 13] + [start + 14 + 75] * 3
     ingest  = ingest_cls()
     windows, errors = ingest.feed([stream[:n] for stream, n in zip(streams, offered)])
     assert [(e.classes, e.bin) for e in errors] == [(("E2",), 0)]
-    assert ingest.mode == sm.DRAIN and ingest.drained == [14] * 4
+    assert ingest.mode == sm.FRAME and ingest.rounds == 13
+    assert [len(h) for h in ingest.history] == [14] * 4
 
-    # After the reset bin 14 of n is bin 0, with s_bin2 on n+1. The drains end
-    # on n+1 and n+2, numbers 3 and 0, so the other three drain n+1 and all
-    # restart on n+2.
+    # After the reset bin 14 of n is bin 0, with s_bin2 on n+1. All four
+    # find their next bin 0 together at a tlast, n+1 and n+2, and the compare
+    # drops these positions, which differ. Three beats later they are found
+    # again, and all four drain to n+3 and restart on it.
     ingest.reset()
     later, errors = ingest.feed([stream[n:] for stream, n in zip(streams, offered)])
     assert [(e.classes, e.bin) for e in errors] == [(("E2",), 0)]
-    assert ingest.realigns == [(0, 1, 3)] and ingest.mode == sm.RUN
-    check_delivered(windows + later, w[:2] + w[4:])
+    assert ingest.targets == [((387, 387, 3, 387), 128)] and ingest.realigns == [(0, 1, 2, 3)]
+    assert ingest.mode == sm.RUN
+    check_delivered(windows + later, w[:2] + w[5:])
 
 
-@pytest.mark.parametrize("mutant", [None, IngestRelease15, IngestOwnPace])
+@pytest.mark.parametrize("mutant", [None, IngestOwnPace, IngestStreamZeroTarget])
 def test_ingest_left_out_window_and_reset(mutant):
     if mutant is None:
         check_left_out_window_and_reset(sm.Ingest)
@@ -1360,12 +1457,12 @@ def test_ingest_left_out_window_and_reset(mutant):
 
 SWEEP_WINDOWS = 11
 SWEEP_FAULT   = 1       # window with the fault, after one clean window
-SWEEP_AFTER   = 4       # windows sent after the recovery in the runs with a reset
+SWEEP_AFTER   = 5       # windows sent after the recovery in the runs with a reset
 SWEEP_TAIL    = 2       # windows at the end that must be taken as sent
 
-# CI takes every third cut to keep the model suite under two minutes on one
+# CI takes every 11th cut to keep the model suite under two minutes on one
 # core. SWEEP_STEP=1 in the environment runs every cut.
-SWEEP_STEP = int(os.environ.get("SWEEP_STEP", "3"))
+SWEEP_STEP = int(os.environ.get("SWEEP_STEP", "11"))
 
 # A source idle inside the drain has offered fewer beats when the reset comes
 # (stream, beats fewer).
@@ -1403,6 +1500,15 @@ def beats_lost(window, index, count):
 
 def beats_repeated(window, index, count):
     window[index + 1:index + 1] = [window[index]] * count
+
+
+def idle_at(window, index, count):
+    window[index:index] = [None] * count
+
+
+def tlast_moved(window, index):
+    window[-1] = replace(window[-1], tlast=False)
+    window[index] = replace(window[index], tlast=True)
 
 
 def faulted_streams(w, faults):
@@ -1473,18 +1579,18 @@ def test_ingest_reset_sweep(name, pause):
 
 
 @pytest.mark.parametrize("mutant, name, pause", [
-    (IngestRelease15,   "left out, number +2 at 100",  None),
-    (IngestOwnPace,     "left out",                    (0, 75)),
-    (IngestUnconfirmed, "user at 18, number +2 at 64", None),
-    (IngestNumbersOnly, "number +1 at 0",              None),
+    (IngestTlastOnly,        "left out, 2 lost tlasts",  None),
+    (IngestNoWrap,           "left out",                 None),
+    (IngestOneBeatRun,       "user at 18, number +1 at 40", None),
+    (IngestStreamZeroTarget, "left out",                 (0, 75)),
 ])
 def test_ingest_reset_sweep_rejects(mutant, name, pause):
     with pytest.raises(AssertionError):
-        check_reset_sweep(mutant, SWEEP_FAULTS[name], pause)
+        check_reset_sweep(mutant, SWEEP_FAULTS[name], pause, step=3)
 
 
 # =============================================================================
-# Ingest: limits of the rule
+# Ingest: wrong numbers that release 1.6 did not recover
 # =============================================================================
 
 
@@ -1497,37 +1603,33 @@ def stream_sources(windows, w):
 
 
 def check_two_wrong_numbers(ingest_cls):
-    # Bins 40 and 41 of w[1] on s_bin1 carry the number of w[3], which reads
-    # as a window start confirmed one beat in. The next drain takes the held
-    # beat as its reference and ends one beat in again. With one user the
-    # streams restart four windows apart and every later window is taken
-    # with s_bin1 on a window sent four before.
+    # Bins 40 and 41 of w[1] on s_bin1 carry the number of w[3]. Two beats
+    # are no run of three, so only w[1] is lost.
     w = numbered_windows(CASE_USERS[0], 0, 12)
     for index in (40, 41):
         number_moved(w[1][1], index, 2)
     windows, errors = ingest_cls().feed(join(*w))
-    assert [(e.classes, e.bin) for e in errors] == [(("E2", "E5"), 40), (("E1",), 0)]
-    mixed = [(g + 4, g, g + 4, g + 4) for g in range(2, 8)]
-    assert stream_sources(windows, w) == [(0,) * 4] + mixed
+    assert [(e.classes, e.bin) for e in errors] == [(("E2", "E5"), 40)]
+    assert stream_sources(windows, w) == [(g,) * 4 for g in (0, *range(2, 12))]
 
 
 def check_wrong_number_after_stall(ingest_cls):
     # The source of s_bin0 stalls before bin 127 of w[0] (E1) and a clk reset
     # comes in the stall, the others 75 beats further. s_bin0 restarts a beat
-    # behind, and bin 0 of w[1] on s_bin0 carries the number of w[3], so it
-    # seems a window ahead. The same cascade as above follows.
+    # behind, and bin 0 of w[1] on s_bin0 carries the number of w[3]. s_bin0
+    # finds bin 0 of w[2] by its tlast, the others 75 beats before it, and
+    # all four restart on w[3].
     w = numbered_windows(CASE_USERS[0], 0, 12)
     number_moved(w[1][0], 0, 2)
     windows = taken_after_reset(ingest_cls, join(*w), [127] + [202] * 3)
-    assert stream_sources(windows, w) == [(g, g + 4, g + 4, g + 4) for g in range(2, 8)]
+    assert stream_sources(windows, w) == [(g,) * 4 for g in range(3, 12)]
 
 
 def check_two_numbers_then_reset(ingest_cls):
-    # Bins 40 and 41 of w[1] on s_bin0 carry the number of w[2]. s_bin0 ends
-    # one beat in at bin 41 and, draining again, at bin 43, while the others
-    # drain w[2]. A clk reset then finds s_bin0 a window and 85 beats behind.
-    # The next drains end on numbers two apart with 85 and 128 beats, less
-    # than half a window apart, so every later window ends in E2 at bin 0.
+    # Bins 40 and 41 of w[1] on s_bin0 carry the number of w[2], and a clk
+    # reset comes once the sources have offered three windows. The streams
+    # restart on w[2], so the reset falls on a window boundary and costs
+    # nothing.
     w = numbered_windows(CASE_USERS[0], 0, 12)
     for index in (40, 41):
         number_moved(w[1][0], index, 1)
@@ -1536,20 +1638,336 @@ def check_two_numbers_then_reset(ingest_cls):
     windows, errors = ingest.feed([stream[:384] for stream in streams])
     ingest.reset()
     later, more = ingest.feed([stream[384:] for stream in streams])
-    assert stream_sources(windows + later, w) == [(0,) * 4]
-    assert [(e.classes, e.bin) for e in errors + more] == [(("E2", "E5"), 40)] + [(("E2",), 0)] * 9
+    assert stream_sources(windows + later, w) == [(g,) * 4 for g in (0, *range(2, 12))]
+    assert [(e.classes, e.bin) for e in errors + more] == [(("E2", "E5"), 40)]
 
 
-# the rule of release 1.5 recovers all three
-@pytest.mark.parametrize("check", [check_two_wrong_numbers, check_wrong_number_after_stall,
-                                   check_two_numbers_then_reset])
-@pytest.mark.parametrize("mutant", [None, IngestRelease15])
-def test_ingest_limit_wrong_numbers(mutant, check):
+@pytest.mark.parametrize("mutant, check", [
+    (None,                   check_two_wrong_numbers),
+    (None,                   check_wrong_number_after_stall),
+    (None,                   check_two_numbers_then_reset),
+    (IngestTwoBeatRun,       check_two_wrong_numbers),
+    (IngestNoRoundUp,        check_wrong_number_after_stall),
+    (IngestTwoBeatRun,       check_two_numbers_then_reset),
+])
+def test_ingest_wrong_numbers_recovered(mutant, check):
     if mutant is None:
         check(sm.Ingest)
     else:
         with pytest.raises(AssertionError):
             check(mutant)
+
+
+# =============================================================================
+# Ingest: recovery with clk resets at any round
+# =============================================================================
+
+RECOVERY_WINDOWS = 16
+RECOVERY_FAULT   = 1        # window with the fault, after one clean window
+
+# Every window from this many after the last fault or clk reset is taken.
+REALIGN_WINDOWS  = 4
+
+
+def run_with_resets(ingest_cls, streams, stops):
+    """Feed the streams with a clk reset at each stop, (error, rounds) as in Ingest.feed."""
+    ingest  = ingest_cls()
+    windows = []
+    heads   = []
+    for stop in stops:
+        windows += ingest.feed(streams, stop)[0]
+        streams = [[]] * sm.NUM_SLICES
+        assert ingest.mode != sm.RUN and ingest.rounds == stop[1], stop
+        heads.append([next((e for e in queue if e is not None), None) for queue in ingest.queues])
+        ingest.reset()
+    windows += ingest.feed(streams)[0]
+    return ingest, windows, heads
+
+
+def check_recovered(ingest_cls, w, streams, last, stops):
+    """No window taken with bins of different source windows, and every
+    window from REALIGN_WINDOWS after the last fault or clk reset taken."""
+    ingest, windows, heads = run_with_resets(ingest_cls, streams, stops)
+    origin = {beat.tdata: g for g, window in enumerate(w) for stream in window for beat in stream}
+    for beats in heads:
+        last = max([last] + [origin[beat.tdata] for beat in beats if beat is not None])
+    assert last + REALIGN_WINDOWS < len(w)
+    check_sent(windows, w, last + REALIGN_WINDOWS)
+    return ingest
+
+
+def check_resets(ingest_cls, w, streams, last, step, second_step=None, offset=0):
+    """A clk reset at every step-th round of each recovery and, with second_step,
+    a second one in the recovery that follows. Both start at round offset."""
+    base = check_recovered(ingest_cls, w, streams, last, [])
+    for error, length in base.resumes:
+        for first in range(offset % step, length + 1, step):
+            once  = check_recovered(ingest_cls, w, streams, last, [(error, first)])
+            later = [resume for resume in once.resumes if resume[0] > error]
+            if second_step is None or not later:
+                continue
+            second, second_length = later[0]
+            for rounds in range(offset % second_step, second_length + 1, second_step):
+                check_recovered(ingest_cls, w, streams, last, [(error, first), (second, rounds)])
+
+
+# =============================================================================
+# Ingest: the four cases that release 1.6 did not recover
+# =============================================================================
+
+# One user, windows back to back, and window n (w[2]) carries number 2.
+# Cycles are counted from the error edge t, the framing takes one beat every
+# second cycle and the target costs a compare and an align cycle.
+
+
+def case_windows():
+    return numbered_windows(CASE_USERS[0], 0, RECOVERY_WINDOWS)
+
+
+def check_case_left_out_and_reset(ingest_cls):
+    # s_bin2's source leaves out n, and s_bin0's bin 0 of n carries number 0.
+    # s_bin0 sets c on bin 3. All four find their next bin 0 together at the
+    # tlast, bin 0 of n+1 and on s_bin2 of n+2. The compare drops these
+    # positions, which differ, three beats later they come again, and all
+    # four drain to n+3.
+    w = case_windows()
+    streams = faulted_streams(w, [(left_out, 2, 2), (number_moved, 0, 2, 0, 2)])
+    ingest, windows, _ = run_with_resets(ingest_cls, streams, [])
+    assert ingest.targets == [((387, 387, 3, 387), 128)] and ingest.resumes == [(0, 383)]
+    assert stream_sources(windows, w) == [(g,) * 4 for g in (0, 1, *range(5, 16))]
+
+    # A clk reset after round 184, in the alignment, finds s_bin2 on n+3
+    # and the others in n+1. They find positions three beats into n+2 and
+    # n+3, and all restart on n+4.
+    ingest, windows, _ = run_with_resets(ingest_cls, streams, [(0, 184)])
+    assert ingest.targets[1:] == [((3, 3, 131, 3), 256)]
+    assert [(e.classes, e.bin) for e in ingest.errors] == [(("E2",), 0)] * 2
+    assert stream_sources(windows, w) == [(g,) * 4 for g in (0, 1, *range(6, 16))]
+
+    check_resets(ingest_cls, w, streams, 2, 5)
+
+    # s_bin1's source a window ahead, and s_bin0's source idle for 100
+    # cycles from t+22
+    streams = faulted_streams(w, [(left_out, 1, 2), (number_moved, 0, 2, 0, 2),
+                                  (idle_at, 0, 2, 11, 100)])
+    check_resets(ingest_cls, w, streams, 2, 5)
+
+
+def check_case_second_reset(ingest_cls):
+    # s_bin3's source leaves out n, and s_bin0's source sends bin 96 of n 27
+    # more times. rst_n at t+274 comes in the framing, round 137. The next
+    # error edge t1 is an E2, and a second rst_n at t1+325 follows round 161
+    # of that recovery (117 of the framing, 44 of the alignment).
+    w = case_windows()
+    streams = faulted_streams(w, [(left_out, 3, 2), (beats_repeated, 0, 2, 96, 27)])
+    ingest, windows, _ = run_with_resets(ingest_cls, streams, [(0, 137), (1, 161)])
+    assert ingest.targets == [((488, 3, 3, 131), 256), ((131, 158, 158, 286), 384)]
+    assert [(e.classes, e.bin) for e in ingest.errors] == [(("E2",), 0)] * 3
+    assert stream_sources(windows, w) == [(g,) * 4 for g in (0, 1, *range(7, 16))]
+
+    check_resets(ingest_cls, w, streams, 2, 24, 37)
+
+
+def check_case_two_wrong_numbers(ingest_cls):
+    # Bins 40 and 41 of n on s_bin1 carry number 0: two beats, no run of
+    # three, so every stream finds bin 0 of n+1 by its tlast.
+    w = case_windows()
+    streams = faulted_streams(w, [(number_moved, 1, 2, 40, 2), (number_moved, 1, 2, 41, 2)])
+    ingest, windows, _ = run_with_resets(ingest_cls, streams, [])
+    assert [(e.classes, e.bin) for e in ingest.errors] == [(("E2", "E5"), 40)]
+    assert ingest.targets == []
+    assert stream_sources(windows, w) == [(g,) * 4 for g in (0, 1, *range(3, 16))]
+    check_resets(ingest_cls, w, streams, 2, 5)
+
+    # the same two beats at bins 64 and 65 of a window already in error at bin 18
+    streams = faulted_streams(w, [(user_flipped, 3, 2, 18), (number_moved, 1, 2, 64, 2),
+                                  (number_moved, 1, 2, 65, 2)])
+    ingest, windows, _ = run_with_resets(ingest_cls, streams, [])
+    assert [(e.classes, e.bin) for e in ingest.errors] == [(("E2", "E5"), 18)]
+    assert stream_sources(windows, w) == [(g,) * 4 for g in (0, 1, *range(3, 16))]
+    check_resets(ingest_cls, w, streams, 2, 5)
+
+
+def check_case_stall_reset_wrong_number(ingest_cls):
+    # s_bin0's source holds tvalid low for 100 cycles before bin 127 of n
+    # (E1 at t), and its bin 0 of n+1 carries number 1. rst_n at t+30 comes
+    # in the look that waits for s_bin0. After it the others take bin 0 of
+    # n+1 alone (E1), and s_bin0 frames two beats behind them. They find bin
+    # 0 of n+2 two beats apart at the tlast, the compare drops these
+    # positions, and all restart on n+3.
+    w = case_windows()
+    streams = faulted_streams(w, [(idle_at, 0, 2, 127, 100), (number_moved, 0, 3, 0, 2)])
+    ingest, windows, _ = run_with_resets(ingest_cls, streams, [(0, 0)])
+    assert [(e.classes, e.bin) for e in ingest.errors] == [(("E1",), 127), (("E1",), 0)]
+    assert ingest.targets == [((3, 5, 5, 5), 128)]
+    assert stream_sources(windows, w) == [(g,) * 4 for g in (0, 1, *range(5, 16))]
+    check_resets(ingest_cls, w, streams, 3, 5)
+
+
+RELEASE_16_CASES = [check_case_left_out_and_reset, check_case_second_reset,
+               check_case_two_wrong_numbers, check_case_stall_reset_wrong_number]
+
+
+@pytest.mark.parametrize("check", RELEASE_16_CASES)
+def test_ingest_release_16_case(check):
+    check(sm.Ingest)
+
+
+@pytest.mark.parametrize("mutant, check", [
+    (IngestNoWrap,           check_case_left_out_and_reset),
+    (IngestStreamZeroTarget, check_case_second_reset),
+    (IngestTwoBeatRun,       check_case_two_wrong_numbers),
+    (IngestHoldsWhenFramed,  check_case_stall_reset_wrong_number),
+])
+def test_ingest_release_16_case_rejects(mutant, check):
+    with pytest.raises(AssertionError):
+        check(mutant)
+
+
+# =============================================================================
+# Ingest: faults, pauses and clk resets over whole recoveries
+# =============================================================================
+
+# A pause in the recovery and a stall on bin 127, as edits of the windows
+RECOVERY_PAUSES = {
+    "no pause":       [],
+    "paused":         [(idle_at, 3, RECOVERY_FAULT + 1, 40, 100)],
+    "stalled on 127": [(idle_at, 0, RECOVERY_FAULT, 127, 100)],
+}
+
+
+def recovery_faults():
+    g      = RECOVERY_FAULT
+    faults = {
+        "E1":                   [(idle_at, 1, g, 50, 1)],
+        "E2":                   [(user_flipped, 2, g, 50)],
+        "E2 on bin 0":          [(user_flipped, 2, g, 0)],
+        "E3":                   [(tlast_at, 1, g, 50)],
+        "E4 early":             [(tlast_at, k, g, 50) for k in range(sm.NUM_SLICES)],
+        "E4 without tlast":     [(without_tlast, k, g) for k in range(sm.NUM_SLICES)],
+        "E5":                   [(user_flipped, k, g, 50) for k in range(sm.NUM_SLICES)],
+        "left out":             [(left_out, 1, g)],
+        "sent twice":           [(sent_twice, 1, g)],
+        "lost tlasts on two":   [(without_tlast, k, g + i) for k in (1, 2) for i in range(2)],
+    }
+
+    # wrong numbers on one beat and on two, mid window and on bin 0
+    for step in (1, 2, 3):
+        for index in (0, 1, 40, 126, 127):
+            faults[f"number +{step} at {index}"] = [(number_moved, 1, g, index, step)]
+        for index in (0, 40, 126):
+            faults[f"number +{step} at {index} and {index + 1}"] = [
+                (number_moved, 1, g, index, step), (number_moved, 1, g, index + 1, step)]
+        faults[f"user at 18, number +{step} on the next bin 0"] = [
+            (user_flipped, 3, g, 18), (number_moved, 1, g + 1, 0, step)]
+        faults[f"left out, number +{step} on the held bin 0"] = [
+            (left_out, 2, g), (number_moved, 2, g + 2, 0, step)]
+
+    # tlast missing or early
+    for count in (1, 2, 3, 5):
+        faults[f"{count} lost tlasts"] = [(without_tlast, 1, g + i) for i in range(count)]
+    for index in (10, 100, 126):
+        faults[f"tlast at {index}"] = [(tlast_at, 1, g, index)]
+    for index in (125, 126):
+        faults[f"tlast moved to {index}"] = [(tlast_moved, 1, g, index)]
+
+    # lost and repeated beats on one source and on two
+    for count in (1, 17, 63):
+        faults[f"{count} lost beats"]     = [(beats_lost, 1, g, 40, count)]
+        faults[f"{count} repeated beats"] = [(beats_repeated, 1, g, 40, count)]
+    faults["63 lost and 63 repeated beats"] = [(beats_lost, 1, g, 40, 63),
+                                               (beats_repeated, 2, g, 40, 63)]
+    faults["63 and 17 lost beats"]          = [(beats_lost, 1, g, 40, 63), (beats_lost, 3, g, 70, 17)]
+
+    # pairs, up to the 254 beats of a window and 63 beats either way
+    faults["left out, 63 lost beats"]     = [(left_out, 2, g), (beats_lost, 1, g, 40, 63)]
+    faults["left out, 63 repeated beats"] = [(left_out, 2, g), (beats_repeated, 1, g, 40, 63)]
+    faults["left out, 254 apart"]         = [(left_out, 2, g), (beats_lost, 2, g + 1, 40, 63),
+                                             (beats_repeated, 1, g, 40, 63)]
+    faults["sent twice, 254 apart"]       = [(sent_twice, 2, g), (beats_repeated, 2, g, 40, 63),
+                                             (beats_lost, 1, g, 40, 63)]
+    faults["left out, 2 lost tlasts"]     = [(left_out, 2, g), (without_tlast, 1, g),
+                                             (without_tlast, 1, g + 1)]
+    faults["left out, tlast at 10"]       = [(left_out, 2, g), (tlast_at, 1, g, 10)]
+    faults["left out, number +1 at 64"]   = [(left_out, 2, g), (number_moved, 1, g, 64, 1)]
+    faults["left out, number +2 at 40 and 41"] = [(left_out, 2, g), (number_moved, 1, g, 40, 2),
+                                                  (number_moved, 1, g, 41, 2)]
+    faults["user at 18, number +2 at 64 and 65"] = [(user_flipped, 3, g, 18),
+                                                    (number_moved, 1, g, 64, 2),
+                                                    (number_moved, 1, g, 65, 2)]
+    faults["E1, 63 repeated beats"]       = [(idle_at, 0, g, 50, 1), (beats_repeated, 1, g, 40, 63)]
+    faults["lost tlast, number +1 on the next bin 0"] = [(without_tlast, 1, g),
+                                                         (number_moved, 1, g + 1, 0, 1)]
+    faults["E5, tlast moved to 126"]      = [(user_flipped, k, g, 50) for k in range(4)] + [
+        (tlast_moved, 2, g, 126)]
+    return faults
+
+
+RECOVERY_FAULTS = recovery_faults()
+
+
+def recovery_case(faults, pause):
+    """Windows sent, the faulted streams and the last window with a fault or pause."""
+    w       = numbered_windows(CASE_USERS[0], 0, RECOVERY_WINDOWS)
+    edits   = faults + RECOVERY_PAUSES[pause]
+    streams = faulted_streams(w, edits)
+    return w, streams, max(window for _, _, window, *_ in edits)
+
+
+# CI samples the rounds of each recovery, from an offset that depends on the
+# fault. RECOVERY_STEP=1 in the environment resets at every round (the
+# second reset stays sampled).
+RECOVERY_STEP        = int(os.environ.get("RECOVERY_STEP", "89"))
+RECOVERY_SECOND_STEP = int(os.environ.get("RECOVERY_SECOND_STEP", "263"))
+
+
+def check_recovery_sweep(ingest_cls, name, pause, step=RECOVERY_STEP,
+                         second_step=RECOVERY_SECOND_STEP):
+    w, streams, last = recovery_case(RECOVERY_FAULTS[name], pause)
+    offset = random.Random(name + pause).randrange(step * second_step)
+    check_resets(ingest_cls, w, streams, last, step, second_step, offset)
+
+
+@pytest.mark.parametrize("pause", RECOVERY_PAUSES)
+@pytest.mark.parametrize("name", RECOVERY_FAULTS)
+def test_ingest_recovery_sweep(name, pause):
+    check_recovery_sweep(sm.Ingest, name, pause)
+
+
+@pytest.mark.parametrize("mutant, name, pause", [
+    (IngestOneBeatRun,       "left out, number +1 on the held bin 0",  "no pause"),
+    (IngestHoldsWhenFramed,  "left out, 254 apart",                    "no pause"),
+    (IngestStreamZeroTarget, "left out",                               "no pause"),
+    (IngestNoWrap,           "left out, number +1 on the held bin 0",  "no pause"),
+    (IngestTlastOnly,        "2 lost tlasts",                          "no pause"),
+    (IngestResumeAtOnce,     "E1",                                     "no pause"),
+])
+def test_ingest_recovery_sweep_rejects(mutant, name, pause):
+    with pytest.raises(AssertionError):
+        check_recovery_sweep(mutant, name, pause, step=29, second_step=97)
+
+
+# =============================================================================
+# Ingest: known miss
+# =============================================================================
+
+
+@pytest.mark.xfail(strict=True, reason="beyond the limit: repeated beats in both copies of a "
+                   "repeated window put the streams 257 beats apart, which the target reads as "
+                   "255 behind")
+def test_ingest_repeats_in_both_copies():
+    # s_bin0's source sends n twice with bin 81 repeated 50 more times in
+    # each copy, and s_bin1's source loses 29 beats of n. s_bin0's source
+    # repeats 100 beats since the last window that the ingest took complete,
+    # beyond the limit of 63, though no copy holds more than 50. When s_bin0
+    # finds bin 0 of n+1 after its second copy, s_bin1 is on bin 1 of n+3,
+    # 257 beats ahead, which reads as 255 behind. The target, bin 0 of n+3,
+    # is then one beat behind s_bin1, which drains 511 beats to n+7. With one
+    # user every later window is taken with s_bin1's bins from four windows on.
+    w = numbered_windows(CASE_USERS[0], 0, 14)
+    streams = faulted_streams(w, [(beats_repeated, 0, 2, 81, 50), (sent_twice, 0, 2),
+                                  (beats_lost, 1, 2, 32, 29)])
+    check_recovered(sm.Ingest, w, streams, 2, [])
 
 
 # =============================================================================
