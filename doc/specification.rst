@@ -165,9 +165,10 @@ The window numbers repeat every four windows (512 beats), so the target is
 right while the streams are less than 256 beats apart, each counted at the
 position that it found. A source that leaves out or repeats one window
 moves its stream 128 beats, and each source may lose or repeat up to 63
-beats of a window since the last complete window. With at most one window
-left out or repeated over all four sources, the streams are at most 254
-beats apart, and one beat is left for an E1 or a shifted position.
+beats in all since the last window that the ingest took complete. With at
+most one window left out or repeated over all four sources, the streams
+are at most 254 beats apart, and one beat is left for an E1 or a shifted
+position.
 
 Recovery is ensured within that limit, with a source idle in any cycle
 outside RUN and any number of clk resets at any cycles of a recovery, for

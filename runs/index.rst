@@ -80,4 +80,12 @@ Run  Record                     Level        Stage  WNS (ps)  TNS (ps)  Hold   O
 26   26-ingest-lockstep-drain   srs_tracker  route  +29.6     0         +7.1   0         0    1,935
 26   26-ingest-lockstep-drain   srs_tracker  eco    +29.2     0         +7.2   0         0    1,935
 26   26-ingest-lockstep-drain   edinal_srs   route  +18.4     0         +5.7   0         0    3,282
+27   27-ingest-positions        edinal_srs   place  -         -         -      -         -    -
+27   27-ingest-positions        edinal_srs   route  +6.7      0         +8.2   0         0    3,604
+27   27-ingest-positions        edinal_srs   route  +10.5     0         +8.3   0         0    3,620
+27   27-ingest-positions        edinal_srs   route  +21.6     0         +7.8   0         0    3,590
+27   27-ingest-positions        srs_slice    route  +12.4     0         +9.7   0         0    4,022
+27   27-ingest-positions        srs_tracker  route  +29.6     0         +7.1   0         0    1,935
+27   27-ingest-positions        srs_tracker  eco    +29.2     0         +7.2   0         0    1,935
+27   27-ingest-positions        edinal_srs   route  +14.5     0         +8.2   0         0    3,587
 ===  =========================  ===========  =====  ========  ========  =====  ========  ===  =======
