@@ -17,7 +17,7 @@ side and drives the four bin streams. The precoder search lies farther away
 to the east and takes the channel stream.
 
 The physical figures are given in the following table. They come from the
-layouts of release 1.6 (run 26; records in runs/).
+layouts of release 1.7 (run 27; records in runs/).
 
 =========================  ==================================================
 Item                       Value
@@ -25,8 +25,8 @@ Item                       Value
 outline                    190.03 x 359.64 um, 68,341 um2
 partitions                 four srs_slice (179.98 x 61.83 um) and one
                            srs_tracker (95.80 x 58.86 um), hard macros
-synthesized cells          102,730, with 1,565 clock gates
-spare cells                2,690 in the base layers (section 10)
+synthesized cells          102,811, with 1,568 clock gates
+spare cells                2,724 in the base layers (section 10)
 SRAM macros                16 fakeram_256x64 in the slices, 1 fakeram7_64x256
                            in the tracker, each behind its own clock gate
 partition utilization      slice 51.5%, tracker 51.6% routed, spares counted
@@ -89,13 +89,13 @@ one file with the grade's period (CLK_PERIOD_PS, 1000 or 909; without it
 the file times the 1.0 GHz grade). axil_clk rises on every other rising
 edge of clk and must be delivered with that phase, so that each of its
 rising edges coincides with a rising edge of clk at the pins. At the pins,
-axil_clk may arrive at most 40.9 ps before and 24.4 ps after the edge of
+axil_clk may arrive at most 38.7 ps before and 48.0 ps after the edge of
 clk, in both grades. These are the smallest hold slacks of the paths
-between the two clocks, at FF (setup at SS leaves 126.3 ps or more in the
-1.1 GHz grade), from flat timing of release 1.6's layouts (run 26,
+between the two clocks, at FF (setup at SS leaves 190.0 ps or more in the
+1.1 GHz grade), from flat timing of release 1.7's layouts (run 27,
 ``make flat-timing-func flat-timing-func_1100``). The layout repairs hold
-on these paths to 20 ps more than elsewhere. The late side is 1.8 ps
-narrower than release 1.4's 26.2 ps.
+on these paths to 20 ps more than elsewhere. The early side is 2.2 ps
+narrower than release 1.6's 40.9 ps.
 The Liberty views have no arc that relates the two clocks, so the chip's
 timing does not check this offset. The block
 times every path between the two clocks at one period of clk, with no
@@ -104,25 +104,25 @@ false path. In the shift mode both clocks run at 100 MHz.
 The block's own tree is a placed trunk with one arrival target for every
 branch, and each register group's clock gates take a branch of their own.
 The mean arrival at the port registers, read by the project's clock-window
-script on the routed levels (run 26), is given in the following table. The
+script on the routed levels (run 27), is given in the following table. The
 tree is the same in both grades.
 
 ==========  ===========  ===========
 Clock       SS           FF
 ==========  ===========  ===========
-clk         472.1 ps     265.1 ps
-axil_clk    499.5 ps     266.5 ps
+clk         474.1 ps     265.0 ps
+axil_clk    487.3 ps     260.7 ps
 ==========  ===========  ===========
 
-Over all 30,059 sinks at SS, spare flip-flops included, the script reads
-the latest at 537.2 ps and one window of 47.3 ps. The port registers lie
-within 24.4 ps of their mean at SS and within 24.5 ps at FF (run 26). The top's spare
+Over all 30,094 sinks at SS, spare flip-flops included, the script reads
+the latest at 548.2 ps and one window of 56.9 ps. The port registers lie
+within 28.6 ps of their mean at SS and within 22.8 ps at FF (run 27). The top's spare
 flip-flops hang on a branch of their own in each fence. The Liberty views
 carry the insertion, so the chip's tree balances against the views.
 
-The block holds 1,565 integrated clock gates (ICGx2_ASAP7_75t_R): 279 in
+The block holds 1,568 integrated clock gates (ICGx2_ASAP7_75t_R): 279 in
 each slice, 4 of them for the SRAMs, 73 in the tracker, 1 for its SRAM,
-and 376 in the top. A gate clocks a median of 11 to 12 registers and adds
+and 379 in the top. A gate clocks a median of 11 to 12 registers and adds
 a median of 61 ps of insertion (gate and leaf tree), which the trees
 balance (``make gate-report``, run 20). Every gate's test enable is
 scan_en, so in the shift mode every gate is open. A gated register holds
@@ -244,13 +244,13 @@ Chain    Registers                               Length
 2k+1     slice k, second chain                   2,906 flip-flops
 8, 9     tracker                                 993 each, in both
                                                  revisions
-10       top, clk domain                         4,722 flip-flops
+10       top, clk domain                         4,839 flip-flops
 11       top, axil_clk domain                    90 flip-flops
 =======  ======================================  ==========================
 
 The project's scan check shifts a pattern through every chain of the
-routed netlists, 17,085 of whose flip-flops lie behind clock gates, and
-checks that every gate's test enable comes from scan_en (run 22). The
+routed netlists, 17,130 of whose flip-flops lie behind clock gates, and
+checks that every gate's test enable comes from scan_en (run 27). The
 spare flip-flops are in the chains, D tied low.
 
 9. Revisions
@@ -364,8 +364,8 @@ power                      an estimate: the SRAMs have typical views only,
 DRC sample                 the sign-off command's deck reads a sample of the
                            top's windows
 output pins                246 m_chn and s_qry pins on the east edge lie
-                           0.192 um further south than in the views of
-                           release 1.4's layout
+                           4.416 um further north than in the views of
+                           release 1.6's layout
 bin-stream skew            streams 256 beats or more apart can be realigned
                            a multiple of four windows apart, with windows
                            then taken from different source windows. The
