@@ -251,8 +251,9 @@ mW and its tracker 5.23 mW, with setup +29.2 ps and hold +7.2 ps.
 
 ``make release`` on a clean checkout was not run: the layouts were built
 in the working build folder and each level signed off there. CI
-(``.ci/run``) ran with HOME unset on a clean clone of the release
-commit; its time is given in the README.
+(``.ci/run``) passed with HOME unset on a clean clone of commit c2a050b
+in 1,961 s, over its aim of 20 minutes; the tracker's function step took
+1,959 s (2,028 s in run 26).
 
 The ingest realigns the streams only while they are less than 256 beats
 apart, and the limits of section 2.1 take 254 of them: an E1 or a shifted

@@ -28,6 +28,7 @@ ships in release 1.4.
 | 1.4 | 2999444 | release 1.3's two grades, with the ingest's realignment by drained beats and the tracker assertions' merge checks read with tag_valid; signed off: SIGNOFF PASS at the release bars on every level of both revisions, from `make release` on a clean checkout (run 24) | `git checkout 2999444`, then `make release` with an empty build folder |
 | 1.5 | e1c5dd8 | release 1.4 with the ingest's drain ended at the window's end, so that a clk reset during a recovery leaves the streams no further apart than their sources; SIGNOFF PASS at the release bars on every level of both revisions, level by level on layouts built in the working build folder (run 25); not signed off, since the project's clock check finds the top's port registers up to 31.9 ps from their mean against 30 ps | `git checkout e1c5dd8`, then `make release` with an empty build folder (not run for this release) |
 | 1.6 | 68e9047 | release 1.5 with the ingest's drains moved in lockstep and ended at confirmed window starts, the compare by window number, and the top laid out anew; signed off: SIGNOFF PASS at the release bars on every level of both revisions, level by level on layouts built in the working build folder, with the project's own checks passing (run 26) | `git checkout 68e9047`, then `make release` with an empty build folder (not run for this release) |
+| 1.7 | c2a050b | release 1.6 with the ingest's recovery by stream positions, found while the four streams take together, and the top laid out anew; signed off: SIGNOFF PASS at the release bars on every level of both revisions, level by level on layouts built in the working build folder, with the project's own checks passing (run 27) | `git checkout c2a050b`, then `make release` with an empty build folder (not run for this release) |
 
 In release 1.7 both revisions share their base layers. Revision B's
 tracker is made from the base's spare cells, and its GDS and its top's
@@ -182,10 +183,10 @@ edge of clk (integration notes), against 40.9 and 24.4 ps in release 1.6:
 the early side is 2.2 ps narrower than in release 1.6, the late side
 wider.
 
-CI ran with HOME unset on a clean clone of the release commit (run 27,
-section 5). The errors run grew from 133,588 to 265,184 cycles and realign
-from 124,462 to 255,308 with the new cases and the reset sweeps, so the
-function steps take longer than CI's aim of 20 minutes (row ci_time).
+CI passed with HOME unset on a clean clone of commit c2a050b in 1,961 s,
+over its aim of 20 minutes (row ci_time): the tracker's function step takes
+1,959 s, with the errors run grown from 133,588 to 265,184 cycles and
+realign from 124,462 to 255,308 by the new cases and reset sweeps.
 
 The pending list (signoff/pending) holds no sign-off item. It lists three
 items of the project's own: releases 1.2, 1.5, 1.6 and 1.7 declared
